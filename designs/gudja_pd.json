@@ -1,0 +1,49 @@
+{
+  "top": "gudja_pd",
+  "files": [
+    "rtl/gudja_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/synchronizer.sv",
+    "rtl/reset_synchronizer.sv",
+    "rtl/tile_input.sv",
+    "rtl/binning_filter.sv",
+    "rtl/record_fifo.sv",
+    "rtl/engine_port.sv",
+    "rtl/tile_config.sv",
+    "rtl/binning_tile.sv",
+    "rtl/reset_control.sv",
+    "rtl/frontend_input.sv",
+    "rtl/d2d_transmit.sv",
+    "rtl/d2d_receive.sv",
+    "rtl/local_queue.sv",
+    "rtl/ordered_merge.sv",
+    "rtl/root_issue.sv",
+    "rtl/broadcast_spine.sv",
+    "rtl/ahb_slave.sv",
+    "rtl/config_crossing.sv",
+    "rtl/config_registers.sv",
+    "rtl/gudja_pd.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943},
+    {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "gudja_pd_tb",
+    "files": ["tb/gudja_pd_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=power_virus_workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/gudja_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/gudja_pd/config.mk", "sdc": ["constraints/gudja_pd/func.sdc"]},
+  "goal": {"figure": "bench_delivery_rate_pct", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
