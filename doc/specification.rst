@@ -1,0 +1,864 @@
+Gudja-PD specification
+======================
+
+Design
+------
+
+Gudja-PD is the primitive distributor of one die of a two-die GPU. It takes
+the die's own stream of primitive records from the geometry front end and the
+peer die's stream from the die-to-die flit layer, merges the two into one
+stream in global sequence order, and broadcasts every record to eight binning
+tiles. Each tile keeps the records whose bounding box overlaps one of its
+enabled screen rectangles and passes them to its raster engine over a credit
+port. The root issues a record only when all eight tiles hold a credit, so the
+slowest engine backpressures both dies.
+
+The block sits in a strip between the L2 column (west) and the raster-engine
+column (east). It is built in ASAP7 as two levels. The hardened tile
+``binning_tile`` is placed eight times, as ``tile_0`` (south, next to the
+root) to ``tile_7`` (north), and the top ``gudja_pd`` holds the root, the
+broadcast spine and the configuration slave. There are no macros other than
+the tile, and all storage is flip-flops. Ports, link protocols and registers
+are specified in :doc:`interface`.
+
+.. list-table:: Targets
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Target
+   * - ``core_clk``
+     - 0.943 ns (1.06 GHz) at SS, 0.63 V, 100 C with 5% OCV, hold also at FF
+   * - ``hclk``
+     - 2.0 ns (500 MHz), asynchronous to ``core_clk``
+   * - Modes
+     - ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
+       (``scan_en`` = 1, ``test_mode`` = 1, both clocks at 10 ns)
+   * - Uncertainty
+     - 28 ps setup, 8 ps hold
+   * - Throughput
+     - one record per ``core_clk`` cycle to all eight tiles, shared by the two
+       die streams (``delivery_rate_pct`` at least 99.5)
+   * - Forward latency
+     - at most 11 cycles from the ``fe_`` handshake to the FIFO write in the
+       farthest tile, 12 to ``eng_valid`` (``fe_to_engine_cycles``)
+   * - Credit return
+     - at most 7 cycles from a freed FIFO entry to the root's counter
+   * - Skew of ``core_clk``
+     - 80 ps within a tile, 100 ps across the hierarchy
+   * - SLVT share
+     - at most 28% of cells at each level
+   * - Static IR drop
+     - 3% per rail at 1.25 times the power-virus power, in every tile
+       instance and at the top
+
+Record
+------
+
+A record is 128 bits wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Format
+   * - 15:0
+     - ``x_min``
+     - unsigned fixed point, 12 integer and 4 fraction bits
+   * - 31:16
+     - ``y_min``
+     - as ``x_min``
+   * - 47:32
+     - ``x_max``
+     - as ``x_min``
+   * - 63:48
+     - ``y_max``
+     - as ``x_min``
+   * - 95:64
+     - ``sequence``
+     - global sequence number, wraps at 2^32
+   * - 127:96
+     - ``attribute``
+     - attribute handle, carried unchanged
+
+A box overlaps a rectangle when box.x_min <= rect.x_max, box.x_max >=
+rect.x_min, box.y_min <= rect.y_max and box.y_max >= rect.y_min. All four
+edges are inclusive and the comparisons are unsigned. A tile keeps a record
+when the record overlaps at least one enabled rectangle of that tile, and
+drops it otherwise. A record with x_min > x_max or y_min > y_max is tested by
+the same four comparisons and has no special treatment.
+
+Units
+-----
+
+The top's units sit in the root region at the south end of the strip, except
+the spine stages, which sit in the spine column beside the tiles.
+
+.. list-table:: Top units
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Function
+   * - ``frontend_input``
+     - input register for ``fe_``, forks each accepted record to the local
+       queue and to the transmitter
+   * - ``d2d_transmit``
+     - output register for ``d2d_tx_``, credit counter for the peer's receive
+       buffer
+   * - ``d2d_receive``
+     - input register for ``d2d_rx_``, 20-entry receive buffer, one credit per
+       freed entry
+   * - ``local_queue``
+     - 12-entry queue of local records waiting for their turn
+   * - ``ordered_merge``
+     - holds ``next_seq``, compares both heads with it, selects the record to
+       issue
+   * - ``root_issue``
+     - one credit counter per tile, issue gate, issue register
+   * - ``broadcast_spine``
+     - forward stages A, B and C (record, configuration, reset) and return
+       stages (credits, read data)
+   * - ``ahb_slave``
+     - AHB-Lite protocol on ``hclk``
+   * - ``config_crossing``
+     - request and acknowledge handshake between ``hclk`` and ``core_clk``
+   * - ``config_registers``
+     - control, status and counters on ``core_clk``, and the configuration bus
+       to the tiles
+   * - ``reset_control``
+     - core reset synchronizer, reset stretch and port gate
+
+.. list-table:: Tile units
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Function
+   * - ``tile_input``
+     - spine input register at the west edge
+   * - ``binning_filter``
+     - eight rectangles and their enables in registers, overlap test, drop of
+       misses
+   * - ``record_fifo``
+     - four flop banks of ``ENTRIES_PER_BANK`` x 128 bits, written round-robin
+       by bank
+   * - ``engine_port``
+     - engine output register and engine credit counter
+   * - ``tile_config``
+     - configuration bus slave, region writes and read-back, tile counters
+
+Three wrappers hold the special cells. ``clock_gate`` wraps ICGx1 with its
+test enable on ``scan_en``. ``synchronizer`` is two flip-flops.
+``reset_synchronizer`` asserts asynchronously, releases synchronously and is
+bypassed by ``test_mode``. ``ENTRIES_PER_BANK`` is a parameter of the package
+``gudja_pkg``, planned at 8 and allowed from 6 to 9. Throughput holds across
+that range.
+
+Pipeline
+--------
+
+Edges are counted on ``core_clk`` from the edge at which ``fe_valid`` and
+``fe_ready`` are both high (edge 0). The root's issue decision (credit check
+across the eight tiles, sequence compare and merge select) is made in one
+cycle.
+
+.. list-table:: Forward path
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Register loaded
+   * - 0
+     - ``frontend_input`` register
+   * - 1
+     - ``local_queue`` entry, and the ``d2d_tx_`` output register
+   * - 2
+     - ``root_issue`` register
+   * - 3
+     - spine stage A, which feeds ``tile_0``, ``tile_1`` and stage B
+   * - 4
+     - spine stage B, which feeds ``tile_2`` to ``tile_5`` and stage C
+   * - 5
+     - spine stage C, which feeds ``tile_6`` and ``tile_7``
+   * - d + 1
+     - ``tile_input`` register, where d is the edge of the last spine stage
+       before the tile
+   * - d + 2
+     - filter compare register
+   * - d + 3
+     - hit and entry select register
+   * - d + 4
+     - FIFO entry written
+   * - d + 5
+     - engine output register, when the FIFO was empty and the engine port
+       held a credit
+
+A record that finds its FIFO empty and an engine credit is loaded into the
+engine output register exactly one cycle after its FIFO write. Each tile's
+latency is therefore fixed.
+
+.. list-table:: Latency by tile (edges after the ``fe_`` handshake)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Tiles
+     - ``tile_input``
+     - FIFO write
+     - ``eng_valid`` high
+   * - ``tile_0``, ``tile_1``
+     - 4
+     - 7
+     - 8
+   * - ``tile_2`` to ``tile_5``
+     - 5
+     - 8
+     - 9
+   * - ``tile_6``, ``tile_7``
+     - 6
+     - 9
+     - 10
+
+``eng_valid[k]`` is high in the cycle after the edge given, so
+``fe_to_engine_cycles`` is 10 for ``tile_7`` against its limit of 12. Inside
+the tile the latency is 4 edges from ``record_valid`` at the tile pin to
+``eng_valid``.
+
+Credit return
+~~~~~~~~~~~~~
+
+A tile returns one credit when it frees a FIFO entry (``credit_free``) and one
+when its filter drops a record (``credit_drop``), so it can return two credits
+in one cycle. Both are registered in the tile and travel the return stages of
+the spine, which carry one pair of wires per tile. Edges below are counted
+from the edge at which a FIFO entry is read into the engine output register.
+
+.. list-table:: Credit return path
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stage
+     - ``tile_6``, ``tile_7``
+     - ``tile_2`` to ``tile_5``
+     - ``tile_0``, ``tile_1``
+   * - tile credit register
+     - 1
+     - 1
+     - 1
+   * - return stage C
+     - 2
+     -
+     -
+   * - return stage B
+     - 3
+     - 2
+     -
+   * - return stage A
+     - 4
+     - 3
+     - 2
+   * - root return register
+     - 5
+     - 4
+     - 3
+   * - counter updated
+     - 6
+     - 5
+     - 4
+
+The limit is 7 cycles. A dropped record loads ``credit_drop`` at the edge
+after its select register, which is the edge at which a kept record would be
+written, and then follows the same path. Assertions in the RTL hold both
+segments of the return (tile free to credit pin, credit pin to counter).
+
+Flow control
+------------
+
+Every credit link has a sender, which counts credits, and a buffer owner,
+which grants them. Three kinds of link exist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 20 20 22
+
+   * - Link
+     - Sender
+     - Owner
+     - Credits after reset
+     - Ready level
+   * - root to ``tile_k``
+     - ``root_issue`` counter k
+     - ``tile_k`` FIFO
+     - preset to 4 x ``ENTRIES_PER_BANK`` (32)
+     - none, the tile's reset travels the spine ahead of any record
+   * - ``tile_k`` to engine k
+     - ``engine_port`` of ``tile_k``
+     - raster engine k
+     - 0
+     - ``eng_ready[k]``, driven by ``tile_k``
+   * - this die to the peer
+     - ``d2d_transmit``
+     - peer's ``d2d_receive``
+     - 0
+     - ``d2d_tx_ready`` (the peer's ``d2d_rx_ready``)
+   * - the peer to this die
+     - peer's ``d2d_transmit``
+     - ``d2d_receive``
+     - 0
+     - ``d2d_rx_ready`` (the peer's ``d2d_tx_ready``)
+
+On the engine and die-to-die links the sender starts at zero and raises its
+ready level when its logic is out of reset. The owner grants nothing while the
+sender's ready is low, and grants every free entry, one per cycle, once it has
+seen ready high. It does so again after every rise of ready, because the
+sender's counter is then zero. While its own logic is in reset, a port ignores
+valid and credit inputs.
+
+On the tile link the root's counters are preset and the tile never grants
+initial credits. A record issues only when every counter is nonzero, and the
+issue takes one credit from each of the eight counters. A counter adds
+``credit_free`` and ``credit_drop`` of its tile, so it can change by -1, 0, +1
+or +2 in one cycle. It never exceeds 4 x ``ENTRIES_PER_BANK``.
+
+On the die-to-die link the ready level travels through the flit layer in
+order with the flits. While ``d2d_rx_ready`` is low, ``d2d_receive`` is held
+empty, grants nothing and ignores ``d2d_rx_valid``, and ``d2d_transmit``
+holds its credit counter at zero. A fall of ``d2d_rx_ready`` therefore clears
+both directions of the link state that belongs to the peer. The transmit
+counter also ignores ``d2d_tx_credit`` while this die is in reset.
+
+``fe_ready`` is registered. It is high only when the local queue has room and
+the transmitter holds a peer credit, counting a record accepted at the same
+edge, because each local record goes into the local queue and out on
+``d2d_tx_`` in the same cycle.
+
+Ordered merge
+-------------
+
+``ordered_merge`` looks at two heads, the head of the local queue and the
+head of the receive buffer, and at ``next_seq``. Each cycle in which the merge
+enable (``CONTROL.merge_enable``) is set, the head whose sequence equals
+``next_seq`` issues when every tile counter is nonzero, and ``next_seq``
+increments. Local and peer records are otherwise equal. While the merge enable
+is clear, ``next_seq`` follows ``START_SEQUENCE``, nothing issues, no head is
+discarded and no stall or error is counted. Software writes the same start
+value on both dies and then sets the merge enable.
+
+A head is behind when bit 31 of (head sequence - ``next_seq``) is set, and
+ahead when that difference is nonzero with bit 31 clear. Because each stream
+arrives in ascending order, a single valid head that is ahead can still be
+waiting for a lower number on the other stream, while a behind head can never
+issue.
+
+.. list-table:: Merge decisions, one cycle, merge enable set
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - Heads
+     - Action
+     - Counted in
+   * - one head equals ``next_seq``, every counter nonzero
+     - issue it, increment ``next_seq``
+     - ``RECORDS_ISSUED``, and ``RECORDS_LOCAL`` or ``RECORDS_PEER``
+   * - both heads equal ``next_seq``, every counter nonzero
+     - issue the local record, increment ``next_seq``
+     - as above
+   * - a head equals ``next_seq``, some counter zero
+     - wait
+     - ``STALL_CREDIT``
+   * - one valid head, ahead, the other stream empty
+     - wait
+     - ``STALL_ORDER``
+   * - a valid head behind, whatever the other head
+     - discard it at the next edge
+     - ``SEQUENCE_ERRORS``, ``HEADS_DISCARDED``, ``STATUS.sequence_error``
+   * - both heads valid and ahead
+     - at the next edge, move ``next_seq`` to the nearer head
+     - ``SEQUENCE_ERRORS``, ``STATUS.sequence_error``
+
+The nearer head is the one with the smaller difference (head sequence -
+``next_seq``). When both heads are ahead by the same amount, ``next_seq`` moves
+to their common number. Discards and moves of ``next_seq`` take effect at the
+edge after the condition is seen, outside the one-cycle issue path. A head
+that is being discarded never issues, is discarded once and is counted once.
+The other head may issue in the same cycle when it matches.
+
+When both heads carry ``next_seq``, the local record issues. The peer's head
+is then behind and is discarded as an error, because a number repeated across
+the streams means that one stream is wrong. A valid head behind ``next_seq``
+is discarded even when the other head is idle. Without that rule a stale
+number with the other stream idle would wait forever and stop both dies.
+
+The checks of the merge, credits and resets in Murphi, and what they found,
+are described in :doc:`protocol_models`.
+
+Configuration
+-------------
+
+All registers that the datapath reads are on ``core_clk``. The AHB slave
+holds the address, write data and direction in registers without reset,
+raises a level request that is synchronized into ``core_clk``, and inserts
+wait states until the synchronized acknowledge returns. ``config_registers``
+decides the outcome of each access and holds one access at a time. Tile
+registers are reached over the configuration bus, which travels through spine
+stages A, B and C with the same depth per tile as the records. A tile
+registers an access in ``tile_input`` at edge T, makes a write at T + 1 and
+answers a read at T + 2. The return stages OR the answers of the tiles, and a
+tile drives zero read data when it is not answering. The register map and the
+AHB-Lite behaviour are given in :doc:`interface`.
+
+A rectangle is changed only while its bit in the tile's region enable mask is
+clear. The mask is one register, so each record sees a region either enabled
+with both of its words or disabled. To move a region between tiles, software
+enables it in the new owner before it disables it in the old one. Because the
+accesses are made one at a time and travel the spine like records, every
+record that sees the old owner disabled also sees the new owner enabled.
+
+Clock gating
+------------
+
+The ``clock_gate`` wrapper opens its ICGx1 when its logic enable, its local
+reset or the override is high, and the cell's test enable is ``scan_en``.
+Gates are used for each FIFO entry, for the rectangle and enable registers of
+each tile, and for each entry of the receive buffer and the local queue. Every
+gated register also keeps its logic enable, so an open gate never changes
+state.
+
+The gate opens while its local reset is asserted because a synchronous reset
+acts only on a clock edge, and a closed gate would leave its registers at
+their power-up values. ``CONTROL.clock_gate_override`` opens every gate and
+reaches each tile on ``config_override``. The power-virus run sets it.
+
+Resets
+------
+
+Structure
+~~~~~~~~~
+
+``core_rst_n`` enters ``reset_control``, where a ``reset_synchronizer`` of
+two flip-flops with asynchronous clear asserts at once and releases at the
+second ``core_clk`` edge after the pin rises. ``test_mode`` bypasses it. The
+synchronizer output drives a stretch counter that holds the internal core
+reset for exactly 32 ``core_clk`` edges after the synchronizer output rises.
+Every other ``core_clk`` register has a synchronous reset taken from the
+internal core reset. The internal core reset travels the spine to the tiles
+with one register per stage, so a tile's ``reset`` is the root's internal
+reset delayed by 2 edges for ``tile_0`` and ``tile_1``, 3 for ``tile_2`` to
+``tile_5`` and 4 for ``tile_6`` and ``tile_7``. The tile's reset thus runs
+ahead of any record and any configuration access.
+
+``hresetn`` enters a second ``reset_synchronizer`` on ``hclk``, whose output
+resets the AHB slave's registers synchronously. The address-phase capture, its
+pending flag and the ``ahb_readyout`` and ``ahb_resp`` registers are cleared
+only while the ``hresetn`` pin itself is sampled low on ``hclk``. AMBA
+releases ``hresetn`` synchronously to ``hclk``, so this use of the pin is safe
+on release.
+
+Port gate
+~~~~~~~~~
+
+The handshake outputs ``fe_ready``, ``d2d_tx_valid``, ``d2d_rx_credit``,
+``d2d_tx_ready``, ``eng_valid[7:0]`` and ``eng_ready[7:0]`` are ANDed after
+their registers with the port enable. The port enable is low while the
+synchronizer output is low or the internal core reset is asserted. It falls
+asynchronously with ``core_rst_n``, at power-up too, and rises at the edge at
+which the internal core reset ends. The gates for ``eng_valid[k]`` and
+``eng_ready[k]`` are placed in the port column beside ``tile_k``. While the
+port enable is low, valid and credit inputs have no effect.
+
+The port enable stays low through the stretch, not only while the
+synchronizer output is low. After a short pulse the synchronizer releases in 2
+edges, while ``tile_7`` receives its reset 4 edges after the root. A gate
+that followed the synchronizer alone would reopen while ``tile_7`` still held
+a record in its engine output register and credits in its counter. When the
+port enable rises, every tile has been in reset for at least 28 edges and its
+engine port registers are clear, so every output is low at that edge and
+rises later only from its register.
+
+A ``core_clk`` reset alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of ``core_rst_n`` without ``hresetn`` empties the datapath. From the
+assertion no port offers or accepts a transfer. The local queue, the receive
+buffer, the root issue register, the spine and every tile's FIFO and engine
+port are emptied, the root's counters are preset to 4 x
+``ENTRIES_PER_BANK``, and the engine and transmit counters are cleared. Every
+``core_clk`` register in the map returns to its reset value, so the merge
+enable is clear and the regions are disabled. ``d2d_tx_ready`` falls, so the
+peer empties its receive buffer and clears its transmit counter, and each
+``eng_ready[k]`` falls, so each engine stops granting.
+
+The AHB slave sees the core reset through a synchronized status bit. An
+access whose address phase is sampled while the status shows the core in
+reset ends with ERROR. An access that is waiting when the core enters reset
+also ends with ERROR once the status is seen. A write in flight is made
+entirely or not at all, and the reset clears the register in either case.
+
+After release the internal core reset ends 32 edges after the synchronizer
+output rises. The ready levels rise from their registers, ``tile_k``'s
+``eng_ready`` after the tile's own delayed reset, and the engines and the
+peer grant their free entries again. Software then programs the regions, the
+start sequence and the merge enable. The two dies are reset together by the
+system, and the ready levels absorb any skew between the two releases.
+
+The stretch of 32 edges covers every credit and flit still travelling when
+the root leaves reset.
+
+.. list-table:: Drains covered by the reset stretch
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Path
+     - Edges after the internal reset asserts
+   * - ``tile_7`` receives its reset
+     - 4
+   * - last credit of ``tile_7`` reaches the root's counter (4 + 6)
+     - 10
+   * - peer sees ``d2d_tx_ready`` fall (output register, flit layer 4,
+       peer input register) and stops granting
+     - about 6
+   * - last peer flit or credit arrives here (6 + peer output register,
+       flit layer 4, input register)
+     - about 12
+   * - ``hclk`` side sees the core reset status (3 ``hclk`` cycles)
+     - about 7
+
+Without the stretch a one-cycle pulse released the root 2 edges after
+assertion, while credits of ``tile_7`` were still on the way, and the root
+then held more credits than the FIFO has entries. The 32 edges, added to the
+2 of the synchronizer, give more than twice the longest drain.
+
+An ``hclk`` reset alone
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of ``hresetn`` without ``core_rst_n`` resets only the AHB slave and
+the ``hclk`` half of the crossing. Traffic keeps running and every
+configuration register keeps its value. An access that the ``core_clk`` side
+has taken is completed there (a write is made entirely) and is not
+acknowledged. An access it has not taken is never made.
+
+While the pin is low, ``ahb_readyout`` is high and ``ahb_resp`` is OKAY, and
+no transfer is captured. A transfer whose address phase is sampled at the
+first ``hclk`` edge with the pin high is captured at once, although the
+slave's internal reset is still asserted. ``ahb_readyout`` is held low for
+it until the internal reset has ended and the synchronized busy and
+acknowledge bits of the ``core_clk`` side are both low, and it is then served
+like any other transfer.
+
+Open case: assertion of ``core_rst_n`` while receivers run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port gate falls asynchronously, so when ``core_rst_n`` is asserted while
+``core_clk`` runs, the six handshake outputs fall at an arbitrary time within
+the cycle. A receiver that keeps running (a flit layer or an engine that is
+not reset with the block) can sample such an output in its setup and hold
+window. No design inside the block avoids this. Outputs that must be low
+before ``core_clk`` has run, from any power-up state and at either clock
+level, need a path from ``core_rst_n`` to the outputs that works without a
+clock edge. A running circuit can be in any of those states, so the same path
+acts when the reset is asserted mid-cycle. The mux-D scan flip-flops have no
+asynchronous reset, and a latch on the path would hold the output for up to
+half a cycle and still release it at a time set by ``core_rst_n``. The
+asynchronous gate is therefore kept, and the case stays open.
+
+The receivers must assume the following at the assertion of ``core_rst_n``.
+
+* Each gated output can fall at any time relative to ``core_clk``, and only
+  the fall is asynchronous. The first sample after the assertion can be high,
+  low or metastable. Every rise comes from a register.
+* A transfer seen in that cycle on ``eng_`` or ``d2d_tx_`` carries complete
+  data from a stable register, but the block does not count it. An engine may
+  keep such a record. The peer discards such a flit, because
+  ``d2d_tx_ready`` falls at the same moment and reaches it after the flit.
+* ``eng_ready[k]`` and ``d2d_tx_ready`` stay low for at least 32 edges, so a
+  receiver can sample them through a synchronizer and still see every fall.
+  A credit sent while ready is low is ignored, and the owner grants all of its
+  free entries again after the next rise.
+* The metastability risk is absent when the receivers are reset together with
+  the block, which is the normal system sequence for both dies.
+
+The case closes if the system launches the assertion of ``core_rst_n`` from a
+``core_clk`` register whenever ``core_clk`` runs. The gate path then becomes a
+timed path from ``core_rst_n`` through the synchronizer's clear to the output
+ports, and it needs an input budget on ``core_rst_n`` that the present limits
+do not contain.
+
+Scan
+----
+
+Every flip-flop outside the two reset synchronizers is a mux-D scan flop
+(SDFHx1), which has no asynchronous reset, so all of these registers have a
+synchronous reset. The synchronizers' flip-flops have an asynchronous clear
+and are not on a chain. ``test_mode`` bypasses both synchronizers, so the
+reset pins act directly in test. The flow swaps the flip-flops to scan flops and stitches the
+chains.
+
+.. list-table:: Chains
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Chain
+     - Ports
+     - Contents
+   * - top chain 0 and 1
+     - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - ``hclk`` flops first, then a lockup latch (DLLx1 on ``hclk``), then
+       ``core_clk`` flops, about 2,500 flops each (estimate)
+   * - ``tile_k`` chains 0 and 1
+     - ``scan_in[2k+3:2k+2]``, ``scan_out[2k+3:2k+2]``
+     - two balanced chains stitched by location in the tile flow, about 2,650
+       flops each (estimate)
+
+The lockup latch is transparent while ``hclk`` is low, so the first
+``core_clk`` flop still captures the previous bit when ``core_clk`` arrives
+later than ``hclk``. The tiles' chains are connected to the top ports without
+flattening. Each ``scan_out`` port is driven through an AND with ``scan_en``,
+so it is constant in ``func``. A chain from ``tile_7`` runs about 900 um,
+which one ``core_clk`` cycle cannot carry with a port budget, and scan outputs
+are not observed in ``func``. In ``shift`` every gate is open through its
+test enable. The scan chain map, which lists each chain's ports, length and
+flops in shift order with the lockup latch, is a hand-off view.
+
+Sizes and margins
+-----------------
+
+Buffers
+~~~~~~~
+
+Each tile's FIFO has 4 x ``ENTRIES_PER_BANK`` = 32 entries, and the root's
+counter for the tile starts at 32. The tile credit loop runs from the issue at
+edge 2 to the counter update for ``tile_7`` at edge 16 (FIFO write at 9,
+engine register at 10, credit returned 6 edges later), about 14 cycles. At one
+record per cycle the root needs 14 credits per tile, so 32 credits hold full
+rate and leave 18 entries to absorb engine stalls. Across the allowed range of
+6 to 9 entries per bank the FIFO has 24 to 36 entries, all above 14.
+
+The flit layer adds at most 4 cycles each way between the boundary registers
+of the two dies. The die-to-die credit loop is the block's own 8 cycles
+(registers on both dies) plus 4 + 4 in the flit layer, 16 cycles. When one die
+supplies every record, its peer needs 16 credits in flight for one record per
+cycle. The receive buffer has 20 entries, which holds full rate up to a flit
+latency of (20 - 8) / 2 = 6 cycles each way.
+
+The local queue holds local records while the merge waits for the peer's
+lower-numbered records. Those take the flit latency plus 4 cycles of boundary
+and buffer registers to arrive, 4 + 4 = 8 cycles. The queue has 12 entries,
+which keeps the hand-over between batches free of idle cycles up to a flit
+latency of 12 - 4 = 8 cycles, so the receive buffer sets the tolerance of the
+link. The testbench's peer model uses 4 cycles each way.
+
+Tile outline
+~~~~~~~~~~~~
+
+.. list-table:: Tile estimates
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Figure (estimate)
+   * - cells
+     - 26,000, about 5,300 of them flip-flops
+   * - FIFO storage
+     - 32 x 128 = 4,096 flip-flops
+   * - cell area after repair
+     - about 4,100 um2
+   * - core area at 58% utilization
+     - 4,100 / 0.58 = about 7,070 um2
+   * - outline at 1:1.6
+     - w x 1.6 w = 7,070 um2 gives w = 66.5 um, so about 67 um wide (east-west)
+       by 107 um tall (north-south)
+
+Strip
+~~~~~
+
+.. list-table:: Top estimates
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Figure (estimate)
+   * - top's own cells
+     - about 16,000 with the 20-entry receive buffer and 12-entry queue (14,000
+       in the requirements), about 5,000 flip-flops
+   * - placed cells
+     - about 222,000
+   * - width
+     - spine column 8 um + tile 67 um + port column 5 um = 80 um
+   * - length
+     - root region 70 um + 8 x 107 um + 8 channels of 5 um = 966 um, about
+       970 um
+   * - aspect
+     - 970 / 80 = about 12:1
+   * - spine tracks on M7
+     - 177 forward and 49 return signals, 226 x 0.064 um = about 14.5 um at
+       full use of the M7 pitch
+
+Floorplan
+---------
+
+The tile has its spine, configuration, credit, reset, clock and scan pins on
+the west edge and its engine pins on the east edge, on M4 and M6. The record
+moves from west to east. The input register and the filter fill the west
+third, the four FIFO banks stand as four north-south bands in the middle, and
+the read multiplexer and engine register sit in the east. Signals use M1 to
+M6.
+
+The top runs from south to north. The root region (about 70 um) holds the
+root units, with every die port, the AHB slave and the scan ports on the south
+edge. ``tile_0`` to ``tile_7`` follow in one column with channels of 5 um
+(10 um at most). A spine column of about 8 um on the west side holds the spine
+stages, repeaters and the clock trunk. A port column of about 5 um on the east
+side holds the buffers and port gates for the engine ports, whose pins sit on
+the east edge level with their tile. Channels hold no cells. Rows in the
+narrow columns get taps placed by the project's script. The spine's long wires
+use M7 over a band on the west side of the tiles. Signals use M1 to M7.
+
+Clocking
+--------
+
+``core_clk`` and ``hclk`` enter at the south edge. ``core_clk`` is built as a
+trunk up the spine column with a branch to each tile's clock pin and to each
+spine stage. Each tile has its own tree of roughly 200 ps (estimate) behind
+its pin, so the top balances the tiles' registers rather than their pins. Each
+tile's pin is driven earlier by that tile's insertion delay, taken from its
+timing model at each corner. ``hclk`` drives only the AHB slave and the
+``hclk`` half of the crossing in the root region.
+
+The skew limits are 80 ps inside a tile and 100 ps across the hierarchy. The
+design budget is 60 ps inside the tile and 40 ps for aligning the tiles' mean
+arrivals with the top's registers. The two budgets add up to the hierarchy
+limit, so the project's flat timing, which measures both, decides.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 50 35
+
+   * - Level
+     - Grid
+     - Pins or sources
+   * - tile
+     - M1 and M2 rails, M5 straps, M6 straps across the full width, denser
+       over the FIFO bands
+     - the M6 straps are the tile's power pins
+   * - top
+     - M8 horizontal and M9 vertical mesh over the strip, at most 2 um wide,
+       and M7 straps over the tiles onto their M6 pins, kept out of the spine
+       band
+     - VDD and VSS bumps at 50 um pitch in two columns
+
+The bumps alternate rail in each row, so each rail has one bump every 50 um
+along the strip, about 19 per rail. The bumps are not drawn in the block,
+because the kit allows M9 only up to 2 um wide. Each bump lands on the M9
+straps of its rail under a 16 um footprint, and those strap segments are the
+feed points in the top's power configuration. The tile's own IR analysis is
+fed where the top's M7 straps land on its M6 pins, not along the whole of each
+pin, so that the run of M6 under the spine band counts in the tile's share.
+
+The first estimate of the virus power is 130 mW at TT, about 13 mW per tile
+and 1.7 W/mm2. At 0.7 V this is about 186 mA, about 10 mA per bump (all
+estimates).
+
+Static drop is linear in current, so the limit of 3% per rail at 1.25 times
+the virus power is 3% / 1.25 = 2.4% at the virus power. The tile's share is
+0.5% and the share from the bumps to the tile pins is 1.9%. These two figures
+are the locked limits of the two levels. The drops add, so the worst cell in
+any tile placement is within 2.4% at the virus power when both levels meet
+their shares. The per-placement IR report gives the worst drop per rail
+scaled to 1.25 times the virus power.
+
+Timing budgets
+--------------
+
+The top's port budgets are taken relative to the mean clock arrival of the
+top's registers.
+
+.. list-table:: Top port budgets in ``func``
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Input delay
+     - Output delay
+   * - ``fe_*``
+     - 425 ps
+     - 425 ps
+   * - ``d2d_*``
+     - 380 ps
+     - 380 ps
+   * - ``eng_*``
+     - 470 ps
+     - 470 ps
+   * - ``ahb_*``
+     - 900 ps
+     - 1.0 ns
+
+Every port has 4 ns in ``shift``. Scan ports have no budget in ``func``, where
+their inputs reach nothing and their outputs are constant. Drivers are
+BUFx4_ASAP7_75t_L and loads are 10 fF. Crossings and asynchronous inputs are
+bounded by 0.943 ns.
+
+The tile's port budgets are derived from the top's paths beyond each tile pin
+and are kept in the tile's own configuration, which is not locked. The tile's
+clock pin leads the top's registers by the tile's insertion delay t_ins, and
+t_top is the top's part of the path at the same corner (maximum at SS, minimum
+at FF), measured in the top's placement.
+
+.. list-table:: Tile port budgets, relative to the tile's clock pin
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Tile ports
+     - t_top
+     - Budget
+   * - spine inputs (``record_*``, ``config_*``, ``reset``)
+     - clock to output of the last spine stage and the wire to the pin
+     - input delay t_ins + t_top
+   * - return outputs (``credit_*``, ``config_rvalid``, ``config_rdata``)
+     - wire from the pin and setup of the first return stage
+     - output delay t_top - t_ins
+   * - ``eng_valid``, ``eng_data``, ``eng_ready``
+     - port column buffers and port gate to the top port
+     - output delay 470 ps + t_top - t_ins
+   * - ``eng_credit``
+     - top port through the port column to the pin
+     - input delay t_ins + 470 ps + t_top
+
+Every tile port has 4 ns in ``shift``, as at the top. LVT is the base flavour
+for flip-flops and clock buffers, and SLVT stays at or below 28% of cells at
+each level.
+
+Verification
+------------
+
+The specification and a reference model come before the RTL, and the
+self-checking testbench of the top is written from this specification. The
+testbench sees only the ports.
+
+.. list-table:: Figures printed by the testbench
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Figure
+     - Definition
+     - Limit
+   * - ``delivery_rate_pct``
+     - records leaving the least-served engine port per cycle, times 100,
+       over the window after fill, with engines that never stall
+       (``test=power_virus_workload`` only)
+     - at least 99.5
+   * - ``fe_to_engine_cycles``
+     - an uncontended local record from its ``fe_`` handshake to
+       ``eng_valid[7]`` (``test=latency`` only)
+     - at most 12
+
+In the power-virus run both die streams together fill every ``core_clk``
+cycle, every record lands in every region, the payload toggles as much as it
+can, the engines drain without stalls and the clock-gate override is set. It
+runs for at most 50,000 cycles and its activity drives the IR analysis. The
+latency run also measures the credit loop at the ports and reports the credit
+return against its limit of 7 from the per-tile latencies above.
