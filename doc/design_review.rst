@@ -1,0 +1,191 @@
+Gudja-PD design review
+======================
+
+The plan was reviewed before any design work, against the requirements and
+the plan alone. Every finding was shown with a concrete failing case, and the
+plan was fixed as stated below. DR-16 to DR-19 come from a second reading of
+the fixed plan. The last column names the testbench run (``+test=``) or check
+that covers each fix. The flat timing script, the IR report and the sign-off
+layout checks run on routed databases, so they cover their rows once both
+levels are routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - The flit-layer latency was not stated. At 6 cycles each way a 16-entry
+       receive buffer ran at 80% when one die supplied every record, and an
+       8-entry local queue idled 2(L - 4) cycles at each batch hand-over (94%
+       at L = 6).
+     - The flit layer adds at most 4 cycles each way. The receive buffer has
+       20 entries and the local queue 12. The peer model uses 4 cycles with
+       batched and alternating streams.
+     - ``random_traffic`` (seed 1 batch splits, seed 2 alternating),
+       ``power_virus_workload``
+   * - DR-2
+     - serious
+     - ``next_seq`` took the start value only at reset, before software had
+       written it. Both heads then carried the written start value, nothing
+       matched and both dies stopped.
+     - ``START_SEQUENCE`` is a register of its own, and ``next_seq`` follows
+       it while the merge enable is clear.
+     - ``registers``, ``random_traffic`` (nonzero start value)
+   * - DR-3
+     - serious
+     - ``tile_7`` leaves reset 3 to 4 cycles after the root, so an engine
+       granting from its first cycle after reset lost those credits. An
+       engine of depth 4 or less never credited ``tile_7`` and both dies
+       stopped. The same held across the flit layer.
+     - Every credit link has a ready level, and the owner grants only after
+       it has seen ready high.
+     - ``core_reset``, ``short_core_reset``, Murphi models (``make model``)
+   * - DR-4
+     - minor
+     - With preset root counters and a tile that also granted its depth, the
+       root held twice the credits and overwrote unread FIFO entries.
+     - The root is preset and the tile never grants initial credits.
+     - ``random_traffic``, counter assertion in the RTL, Murphi models
+   * - DR-5
+     - minor
+     - A rectangle spans two words. Between the two writes a moved region
+       covered only part of the boxes, and records were dropped by both
+       tiles.
+     - A rectangle changes only while its enable bit is clear, and a region
+       moves by enabling the new owner before disabling the old one.
+     - ``region_move``
+   * - DR-6
+     - serious
+     - A lost, repeated or stale number left both heads valid with neither
+       equal to ``next_seq``. The merge waited forever and both dies stopped.
+       Two heads carrying ``next_seq`` had no winner.
+     - Both heads valid with no match is an error, counted, latched and
+       resolved at the next edge. A behind head is discarded, else
+       ``next_seq`` moves to the nearer head. A tie issues the local record.
+     - ``sequence_errors``, Murphi models
+   * - DR-7
+     - serious
+     - After ``hresetn`` alone during a read of ``tile_7``, the next write
+       was acknowledged by the old access and ended OKAY without being made.
+       A short core reset while the request was high made the access and
+       still answered ERROR.
+     - The core side takes a request only on a rising edge seen after its
+       reset, copies the access when it takes it and abandons one whose
+       request falls. After ``hresetn`` the slave waits for busy and
+       acknowledge to be low.
+     - ``ahb_reset``, ``short_core_reset``
+   * - DR-8
+     - serious
+     - Registered handshake outputs stayed high after reset was asserted.
+       ``fe_ready`` completed a transfer at the edge that reset the input
+       register, ``tile_7`` traded on its engine port for 4 cycles, and
+       outputs were unknown at power-up.
+     - Handshake outputs are gated after their registers by the
+       asynchronously asserted reset, and handshake inputs are ignored
+       behind it.
+     - ``core_reset``, four-state reset simulation
+   * - DR-9
+     - serious
+     - After a core reset alone the engine port counters restarted at zero
+       while the engines never granted again, and both dies stopped. A flit
+       or credit in the flit layer across a two-die reset was taken after
+       reset.
+     - The ready levels of DR-3. The owner grants every free entry at each
+       rise of ready, and a falling peer ready clears the link state.
+     - ``core_reset``, Murphi models
+   * - DR-10
+     - serious
+     - A gated register whose enable was low in reset never saw an edge. The
+       region enable mask came up random and a tile kept records for regions
+       that were never enabled.
+     - ``clock_gate`` opens while its local reset is asserted.
+     - four-state reset simulation, ``registers`` (reset values)
+   * - DR-11
+     - serious
+     - The trunk was balanced at the tiles' pins with about 200 ps of tile
+       tree behind them, giving about 200 ps of flat skew against 100 ps and
+       hold padding on every spine pin at FF. ``tile_7``'s scan output had a
+       900 um path in ``func``.
+     - Each tile pin is driven earlier by its insertion delay. Budgets are
+       60 ps in the tile and 40 ps alignment. ``scan_out`` is ANDed with
+       ``scan_en`` and has no ``func`` budget.
+     - flat timing script, sign-off timing, scan shift simulation
+   * - DR-12
+     - serious
+     - Bump pads were drawn as 16 um squares on M9, where the kit allows at
+       most 2 um, and every pad broke DRC.
+     - Bumps are not drawn. Feed points are the M9 strap segments of each
+       rail under a 16 um footprint, and M8 and M9 stay at 2 um or less.
+     - sign-off DRC of the top, IR report
+   * - DR-13
+     - serious
+     - The spine band keeps the top's M7 straps off the west of the tiles.
+       The drop along about 14 um of M6 there (about 0.26%) was counted by
+       neither level, and the worst cell reached 3.3% at 1.25 times the
+       virus power.
+     - The tile's IR analysis is fed only where the top's M7 straps land, so
+       its 0.5% includes this run.
+     - IR report of each tile placement
+   * - DR-14
+     - serious
+     - The latency and credit goals counted FIFO writes and the root's
+       counter, which a testbench at the ports cannot see. The cell limit let
+       the size check pass at three times the estimate.
+     - Figures are measured at the ports (``delivery_rate_pct``,
+       ``fe_to_engine_cycles`` at most 12). The credit return is held by RTL
+       assertions and reported by the latency run. The cell figure is four
+       thirds of the estimate.
+     - ``power_virus_workload``, ``latency``
+   * - DR-15
+     - serious
+     - With every input registered first, ``ahb_readyout`` fell one cycle
+       after the address phase, when the master had already taken
+       ``ahb_rdata``.
+     - The ``ahb_readyout`` and ``ahb_resp`` registers are loaded from a
+       decode of the live address-phase inputs.
+     - ``registers``, ``ahb_reset``
+   * - DR-16
+     - serious
+     - A transfer in the first cycles after ``hresetn`` rose was accepted and
+       lost, because the slave's internal reset comes through a synchronizer
+       and was still asserted.
+     - The address-phase capture and its pending flag are cleared only while
+       the ``hresetn`` pin is low. ``ahb_readyout`` stays low for a captured
+       transfer until the internal reset ends, and the transfer is then
+       served.
+     - ``ahb_reset`` (access in the first cycle after ``hresetn`` rises)
+   * - DR-17
+     - serious
+     - A one-cycle core reset released the root while ``tile_7`` was still
+       returning credits, so the root held more credits than the FIFO has
+       entries. Die-to-die credits in flight did the same.
+     - The internal core reset is held for 32 edges after the synchronized
+       release, more than twice the longest drain.
+     - ``short_core_reset``, Murphi models
+   * - DR-18
+     - serious
+     - A repeated number with the other stream idle left a single stale head
+       that never matched, and both dies stopped.
+     - Every valid head behind ``next_seq`` is discarded and counted, whether
+       or not the other head is valid.
+     - ``sequence_errors``, Murphi models
+   * - DR-19
+     - serious, open
+     - The asynchronous port gate of DR-8 changes handshake outputs at any
+       time relative to the clock of receivers that keep running (flit layer,
+       engines), which can then sample them in their setup and hold window.
+     - No design inside the block meets both this and DR-8, so the gate is
+       kept. It now stays low through the reset stretch. The receivers'
+       assumptions are stated in the specification.
+     - ``core_reset``, four-state reset simulation
+
+DR-19 remains open. The argument and the rules for the receivers are in
+:doc:`specification`, section Resets. The case closes if the system launches
+the assertion of ``core_rst_n`` from a ``core_clk`` register, which turns the
+gate into a timed path with an input budget on ``core_rst_n``.
