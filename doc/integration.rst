@@ -30,7 +30,8 @@ enter at the south edge. The front end, the flit layer's boundary registers
 and the raster engines' port registers are on this die's ``core_clk``. Port
 budgets are relative to the mean clock arrival at the block's registers, so
 the chip's clock tree balances its own registers against that arrival, using
-the insertion delay found by timing the top's netlist and SPEF. No port is on a divided clock.
+the insertion delay found by timing the top's netlist and SPEF. No port is on
+a divided clock.
 In ``shift`` both clocks run at 10 ns in phase, with ``scan_en`` and
 ``test_mode`` high.
 

@@ -37,8 +37,8 @@ are specified in :doc:`interface`.
    * - Uncertainty
      - 28 ps setup, 8 ps hold
    * - Throughput
-     - one record per ``core_clk`` cycle to all eight tiles, shared by the two
-       die streams (``delivery_rate_pct`` at least 99.5)
+     - one record per ``core_clk`` cycle to all eight tiles, from both die
+       streams together (``delivery_rate_pct`` at least 99.5)
    * - Forward latency
      - at most 11 cycles from the ``fe_`` handshake to the FIFO write in the
        farthest tile, 12 to ``eng_valid`` (``fe_to_engine_cycles``)
@@ -558,7 +558,9 @@ window. No design inside the block avoids this. Outputs that must be low
 before ``core_clk`` has run, from any power-up state and at either clock
 level, need a path from ``core_rst_n`` to the outputs that works without a
 clock edge. A running circuit can be in any of those states, so the same path
-acts when the reset is asserted mid-cycle. The mux-D scan flip-flops have no
+acts when the reset is asserted mid-cycle. A flag that records whether the
+clock has run would need its own power-up value from ``core_rst_n`` and would
+be cleared by the same assertion. The mux-D scan flip-flops have no
 asynchronous reset, and a latch on the path would hold the output for up to
 half a cycle and still release it at a time set by ``core_rst_n``. The
 asynchronous gate is therefore kept, and the case stays open.
@@ -570,8 +572,10 @@ The receivers must assume the following at the assertion of ``core_rst_n``.
   low or metastable. Every rise comes from a register.
 * A transfer seen in that cycle on ``eng_`` or ``d2d_tx_`` carries complete
   data from a stable register, but the block does not count it. An engine may
-  keep such a record. The peer discards such a flit, because
-  ``d2d_tx_ready`` falls at the same moment and reaches it after the flit.
+  keep such a record. The peer treats such a flit like any flit sent just
+  before the reset, so it is either issued before the fall of
+  ``d2d_tx_ready`` reaches the peer or emptied with the peer's receive
+  buffer.
 * ``eng_ready[k]`` and ``d2d_tx_ready`` stay low for at least 32 edges, so a
   receiver can sample them through a synchronizer and still see every fall.
   A credit sent while ready is low is ignored, and the owner grants all of its
@@ -592,8 +596,8 @@ Every flip-flop outside the two reset synchronizers is a mux-D scan flop
 (SDFHx1), which has no asynchronous reset, so all of these registers have a
 synchronous reset. The synchronizers' flip-flops have an asynchronous clear
 and are not on a chain. ``test_mode`` bypasses both synchronizers, so the
-reset pins act directly in test. The flow swaps the flip-flops to scan flops and stitches the
-chains.
+reset pins act directly in test. The flow swaps the flip-flops to scan flops
+and stitches the chains.
 
 .. list-table:: Chains
    :header-rows: 1
@@ -804,9 +808,9 @@ bounded by 0.943 ns.
 
 The tile's port budgets are derived from the top's paths beyond each tile pin
 and are kept in the tile's own configuration, which is not locked. The tile's
-clock pin leads the top's registers by the tile's insertion delay t_ins, and
-t_top is the top's part of the path at the same corner (maximum at SS, minimum
-at FF), measured in the top's placement.
+clock pin is driven earlier than the top's registers by the tile's insertion
+delay t_ins. t_top is the top's part of the path at the same corner (maximum
+at SS, minimum at FF), measured in the top's placement.
 
 .. list-table:: Tile port budgets, relative to the tile's clock pin
    :header-rows: 1
