@@ -5,14 +5,15 @@ Ports
 -----
 
 Every input goes straight into a register and every output comes straight
-from a register. There are two exceptions. The ``ahb_readyout`` and
+from a register, with three exceptions. The ``ahb_readyout`` and
 ``ahb_resp`` registers are loaded from a decode of the live address-phase
 inputs, so that the first wait state or ERROR cycle is on time. The handshake
 outputs ``fe_ready``, ``d2d_tx_valid``, ``d2d_rx_credit``, ``d2d_tx_ready``,
 ``eng_valid`` and ``eng_ready`` are ANDed after their registers with the port
 enable, which falls asynchronously with ``core_rst_n`` (see
-:doc:`specification`, section Resets). All ports except the ``ahb_`` group,
-``hclk`` and ``hresetn`` belong to ``core_clk``.
+:doc:`specification`, section Resets). The ``ahb_`` ports belong to
+``hclk``, and the record, credit and ready ports to ``core_clk``.
+Each ``scan_out`` port is the end of its chain ANDed with ``scan_en``.
 
 Top level (``gudja_pd``)
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -756,8 +756,8 @@ Power
      - VDD and VSS bumps at 50 um pitch in two columns
 
 The bumps alternate rail in each row, so each rail has one bump every 50 um
-along the strip, about 19 per rail. The bumps are not drawn in the block,
-because the kit allows M9 only up to 2 um wide. Each bump lands on the M9
+along the strip, about 19 per rail (estimate). The bumps are not drawn in the
+block, because the kit allows M9 only up to 2 um wide. Each bump lands on the M9
 straps of its rail under a 16 um footprint, and those strap segments are the
 feed points in the top's power configuration. The tile's own IR analysis is
 fed where the top's M7 straps land on its M6 pins, not along the whole of each
