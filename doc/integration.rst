@@ -45,7 +45,7 @@ the minimum pulse width of the synchronizer's clear pin in the Liberty views.
 ``hresetn`` is released synchronously to ``hclk``, as AMBA requires.
 ``core_rst_n`` may be released at any time, and the two dies may release it
 in either order with any skew, because the ready levels absorb it. The
-internal core reset ends 32 ``core_clk`` edges after the synchronizer
+internal core reset ends 33 ``core_clk`` edges after the synchronizer
 releases.
 
 After the release, software on each die writes the rectangles and region

@@ -371,16 +371,16 @@ every edge below can be one later.
      - After edge
    * - synchronizer output high
      - e2
-   * - internal core reset ends, port enable high
-     - e34
-   * - ``d2d_tx_ready`` high
+   * - internal core reset ends
      - e35
+   * - port enable high, ``d2d_tx_ready`` high
+     - e36
    * - ``eng_ready[0]``, ``eng_ready[1]`` high
-     - e37
-   * - ``eng_ready[2]`` to ``eng_ready[5]`` high
      - e38
-   * - ``eng_ready[6]``, ``eng_ready[7]`` high
+   * - ``eng_ready[2]`` to ``eng_ready[5]`` high
      - e39
+   * - ``eng_ready[6]``, ``eng_ready[7]`` high
+     - e40
    * - ``fe_ready`` high
      - after the peer's first credit arrives
 
@@ -461,17 +461,16 @@ ERROR in these cases.
 
 A write to a read-only register is ignored and ends OKAY. When the
 acknowledge and the core reset status are seen in the same cycle, the
-response is ERROR, because the reset has cleared the register that the access
-used.
+response is OKAY, because the access was made before the reset.
 
 Accesses around resets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The slave sees the core reset through the internal core reset, registered on
-``core_clk`` and synchronized into ``hclk`` by two flip-flops. An access
-whose address phase is sampled before e34 of the release table above ends
-with ERROR. An access sampled at the third ``hclk`` edge after e34 or later is
-served. Between the two, either outcome can occur. At the assertion of
+The slave sees the core reset through a copy of the internal core reset,
+registered on ``core_clk`` (low after e36 of the release table above) and
+synchronized into ``hclk`` by two flip-flops. An access whose address phase
+is sampled before e36 ends with ERROR. An access sampled at the third
+``hclk`` edge after e36 or later is served. Between the two, either outcome can occur. At the assertion of
 ``core_rst_n``, an access whose acknowledge has already been seen ends OKAY,
 and every other access ends with ERROR.
 

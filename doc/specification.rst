@@ -440,8 +440,9 @@ Structure
 ``core_rst_n`` enters ``reset_control``, where a ``reset_synchronizer`` of
 two flip-flops with asynchronous clear asserts at once and releases at the
 second ``core_clk`` edge after the pin rises. ``test_mode`` bypasses it. The
-synchronizer output drives a stretch counter that holds the internal core
-reset for exactly 32 ``core_clk`` edges after the synchronizer output rises.
+synchronizer output drives a stretch counter, and the internal core reset
+falls at the 33rd ``core_clk`` edge after the synchronizer output rises, so
+every register sees it for at least 32 edges after the synchronized release.
 Every other ``core_clk`` register has a synchronous reset taken from the
 internal core reset. The internal core reset travels the spine to the tiles
 with one register per stage, so a tile's ``reset`` is the root's internal
@@ -463,8 +464,8 @@ The handshake outputs ``fe_ready``, ``d2d_tx_valid``, ``d2d_rx_credit``,
 ``d2d_tx_ready``, ``eng_valid[7:0]`` and ``eng_ready[7:0]`` are ANDed after
 their registers with the port enable. The port enable is low while the
 synchronizer output is low or the internal core reset is asserted. It falls
-asynchronously with ``core_rst_n``, at power-up too, and rises at the edge at
-which the internal core reset ends. The gates for ``eng_valid[k]`` and
+asynchronously with ``core_rst_n``, at power-up too, and rises from a
+register one edge after the internal core reset ends. The gates for ``eng_valid[k]`` and
 ``eng_ready[k]`` are placed in the port column beside ``tile_k``. While the
 port enable is low, valid and credit inputs have no effect.
 
@@ -496,14 +497,14 @@ reset ends with ERROR. An access that is waiting when the core enters reset
 also ends with ERROR once the status is seen. A write in flight is made
 entirely or not at all, and the reset clears the register in either case.
 
-After release the internal core reset ends 32 edges after the synchronizer
+After release the internal core reset ends 33 edges after the synchronizer
 output rises. The ready levels rise from their registers, ``tile_k``'s
 ``eng_ready`` after the tile's own delayed reset, and the engines and the
 peer grant their free entries again. Software then programs the regions, the
 start sequence and the merge enable. The two dies are reset together by the
 system, and the ready levels absorb any skew between the two releases.
 
-The stretch of 32 edges covers every credit and flit still travelling when
+The stretch covers every credit and flit still travelling when
 the root leaves reset.
 
 .. list-table:: Drains covered by the reset stretch
@@ -527,8 +528,9 @@ the root leaves reset.
 
 Without the stretch a one-cycle pulse released the root 2 edges after
 assertion, while credits of ``tile_7`` were still on the way, and the root
-then held more credits than the FIFO has entries. The 32 edges, added to the
-2 of the synchronizer, give more than twice the longest drain.
+then held more credits than the FIFO has entries. The stretch of at least
+32 edges, added to the 2 of the synchronizer, gives more than twice the
+longest drain.
 
 An ``hclk`` reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~
