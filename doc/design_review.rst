@@ -165,8 +165,8 @@ levels are routed.
      - A one-cycle core reset released the root while ``tile_7`` was still
        returning credits, so the root held more credits than the FIFO has
        entries. Die-to-die credits in flight did the same.
-     - The internal core reset is held for at least 32 edges after the synchronized
-       release, more than twice the longest drain.
+     - The internal core reset is held for at least 32 edges after the
+       synchronized release, more than twice the longest drain.
      - ``short_core_reset``, Murphi models
    * - DR-18
      - serious

@@ -468,11 +468,11 @@ Accesses around resets
 
 The slave sees the core reset through a copy of the internal core reset,
 registered on ``core_clk`` (low after e36 of the release table above) and
-synchronized into ``hclk`` by two flip-flops. An access whose address phase
-is sampled before e36 ends with ERROR. An access sampled at the third
-``hclk`` edge after e36 or later is served. Between the two, either outcome can occur. At the assertion of
-``core_rst_n``, an access whose acknowledge has already been seen ends OKAY,
-and every other access ends with ERROR.
+synchronized into ``hclk`` by two flip-flops. An access whose address phase is
+sampled before e36 ends with ERROR. An access sampled at the third ``hclk``
+edge after e36 or later is served. Between the two, either outcome can occur.
+At the assertion of ``core_rst_n``, an access whose acknowledge has already
+been seen ends OKAY, and every other access ends with ERROR.
 
 While the ``hresetn`` pin is sampled low, ``ahb_readyout`` is high,
 ``ahb_resp`` is OKAY and no transfer is captured. A transfer whose address

@@ -464,8 +464,8 @@ The handshake outputs ``fe_ready``, ``d2d_tx_valid``, ``d2d_rx_credit``,
 ``d2d_tx_ready``, ``eng_valid[7:0]`` and ``eng_ready[7:0]`` are ANDed after
 their registers with the port enable. The port enable is low while the
 synchronizer output is low or the internal core reset is asserted. It falls
-asynchronously with ``core_rst_n``, at power-up too, and rises from a
-register one edge after the internal core reset ends. The gates for ``eng_valid[k]`` and
+asynchronously with ``core_rst_n``, at power-up too, and rises from a register
+one edge after the internal core reset ends. The gates for ``eng_valid[k]`` and
 ``eng_ready[k]`` are placed in the port column beside ``tile_k``. While the
 port enable is low, valid and credit inputs have no effect.
 
@@ -759,11 +759,11 @@ Power
 
 The bumps alternate rail in each row, so each rail has one bump every 50 um
 along the strip, about 19 per rail (estimate). The bumps are not drawn in the
-block, because the kit allows M9 only up to 2 um wide. Each bump lands on the M9
-straps of its rail under a 16 um footprint, and those strap segments are the
-feed points in the top's power configuration. The tile's own IR analysis is
-fed where the top's M7 straps land on its M6 pins, not along the whole of each
-pin, so that the run of M6 under the spine band counts in the tile's share.
+block, because the kit allows M9 only up to 2 um wide. Each bump lands on the
+M9 straps of its rail under a 16 um footprint, and those strap segments are the
+feed points in the top's power configuration. The tile's own IR analysis is fed
+where the top's M7 straps land on its M6 pins, not along the whole of each pin,
+so that the run of M6 under the spine band counts in the tile's share.
 
 The first estimate of the virus power is 130 mW at TT, about 13 mW per tile
 and 1.7 W/mm2. At 0.7 V this is about 186 mA, about 10 mA per bump (all
