@@ -1,0 +1,79 @@
+module engine_port
+  import gudja_pkg::*;
+#(
+  parameter int CREDIT_WIDTH = 8
+) (
+  input  logic    clock,
+  input  logic    reset,
+  input  logic    fifo_not_empty,
+  input  record_t fifo_read_data,
+  output logic    fifo_read,
+  output logic    credit_free,
+  output logic    eng_valid,
+  output record_t eng_data,
+  output logic    eng_ready,
+  input  logic    eng_credit
+);
+
+  // credit input, cleared in reset
+  logic credit_pulse;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      credit_pulse <= 1'b0;
+    end else begin
+      credit_pulse <= eng_credit;
+    end
+  end
+
+  // engine credits
+  logic [CREDIT_WIDTH-1:0] credits;
+  logic [CREDIT_WIDTH-1:0] credits_next;
+  logic credit_held;
+
+  assign fifo_read = fifo_not_empty & credit_held;
+  assign credits_next = credits + CREDIT_WIDTH'(credit_pulse) - CREDIT_WIDTH'(fifo_read);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      credits <= '0;
+      credit_held <= 1'b0;
+    end else begin
+      credits <= credits_next;
+      credit_held <= credits_next != '0;
+    end
+  end
+
+  // engine output register
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      eng_valid <= 1'b0;
+    end else begin
+      eng_valid <= fifo_read;
+    end
+  end
+
+  // loaded without an enable, because the word at the read position changes only when it is written
+  always_ff @(posedge clock) begin
+    eng_data <= fifo_read_data;
+  end
+
+  // freed entry, one edge after the read
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      credit_free <= 1'b0;
+    end else begin
+      credit_free <= eng_valid;
+    end
+  end
+
+  // ready level
+  always_ff @(posedge clock) begin
+    eng_ready <= ~reset;
+  end
+
+  // a read loads the engine register at the next edge, and its credit leaves one edge later
+  credit_after_read : assert property (@(posedge clock) disable iff (reset) credit_free == $past(fifo_read, 2));
+  credit_overflow : assert property (@(posedge clock) disable iff (reset) !(credit_pulse & ~fifo_read) || ~&credits);
+
+endmodule
