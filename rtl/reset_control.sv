@@ -1,0 +1,51 @@
+module reset_control
+  import gudja_pkg::*;
+(
+  input  logic core_clk,
+  input  logic core_rst_n,
+  input  logic test_mode,
+  output logic core_reset,
+  output logic port_reset_n,
+  output logic ports_open
+);
+
+  // pin synchronizer
+  reset_synchronizer core_synchronizer (
+    .clock       (core_clk),
+    .reset_in_n  (core_rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (port_reset_n)
+  );
+
+  // stretch after the synchronized release, so that a short pulse still drains the tiles and the flit layer and is seen on hclk
+  localparam int STRETCH_WIDTH = $clog2(RESET_STRETCH_CYCLES);
+
+  logic [STRETCH_WIDTH-1:0] stretch_count;
+  logic stretch_done;
+
+  assign stretch_done = stretch_count == STRETCH_WIDTH'(RESET_STRETCH_CYCLES - 1);
+
+  always_ff @(posedge core_clk) begin
+    if (!port_reset_n) begin
+      stretch_count <= '0;
+      core_reset <= 1'b1;
+    end else begin
+      if (!stretch_done) begin
+        stretch_count <= stretch_count + 1'b1;
+      end
+      core_reset <= !stretch_done;
+    end
+  end
+
+  // handshake port gate, opened at the edge at which the internal reset ends
+  always_ff @(posedge core_clk) begin
+    if (!port_reset_n) begin
+      ports_open <= 1'b0;
+    end else begin
+      ports_open <= stretch_done;
+    end
+  end
+
+  gate_follows_reset : assert property (@(posedge core_clk) disable iff (!port_reset_n) ports_open == !core_reset);
+
+endmodule
