@@ -49,14 +49,16 @@ module tile_config
 
   // read-back select
   logic read_request;
+  logic [$clog2(RECTANGLE_WORDS)-1:0] rectangle_index;
   logic [CONFIG_DATA_WIDTH-1:0] read_word;
 
   assign read_request = access_valid & ~access_write;
+  assign rectangle_index = access_addr[$clog2(RECTANGLE_WORDS)-1:0];
 
   always_comb begin
     read_word = '0;
     if (access_addr < CONFIG_ADDR_WIDTH'(RECTANGLE_WORDS)) begin
-      read_word = rectangle_word[access_addr[$clog2(RECTANGLE_WORDS)-1:0]];
+      read_word = rectangle_word[rectangle_index];
     end else if (access_addr == REGION_ENABLE_WORD) begin
       read_word = CONFIG_DATA_WIDTH'(region_enable);
     end else if (access_addr == RECORDS_WRITTEN_WORD) begin
