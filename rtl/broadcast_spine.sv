@@ -2,7 +2,7 @@ module broadcast_spine
   import gudja_pkg::*;
 (
   input  logic                         clock,
-  input  logic                         port_reset_n,
+  input  logic                         synchronized_reset_n,
   input  logic                         reset,
   input  logic                         ports_open,
   input  logic                         record_valid,
@@ -132,7 +132,7 @@ module broadcast_spine
 
   // port gates close with the synchronized pin at the first edge, and open stage by stage after the root
   always_ff @(posedge clock) begin
-    if (!port_reset_n) begin
+    if (!synchronized_reset_n) begin
       a_open <= 1'b0;
       b_open <= 1'b0;
       c_open <= 1'b0;

@@ -40,17 +40,19 @@ module gudja_pd
 
   // resets
   logic core_reset;
-  logic port_reset_n;
+  logic synchronized_reset_n;
   logic ports_open;
+  logic port_reset_n;
   logic root_port_enable;
 
   reset_control resets (
-    .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
-    .test_mode    (test_mode),
-    .core_reset   (core_reset),
-    .port_reset_n (port_reset_n),
-    .ports_open   (ports_open)
+    .core_clk             (core_clk),
+    .core_rst_n           (core_rst_n),
+    .test_mode            (test_mode),
+    .core_reset           (core_reset),
+    .synchronized_reset_n (synchronized_reset_n),
+    .ports_open           (ports_open),
+    .port_reset_n         (port_reset_n)
   );
 
   // the asynchronous clear closes the gate at once, and the registered half keeps it closed through the stretch
@@ -346,7 +348,7 @@ module gudja_pd
 
   broadcast_spine spine (
     .clock                (core_clk),
-    .port_reset_n         (port_reset_n),
+    .synchronized_reset_n (synchronized_reset_n),
     .reset                (core_reset),
     .ports_open           (ports_open),
     .record_valid         (issue_valid),

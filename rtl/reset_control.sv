@@ -5,8 +5,9 @@ module reset_control
   input  logic core_rst_n,
   input  logic test_mode,
   output logic core_reset,
-  output logic port_reset_n,
-  output logic ports_open
+  output logic synchronized_reset_n,
+  output logic ports_open,
+  output logic port_reset_n
 );
 
   // pin synchronizer
@@ -14,8 +15,11 @@ module reset_control
     .clock       (core_clk),
     .reset_in_n  (core_rst_n),
     .test_mode   (test_mode),
-    .reset_out_n (port_reset_n)
+    .reset_out_n (synchronized_reset_n)
   );
+
+  // asynchronous half of the port gate. The pin is repeated so that the gate is low before any clock edge, also in simulation, and it reaches no register.
+  assign port_reset_n = core_rst_n & synchronized_reset_n;
 
   // stretch after the synchronized release, so that a short pulse still drains the tiles and the flit layer and is seen on hclk
   localparam int STRETCH_WIDTH = $clog2(RESET_STRETCH_CYCLES);
@@ -26,7 +30,7 @@ module reset_control
   assign stretch_done = stretch_count == STRETCH_WIDTH'(RESET_STRETCH_CYCLES - 1);
 
   always_ff @(posedge core_clk) begin
-    if (!port_reset_n) begin
+    if (!synchronized_reset_n) begin
       stretch_count <= '0;
       core_reset <= 1'b1;
     end else begin
@@ -39,13 +43,13 @@ module reset_control
 
   // handshake port gate, opened at the edge at which the internal reset ends
   always_ff @(posedge core_clk) begin
-    if (!port_reset_n) begin
+    if (!synchronized_reset_n) begin
       ports_open <= 1'b0;
     end else begin
       ports_open <= stretch_done;
     end
   end
 
-  gate_follows_reset : assert property (@(posedge core_clk) disable iff (!port_reset_n) ports_open == !core_reset);
+  gate_follows_reset : assert property (@(posedge core_clk) disable iff (!synchronized_reset_n) ports_open == !core_reset);
 
 endmodule
