@@ -20,7 +20,6 @@ module tile_config
   localparam int RECTANGLE_WORDS = 2 * REGION_COUNT;
   localparam logic [CONFIG_ADDR_WIDTH-1:0] REGION_ENABLE_WORD = CONFIG_ADDR_WIDTH'(RECTANGLE_WORDS);
   localparam logic [CONFIG_ADDR_WIDTH-1:0] RECORDS_WRITTEN_WORD = CONFIG_ADDR_WIDTH'(RECTANGLE_WORDS + 1);
-  localparam logic [CONFIG_ADDR_WIDTH-1:0] RECORDS_DROPPED_WORD = CONFIG_ADDR_WIDTH'(RECTANGLE_WORDS + 2);
 
   // write decode
   logic write_request;
@@ -55,15 +54,15 @@ module tile_config
   assign read_request = access_valid & ~access_write;
   assign rectangle_index = access_addr[$clog2(RECTANGLE_WORDS)-1:0];
 
+  // words past the map are refused at the root, so they alias the last word here
   always_comb begin
-    read_word = '0;
     if (access_addr < CONFIG_ADDR_WIDTH'(RECTANGLE_WORDS)) begin
       read_word = rectangle_word[rectangle_index];
     end else if (access_addr == REGION_ENABLE_WORD) begin
       read_word = CONFIG_DATA_WIDTH'(region_enable);
     end else if (access_addr == RECORDS_WRITTEN_WORD) begin
       read_word = records_written;
-    end else if (access_addr == RECORDS_DROPPED_WORD) begin
+    end else begin
       read_word = records_dropped;
     end
   end
