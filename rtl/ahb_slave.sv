@@ -65,6 +65,7 @@ module ahb_slave
   assign finish = pending & request & acknowledge_synchronized & !core_reset_synchronized;
   assign fail = pending & !reset & core_reset_synchronized;
 
+  // data phase registers
   // the capture is cleared by the pin alone, so that a transfer in the first cycle after the pin rises waits for the internal reset instead of being lost
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -106,7 +107,7 @@ module ahb_slave
     end
   end
 
-  // level request to core_clk, raised only when the core side is idle
+  // request to core_clk
   always_ff @(posedge hclk) begin
     if (reset) begin
       request <= 1'b0;
@@ -117,7 +118,7 @@ module ahb_slave
     end
   end
 
-  // access fields stay fixed while the core side may copy them
+  // access fields
   always_ff @(posedge hclk) begin
     if (raise) begin
       request_word <= address_word;

@@ -130,7 +130,8 @@ module broadcast_spine
     c_config_override <= b_config_override;
   end
 
-  // port gates close with the synchronized pin at the first edge, and open stage by stage after the root
+  // port gate registers
+  // they close at the first edge with the synchronized pin low and open stage by stage after the root
   always_ff @(posedge clock) begin
     if (!synchronized_reset_n) begin
       a_open <= 1'b0;
@@ -264,7 +265,8 @@ module broadcast_spine
     config_rdata <= a_rdata;
   end
 
-  // edges from the tile credit pin to the root return register; the counter takes one more
+  // credit return latency
+  // edges from the tile credit pin to the root return register, and the counter takes one more
   return_a_free : assert property (@(posedge clock) disable iff (reset) credit_free[1:0] == $past(tile_credit_free[1:0], 2));
   return_b_free : assert property (@(posedge clock) disable iff (reset) credit_free[5:2] == $past(tile_credit_free[5:2], 3));
   return_c_free : assert property (@(posedge clock) disable iff (reset) credit_free[7:6] == $past(tile_credit_free[7:6], 4));

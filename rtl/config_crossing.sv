@@ -29,7 +29,7 @@ module config_crossing
     .data_out (request_synchronized)
   );
 
-  // take on a rising edge seen after reset
+  // take and acknowledge
   logic request_previous;
   logic rising;
   logic take_pending;
@@ -67,7 +67,7 @@ module config_crossing
     end
   end
 
-  // access fields are copied when taken, while the request holds them steady
+  // access copy
   always_ff @(posedge core_clk) begin
     if (take) begin
       access_write <= request_write;
@@ -82,7 +82,7 @@ module config_crossing
     end
   end
 
-  // status into hclk, with the internal core reset straight from its register
+  // status into hclk
   synchronizer #(.WIDTH(3)) status_synchronizer (
     .clock    (hclk),
     .data_in  ({acknowledge, busy, core_reset}),

@@ -45,7 +45,8 @@ module config_registers
 
   localparam logic [31:0] PARAMETERS_VALUE = {8'(LOCAL_QUEUE_DEPTH), 8'(RECEIVE_DEPTH), 8'(TILE_COUNT), 8'(ENTRIES_PER_BANK)};
 
-  // decode; the hclk side refuses every address outside the map
+  // decode
+  // the hclk side refuses every address outside the map
   logic tile_access;
   logic [2:0] tile_index;
   logic [3:0] top_index;
@@ -109,7 +110,7 @@ module config_registers
     endcase
   end
 
-  // tile access onto the spine, one outstanding read
+  // tile access, one read outstanding
   logic waiting;
 
   always_ff @(posedge clock) begin

@@ -19,7 +19,8 @@ module d2d_receive
   output logic [SEQUENCE_WIDTH-1:0] advance_sequence
 );
 
-  // input register; valid counts only while the peer is out of reset, and the flit layer keeps ready in step with the flits
+  // input register
+  // valid counts only while the peer is ready, which the flit layer keeps in step with the flits
   logic valid_sampled;
   record_t data_sampled;
   logic write_valid;
@@ -42,7 +43,7 @@ module d2d_receive
   assign write_valid = valid_sampled & peer_ready;
   assign flush = reset | !peer_ready;
 
-  // the head register is one of the entries, the others wait in storage
+  // storage behind the head register
   localparam int STORAGE_DEPTH = RECEIVE_DEPTH - 1;
   localparam int COUNT_WIDTH = $clog2(STORAGE_DEPTH + 1);
 
@@ -86,7 +87,7 @@ module d2d_receive
     end
   end
 
-  // head candidates for the merge; both are empty while the buffer is being flushed
+  // head candidates for the merge
   logic stored_any;
   record_t advance_data;
 
@@ -120,7 +121,7 @@ module d2d_receive
     end
   end
 
-  // pointers and occupancy, emptied when the peer's ready falls
+  // pointers and occupancy
   always_ff @(posedge clock) begin
     if (flush) begin
       write_pointer <= STORAGE_DEPTH'(1);
@@ -139,7 +140,8 @@ module d2d_receive
     end
   end
 
-  // credits: every entry is either granted, in flight or occupied; grants only while the peer is out of reset
+  // credit grants
+  // every entry is granted, in flight or occupied, so grants never exceed the depth
   logic [LINK_CREDIT_WIDTH-1:0] committed;
   logic grant;
   logic freed;

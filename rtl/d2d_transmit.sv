@@ -25,7 +25,7 @@ module d2d_transmit
     end
   end
 
-  // credits for the peer's receive buffer, cleared while the peer is in reset
+  // peer credits, zero while the peer is in reset
   logic [LINK_CREDIT_WIDTH-1:0] credits;
   logic send;
 

@@ -13,7 +13,8 @@ module frontend_input
   output record_t    record_data
 );
 
-  // input register; the transfer is decided from the sampled valid and the ready that was shown with it
+  // input register
+  // the transfer is decided from the sampled valid and the ready that was shown with it
   logic valid_sampled;
   logic ready_sampled;
 
@@ -33,7 +34,8 @@ module frontend_input
 
   assign record_valid = valid_sampled & ready_sampled;
 
-  // records not yet seen by the queue or the transmitter: the one in the input register and the one that the current ready may bring
+  // reserved records
+  // the record in the input register and the one that the current ready may bring are not yet counted downstream
   assign reserved = {record_valid & fe_ready, record_valid ^ fe_ready};
 
   // ready register

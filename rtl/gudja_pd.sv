@@ -55,7 +55,7 @@ module gudja_pd
     .port_reset_n         (port_reset_n)
   );
 
-  // the asynchronous clear closes the gate at once, and the registered half keeps it closed through the stretch
+  // the asynchronous half closes the gate at once, and the registered half keeps it closed through the stretch
   assign root_port_enable = port_reset_n & ports_open;
 
   // configuration registers
@@ -578,7 +578,8 @@ module gudja_pd
   assign eng_valid = tile_eng_valid & tile_ports_open & {TILE_COUNT{port_reset_n}};
   assign eng_ready = tile_eng_ready & tile_ports_open & {TILE_COUNT{port_reset_n}};
 
-  // scan outputs are constant in func; the top's own chain ends are tied low until the flow stitches them
+  // scan outputs
+  // the top's own chain ends are tied low until the flow stitches them
   logic [1:0] top_chain_end;
 
   assign top_chain_end = 2'b00;

@@ -18,7 +18,7 @@ module local_queue
   output logic [SEQUENCE_WIDTH-1:0] advance_sequence
 );
 
-  // the head register is one of the entries, the others wait in storage
+  // storage behind the head register
   localparam int STORAGE_DEPTH = LOCAL_QUEUE_DEPTH - 1;
   localparam int COUNT_WIDTH = $clog2(STORAGE_DEPTH + 1);
 
@@ -28,7 +28,7 @@ module local_queue
   logic [STORAGE_DEPTH-1:0] entry_write;
   record_t entry [STORAGE_DEPTH];
 
-  // every arriving record is written to storage, and one that goes straight to the head is read out at the same edge
+  // every arriving record is written to storage, so that the write enable never waits for the pop, and one that goes straight to the head is read out at the same edge
   assign entry_write = write_valid ? write_pointer : '0;
 
   for (genvar i = 0; i < STORAGE_DEPTH; i++) begin : storage
@@ -63,7 +63,7 @@ module local_queue
     end
   end
 
-  // head candidates for the merge, with and without a pop
+  // head candidates for the merge
   logic stored_any;
   record_t advance_data;
 
@@ -116,7 +116,7 @@ module local_queue
     end
   end
 
-  // room for the reserved records and one more
+  // room for reserved records
   logic [COUNT_WIDTH:0] occupancy;
 
   assign occupancy = (COUNT_WIDTH + 1)'(stored) + (COUNT_WIDTH + 1)'(head_valid) + (COUNT_WIDTH + 1)'(reserved);

@@ -31,14 +31,15 @@ module ordered_merge
   output logic [31:0]               discard_count
 );
 
-  // match flags are registered, and stale for one cycle after next_sequence jumps
+  // match flags
+  // they are stale for one cycle after next_sequence jumps
   logic match_peer;
   logic stale;
   logic [SEQUENCE_WIDTH-1:0] following_sequence;
 
   assign issue_request = merge_enable & !stale & (match_local | match_peer);
 
-  // resolutions decided in the previous cycle
+  // pending resolutions
   logic discard_local_pending;
   logic discard_peer_pending;
   logic move_pending;
@@ -51,7 +52,7 @@ module ordered_merge
   assign discard_peer = discard_peer_pending & merge_enable & peer_head_valid;
   assign move = move_pending & merge_enable & local_head_valid & peer_head_valid;
 
-  // pops; the local record wins a tie
+  // pops, local wins a tie
   logic issue_local;
   logic issue_peer;
 
@@ -60,7 +61,8 @@ module ordered_merge
   assign pop_local = issue_local | discard_local;
   assign pop_peer = issue_peer | discard_peer;
 
-  // candidate heads against next_sequence and its successor, compared ahead of the issue
+  // candidate compares
+  // both head candidates are compared with next_sequence and its successor, so the issue only selects
   logic local_hold_now;
   logic local_hold_following;
   logic local_advance_now;
@@ -112,7 +114,7 @@ module ordered_merge
     end
   end
 
-  // head positions relative to next_sequence
+  // head positions
   logic [SEQUENCE_WIDTH-1:0] local_distance;
   logic [SEQUENCE_WIDTH-1:0] peer_distance;
   logic [SEQUENCE_WIDTH-1:0] head_gap;
@@ -131,7 +133,7 @@ module ordered_merge
   assign both_ahead = watch & local_head_valid & peer_head_valid & !move_pending;
   assign one_ahead = watch & (local_head_valid ^ peer_head_valid);
 
-  // a behind head is discarded at the next edge, once
+  // discards and moves
   always_ff @(posedge clock) begin
     if (reset) begin
       discard_local_pending <= 1'b0;
@@ -144,12 +146,12 @@ module ordered_merge
     end
   end
 
-  // both heads are ahead of next_sequence here, so the sign of their gap picks the nearer one
+  // both heads are ahead of next_sequence when this is used, so the sign of their gap picks the nearer one
   always_ff @(posedge clock) begin
     move_to_local <= !head_gap[SEQUENCE_WIDTH-1];
   end
 
-  // events, counted one edge later
+  // events
   logic stall_order_event;
   logic stall_credit_event;
   logic discard_local_event;
@@ -193,7 +195,7 @@ module ordered_merge
     end
   end
 
-  // registered flags agree with the heads whenever they are used
+  // flag checks
   match_local_exact : assert property (@(posedge clock) disable iff (reset) stale || match_local == (local_head_valid & (local_head_sequence == next_sequence)));
   match_peer_exact : assert property (@(posedge clock) disable iff (reset) stale || match_peer == (peer_head_valid & (peer_head_sequence == next_sequence)));
 

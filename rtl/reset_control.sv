@@ -18,10 +18,12 @@ module reset_control
     .reset_out_n (synchronized_reset_n)
   );
 
-  // asynchronous half of the port gate. The pin is repeated so that the gate is low before any clock edge, also in simulation, and it reaches no register.
+  // asynchronous half of the port gate
+  // the pin is repeated so that the gate is low before any clock edge, also in simulation, and it reaches no register
   assign port_reset_n = core_rst_n & synchronized_reset_n;
 
-  // stretch after the synchronized release, so that a short pulse still drains the tiles and the flit layer and is seen on hclk
+  // reset stretch
+  // a short pulse must still drain the tiles and the flit layer and be seen on hclk
   localparam int STRETCH_WIDTH = $clog2(RESET_STRETCH_CYCLES);
 
   logic [STRETCH_WIDTH-1:0] stretch_count;
@@ -41,7 +43,7 @@ module reset_control
     end
   end
 
-  // handshake port gate, opened at the edge at which the internal reset ends
+  // port gate register
   always_ff @(posedge core_clk) begin
     if (!synchronized_reset_n) begin
       ports_open <= 1'b0;

@@ -21,7 +21,7 @@ module root_issue
   localparam int SUM_WIDTH = TILE_CREDIT_WIDTH + 1;
   localparam logic [TILE_CREDIT_WIDTH-1:0] CREDIT_PRESET = TILE_CREDIT_WIDTH'(FIFO_DEPTH);
 
-  // the whole decision: every counter nonzero, known from the previous edge
+  // issue decision
   assign issue = issue_request & credits_ok;
 
   // tile credit counters
@@ -50,7 +50,8 @@ module root_issue
     credit_ceiling : assert property (@(posedge clock) disable iff (reset) credit_sum - SUM_WIDTH'(issue) <= SUM_WIDTH'(FIFO_DEPTH));
   end
 
-  // counters nonzero after this edge, chosen by the issue at this edge
+  // all-credits flag
+  // both outcomes are prepared and the issue at this edge picks one, so the decision never waits for a counter
   always_ff @(posedge clock) begin
     if (reset) begin
       credits_ok <= 1'b1;
@@ -61,7 +62,8 @@ module root_issue
 
   credits_ok_exact : assert property (@(posedge clock) disable iff (reset) credits_ok == &held);
 
-  // issue register, loaded every cycle so that only the valid bit waits for the decision
+  // issue register
+  // data loads every cycle so that only the valid bit waits for the decision
   logic issued_local;
 
   always_ff @(posedge clock) begin
