@@ -33,12 +33,26 @@
       "rtl/config_crossing.sv",
       "rtl/config_registers.sv",
       "rtl/gudja_pd.sv",
+      "tb/engine_model.sv",
+      "tb/peer_die.sv",
+      "tb/ahb_master.sv",
       "tb/gudja_pd_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=power_virus_workload"]
+    "plusargs": [
+      "+test=power_virus_workload",
+      "+test=latency",
+      "+test=random_traffic +seed=1",
+      "+test=random_traffic +seed=2",
+      "+test=core_reset",
+      "+test=short_core_reset",
+      "+test=ahb_reset",
+      "+test=registers",
+      "+test=sequence_errors",
+      "+test=region_move"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/gudja_model.py",

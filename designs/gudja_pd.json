@@ -33,11 +33,22 @@
   "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
   "bench": {
     "top": "gudja_pd_tb",
-    "files": ["tb/gudja_pd_tb.sv"],
+    "files": ["tb/engine_model.sv", "tb/peer_die.sv", "tb/ahb_master.sv", "tb/gudja_pd_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=power_virus_workload"]
+    "plusargs": [
+      "+test=power_virus_workload",
+      "+test=latency",
+      "+test=random_traffic +seed=1",
+      "+test=random_traffic +seed=2",
+      "+test=core_reset",
+      "+test=short_core_reset",
+      "+test=ahb_reset",
+      "+test=registers",
+      "+test=sequence_errors",
+      "+test=region_move"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/gudja_model.py",
