@@ -1,2 +1,37 @@
 include = "signoff/binning_tile.limits.toml"
 design = "designs/binning_tile.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/binning_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/binning_tile/shift.sdc"]
+
+[files]
+synth = "build/binning_tile/results/asap7/binning_tile/base/1_2_yosys.v"
+odb = "build/binning_tile/results/asap7/binning_tile/base/6_final.odb"
+gds = "build/binning_tile/results/asap7/binning_tile/base/6_final.gds"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.33]
+output_ns = [-0.01, 0.26]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["eng_*"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [-0.01, 0.55]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [-0.01, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
