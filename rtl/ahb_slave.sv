@@ -61,9 +61,9 @@ module ahb_slave
 
   assign start = ahb_readyout & transfer;
   assign raise = pending & !request & !reset & !core_reset_synchronized & !acknowledge_synchronized & !busy_synchronized;
-  // an acknowledge seen together with the core reset status ends in ERROR, because the reset has cleared the register
-  assign finish = pending & request & acknowledge_synchronized & !core_reset_synchronized;
-  assign fail = pending & !reset & core_reset_synchronized;
+  // an acknowledge seen together with the core reset status ends OKAY, because the access was made before the reset
+  assign finish = pending & request & acknowledge_synchronized;
+  assign fail = pending & !reset & core_reset_synchronized & !finish;
 
   // data phase registers
   // the capture is cleared by the pin alone, so that a transfer in the first cycle after the pin rises waits for the internal reset instead of being lost

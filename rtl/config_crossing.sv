@@ -82,10 +82,17 @@ module config_crossing
     end
   end
 
+  // copy of the internal core reset for hclk
+  logic core_reset_copy;
+
+  always_ff @(posedge core_clk) begin
+    core_reset_copy <= core_reset;
+  end
+
   // status into hclk
   synchronizer #(.WIDTH(3)) status_synchronizer (
     .clock    (hclk),
-    .data_in  ({acknowledge, busy, core_reset}),
+    .data_in  ({acknowledge, busy, core_reset_copy}),
     .data_out ({acknowledge_synchronized, busy_synchronized, core_reset_synchronized})
   );
 

@@ -24,12 +24,12 @@ module reset_control
 
   // reset stretch
   // a short pulse must still drain the tiles and the flit layer and be seen on hclk
-  localparam int STRETCH_WIDTH = $clog2(RESET_STRETCH_CYCLES);
+  localparam int STRETCH_WIDTH = $clog2(RESET_STRETCH_CYCLES + 1);
 
   logic [STRETCH_WIDTH-1:0] stretch_count;
   logic stretch_done;
 
-  assign stretch_done = stretch_count == STRETCH_WIDTH'(RESET_STRETCH_CYCLES - 1);
+  assign stretch_done = stretch_count == STRETCH_WIDTH'(RESET_STRETCH_CYCLES);
 
   always_ff @(posedge core_clk) begin
     if (!synchronized_reset_n) begin
@@ -43,15 +43,15 @@ module reset_control
     end
   end
 
-  // port gate register
+  // port gate register, one edge after the internal reset ends
   always_ff @(posedge core_clk) begin
     if (!synchronized_reset_n) begin
       ports_open <= 1'b0;
     end else begin
-      ports_open <= stretch_done;
+      ports_open <= !core_reset;
     end
   end
 
-  gate_follows_reset : assert property (@(posedge core_clk) disable iff (!synchronized_reset_n) ports_open == !core_reset);
+  gate_after_reset : assert property (@(posedge core_clk) disable iff (!synchronized_reset_n) !ports_open || !core_reset);
 
 endmodule
