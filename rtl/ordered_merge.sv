@@ -48,9 +48,10 @@ module ordered_merge
   logic discard_peer;
   logic move;
 
-  assign discard_local = discard_local_pending & merge_enable & local_head_valid;
+  // only the peer head can vanish in between, when the receive buffer is flushed
+  assign discard_local = discard_local_pending & merge_enable;
   assign discard_peer = discard_peer_pending & merge_enable & peer_head_valid;
-  assign move = move_pending & merge_enable & local_head_valid & peer_head_valid;
+  assign move = move_pending & merge_enable & peer_head_valid;
 
   // pops, local wins a tie
   logic issue_local;
@@ -203,6 +204,7 @@ module ordered_merge
   issue_matches : assert property (@(posedge clock) disable iff (reset) !issue || (match_local ? local_head_sequence : peer_head_sequence) == next_sequence);
   issue_steps_by_one : assert property (@(posedge clock) disable iff (reset) !$past(issue) || next_sequence == $past(next_sequence) + 1'b1);
   sequence_held : assert property (@(posedge clock) disable iff (reset) !$past(merge_enable & !issue & !move) || next_sequence == $past(next_sequence));
+  local_discard_has_head : assert property (@(posedge clock) disable iff (reset) !(discard_local_pending | move_pending) || local_head_valid);
   behind_never_issues : assert property (@(posedge clock) disable iff (reset) !discard_local_pending || !issue_local);
 
 endmodule
