@@ -1,0 +1,52 @@
+export PLATFORM = asap7
+export DESIGN_NAME = binning_tile
+export DESIGN_NICKNAME = binning_tile
+
+project := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+tile_flow := $(project)/flow/binning_tile
+flow_library := $(project)/flow/lib
+
+# design
+export VERILOG_FILES ?= $(addprefix $(project)/,$(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(project)/designs/binning_tile.json))
+export SDC_FILE = $(project)/constraints/binning_tile/func.sdc
+export TILE_SDC = $(SDC_FILE)
+export SCAN_CONTROLS_FREE = 1
+export FLOW_LIBRARY = $(flow_library)
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# floorplan
+export CORE_UTILIZATION = 58
+export CORE_ASPECT_RATIO = 1.6
+export CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(tile_flow)/scan.tcl
+export POST_FLOORPLAN_TCL = $(tile_flow)/floorplan.tcl
+export IO_CONSTRAINTS = $(tile_flow)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+export PDN_TCL = $(tile_flow)/pdn.tcl
+export POST_PDN_TCL = $(tile_flow)/pdn_bands.tcl
+
+# placement
+export PLACE_DENSITY = 0.64
+export POST_GLOBAL_PLACE_TCL = $(tile_flow)/place.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(tile_flow)/clock.tcl
+export POST_CTS_TCL = $(tile_flow)/eco.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,3 @@
+source $::env(FLOW_LIBRARY)/checks.tcl
+
+check_macros
