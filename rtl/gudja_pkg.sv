@@ -17,8 +17,8 @@ package gudja_pkg;
   localparam int TILE_COUNT = 8;
   localparam int REGION_COUNT = 8;
 
-  // record fifo, sized after trial synthesis within 6 to 9
-  localparam int ENTRIES_PER_BANK = 8;
+  // record fifo, 9 entries a bank came nearest the planned tile size
+  localparam int ENTRIES_PER_BANK = 9;
   localparam int BANK_COUNT = 4;
   localparam int FIFO_DEPTH = BANK_COUNT * ENTRIES_PER_BANK;
   localparam int TILE_CREDIT_WIDTH = $clog2(FIFO_DEPTH + 1);
