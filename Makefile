@@ -12,7 +12,15 @@ include $(sort $(wildcard flow/*.mk))
 
 # checks run on every landing
 test:
-	scripts/run_tests.sh test-python tile-function top-function
+	scripts/run_tests.sh test-python tile-function top-function tile-ci tile-floorplan-check
+
+# the tile as the CI flow left it after global placement
+TILE_CI_ODB = build/binning_tile/results/asap7/binning_tile/ci/3_3_place_gp.odb
+
+tile-floorplan-check:
+	ODB=$(TILE_CI_ODB) DEF=build/binning_tile/ci_place.def openroad -no_init -exit -threads 1 scripts/write_def.tcl
+	$(PYTHON) scripts/check_floorplan.py binning_tile build/binning_tile/ci_place.def flow/binning_tile/config.mk
+	$(PYTHON) scripts/check_vt_share.py build/binning_tile/ci_place.def
 
 test-python:
 	$(PYTHON) -m pytest -q tests
