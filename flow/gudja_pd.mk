@@ -1,0 +1,32 @@
+TOP_BUILD = $(CURDIR)/build/gudja_pd
+TOP_RESULTS = $(TOP_BUILD)/results/asap7/gudja_pd/base
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+TOP_TILE_VIEWS = $(TOP_BUILD)/tile_views
+TOP_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/gudja_pd/config.mk \
+  WORK_HOME=$(TOP_BUILD) NUM_CORES=4 DONT_USE_CELLS="$(TOP_DONT_USE)" TILE_VIEWS=$(TOP_TILE_VIEWS)
+
+.PHONY: top-synth top-floorplan top-place top-feed-points top-early
+
+# the top runs on its own copy of the tile views, so that a tile run in progress does not change them
+$(TOP_TILE_VIEWS)/%: build/binning_tile/views/%
+	mkdir -p $(@D)
+	cp $< $@
+
+TOP_VIEW_FILES = $(addprefix $(TOP_TILE_VIEWS)/,binning_tile.lef binning_tile_ss.lib binning_tile_tt.lib binning_tile_ff.lib)
+
+top-synth: $(TOP_VIEW_FILES)
+	$(TOP_FLOW) synth
+
+top-floorplan: $(TOP_VIEW_FILES)
+	$(TOP_FLOW) floorplan
+
+top-place: $(TOP_VIEW_FILES)
+	$(TOP_FLOW) place
+
+# the feed points follow the grid, so they are written again whenever it changes
+top-feed-points: top-floorplan
+	ODB=$(TOP_RESULTS)/2_floorplan.odb CONFIG=signoff/gudja_pd.toml \
+	  openroad -no_init -threads 4 -exit flow/gudja_pd/feed_points.tcl
+
+top-early: top-place
+	signoff run signoff/gudja_pd.toml -j 4 --early $(TOP_RESULTS)/3_place.odb --out build/signoff/gudja_pd.early

@@ -1,0 +1,55 @@
+export DESIGN_NAME = gudja_pd
+export PLATFORM = asap7
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+TOP_FLOW := $(PROJECT_ROOT)/flow/gudja_pd
+export FLOW_LIBRARY = $(PROJECT_ROOT)/flow/lib
+
+# sources
+DESIGN_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/gudja_pd.json)
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(DESIGN_FILES))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/gudja_pd/func.sdc
+export TOP_SDC = $(SDC_FILE)
+
+# hardened tile
+TILE_VIEWS ?= $(PROJECT_ROOT)/build/binning_tile/views
+export SYNTH_BLACKBOXES = binning_tile
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/binning_tile.lef
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/binning_tile_ss.lib
+
+# corners and flavours
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/binning_tile_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/binning_tile_ff.lib
+
+# synthesis
+export ADDER_MAP_FILE =
+export SYNTH_HIERARCHICAL = 0
+
+# floorplan
+export CORE_UTILIZATION = 30
+export SPINE_COLUMN_UM = 8.0
+export PORT_COLUMN_UM = 5.0
+export ROOT_REGION_UM = 90.0
+export CHANNEL_UM = 5.0
+export TILE_HALO_UM = 0.5
+export SPINE_BAND_UM = 14.0
+export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/setup.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
+export MACRO_PLACE_HALO = 0 0
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/pins.tcl
+export TAPCELL_TCL = $(TOP_FLOW)/taps.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/spine.tcl
+export PLACE_DENSITY = 0.62
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,38 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set spine_width [expr {double([[odb::dbIntProperty_find $block spine_width] getValue]) / $dbu}]
+
+# supply nets
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and lower straps in the root region and the columns
+define_pdn_grid -name strip -voltage_domains CORE
+add_pdn_stripe -grid strip -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid strip -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid strip -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid strip -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M7 straps: one pair in the spine column, then a set from the east edge of the spine
+# band to the die edge, so the band over the west of the tiles stays free for the spine
+add_pdn_stripe -grid strip -layer M7 -width 0.544 -spacing 0.352 -pitch 5.4 \
+  -offset [expr {$spine_width / 2 - 0.45}] -number_of_straps 1
+add_pdn_stripe -grid strip -layer M7 -width 0.544 -spacing 0.352 -pitch 5.4 \
+  -offset [expr {$spine_width + $::env(SPINE_BAND_UM)}]
+
+# main mesh under the bumps
+add_pdn_stripe -grid strip -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.2
+add_pdn_stripe -grid strip -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.2
+
+add_pdn_connect -grid strip -layers {M1 M2}
+add_pdn_connect -grid strip -layers {M2 M5}
+add_pdn_connect -grid strip -layers {M5 M6}
+add_pdn_connect -grid strip -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid strip -layers {M7 M8}
+add_pdn_connect -grid strip -layers {M8 M9} -cut_pitch 0.114
+
+# tiles: the M7 straps land on their M6 power pins
+define_pdn_grid -name tiles -macro -cells binning_tile -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
