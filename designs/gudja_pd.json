@@ -52,7 +52,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/gudja_model.py",
-  "macros": [],
+  "macros": ["binning_tile"],
   "platform": "asap7",
   "flow": {"config": "flow/gudja_pd/config.mk", "sdc": ["constraints/gudja_pd/func.sdc"]},
   "goal": {"figure": "bench_delivery_rate_pct", "claimed": null},
