@@ -35,3 +35,14 @@ input_ns = [0.0, 4.0]
 output_ns = [-0.01, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a mux-D scan flop and stitches two chains by location after the first placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile has no reset synchronizer for test_mode to bypass, and keeps the port so that its pins match the top's scan connection"

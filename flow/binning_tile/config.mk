@@ -39,11 +39,12 @@ export POST_PDN_TCL = $(tile_flow)/pdn_bands.tcl
 
 # placement
 export PLACE_DENSITY = 0.64
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(tile_flow)/stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(tile_flow)/place.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(tile_flow)/clock.tcl
-export POST_CTS_TCL = $(tile_flow)/eco.tcl
+export POST_CTS_TCL = $(tile_flow)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 
