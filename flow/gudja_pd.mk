@@ -1,6 +1,7 @@
 TOP_BUILD = $(CURDIR)/build/gudja_pd
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/gudja_pd/base
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+TILE_VIEW_SOURCE ?= build/binning_tile/views
 TOP_TILE_VIEWS = $(TOP_BUILD)/tile_views
 TOP_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/gudja_pd/config.mk \
   WORK_HOME=$(TOP_BUILD) NUM_CORES=4 DONT_USE_CELLS="$(TOP_DONT_USE)" TILE_VIEWS=$(TOP_TILE_VIEWS)
@@ -8,7 +9,7 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/gudja_pd/config.
 .PHONY: top-synth top-floorplan top-place top-feed-points top-early
 
 # the top runs on its own copy of the tile views, so that a tile run in progress does not change them
-$(TOP_TILE_VIEWS)/%: build/binning_tile/views/%
+$(TOP_TILE_VIEWS)/%: $(TILE_VIEW_SOURCE)/%
 	mkdir -p $(@D)
 	cp $< $@
 

@@ -14,8 +14,702 @@ synth = "build/gudja_pd/results/asap7/gudja_pd/base/1_2_yosys.v"
 odb = "build/gudja_pd/results/asap7/gudja_pd/base/6_final.odb"
 gds = "build/gudja_pd/results/asap7/gudja_pd/base/6_final.gds"
 
+[vars]
+tile_views = "build/binning_tile/views"
+
 [[macro]]
 name = "binning_tile"
-lef = "build/binning_tile/views/binning_tile.lef"
-gds = "build/binning_tile/views/binning_tile.gds"
-lib = { slow = "build/binning_tile/views/binning_tile_ss.lib", typical = "build/binning_tile/views/binning_tile_tt.lib", fast = "build/binning_tile/views/binning_tile_ff.lib" }
+lef = "$tile_views/binning_tile.lef"
+gds = "$tile_views/binning_tile.gds"
+lib = { slow = "$tile_views/binning_tile_ss.lib", typical = "$tile_views/binning_tile_tt.lib", fast = "$tile_views/binning_tile_ff.lib" }
+
+[power]
+# feed points written by flow/gudja_pd/feed_points.tcl from the power grid in the database
+sources.VDD = [
+  ["M9", 21.200, 17.000],
+  ["M9", 21.200, 19.000],
+  ["M9", 21.200, 21.000],
+  ["M9", 21.200, 23.000],
+  ["M9", 21.200, 25.000],
+  ["M9", 21.200, 27.000],
+  ["M9", 21.200, 29.000],
+  ["M9", 21.200, 31.000],
+  ["M9", 21.200, 33.000],
+  ["M9", 13.200, 17.000],
+  ["M9", 13.200, 19.000],
+  ["M9", 13.200, 21.000],
+  ["M9", 13.200, 23.000],
+  ["M9", 13.200, 25.000],
+  ["M9", 13.200, 27.000],
+  ["M9", 13.200, 29.000],
+  ["M9", 13.200, 31.000],
+  ["M9", 13.200, 33.000],
+  ["M9", 61.200, 67.000],
+  ["M9", 61.200, 69.000],
+  ["M9", 61.200, 71.000],
+  ["M9", 61.200, 73.000],
+  ["M9", 61.200, 75.000],
+  ["M9", 61.200, 77.000],
+  ["M9", 61.200, 79.000],
+  ["M9", 61.200, 81.000],
+  ["M9", 61.200, 83.000],
+  ["M9", 53.200, 67.000],
+  ["M9", 53.200, 69.000],
+  ["M9", 53.200, 71.000],
+  ["M9", 53.200, 73.000],
+  ["M9", 53.200, 75.000],
+  ["M9", 53.200, 77.000],
+  ["M9", 53.200, 79.000],
+  ["M9", 53.200, 81.000],
+  ["M9", 53.200, 83.000],
+  ["M9", 21.200, 117.000],
+  ["M9", 21.200, 119.000],
+  ["M9", 21.200, 121.000],
+  ["M9", 21.200, 123.000],
+  ["M9", 21.200, 125.000],
+  ["M9", 21.200, 127.000],
+  ["M9", 21.200, 129.000],
+  ["M9", 21.200, 131.000],
+  ["M9", 21.200, 133.000],
+  ["M9", 13.200, 117.000],
+  ["M9", 13.200, 119.000],
+  ["M9", 13.200, 121.000],
+  ["M9", 13.200, 123.000],
+  ["M9", 13.200, 125.000],
+  ["M9", 13.200, 127.000],
+  ["M9", 13.200, 129.000],
+  ["M9", 13.200, 131.000],
+  ["M9", 13.200, 133.000],
+  ["M9", 61.200, 167.000],
+  ["M9", 61.200, 169.000],
+  ["M9", 61.200, 171.000],
+  ["M9", 61.200, 173.000],
+  ["M9", 61.200, 175.000],
+  ["M9", 61.200, 177.000],
+  ["M9", 61.200, 179.000],
+  ["M9", 61.200, 181.000],
+  ["M9", 61.200, 183.000],
+  ["M9", 53.200, 167.000],
+  ["M9", 53.200, 169.000],
+  ["M9", 53.200, 171.000],
+  ["M9", 53.200, 173.000],
+  ["M9", 53.200, 175.000],
+  ["M9", 53.200, 177.000],
+  ["M9", 53.200, 179.000],
+  ["M9", 53.200, 181.000],
+  ["M9", 53.200, 183.000],
+  ["M9", 21.200, 217.000],
+  ["M9", 21.200, 219.000],
+  ["M9", 21.200, 221.000],
+  ["M9", 21.200, 223.000],
+  ["M9", 21.200, 225.000],
+  ["M9", 21.200, 227.000],
+  ["M9", 21.200, 229.000],
+  ["M9", 21.200, 231.000],
+  ["M9", 21.200, 233.000],
+  ["M9", 13.200, 217.000],
+  ["M9", 13.200, 219.000],
+  ["M9", 13.200, 221.000],
+  ["M9", 13.200, 223.000],
+  ["M9", 13.200, 225.000],
+  ["M9", 13.200, 227.000],
+  ["M9", 13.200, 229.000],
+  ["M9", 13.200, 231.000],
+  ["M9", 13.200, 233.000],
+  ["M9", 61.200, 267.000],
+  ["M9", 61.200, 269.000],
+  ["M9", 61.200, 271.000],
+  ["M9", 61.200, 273.000],
+  ["M9", 61.200, 275.000],
+  ["M9", 61.200, 277.000],
+  ["M9", 61.200, 279.000],
+  ["M9", 61.200, 281.000],
+  ["M9", 61.200, 283.000],
+  ["M9", 53.200, 267.000],
+  ["M9", 53.200, 269.000],
+  ["M9", 53.200, 271.000],
+  ["M9", 53.200, 273.000],
+  ["M9", 53.200, 275.000],
+  ["M9", 53.200, 277.000],
+  ["M9", 53.200, 279.000],
+  ["M9", 53.200, 281.000],
+  ["M9", 53.200, 283.000],
+  ["M9", 21.200, 317.000],
+  ["M9", 21.200, 319.000],
+  ["M9", 21.200, 321.000],
+  ["M9", 21.200, 323.000],
+  ["M9", 21.200, 325.000],
+  ["M9", 21.200, 327.000],
+  ["M9", 21.200, 329.000],
+  ["M9", 21.200, 331.000],
+  ["M9", 21.200, 333.000],
+  ["M9", 13.200, 317.000],
+  ["M9", 13.200, 319.000],
+  ["M9", 13.200, 321.000],
+  ["M9", 13.200, 323.000],
+  ["M9", 13.200, 325.000],
+  ["M9", 13.200, 327.000],
+  ["M9", 13.200, 329.000],
+  ["M9", 13.200, 331.000],
+  ["M9", 13.200, 333.000],
+  ["M9", 61.200, 367.000],
+  ["M9", 61.200, 369.000],
+  ["M9", 61.200, 371.000],
+  ["M9", 61.200, 373.000],
+  ["M9", 61.200, 375.000],
+  ["M9", 61.200, 377.000],
+  ["M9", 61.200, 379.000],
+  ["M9", 61.200, 381.000],
+  ["M9", 61.200, 383.000],
+  ["M9", 53.200, 367.000],
+  ["M9", 53.200, 369.000],
+  ["M9", 53.200, 371.000],
+  ["M9", 53.200, 373.000],
+  ["M9", 53.200, 375.000],
+  ["M9", 53.200, 377.000],
+  ["M9", 53.200, 379.000],
+  ["M9", 53.200, 381.000],
+  ["M9", 53.200, 383.000],
+  ["M9", 21.200, 417.000],
+  ["M9", 21.200, 419.000],
+  ["M9", 21.200, 421.000],
+  ["M9", 21.200, 423.000],
+  ["M9", 21.200, 425.000],
+  ["M9", 21.200, 427.000],
+  ["M9", 21.200, 429.000],
+  ["M9", 21.200, 431.000],
+  ["M9", 21.200, 433.000],
+  ["M9", 13.200, 417.000],
+  ["M9", 13.200, 419.000],
+  ["M9", 13.200, 421.000],
+  ["M9", 13.200, 423.000],
+  ["M9", 13.200, 425.000],
+  ["M9", 13.200, 427.000],
+  ["M9", 13.200, 429.000],
+  ["M9", 13.200, 431.000],
+  ["M9", 13.200, 433.000],
+  ["M9", 61.200, 467.000],
+  ["M9", 61.200, 469.000],
+  ["M9", 61.200, 471.000],
+  ["M9", 61.200, 473.000],
+  ["M9", 61.200, 475.000],
+  ["M9", 61.200, 477.000],
+  ["M9", 61.200, 479.000],
+  ["M9", 61.200, 481.000],
+  ["M9", 61.200, 483.000],
+  ["M9", 53.200, 467.000],
+  ["M9", 53.200, 469.000],
+  ["M9", 53.200, 471.000],
+  ["M9", 53.200, 473.000],
+  ["M9", 53.200, 475.000],
+  ["M9", 53.200, 477.000],
+  ["M9", 53.200, 479.000],
+  ["M9", 53.200, 481.000],
+  ["M9", 53.200, 483.000],
+  ["M9", 21.200, 517.000],
+  ["M9", 21.200, 519.000],
+  ["M9", 21.200, 521.000],
+  ["M9", 21.200, 523.000],
+  ["M9", 21.200, 525.000],
+  ["M9", 21.200, 527.000],
+  ["M9", 21.200, 529.000],
+  ["M9", 21.200, 531.000],
+  ["M9", 21.200, 533.000],
+  ["M9", 13.200, 517.000],
+  ["M9", 13.200, 519.000],
+  ["M9", 13.200, 521.000],
+  ["M9", 13.200, 523.000],
+  ["M9", 13.200, 525.000],
+  ["M9", 13.200, 527.000],
+  ["M9", 13.200, 529.000],
+  ["M9", 13.200, 531.000],
+  ["M9", 13.200, 533.000],
+  ["M9", 61.200, 567.000],
+  ["M9", 61.200, 569.000],
+  ["M9", 61.200, 571.000],
+  ["M9", 61.200, 573.000],
+  ["M9", 61.200, 575.000],
+  ["M9", 61.200, 577.000],
+  ["M9", 61.200, 579.000],
+  ["M9", 61.200, 581.000],
+  ["M9", 61.200, 583.000],
+  ["M9", 53.200, 567.000],
+  ["M9", 53.200, 569.000],
+  ["M9", 53.200, 571.000],
+  ["M9", 53.200, 573.000],
+  ["M9", 53.200, 575.000],
+  ["M9", 53.200, 577.000],
+  ["M9", 53.200, 579.000],
+  ["M9", 53.200, 581.000],
+  ["M9", 53.200, 583.000],
+  ["M9", 21.200, 617.000],
+  ["M9", 21.200, 619.000],
+  ["M9", 21.200, 621.000],
+  ["M9", 21.200, 623.000],
+  ["M9", 21.200, 625.000],
+  ["M9", 21.200, 627.000],
+  ["M9", 21.200, 629.000],
+  ["M9", 21.200, 631.000],
+  ["M9", 21.200, 633.000],
+  ["M9", 13.200, 617.000],
+  ["M9", 13.200, 619.000],
+  ["M9", 13.200, 621.000],
+  ["M9", 13.200, 623.000],
+  ["M9", 13.200, 625.000],
+  ["M9", 13.200, 627.000],
+  ["M9", 13.200, 629.000],
+  ["M9", 13.200, 631.000],
+  ["M9", 13.200, 633.000],
+  ["M9", 61.200, 667.000],
+  ["M9", 61.200, 669.000],
+  ["M9", 61.200, 671.000],
+  ["M9", 61.200, 673.000],
+  ["M9", 61.200, 675.000],
+  ["M9", 61.200, 677.000],
+  ["M9", 61.200, 679.000],
+  ["M9", 61.200, 681.000],
+  ["M9", 61.200, 683.000],
+  ["M9", 53.200, 667.000],
+  ["M9", 53.200, 669.000],
+  ["M9", 53.200, 671.000],
+  ["M9", 53.200, 673.000],
+  ["M9", 53.200, 675.000],
+  ["M9", 53.200, 677.000],
+  ["M9", 53.200, 679.000],
+  ["M9", 53.200, 681.000],
+  ["M9", 53.200, 683.000],
+  ["M9", 21.200, 717.000],
+  ["M9", 21.200, 719.000],
+  ["M9", 21.200, 721.000],
+  ["M9", 21.200, 723.000],
+  ["M9", 21.200, 725.000],
+  ["M9", 21.200, 727.000],
+  ["M9", 21.200, 729.000],
+  ["M9", 21.200, 731.000],
+  ["M9", 21.200, 733.000],
+  ["M9", 13.200, 717.000],
+  ["M9", 13.200, 719.000],
+  ["M9", 13.200, 721.000],
+  ["M9", 13.200, 723.000],
+  ["M9", 13.200, 725.000],
+  ["M9", 13.200, 727.000],
+  ["M9", 13.200, 729.000],
+  ["M9", 13.200, 731.000],
+  ["M9", 13.200, 733.000],
+  ["M9", 61.200, 767.000],
+  ["M9", 61.200, 769.000],
+  ["M9", 61.200, 771.000],
+  ["M9", 61.200, 773.000],
+  ["M9", 61.200, 775.000],
+  ["M9", 61.200, 777.000],
+  ["M9", 61.200, 779.000],
+  ["M9", 61.200, 781.000],
+  ["M9", 61.200, 783.000],
+  ["M9", 53.200, 767.000],
+  ["M9", 53.200, 769.000],
+  ["M9", 53.200, 771.000],
+  ["M9", 53.200, 773.000],
+  ["M9", 53.200, 775.000],
+  ["M9", 53.200, 777.000],
+  ["M9", 53.200, 779.000],
+  ["M9", 53.200, 781.000],
+  ["M9", 53.200, 783.000],
+  ["M9", 21.200, 817.000],
+  ["M9", 21.200, 819.000],
+  ["M9", 21.200, 821.000],
+  ["M9", 21.200, 823.000],
+  ["M9", 21.200, 825.000],
+  ["M9", 21.200, 827.000],
+  ["M9", 21.200, 829.000],
+  ["M9", 21.200, 831.000],
+  ["M9", 21.200, 833.000],
+  ["M9", 13.200, 817.000],
+  ["M9", 13.200, 819.000],
+  ["M9", 13.200, 821.000],
+  ["M9", 13.200, 823.000],
+  ["M9", 13.200, 825.000],
+  ["M9", 13.200, 827.000],
+  ["M9", 13.200, 829.000],
+  ["M9", 13.200, 831.000],
+  ["M9", 13.200, 833.000],
+  ["M9", 61.200, 867.000],
+  ["M9", 61.200, 869.000],
+  ["M9", 61.200, 871.000],
+  ["M9", 61.200, 873.000],
+  ["M9", 61.200, 875.000],
+  ["M9", 61.200, 877.000],
+  ["M9", 61.200, 879.000],
+  ["M9", 61.200, 881.000],
+  ["M9", 61.200, 883.000],
+  ["M9", 53.200, 867.000],
+  ["M9", 53.200, 869.000],
+  ["M9", 53.200, 871.000],
+  ["M9", 53.200, 873.000],
+  ["M9", 53.200, 875.000],
+  ["M9", 53.200, 877.000],
+  ["M9", 53.200, 879.000],
+  ["M9", 53.200, 881.000],
+  ["M9", 53.200, 883.000],
+  ["M9", 21.200, 917.000],
+  ["M9", 21.200, 919.000],
+  ["M9", 21.200, 921.000],
+  ["M9", 21.200, 923.000],
+  ["M9", 21.200, 925.000],
+  ["M9", 21.200, 927.000],
+  ["M9", 21.200, 929.000],
+  ["M9", 21.200, 931.000],
+  ["M9", 21.200, 933.000],
+  ["M9", 13.200, 917.000],
+  ["M9", 13.200, 919.000],
+  ["M9", 13.200, 921.000],
+  ["M9", 13.200, 923.000],
+  ["M9", 13.200, 925.000],
+  ["M9", 13.200, 927.000],
+  ["M9", 13.200, 929.000],
+  ["M9", 13.200, 931.000],
+  ["M9", 13.200, 933.000],
+]
+sources.VSS = [
+  ["M9", 65.200, 17.000],
+  ["M9", 65.200, 19.000],
+  ["M9", 65.200, 21.000],
+  ["M9", 65.200, 23.000],
+  ["M9", 65.200, 25.000],
+  ["M9", 65.200, 27.000],
+  ["M9", 65.200, 29.000],
+  ["M9", 65.200, 31.000],
+  ["M9", 65.200, 33.000],
+  ["M9", 57.200, 17.000],
+  ["M9", 57.200, 19.000],
+  ["M9", 57.200, 21.000],
+  ["M9", 57.200, 23.000],
+  ["M9", 57.200, 25.000],
+  ["M9", 57.200, 27.000],
+  ["M9", 57.200, 29.000],
+  ["M9", 57.200, 31.000],
+  ["M9", 57.200, 33.000],
+  ["M9", 25.200, 67.000],
+  ["M9", 25.200, 69.000],
+  ["M9", 25.200, 71.000],
+  ["M9", 25.200, 73.000],
+  ["M9", 25.200, 75.000],
+  ["M9", 25.200, 77.000],
+  ["M9", 25.200, 79.000],
+  ["M9", 25.200, 81.000],
+  ["M9", 25.200, 83.000],
+  ["M9", 17.200, 67.000],
+  ["M9", 17.200, 69.000],
+  ["M9", 17.200, 71.000],
+  ["M9", 17.200, 73.000],
+  ["M9", 17.200, 75.000],
+  ["M9", 17.200, 77.000],
+  ["M9", 17.200, 79.000],
+  ["M9", 17.200, 81.000],
+  ["M9", 17.200, 83.000],
+  ["M9", 65.200, 117.000],
+  ["M9", 65.200, 119.000],
+  ["M9", 65.200, 121.000],
+  ["M9", 65.200, 123.000],
+  ["M9", 65.200, 125.000],
+  ["M9", 65.200, 127.000],
+  ["M9", 65.200, 129.000],
+  ["M9", 65.200, 131.000],
+  ["M9", 65.200, 133.000],
+  ["M9", 57.200, 117.000],
+  ["M9", 57.200, 119.000],
+  ["M9", 57.200, 121.000],
+  ["M9", 57.200, 123.000],
+  ["M9", 57.200, 125.000],
+  ["M9", 57.200, 127.000],
+  ["M9", 57.200, 129.000],
+  ["M9", 57.200, 131.000],
+  ["M9", 57.200, 133.000],
+  ["M9", 25.200, 167.000],
+  ["M9", 25.200, 169.000],
+  ["M9", 25.200, 171.000],
+  ["M9", 25.200, 173.000],
+  ["M9", 25.200, 175.000],
+  ["M9", 25.200, 177.000],
+  ["M9", 25.200, 179.000],
+  ["M9", 25.200, 181.000],
+  ["M9", 25.200, 183.000],
+  ["M9", 17.200, 167.000],
+  ["M9", 17.200, 169.000],
+  ["M9", 17.200, 171.000],
+  ["M9", 17.200, 173.000],
+  ["M9", 17.200, 175.000],
+  ["M9", 17.200, 177.000],
+  ["M9", 17.200, 179.000],
+  ["M9", 17.200, 181.000],
+  ["M9", 17.200, 183.000],
+  ["M9", 65.200, 217.000],
+  ["M9", 65.200, 219.000],
+  ["M9", 65.200, 221.000],
+  ["M9", 65.200, 223.000],
+  ["M9", 65.200, 225.000],
+  ["M9", 65.200, 227.000],
+  ["M9", 65.200, 229.000],
+  ["M9", 65.200, 231.000],
+  ["M9", 65.200, 233.000],
+  ["M9", 57.200, 217.000],
+  ["M9", 57.200, 219.000],
+  ["M9", 57.200, 221.000],
+  ["M9", 57.200, 223.000],
+  ["M9", 57.200, 225.000],
+  ["M9", 57.200, 227.000],
+  ["M9", 57.200, 229.000],
+  ["M9", 57.200, 231.000],
+  ["M9", 57.200, 233.000],
+  ["M9", 25.200, 267.000],
+  ["M9", 25.200, 269.000],
+  ["M9", 25.200, 271.000],
+  ["M9", 25.200, 273.000],
+  ["M9", 25.200, 275.000],
+  ["M9", 25.200, 277.000],
+  ["M9", 25.200, 279.000],
+  ["M9", 25.200, 281.000],
+  ["M9", 25.200, 283.000],
+  ["M9", 17.200, 267.000],
+  ["M9", 17.200, 269.000],
+  ["M9", 17.200, 271.000],
+  ["M9", 17.200, 273.000],
+  ["M9", 17.200, 275.000],
+  ["M9", 17.200, 277.000],
+  ["M9", 17.200, 279.000],
+  ["M9", 17.200, 281.000],
+  ["M9", 17.200, 283.000],
+  ["M9", 65.200, 317.000],
+  ["M9", 65.200, 319.000],
+  ["M9", 65.200, 321.000],
+  ["M9", 65.200, 323.000],
+  ["M9", 65.200, 325.000],
+  ["M9", 65.200, 327.000],
+  ["M9", 65.200, 329.000],
+  ["M9", 65.200, 331.000],
+  ["M9", 65.200, 333.000],
+  ["M9", 57.200, 317.000],
+  ["M9", 57.200, 319.000],
+  ["M9", 57.200, 321.000],
+  ["M9", 57.200, 323.000],
+  ["M9", 57.200, 325.000],
+  ["M9", 57.200, 327.000],
+  ["M9", 57.200, 329.000],
+  ["M9", 57.200, 331.000],
+  ["M9", 57.200, 333.000],
+  ["M9", 25.200, 367.000],
+  ["M9", 25.200, 369.000],
+  ["M9", 25.200, 371.000],
+  ["M9", 25.200, 373.000],
+  ["M9", 25.200, 375.000],
+  ["M9", 25.200, 377.000],
+  ["M9", 25.200, 379.000],
+  ["M9", 25.200, 381.000],
+  ["M9", 25.200, 383.000],
+  ["M9", 17.200, 367.000],
+  ["M9", 17.200, 369.000],
+  ["M9", 17.200, 371.000],
+  ["M9", 17.200, 373.000],
+  ["M9", 17.200, 375.000],
+  ["M9", 17.200, 377.000],
+  ["M9", 17.200, 379.000],
+  ["M9", 17.200, 381.000],
+  ["M9", 17.200, 383.000],
+  ["M9", 65.200, 417.000],
+  ["M9", 65.200, 419.000],
+  ["M9", 65.200, 421.000],
+  ["M9", 65.200, 423.000],
+  ["M9", 65.200, 425.000],
+  ["M9", 65.200, 427.000],
+  ["M9", 65.200, 429.000],
+  ["M9", 65.200, 431.000],
+  ["M9", 65.200, 433.000],
+  ["M9", 57.200, 417.000],
+  ["M9", 57.200, 419.000],
+  ["M9", 57.200, 421.000],
+  ["M9", 57.200, 423.000],
+  ["M9", 57.200, 425.000],
+  ["M9", 57.200, 427.000],
+  ["M9", 57.200, 429.000],
+  ["M9", 57.200, 431.000],
+  ["M9", 57.200, 433.000],
+  ["M9", 25.200, 467.000],
+  ["M9", 25.200, 469.000],
+  ["M9", 25.200, 471.000],
+  ["M9", 25.200, 473.000],
+  ["M9", 25.200, 475.000],
+  ["M9", 25.200, 477.000],
+  ["M9", 25.200, 479.000],
+  ["M9", 25.200, 481.000],
+  ["M9", 25.200, 483.000],
+  ["M9", 17.200, 467.000],
+  ["M9", 17.200, 469.000],
+  ["M9", 17.200, 471.000],
+  ["M9", 17.200, 473.000],
+  ["M9", 17.200, 475.000],
+  ["M9", 17.200, 477.000],
+  ["M9", 17.200, 479.000],
+  ["M9", 17.200, 481.000],
+  ["M9", 17.200, 483.000],
+  ["M9", 65.200, 517.000],
+  ["M9", 65.200, 519.000],
+  ["M9", 65.200, 521.000],
+  ["M9", 65.200, 523.000],
+  ["M9", 65.200, 525.000],
+  ["M9", 65.200, 527.000],
+  ["M9", 65.200, 529.000],
+  ["M9", 65.200, 531.000],
+  ["M9", 65.200, 533.000],
+  ["M9", 57.200, 517.000],
+  ["M9", 57.200, 519.000],
+  ["M9", 57.200, 521.000],
+  ["M9", 57.200, 523.000],
+  ["M9", 57.200, 525.000],
+  ["M9", 57.200, 527.000],
+  ["M9", 57.200, 529.000],
+  ["M9", 57.200, 531.000],
+  ["M9", 57.200, 533.000],
+  ["M9", 25.200, 567.000],
+  ["M9", 25.200, 569.000],
+  ["M9", 25.200, 571.000],
+  ["M9", 25.200, 573.000],
+  ["M9", 25.200, 575.000],
+  ["M9", 25.200, 577.000],
+  ["M9", 25.200, 579.000],
+  ["M9", 25.200, 581.000],
+  ["M9", 25.200, 583.000],
+  ["M9", 17.200, 567.000],
+  ["M9", 17.200, 569.000],
+  ["M9", 17.200, 571.000],
+  ["M9", 17.200, 573.000],
+  ["M9", 17.200, 575.000],
+  ["M9", 17.200, 577.000],
+  ["M9", 17.200, 579.000],
+  ["M9", 17.200, 581.000],
+  ["M9", 17.200, 583.000],
+  ["M9", 65.200, 617.000],
+  ["M9", 65.200, 619.000],
+  ["M9", 65.200, 621.000],
+  ["M9", 65.200, 623.000],
+  ["M9", 65.200, 625.000],
+  ["M9", 65.200, 627.000],
+  ["M9", 65.200, 629.000],
+  ["M9", 65.200, 631.000],
+  ["M9", 65.200, 633.000],
+  ["M9", 57.200, 617.000],
+  ["M9", 57.200, 619.000],
+  ["M9", 57.200, 621.000],
+  ["M9", 57.200, 623.000],
+  ["M9", 57.200, 625.000],
+  ["M9", 57.200, 627.000],
+  ["M9", 57.200, 629.000],
+  ["M9", 57.200, 631.000],
+  ["M9", 57.200, 633.000],
+  ["M9", 25.200, 667.000],
+  ["M9", 25.200, 669.000],
+  ["M9", 25.200, 671.000],
+  ["M9", 25.200, 673.000],
+  ["M9", 25.200, 675.000],
+  ["M9", 25.200, 677.000],
+  ["M9", 25.200, 679.000],
+  ["M9", 25.200, 681.000],
+  ["M9", 25.200, 683.000],
+  ["M9", 17.200, 667.000],
+  ["M9", 17.200, 669.000],
+  ["M9", 17.200, 671.000],
+  ["M9", 17.200, 673.000],
+  ["M9", 17.200, 675.000],
+  ["M9", 17.200, 677.000],
+  ["M9", 17.200, 679.000],
+  ["M9", 17.200, 681.000],
+  ["M9", 17.200, 683.000],
+  ["M9", 65.200, 717.000],
+  ["M9", 65.200, 719.000],
+  ["M9", 65.200, 721.000],
+  ["M9", 65.200, 723.000],
+  ["M9", 65.200, 725.000],
+  ["M9", 65.200, 727.000],
+  ["M9", 65.200, 729.000],
+  ["M9", 65.200, 731.000],
+  ["M9", 65.200, 733.000],
+  ["M9", 57.200, 717.000],
+  ["M9", 57.200, 719.000],
+  ["M9", 57.200, 721.000],
+  ["M9", 57.200, 723.000],
+  ["M9", 57.200, 725.000],
+  ["M9", 57.200, 727.000],
+  ["M9", 57.200, 729.000],
+  ["M9", 57.200, 731.000],
+  ["M9", 57.200, 733.000],
+  ["M9", 25.200, 767.000],
+  ["M9", 25.200, 769.000],
+  ["M9", 25.200, 771.000],
+  ["M9", 25.200, 773.000],
+  ["M9", 25.200, 775.000],
+  ["M9", 25.200, 777.000],
+  ["M9", 25.200, 779.000],
+  ["M9", 25.200, 781.000],
+  ["M9", 25.200, 783.000],
+  ["M9", 17.200, 767.000],
+  ["M9", 17.200, 769.000],
+  ["M9", 17.200, 771.000],
+  ["M9", 17.200, 773.000],
+  ["M9", 17.200, 775.000],
+  ["M9", 17.200, 777.000],
+  ["M9", 17.200, 779.000],
+  ["M9", 17.200, 781.000],
+  ["M9", 17.200, 783.000],
+  ["M9", 65.200, 817.000],
+  ["M9", 65.200, 819.000],
+  ["M9", 65.200, 821.000],
+  ["M9", 65.200, 823.000],
+  ["M9", 65.200, 825.000],
+  ["M9", 65.200, 827.000],
+  ["M9", 65.200, 829.000],
+  ["M9", 65.200, 831.000],
+  ["M9", 65.200, 833.000],
+  ["M9", 57.200, 817.000],
+  ["M9", 57.200, 819.000],
+  ["M9", 57.200, 821.000],
+  ["M9", 57.200, 823.000],
+  ["M9", 57.200, 825.000],
+  ["M9", 57.200, 827.000],
+  ["M9", 57.200, 829.000],
+  ["M9", 57.200, 831.000],
+  ["M9", 57.200, 833.000],
+  ["M9", 25.200, 867.000],
+  ["M9", 25.200, 869.000],
+  ["M9", 25.200, 871.000],
+  ["M9", 25.200, 873.000],
+  ["M9", 25.200, 875.000],
+  ["M9", 25.200, 877.000],
+  ["M9", 25.200, 879.000],
+  ["M9", 25.200, 881.000],
+  ["M9", 25.200, 883.000],
+  ["M9", 17.200, 867.000],
+  ["M9", 17.200, 869.000],
+  ["M9", 17.200, 871.000],
+  ["M9", 17.200, 873.000],
+  ["M9", 17.200, 875.000],
+  ["M9", 17.200, 877.000],
+  ["M9", 17.200, 879.000],
+  ["M9", 17.200, 881.000],
+  ["M9", 17.200, 883.000],
+  ["M9", 65.200, 917.000],
+  ["M9", 65.200, 919.000],
+  ["M9", 65.200, 921.000],
+  ["M9", 65.200, 923.000],
+  ["M9", 65.200, 925.000],
+  ["M9", 65.200, 927.000],
+  ["M9", 65.200, 929.000],
+  ["M9", 65.200, 931.000],
+  ["M9", 65.200, 933.000],
+  ["M9", 57.200, 917.000],
+  ["M9", 57.200, 919.000],
+  ["M9", 57.200, 921.000],
+  ["M9", 57.200, 923.000],
+  ["M9", 57.200, 925.000],
+  ["M9", 57.200, 927.000],
+  ["M9", 57.200, 929.000],
+  ["M9", 57.200, 931.000],
+  ["M9", 57.200, 933.000],
+]
