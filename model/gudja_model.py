@@ -1,10 +1,22 @@
+import re
 from dataclasses import dataclass, field
+from pathlib import Path
+
+PACKAGE = Path(__file__).resolve().parents[1] / "rtl" / "gudja_pkg.sv"
+
+
+def package_parameter(name, package=PACKAGE):
+    match = re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", package.read_text())
+    if match is None:
+        raise LookupError(f"{name} not found in {package}")
+    return int(match.group(1))
+
 
 SEQUENCE_BITS = 32
 SEQUENCE_MASK = (1 << SEQUENCE_BITS) - 1
 TILE_COUNT = 8
 REGION_COUNT = 8
-ENTRIES_PER_BANK = 8
+ENTRIES_PER_BANK = package_parameter("ENTRIES_PER_BANK")
 BANK_COUNT = 4
 RECEIVE_DEPTH = 20
 LOCAL_QUEUE_DEPTH = 12

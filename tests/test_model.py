@@ -247,7 +247,9 @@ def test_register_reset_values():
     model = gm.GudjaModel()
     for address in (gm.CONTROL, gm.START_SEQUENCE, gm.STATUS, gm.NEXT_SEQUENCE) + gm.TOP_COUNTERS:
         assert model.ahb_read(address) == (gm.OKAY, 0)
-    assert model.ahb_read(gm.PARAMETERS) == (gm.OKAY, 0x0C140808)
+    assert model.ahb_read(gm.PARAMETERS) == (gm.OKAY, 0x0C140800 | gm.ENTRIES_PER_BANK)
+    assert gm.parameters_value(8) == 0x0C140808
+    assert 6 <= gm.ENTRIES_PER_BANK <= 9
     assert model.ahb_read(gm.region_enable_address(7)) == (gm.OKAY, 0)
 
 

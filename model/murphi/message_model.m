@@ -16,6 +16,8 @@ const
   SHORT_RESET_LINK: false;
   SHORT_RESET_TILES: false;
   CHECK_AGREEMENT: true;
+  CHECK_ENGINE_LINK: true;
+  ENGINE_COUNT_LIMIT: 4;
 
 type
   die_t: 0..1;
@@ -58,15 +60,15 @@ type
   tile_state_t: record
     in_reset: boolean;
     fifo_count: 0..TILE_DEPTH;
-    engine_credits: 0..ENGINE_DEPTH;
+    engine_credits: 0..ENGINE_COUNT_LIMIT;
     expected: index_t;
     returning: 0..TILE_DEPTH;
     engine_link: engine_link_t;
-    engine_credit_wire: 0..ENGINE_DEPTH;
+    engine_credit_wire: 0..ENGINE_COUNT_LIMIT;
     engine_port_ready: boolean;
     engine_seen_ready: boolean;
-    engine_held: 0..ENGINE_DEPTH;
-    engine_ungranted: 0..ENGINE_DEPTH;
+    engine_held: 0..ENGINE_COUNT_LIMIT;
+    engine_ungranted: 0..ENGINE_COUNT_LIMIT;
   end;
   issued_t: record
     sequence: sequence_t;
@@ -711,15 +713,15 @@ ruleset t: tile_t do
       engine_pop(tile.engine_link);
       switch kind
       case ENGINE_RECORD:
-        assert tile.engine_seen_ready "record while ready is low";
-        assert tile.engine_held < ENGINE_DEPTH "engine buffer overflow";
+        assert !CHECK_ENGINE_LINK | (tile.engine_seen_ready) "record while ready is low";
+        assert !CHECK_ENGINE_LINK | (tile.engine_held < ENGINE_DEPTH) "engine buffer overflow";
         tile.engine_held := tile.engine_held + 1;
       case ENGINE_READY_DOWN:
-        assert tile.engine_seen_ready "engine ready falls twice";
+        assert !CHECK_ENGINE_LINK | (tile.engine_seen_ready) "engine ready falls twice";
         tile.engine_seen_ready := false;
         tile.engine_ungranted := ENGINE_DEPTH - tile.engine_held;
       case ENGINE_READY_UP:
-        assert !tile.engine_seen_ready "engine ready rises twice";
+        assert !CHECK_ENGINE_LINK | (!tile.engine_seen_ready) "engine ready rises twice";
         tile.engine_seen_ready := true;
       end;
     end;
@@ -732,7 +734,7 @@ ruleset t: tile_t do
   begin
     alias tile: tiles[t] do
       tile.engine_ungranted := tile.engine_ungranted - 1;
-      assert tile.engine_credit_wire < ENGINE_DEPTH "engine credit wire overflow";
+      assert !CHECK_ENGINE_LINK | (tile.engine_credit_wire < ENGINE_DEPTH) "engine credit wire overflow";
       tile.engine_credit_wire := tile.engine_credit_wire + 1;
     end;
   end;
@@ -754,7 +756,7 @@ ruleset t: tile_t do
     alias tile: tiles[t] do
       tile.engine_credit_wire := tile.engine_credit_wire - 1;
       if !dies[TILED_DIE].in_reset & !tile.in_reset then
-        assert tile.engine_credits < ENGINE_DEPTH "engine credit overflow";
+        assert !CHECK_ENGINE_LINK | (tile.engine_credits < ENGINE_DEPTH) "engine credit overflow";
         tile.engine_credits := tile.engine_credits + 1;
       end;
     end;
@@ -866,7 +868,7 @@ invariant "tile entries are conserved"
 
 invariant "engine entries are conserved"
   forall t: tile_t do
-    (!dies[TILED_DIE].in_reset & !tiles[t].in_reset & tiles[t].engine_seen_ready
+    (CHECK_ENGINE_LINK & !dies[TILED_DIE].in_reset & !tiles[t].in_reset & tiles[t].engine_seen_ready
      & engine_records(tiles[t].engine_link) = tiles[t].engine_link.count)
     ->
     tiles[t].engine_held + tiles[t].engine_ungranted

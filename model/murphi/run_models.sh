@@ -21,6 +21,7 @@ configs=(
   "message_reset|message_model.m|pass|RESET_BUDGET=1 RECORD_COUNT=2"
   "message_short_reset_link|message_model.m|receive buffer entries are conserved|RESET_BUDGET=1 SHORT_RESET_LINK=true"
   "message_short_reset_tiles|message_model.m|engine entries are conserved|RESET_BUDGET=1 SHORT_RESET_TILES=true"
+  "message_short_reset_root|message_model.m|root credit overflow|RESET_BUDGET=1 SHORT_RESET_TILES=true CHECK_ENGINE_LINK=false"
   "pipeline_base|pipeline_model.m|pass|"
   "pipeline_faults|pipeline_model.m|pass|FAULT_BUDGET=1 RECORD_COUNT=3"
   "pipeline_double_discard|pipeline_model.m|discard of an empty queue|FAULT_BUDGET=1 RECORD_COUNT=3 SUPPRESS_DISCARD_REDETECTION=false"
