@@ -44,6 +44,10 @@ export POST_GLOBAL_PLACE_TCL = $(tile_flow)/place.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(tile_flow)/clock.tcl
+# Leaves of at most 12 sinks within 20 um: the stock clustering spread the registers' arrivals
+# over 79 ps at TT, these over 44 ps.
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 20
 export POST_CTS_TCL = $(tile_flow)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10

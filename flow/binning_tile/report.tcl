@@ -19,5 +19,14 @@ if {$clock_tree_built} {
   }
   lassign [lindex [lsort -real -decreasing -index 0 $slews] 0] worst_slew worst_pin
   puts "clock pin slew: worst [format %.1f $worst_slew] ps at $worst_pin"
-  puts "insertion delay: mean [format %.1f [mean_clock_arrival core_clk]] ps at the registers"
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set arrivals {}
+  dict for {pin corners} $pins {
+    dict for {scene time} $corners { lappend arrivals $time }
+  }
+  set arrivals [lsort -real $arrivals]
+  puts [format "register clock arrivals: %.1f to %.1f ps, skew %.1f ps, mean %.1f ps over %d registers" \
+    [sta::time_sta_ui [lindex $arrivals 0]] [sta::time_sta_ui [lindex $arrivals end]] \
+    [sta::time_sta_ui [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]] \
+    [mean_clock_arrival core_clk] [dict size $pins]]
 }

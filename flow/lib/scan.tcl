@@ -134,3 +134,157 @@ proc remove_driver_cone {net} {
     }
   }
 }
+
+# The flops of the chain that starts at bterm in_name, in order, with the net that feeds the
+# first SI and the input pin that the last QN drives towards the output port. The search
+# passes through buffers only.
+proc trace_scan_chain {in_name out_name scan_master} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $in_name] getNet]
+  set flops {}
+  set head ""
+  set tail ""
+  while {1} {
+    set found [scan_successors $net $out_name $scan_master]
+    if {[llength $found] != 1} {
+      error "scan: [llength $found] scan successors of [$net getName] in the chain from $in_name"
+    }
+    lassign [lindex $found 0] kind iterm via
+    if {$kind eq "port"} {
+      set tail $via
+      break
+    }
+    if {$head eq ""} {
+      set head $via
+    }
+    set flop [$iterm getInst]
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  return [list $head $flops $tail]
+}
+
+# Scan inputs and the output port reached from net through buffers: {kind iterm via}, where
+# via is the net that feeds the SI, or the load on net that leads to the port.
+proc scan_successors {net out_name scan_master} {
+  set found {}
+  set frontier [list [list $net ""]]
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier entry]
+    lassign $entry current first
+    if {$first ne "" && [lsearch -exact [lmap bterm [$current getBTerms] { $bterm getName }] $out_name] >= 0} {
+      lappend found [list port "" $first]
+      continue
+    }
+    foreach iterm [$current getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set start [expr {$first eq "" ? $iterm : $first}]
+      if {$master eq $scan_master && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $iterm $current]
+      } elseif {[string match BUF* $master]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend frontier [list [$output getNet] $start]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Order each chain again once the tree is built: the flops of one clock net follow each
+# other, so that the shift path between them sees no skew, and the clock nets follow a
+# serpentine of their centres as the first stitch did. Buffers left without loads are removed.
+proc restitch_by_clock_net {in_port out_port chain_count scan_master stripe_um} {
+  set candidates {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lassign [trace_scan_chain "$in_port\[$chain\]" "$out_port\[$chain\]" $scan_master] head flops tail
+
+    # clock nets and their centres
+    set groups {}
+    foreach flop $flops {
+      dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set centres {}
+    dict for {name members} $groups {
+      set x 0
+      set y 0
+      foreach flop $members {
+        lassign [$flop getLocation] fx fy
+        incr x $fx
+        incr y $fy
+      }
+      lappend centres [list $name [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+    }
+    set centres [lsort -integer -index 2 $centres]
+    if {$chain % 2} {
+      set centres [lreverse $centres]
+    }
+
+    # serpentine over the centres, each net's flops along the stripe's direction
+    set height [ord::dbu_to_microns [expr {abs([lindex $centres end 2] - [lindex $centres 0 2])}]]
+    set stripes [expr {max(2, 2 * int(round($height / $stripe_um / 2.0)))}]
+    set order {}
+    for {set stripe 0} {$stripe < $stripes} {incr stripe} {
+      set members [lrange $centres [expr {[llength $centres] * $stripe / $stripes}] [expr {[llength $centres] * ($stripe + 1) / $stripes - 1}]]
+      set direction [expr {$stripe % 2 ? "-decreasing" : "-increasing"}]
+      foreach centre [lsort -integer $direction -index 1 $members] {
+        set located {}
+        foreach flop [dict get $groups [lindex $centre 0]] {
+          lappend located [list $flop [lindex [$flop getLocation] 0]]
+        }
+        foreach entry [lsort -integer $direction -index 1 $located] {
+          lappend order [lindex $entry 0]
+        }
+      }
+    }
+
+    # connect in the new order
+    foreach flop $flops {
+      foreach iterm [[[$flop findITerm SI] getNet] getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          lappend candidates [$iterm getInst]
+        }
+      }
+    }
+    set previous $head
+    foreach flop $order {
+      set si [$flop findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[$flop findITerm QN] getNet]
+    }
+    $tail disconnect
+    $tail connect $previous
+    puts "scan: chain $chain ordered again over [dict size $groups] clock nets in $stripes stripes, [llength $order] flops"
+  }
+  remove_unloaded_buffers $candidates
+}
+
+# Remove each buffer of candidates whose output now drives nothing, and the buffers before it
+# that this leaves without loads. Other buffers, such as the tree's dummy loads, stay.
+proc remove_unloaded_buffers {candidates} {
+  set removed 0
+  while {[llength $candidates]} {
+    set candidates [lassign $candidates inst]
+    if {[catch {$inst getMaster}]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+    if {$input ne "NULL"} {
+      foreach iterm [$input getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          lappend candidates [$iterm getInst]
+        }
+      }
+    }
+  }
+  puts "scan: $removed buffers left without loads removed"
+}
