@@ -157,36 +157,36 @@ Results
    * - ``message_two_leaves``
      - 2 records, 2 leaves
      - 988,992
-     - 72
+     - 64
      - pass
    * - ``message_faults``
      - 3 records, 1 fault
      - 3,479,227
-     - 217
+     - 176
      - pass
    * - ``message_reset``
      - 2 records, 1 core reset
      - 705,602
-     - 32
+     - 28
      - pass
    * - ``message_tie_agreement``
      - 4 records, 1 fault
-     - 14,320
-     - 0.3
+     - 14,100
+     - 0.2
      - counterexample, expected
    * - ``message_short_reset_link``
      - release without the link drain
-     - 3,138
+     - 3,100
      - 0.1
      - counterexample, expected
    * - ``message_short_reset_tiles``
      - release without the leaf drain
-     - 6,179
+     - 6,000
      - 0.1
      - counterexample, expected
    * - ``message_short_reset_root``
      - as above, engine checks off
-     - 65,718
+     - 60,000
      - 0.6
      - counterexample, expected
    * - ``pipeline_base``
@@ -197,21 +197,23 @@ Results
    * - ``pipeline_faults``
      - 3 records, 1 fault
      - 189,105
-     - 229
+     - 214
      - pass
    * - ``pipeline_double_discard``
      - discard detected again
-     - 1,999
+     - 2,000
      - 0.3
      - counterexample, expected
    * - ``pipeline_double_move``
      - move detected again
-     - 808
+     - 800
      - 0.2
      - counterexample, expected
 
-``message_faults`` and ``pipeline_faults`` use about three quarters of the
-time limit.
+A configuration that ends in a counterexample stops at the first error, and
+with two threads the number of states explored before it varies slightly from
+run to run, so those counts are rounded. ``message_faults`` and
+``pipeline_faults`` use between half and three quarters of the time limit.
 
 Findings and decisions
 ----------------------
