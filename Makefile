@@ -33,7 +33,8 @@ top-function:
 
 # protocol models, outside CI
 model:
-	model/murphi/run_models.sh
+	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
+	bash model/murphi/run_models.sh
 
 clean:
 	rm -rf build/*
