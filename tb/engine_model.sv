@@ -6,6 +6,7 @@ module engine_model (
   output logic         eng_credit,
   input  int           depth,
   input  int           drain_percent,
+  input  logic         stray_credits,
   input  logic [31:0]  seed
 );
   timeunit 1ns;
@@ -81,9 +82,10 @@ module engine_model (
     end
 
     // grants, one per cycle while ready is seen high
+    // stray credits while ready is low must be ignored by the tile
     if (eng_ready !== 1'b1) begin
       granted = 0;
-      eng_credit <= 1'b0;
+      eng_credit <= stray_credits && !eng_credit;
     end else begin
       free_entries = depth - occupancy - granted;
       if (free_entries > 0) begin

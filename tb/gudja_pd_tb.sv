@@ -212,6 +212,7 @@ module gudja_pd_tb;
   int          engine_depth [TILES];
   int          engine_drain [TILES];
   logic [31:0] engine_seed [TILES];
+  logic        stray_credits = 1'b0;
 
   initial begin
     for (int k = 0; k < TILES; k++) begin
@@ -230,6 +231,7 @@ module gudja_pd_tb;
       .eng_credit    (eng_credit[k]),
       .depth         (engine_depth[k]),
       .drain_percent (engine_drain[k]),
+      .stray_credits (stray_credits),
       .seed          (engine_seed[k])
     );
   end
@@ -1064,6 +1066,7 @@ module gudja_pd_tb;
     $display("FIGURE virus_window_start_ns %0.1f", window_start);
     $display("FIGURE virus_window_end_ns %0.1f", window_end);
     $display("FIGURE delivery_rate_pct %0.2f", rate);
+    if (rate < 99.5) fail($sformatf("delivery rate %0.2f%% below the specified 99.5%%", rate));
 
     quiesce(4000);
     check_counters();
@@ -1212,22 +1215,34 @@ module gudja_pd_tb;
     start_merge(stream_start, 32'h0);
     wait_delivered(0, 150, 8000);
 
-    // the peer die goes down a few cycles ahead of this one
-    @(posedge core_clk);
-    #0.05;
-    peer_reset = 1'b1;
+    // the peer die goes down a few cycles ahead of this one, while a read of
+    // tile_7 waits; it ends OKAY only if its acknowledge came first
+    fork
+      ahb.transfer(1'b0, rect_min_address(7, 0), '0, 3'b010, 1'b0, data, response, waits);
+      begin
+        @(posedge core_clk);
+        #0.05;
+        peer_reset = 1'b1;
+        core_cycles(8);
+        #0.37;
+        core_rst_n = 1'b0;
+        fe_stream.delete();
+        peer.clear_stream();
+        stop_epoch();
+        clear_shadow();
+      end
+    join
+    $display("read of tile_7 cut by core reset: response %0d after %0d wait states", response, waits);
+    if (response == OKAY && data !== 32'h0000_e000) fail($sformatf("read cut by core reset returned 0x%08h", data));
+    if (response != OKAY && response != ERROR) fail("read cut by core reset never ended");
+    core_cycles(4);
+    stray_credits = 1'b1;
     core_cycles(8);
-    #0.37;
-    core_rst_n = 1'b0;
-    fe_stream.delete();
-    peer.clear_stream();
-    stop_epoch();
-    clear_shadow();
-    core_cycles(12);
     ahb_access(1'b0, CONTROL, '0, 3'b010, data, response);
     if (response != ERROR) fail($sformatf("read of CONTROL during core reset answered %0d", response));
     ahb_access(1'b1, START_SEQUENCE, 32'h0bad_0bad, 3'b010, data, response);
     if (response != ERROR) fail($sformatf("write of START_SEQUENCE during core reset answered %0d", response));
+    stray_credits = 1'b0;
     core_cycles(6);
 
     // an fe_ record and an AHB access from the first cycle after release
