@@ -1,11 +1,12 @@
 Top floorplan and placement at full size
 ========================================
 
-The top was placed with all eight tiles from the tile's abstract and Liberty (8 entries a
+The top was placed with all eight tiles from the tile's abstract and Liberty (9 entries a
 bank, placement estimates without a clock tree), on the RTL of commit 06382bc. The strip is
 derived from the tile outline: an 8 um spine column on the west, the tile, and a 5 um port
 column on the east, with the root region at the south and 5.13 um channels (19 rows)
-between the tiles.
+between the tiles. The tile's height is not a whole number of rows, so only the columns
+and the root region carry rows.
 
 .. list-table:: Strip
    :header-rows: 1
@@ -13,19 +14,19 @@ between the tiles.
    * - item
      - figure
    * - die
-     - 78.876 x 959.146 um, aspect 12.2
+     - 81.784 x 996.37 um, aspect 12.2
    * - tile abstract
-     - 65.808 x 103.997 um, eight in R0
+     - 68.716 x 108.65 um, eight in R0
    * - root region
      - 90.18 um
    * - channels
      - 5.13 um, no rows beside the tiles
    * - rows and taps
-     - 6,783 rows, 7,096 taps
+     - 7,059 rows, 7,372 taps
    * - placed cells
-     - 25,784, 4,218 um2, 3.5% SLVT
+     - 26,080, 4,261 um2, 3.6% SLVT
    * - utilization
-     - 25.8% of all rows, 50.3% in the root region
+     - 25.1% of all rows, 50.4% in the root region
 
 Root region
 -----------
@@ -60,45 +61,59 @@ is now snapped down to the site grid, and every stage register lies in its fence
 .. code-block:: text
 
    spine stage a: 226 registers, 82.0 rows from 79.11 um
-   spine stage b: 221 registers, 80.0 rows from 404.19 um
-   spine stage c: 209 registers, 76.0 rows from 732.24 um
+   spine stage b: 221 registers, 80.0 rows from 418.23 um
+   spine stage c: 209 registers, 76.0 rows from 760.05 um
 
 Timing at the slow corner
 -------------------------
 
-Placement repairs slew and capacitance only (2,879 and 515 buffers). Slack with placement
-parasitics and ideal clocks, func mode:
+Placement itself repairs slew and capacitance only. On the 9-entry views that left the
+merge 100 ps short (``receive.head_data[79]`` to ``merge.stall_order_event``, through
+weak cells with 200 ps slews), so a setup repair on placement parasitics now follows
+detailed placement. It resized 88 cells (56 of them to another flavour) and changed 9
+buffers, in 1.5 minutes:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 22 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 88 instances: 32 up, 0 up match, 0 down, 56 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+
+Slack with placement parasitics and ideal clocks, func mode:
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - worst endpoint
-     - slack (ps)
+     - before repair (ps)
+     - after repair (ps)
    * - core_clk
-     - ``eng_valid[7]``
-     - -471
+     - ``eng_ready[7]``
+     - -533
+     - -359
    * - path delay
-     - ``eng_valid[7]`` from ``core_rst_n``
+     - ``eng_ready[7]`` from ``core_rst_n``
      - -389
-   * - core_clk, other endpoints
-     - ``merge.match_peer``
-     - +4.4
-   * - hclk
-     - ``ahb.ahb_resp``
-     - +735
+     - -300
+   * - core_clk, register paths
+     - ``merge.stall_order_event``, then ``spine.a_free[3]``
+     - -100
+     - +7.5
    * - path delay, other endpoints
      - ``tile_7/scan_in[0]``
      - +101
+     - +128
    * - hold
-     -
+     - ``front_end.record_data[56]``
      - +8.4
+     - +8.5
 
-TNS is -4.36 ns, all of it on ``eng_valid[7:2]`` and ``eng_ready[7:2]``. These outputs are
-gated in the root by ``port_reset_n``, the core reset pin ANDed with its synchronizer, so the
-gate's wire runs from the south edge to each tile's port, about 900 um for ``tile_7``, within
-445 ps. No placement closes it. The register paths of the root, the merge and the spine meet
-timing before any timing repair.
+TNS after repair is -2.99 ns, all of it on ``eng_valid[7:2]`` and ``eng_ready[7:2]``. These
+outputs are gated in the root by ``port_reset_n``, the core reset pin ANDed with its
+synchronizer, so the gate's wire runs from the south edge to each tile's port, about 900 um
+for ``tile_7``, within 445 ps. No placement closes it. Every register path of the root, the
+merge and the spine meets timing.
 
 Checks
 ------
@@ -107,5 +122,5 @@ Checks
 with lock, placement (taps), exceptions, constrained and sdc passed. The project's floorplan
 check passed (aspect, pin sides, eight tiles in order, empty channels, scan flops).
 
-Not checked here: the clock tree, routing, the M7 spine band under routing, and timing with
-the 9-entry tile views.
+Not checked here: the clock tree, routing, the M7 spine band under routing, and the fast
+corner.

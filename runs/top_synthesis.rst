@@ -18,7 +18,8 @@ are the RTL's ICGx1 instances.
 
 The top's own logic is 23,981 cells and 3,567 um2. Of these, 2,174 are buffers from ABC,
 which the floorplan step removes, so about 21,800 cells reach placement. 2,087 cells (8.7%)
-are SLVT. Yosys took one minute.
+are SLVT. Yosys took one minute. After the package moved to 9 entries a bank, the same run gave
+24,016 own cells and the same 6,061 registers.
 
 .. list-table:: Registers by unit
    :header-rows: 1

@@ -44,6 +44,15 @@ sources.VDD = [
   ["M9", 13.200, 29.000],
   ["M9", 13.200, 31.000],
   ["M9", 13.200, 33.000],
+  ["M9", 69.200, 67.000],
+  ["M9", 69.200, 69.000],
+  ["M9", 69.200, 71.000],
+  ["M9", 69.200, 73.000],
+  ["M9", 69.200, 75.000],
+  ["M9", 69.200, 77.000],
+  ["M9", 69.200, 79.000],
+  ["M9", 69.200, 81.000],
+  ["M9", 69.200, 83.000],
   ["M9", 61.200, 67.000],
   ["M9", 61.200, 69.000],
   ["M9", 61.200, 71.000],
@@ -53,15 +62,6 @@ sources.VDD = [
   ["M9", 61.200, 79.000],
   ["M9", 61.200, 81.000],
   ["M9", 61.200, 83.000],
-  ["M9", 53.200, 67.000],
-  ["M9", 53.200, 69.000],
-  ["M9", 53.200, 71.000],
-  ["M9", 53.200, 73.000],
-  ["M9", 53.200, 75.000],
-  ["M9", 53.200, 77.000],
-  ["M9", 53.200, 79.000],
-  ["M9", 53.200, 81.000],
-  ["M9", 53.200, 83.000],
   ["M9", 21.200, 117.000],
   ["M9", 21.200, 119.000],
   ["M9", 21.200, 121.000],
@@ -80,6 +80,15 @@ sources.VDD = [
   ["M9", 13.200, 129.000],
   ["M9", 13.200, 131.000],
   ["M9", 13.200, 133.000],
+  ["M9", 69.200, 167.000],
+  ["M9", 69.200, 169.000],
+  ["M9", 69.200, 171.000],
+  ["M9", 69.200, 173.000],
+  ["M9", 69.200, 175.000],
+  ["M9", 69.200, 177.000],
+  ["M9", 69.200, 179.000],
+  ["M9", 69.200, 181.000],
+  ["M9", 69.200, 183.000],
   ["M9", 61.200, 167.000],
   ["M9", 61.200, 169.000],
   ["M9", 61.200, 171.000],
@@ -89,15 +98,6 @@ sources.VDD = [
   ["M9", 61.200, 179.000],
   ["M9", 61.200, 181.000],
   ["M9", 61.200, 183.000],
-  ["M9", 53.200, 167.000],
-  ["M9", 53.200, 169.000],
-  ["M9", 53.200, 171.000],
-  ["M9", 53.200, 173.000],
-  ["M9", 53.200, 175.000],
-  ["M9", 53.200, 177.000],
-  ["M9", 53.200, 179.000],
-  ["M9", 53.200, 181.000],
-  ["M9", 53.200, 183.000],
   ["M9", 21.200, 217.000],
   ["M9", 21.200, 219.000],
   ["M9", 21.200, 221.000],
@@ -116,6 +116,15 @@ sources.VDD = [
   ["M9", 13.200, 229.000],
   ["M9", 13.200, 231.000],
   ["M9", 13.200, 233.000],
+  ["M9", 69.200, 267.000],
+  ["M9", 69.200, 269.000],
+  ["M9", 69.200, 271.000],
+  ["M9", 69.200, 273.000],
+  ["M9", 69.200, 275.000],
+  ["M9", 69.200, 277.000],
+  ["M9", 69.200, 279.000],
+  ["M9", 69.200, 281.000],
+  ["M9", 69.200, 283.000],
   ["M9", 61.200, 267.000],
   ["M9", 61.200, 269.000],
   ["M9", 61.200, 271.000],
@@ -125,15 +134,6 @@ sources.VDD = [
   ["M9", 61.200, 279.000],
   ["M9", 61.200, 281.000],
   ["M9", 61.200, 283.000],
-  ["M9", 53.200, 267.000],
-  ["M9", 53.200, 269.000],
-  ["M9", 53.200, 271.000],
-  ["M9", 53.200, 273.000],
-  ["M9", 53.200, 275.000],
-  ["M9", 53.200, 277.000],
-  ["M9", 53.200, 279.000],
-  ["M9", 53.200, 281.000],
-  ["M9", 53.200, 283.000],
   ["M9", 21.200, 317.000],
   ["M9", 21.200, 319.000],
   ["M9", 21.200, 321.000],
@@ -152,6 +152,15 @@ sources.VDD = [
   ["M9", 13.200, 329.000],
   ["M9", 13.200, 331.000],
   ["M9", 13.200, 333.000],
+  ["M9", 69.200, 367.000],
+  ["M9", 69.200, 369.000],
+  ["M9", 69.200, 371.000],
+  ["M9", 69.200, 373.000],
+  ["M9", 69.200, 375.000],
+  ["M9", 69.200, 377.000],
+  ["M9", 69.200, 379.000],
+  ["M9", 69.200, 381.000],
+  ["M9", 69.200, 383.000],
   ["M9", 61.200, 367.000],
   ["M9", 61.200, 369.000],
   ["M9", 61.200, 371.000],
@@ -161,15 +170,6 @@ sources.VDD = [
   ["M9", 61.200, 379.000],
   ["M9", 61.200, 381.000],
   ["M9", 61.200, 383.000],
-  ["M9", 53.200, 367.000],
-  ["M9", 53.200, 369.000],
-  ["M9", 53.200, 371.000],
-  ["M9", 53.200, 373.000],
-  ["M9", 53.200, 375.000],
-  ["M9", 53.200, 377.000],
-  ["M9", 53.200, 379.000],
-  ["M9", 53.200, 381.000],
-  ["M9", 53.200, 383.000],
   ["M9", 21.200, 417.000],
   ["M9", 21.200, 419.000],
   ["M9", 21.200, 421.000],
@@ -188,6 +188,15 @@ sources.VDD = [
   ["M9", 13.200, 429.000],
   ["M9", 13.200, 431.000],
   ["M9", 13.200, 433.000],
+  ["M9", 69.200, 467.000],
+  ["M9", 69.200, 469.000],
+  ["M9", 69.200, 471.000],
+  ["M9", 69.200, 473.000],
+  ["M9", 69.200, 475.000],
+  ["M9", 69.200, 477.000],
+  ["M9", 69.200, 479.000],
+  ["M9", 69.200, 481.000],
+  ["M9", 69.200, 483.000],
   ["M9", 61.200, 467.000],
   ["M9", 61.200, 469.000],
   ["M9", 61.200, 471.000],
@@ -197,15 +206,6 @@ sources.VDD = [
   ["M9", 61.200, 479.000],
   ["M9", 61.200, 481.000],
   ["M9", 61.200, 483.000],
-  ["M9", 53.200, 467.000],
-  ["M9", 53.200, 469.000],
-  ["M9", 53.200, 471.000],
-  ["M9", 53.200, 473.000],
-  ["M9", 53.200, 475.000],
-  ["M9", 53.200, 477.000],
-  ["M9", 53.200, 479.000],
-  ["M9", 53.200, 481.000],
-  ["M9", 53.200, 483.000],
   ["M9", 21.200, 517.000],
   ["M9", 21.200, 519.000],
   ["M9", 21.200, 521.000],
@@ -224,6 +224,15 @@ sources.VDD = [
   ["M9", 13.200, 529.000],
   ["M9", 13.200, 531.000],
   ["M9", 13.200, 533.000],
+  ["M9", 69.200, 567.000],
+  ["M9", 69.200, 569.000],
+  ["M9", 69.200, 571.000],
+  ["M9", 69.200, 573.000],
+  ["M9", 69.200, 575.000],
+  ["M9", 69.200, 577.000],
+  ["M9", 69.200, 579.000],
+  ["M9", 69.200, 581.000],
+  ["M9", 69.200, 583.000],
   ["M9", 61.200, 567.000],
   ["M9", 61.200, 569.000],
   ["M9", 61.200, 571.000],
@@ -233,15 +242,6 @@ sources.VDD = [
   ["M9", 61.200, 579.000],
   ["M9", 61.200, 581.000],
   ["M9", 61.200, 583.000],
-  ["M9", 53.200, 567.000],
-  ["M9", 53.200, 569.000],
-  ["M9", 53.200, 571.000],
-  ["M9", 53.200, 573.000],
-  ["M9", 53.200, 575.000],
-  ["M9", 53.200, 577.000],
-  ["M9", 53.200, 579.000],
-  ["M9", 53.200, 581.000],
-  ["M9", 53.200, 583.000],
   ["M9", 21.200, 617.000],
   ["M9", 21.200, 619.000],
   ["M9", 21.200, 621.000],
@@ -260,6 +260,15 @@ sources.VDD = [
   ["M9", 13.200, 629.000],
   ["M9", 13.200, 631.000],
   ["M9", 13.200, 633.000],
+  ["M9", 69.200, 667.000],
+  ["M9", 69.200, 669.000],
+  ["M9", 69.200, 671.000],
+  ["M9", 69.200, 673.000],
+  ["M9", 69.200, 675.000],
+  ["M9", 69.200, 677.000],
+  ["M9", 69.200, 679.000],
+  ["M9", 69.200, 681.000],
+  ["M9", 69.200, 683.000],
   ["M9", 61.200, 667.000],
   ["M9", 61.200, 669.000],
   ["M9", 61.200, 671.000],
@@ -269,15 +278,6 @@ sources.VDD = [
   ["M9", 61.200, 679.000],
   ["M9", 61.200, 681.000],
   ["M9", 61.200, 683.000],
-  ["M9", 53.200, 667.000],
-  ["M9", 53.200, 669.000],
-  ["M9", 53.200, 671.000],
-  ["M9", 53.200, 673.000],
-  ["M9", 53.200, 675.000],
-  ["M9", 53.200, 677.000],
-  ["M9", 53.200, 679.000],
-  ["M9", 53.200, 681.000],
-  ["M9", 53.200, 683.000],
   ["M9", 21.200, 717.000],
   ["M9", 21.200, 719.000],
   ["M9", 21.200, 721.000],
@@ -296,6 +296,15 @@ sources.VDD = [
   ["M9", 13.200, 729.000],
   ["M9", 13.200, 731.000],
   ["M9", 13.200, 733.000],
+  ["M9", 69.200, 767.000],
+  ["M9", 69.200, 769.000],
+  ["M9", 69.200, 771.000],
+  ["M9", 69.200, 773.000],
+  ["M9", 69.200, 775.000],
+  ["M9", 69.200, 777.000],
+  ["M9", 69.200, 779.000],
+  ["M9", 69.200, 781.000],
+  ["M9", 69.200, 783.000],
   ["M9", 61.200, 767.000],
   ["M9", 61.200, 769.000],
   ["M9", 61.200, 771.000],
@@ -305,15 +314,6 @@ sources.VDD = [
   ["M9", 61.200, 779.000],
   ["M9", 61.200, 781.000],
   ["M9", 61.200, 783.000],
-  ["M9", 53.200, 767.000],
-  ["M9", 53.200, 769.000],
-  ["M9", 53.200, 771.000],
-  ["M9", 53.200, 773.000],
-  ["M9", 53.200, 775.000],
-  ["M9", 53.200, 777.000],
-  ["M9", 53.200, 779.000],
-  ["M9", 53.200, 781.000],
-  ["M9", 53.200, 783.000],
   ["M9", 21.200, 817.000],
   ["M9", 21.200, 819.000],
   ["M9", 21.200, 821.000],
@@ -332,6 +332,15 @@ sources.VDD = [
   ["M9", 13.200, 829.000],
   ["M9", 13.200, 831.000],
   ["M9", 13.200, 833.000],
+  ["M9", 69.200, 867.000],
+  ["M9", 69.200, 869.000],
+  ["M9", 69.200, 871.000],
+  ["M9", 69.200, 873.000],
+  ["M9", 69.200, 875.000],
+  ["M9", 69.200, 877.000],
+  ["M9", 69.200, 879.000],
+  ["M9", 69.200, 881.000],
+  ["M9", 69.200, 883.000],
   ["M9", 61.200, 867.000],
   ["M9", 61.200, 869.000],
   ["M9", 61.200, 871.000],
@@ -341,15 +350,6 @@ sources.VDD = [
   ["M9", 61.200, 879.000],
   ["M9", 61.200, 881.000],
   ["M9", 61.200, 883.000],
-  ["M9", 53.200, 867.000],
-  ["M9", 53.200, 869.000],
-  ["M9", 53.200, 871.000],
-  ["M9", 53.200, 873.000],
-  ["M9", 53.200, 875.000],
-  ["M9", 53.200, 877.000],
-  ["M9", 53.200, 879.000],
-  ["M9", 53.200, 881.000],
-  ["M9", 53.200, 883.000],
   ["M9", 21.200, 917.000],
   ["M9", 21.200, 919.000],
   ["M9", 21.200, 921.000],
@@ -368,6 +368,24 @@ sources.VDD = [
   ["M9", 13.200, 929.000],
   ["M9", 13.200, 931.000],
   ["M9", 13.200, 933.000],
+  ["M9", 69.200, 967.000],
+  ["M9", 69.200, 969.000],
+  ["M9", 69.200, 971.000],
+  ["M9", 69.200, 973.000],
+  ["M9", 69.200, 975.000],
+  ["M9", 69.200, 977.000],
+  ["M9", 69.200, 979.000],
+  ["M9", 69.200, 981.000],
+  ["M9", 69.200, 983.000],
+  ["M9", 61.200, 967.000],
+  ["M9", 61.200, 969.000],
+  ["M9", 61.200, 971.000],
+  ["M9", 61.200, 973.000],
+  ["M9", 61.200, 975.000],
+  ["M9", 61.200, 977.000],
+  ["M9", 61.200, 979.000],
+  ["M9", 61.200, 981.000],
+  ["M9", 61.200, 983.000],
 ]
 sources.VSS = [
   ["M9", 65.200, 17.000],
@@ -712,4 +730,22 @@ sources.VSS = [
   ["M9", 57.200, 929.000],
   ["M9", 57.200, 931.000],
   ["M9", 57.200, 933.000],
+  ["M9", 25.200, 967.000],
+  ["M9", 25.200, 969.000],
+  ["M9", 25.200, 971.000],
+  ["M9", 25.200, 973.000],
+  ["M9", 25.200, 975.000],
+  ["M9", 25.200, 977.000],
+  ["M9", 25.200, 979.000],
+  ["M9", 25.200, 981.000],
+  ["M9", 25.200, 983.000],
+  ["M9", 17.200, 967.000],
+  ["M9", 17.200, 969.000],
+  ["M9", 17.200, 971.000],
+  ["M9", 17.200, 973.000],
+  ["M9", 17.200, 975.000],
+  ["M9", 17.200, 977.000],
+  ["M9", 17.200, 979.000],
+  ["M9", 17.200, 981.000],
+  ["M9", 17.200, 983.000],
 ]

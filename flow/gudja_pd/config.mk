@@ -10,7 +10,6 @@ DESIGN_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(op
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(DESIGN_FILES))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/constraints/gudja_pd/func.sdc
-export TOP_SDC = $(SDC_FILE)
 
 # hardened tile
 TILE_VIEWS ?= $(PROJECT_ROOT)/build/binning_tile/views
@@ -30,6 +29,7 @@ export ADDER_MAP_FILE =
 export SYNTH_HIERARCHICAL = 0
 
 # floorplan
+# the stock outline is only a start, and floorplan.tcl sizes the strip from the tile
 export CORE_UTILIZATION = 30
 export SPINE_COLUMN_UM = 8.0
 export PORT_COLUMN_UM = 5.0
@@ -44,12 +44,15 @@ export MACRO_PLACE_HALO = 0 0
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/pins.tcl
 export TAPCELL_TCL = $(TOP_FLOW)/taps.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/pdn_check.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/spine.tcl
 export PLACE_DENSITY = 0.62
-export HOLD_SLACK_MARGIN = 20
-export SETUP_SLACK_MARGIN = 0
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl

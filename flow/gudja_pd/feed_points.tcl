@@ -12,8 +12,12 @@ set footprint 16.0
 set step 2.0
 
 proc strap_segments {net_name x0 y0 x1 y1} {
+  set net [[ord::get_db_block] findNet $net_name]
+  if {$net eq "NULL"} {
+    error "no supply net $net_name in the database"
+  }
   set segments {}
-  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+  foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
       set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
