@@ -46,8 +46,8 @@ module ahb_master (
     errors++;
   endfunction
 
-  // one single transfer; the caller either stands just after a rising edge
-  // of hclk (at_edge) or lets the task wait for the next one
+  // one single transfer, started just after a rising edge of hclk when the
+  // caller stands there (at_edge), else at the next one
   task automatic transfer(
     input  logic        is_write,
     input  logic [11:0] address,

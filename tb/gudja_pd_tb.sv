@@ -287,7 +287,7 @@ module gudja_pd_tb;
   logic [31:0] shadow_max [TILES][8];
   logic [7:0]  shadow_enable [TILES];
 
-  // a region in motion between two tiles: its records are optional there
+  // records of a region moving between two tiles are optional there
   logic        move_active [TILES];
   int          move_rect [TILES];
   logic [31:0] move_min;
@@ -319,7 +319,7 @@ module gudja_pd_tb;
     end
   endfunction
 
-  // 0 drop, 1 keep, 2 optional
+  // verdict 0 drops, 1 keeps, 2 leaves the record optional
   function automatic int filter(input int tile, input logic [127:0] record);
     for (int r = 0; r < 8; r++) begin
       if (move_active[tile] && r == move_rect[tile]) continue;
@@ -578,7 +578,7 @@ module gudja_pd_tb;
     end
   endfunction
 
-  // front end driver; valid stays up until taken
+  // front end, holding valid until the transfer
   always @(posedge core_clk) begin
     logic taken;
     taken = fe_valid === 1'b1 && fe_ready === 1'b1;
@@ -612,8 +612,8 @@ module gudja_pd_tb;
     end
   end
 
-  // local records forwarded to the peer; records still on their way when the
-  // link goes down are lost with it
+  // local records forwarded to the peer, where records still on their way
+  // when the link goes down are lost with it
   always @(posedge core_clk) begin
     if (peer_reset || peer_link_up !== 1'b1) begin
       tx_expected.delete();
@@ -717,7 +717,7 @@ module gudja_pd_tb;
   always @(posedge core_clk) begin
     check_port_gate("rising core_clk");
 
-    // stretch: the port enable rises after e36 at the earliest
+    // port enable rises after e36 at the earliest
     if (core_rst_n !== 1'b1) begin
       release_edges = 0;
     end else if (reset_seen) begin
@@ -782,7 +782,7 @@ module gudja_pd_tb;
     hresetn_sampled_low <= (hresetn === 1'b0);
   end
 
-  // release timing: d2d_tx_ready after e36, eng_ready[k] after the spine delay
+  // release timing of the ready levels
   function void check_ready_order();
     if (root_ready_edge != 37 && root_ready_edge != 38) begin
       fail($sformatf("d2d_tx_ready rose after e%0d, specified after e36", root_ready_edge - 1));
@@ -1027,7 +1027,7 @@ module gudja_pd_tb;
     end
   endtask
 
-  // power virus: both streams every cycle, every record in every region
+  // power virus
   task automatic run_power_virus();
     int     records;
     longint least;
@@ -1150,7 +1150,7 @@ module gudja_pd_tb;
     check_counters();
   endtask
 
-  // random traffic: seed 1 in batches, seed 2 record by record
+  // random traffic, in batches for odd seeds and record by record for even ones
   logic stalls_running = 1'b0;
 
   task automatic engine_stalls();
@@ -1215,8 +1215,8 @@ module gudja_pd_tb;
     start_merge(stream_start, 32'h0);
     wait_delivered(0, 150, 8000);
 
-    // the peer die goes down a few cycles ahead of this one, while a read of
-    // tile_7 waits; it ends OKAY only if its acknowledge came first
+    // The peer die goes down a few cycles ahead of this one while a read of
+    // tile_7 waits. The read ends OKAY only if its acknowledge came first.
     fork
       ahb.transfer(1'b0, rect_min_address(7, 0), '0, 3'b010, 1'b0, data, response, waits);
       begin
@@ -1559,7 +1559,7 @@ module gudja_pd_tb;
     fe_enable = 1'b1;
     start_merge(stream_start, 32'h0);
 
-    // lost number: both heads ahead, next_seq moves to the nearer one
+    // a lost number moves next_seq to the nearer head
     base = stream_start;
     for (int i = 0; i < 40; i++) begin
       if (i != 10) push_numbered(i % 2 == 0, base + i);
