@@ -159,6 +159,7 @@ module d2d_receive
     end
   end
 
+  flit_needs_ready : assert property (@(posedge clock) disable iff (reset) !valid_sampled || peer_ready);
   receive_overflow : assert property (@(posedge clock) disable iff (flush) !write_valid || stored + COUNT_WIDTH'(head_valid) < COUNT_WIDTH'(RECEIVE_DEPTH));
   pop_needs_head : assert property (@(posedge clock) disable iff (flush) !pop || head_valid);
   write_finds_slot : assert property (@(posedge clock) disable iff (flush) !write_valid || stored < COUNT_WIDTH'(STORAGE_DEPTH));

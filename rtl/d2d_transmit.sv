@@ -58,6 +58,7 @@ module d2d_transmit
     end
   end
 
+  credit_needs_ready : assert property (@(posedge clock) disable iff (reset) !credit_pulse || peer_ready);
   credit_limit : assert property (@(posedge clock) disable iff (reset) credits <= LINK_CREDIT_WIDTH'(RECEIVE_DEPTH));
   reserved_credit_held : assert property (@(posedge clock) disable iff (reset) !(record_valid & peer_ready & $past(peer_ready)) || send);
 
