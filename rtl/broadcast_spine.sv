@@ -144,6 +144,8 @@ module broadcast_spine
     end
   end
 
+  release_masked : assert property (@(posedge clock) !synchronized_reset_n || $past(synchronized_reset_n) || !(a_open | b_open | c_open));
+
   // tiles on their stages
   localparam int STAGE_A_TILES = 2;
   localparam int STAGE_B_TILES = 6;

@@ -52,6 +52,8 @@ module reset_control
     end
   end
 
+  // the synchronizer output rises only while the registered half is low, so only its fall reaches a port
+  release_masked : assert property (@(posedge core_clk) !synchronized_reset_n || $past(synchronized_reset_n) || !ports_open);
   gate_after_reset : assert property (@(posedge core_clk) disable iff (!synchronized_reset_n) !ports_open || !core_reset);
 
 endmodule
