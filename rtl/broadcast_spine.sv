@@ -2,7 +2,8 @@ module broadcast_spine
   import gudja_pkg::*;
 (
   input  logic                         clock,
-  input  logic                         synchronized_reset_n,
+  input  logic                         core_rst_n,
+  input  logic                         test_mode,
   input  logic                         reset,
   input  logic                         ports_open,
   input  logic                         record_valid,
@@ -18,6 +19,7 @@ module broadcast_spine
   output logic [CONFIG_DATA_WIDTH-1:0] config_rdata,
   output logic [TILE_COUNT-1:0]        tile_reset,
   output logic [TILE_COUNT-1:0]        tile_ports_open,
+  output logic [TILE_COUNT-1:0]        tile_port_reset_n,
   output logic [TILE_COUNT-1:0]        tile_record_valid,
   output record_t                      tile_record_data [TILE_COUNT],
   output logic [TILE_COUNT-1:0]        tile_config_valid,
@@ -130,21 +132,64 @@ module broadcast_spine
     c_config_override <= b_config_override;
   end
 
+  // stage reset synchronizers
+  // each stage holds the asynchronous half of the port gate for its own tiles, so that the
+  // pin reaches the engine ports through a local register and not through 900 um of wire
+  logic a_reset_n;
+  logic b_reset_n;
+  logic c_reset_n;
+
+  reset_synchronizer a_synchronizer (
+    .clock       (clock),
+    .reset_in_n  (core_rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (a_reset_n)
+  );
+
+  reset_synchronizer b_synchronizer (
+    .clock       (clock),
+    .reset_in_n  (core_rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (b_reset_n)
+  );
+
+  reset_synchronizer c_synchronizer (
+    .clock       (clock),
+    .reset_in_n  (core_rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (c_reset_n)
+  );
+
   // port gate registers
-  // they close at the first edge with the synchronized pin low and open stage by stage after the root
+  // they close at the first edge with the stage's synchronizer low and open stage by stage after the root
   always_ff @(posedge clock) begin
-    if (!synchronized_reset_n) begin
+    if (!a_reset_n) begin
       a_open <= 1'b0;
-      b_open <= 1'b0;
-      c_open <= 1'b0;
     end else begin
       a_open <= ports_open;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!b_reset_n) begin
+      b_open <= 1'b0;
+    end else begin
       b_open <= a_open;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!c_reset_n) begin
+      c_open <= 1'b0;
+    end else begin
       c_open <= b_open;
     end
   end
 
-  release_masked : assert property (@(posedge clock) !synchronized_reset_n || $past(synchronized_reset_n) || !(a_open | b_open | c_open));
+  // a synchronizer output rises only while its stage's registered half is low, so only its fall reaches a port
+  a_release_masked : assert property (@(posedge clock) !a_reset_n || $past(a_reset_n) || !a_open);
+  b_release_masked : assert property (@(posedge clock) !b_reset_n || $past(b_reset_n) || !b_open);
+  c_release_masked : assert property (@(posedge clock) !c_reset_n || $past(c_reset_n) || !c_open);
 
   // tiles on their stages
   localparam int STAGE_A_TILES = 2;
@@ -154,6 +199,7 @@ module broadcast_spine
     if (k < STAGE_A_TILES) begin : from_a
       assign tile_reset[k] = a_reset;
       assign tile_ports_open[k] = a_open;
+      assign tile_port_reset_n[k] = a_reset_n;
       assign tile_record_valid[k] = a_record_valid;
       assign tile_record_data[k] = a_record_data;
       assign tile_config_valid[k] = a_config_valid[k];
@@ -164,6 +210,7 @@ module broadcast_spine
     end else if (k < STAGE_B_TILES) begin : from_b
       assign tile_reset[k] = b_reset;
       assign tile_ports_open[k] = b_open;
+      assign tile_port_reset_n[k] = b_reset_n;
       assign tile_record_valid[k] = b_record_valid;
       assign tile_record_data[k] = b_record_data;
       assign tile_config_valid[k] = b_config_valid[k];
@@ -174,6 +221,7 @@ module broadcast_spine
     end else begin : from_c
       assign tile_reset[k] = c_reset;
       assign tile_ports_open[k] = c_open;
+      assign tile_port_reset_n[k] = c_reset_n;
       assign tile_record_valid[k] = c_record_valid;
       assign tile_record_data[k] = c_record_data;
       assign tile_config_valid[k] = c_config_valid[k];

@@ -40,7 +40,6 @@ module gudja_pd
 
   // resets
   logic core_reset;
-  logic synchronized_reset_n;
   logic ports_open;
   logic port_reset_n;
   logic root_port_enable;
@@ -50,7 +49,6 @@ module gudja_pd
     .core_rst_n           (core_rst_n),
     .test_mode            (test_mode),
     .core_reset           (core_reset),
-    .synchronized_reset_n (synchronized_reset_n),
     .ports_open           (ports_open),
     .port_reset_n         (port_reset_n)
   );
@@ -334,6 +332,7 @@ module gudja_pd
   // spine
   logic [TILE_COUNT-1:0] tile_reset;
   logic [TILE_COUNT-1:0] tile_ports_open;
+  logic [TILE_COUNT-1:0] tile_port_reset_n;
   logic [TILE_COUNT-1:0] tile_record_valid;
   record_t tile_record_data [TILE_COUNT];
   logic [TILE_COUNT-1:0] tile_config_valid;
@@ -348,7 +347,8 @@ module gudja_pd
 
   broadcast_spine spine (
     .clock                (core_clk),
-    .synchronized_reset_n (synchronized_reset_n),
+    .core_rst_n           (core_rst_n),
+    .test_mode            (test_mode),
     .reset                (core_reset),
     .ports_open           (ports_open),
     .record_valid         (issue_valid),
@@ -364,6 +364,7 @@ module gudja_pd
     .config_rdata         (bus_rdata),
     .tile_reset           (tile_reset),
     .tile_ports_open      (tile_ports_open),
+    .tile_port_reset_n    (tile_port_reset_n),
     .tile_record_valid    (tile_record_valid),
     .tile_record_data     (tile_record_data),
     .tile_config_valid    (tile_config_valid),
@@ -575,8 +576,8 @@ module gudja_pd
   );
 
   // engine port gates, placed beside each tile
-  assign eng_valid = tile_eng_valid & tile_ports_open & {TILE_COUNT{port_reset_n}};
-  assign eng_ready = tile_eng_ready & tile_ports_open & {TILE_COUNT{port_reset_n}};
+  assign eng_valid = tile_eng_valid & tile_ports_open & tile_port_reset_n;
+  assign eng_ready = tile_eng_ready & tile_ports_open & tile_port_reset_n;
 
   // scan outputs
   // the top's own chain ends are tied low until the flow stitches them

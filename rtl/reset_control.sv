@@ -5,12 +5,13 @@ module reset_control
   input  logic core_rst_n,
   input  logic test_mode,
   output logic core_reset,
-  output logic synchronized_reset_n,
   output logic ports_open,
   output logic port_reset_n
 );
 
   // pin synchronizer
+  logic synchronized_reset_n;
+
   reset_synchronizer core_synchronizer (
     .clock       (core_clk),
     .reset_in_n  (core_rst_n),
