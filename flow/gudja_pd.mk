@@ -30,4 +30,5 @@ top-feed-points: top-floorplan
 	  openroad -no_init -threads 4 -exit flow/gudja_pd/feed_points.tcl
 
 top-early: top-place
-	signoff run signoff/gudja_pd.toml -j 4 --early $(TOP_RESULTS)/3_place.odb --out build/signoff/gudja_pd.early
+	signoff run signoff/gudja_pd.toml -j 4 -D tile_views=build/gudja_pd/tile_views \
+	  --early $(TOP_RESULTS)/3_place.odb --out build/signoff/gudja_pd.early
