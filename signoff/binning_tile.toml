@@ -1,5 +1,6 @@
 include = "signoff/binning_tile.limits.toml"
 design = "designs/binning_tile.json"
+patience = 2
 
 [[mode]]
 name = "func"
