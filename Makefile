@@ -4,7 +4,7 @@ THREADS ?= 6
 PYTHON ?= python3
 FUNCTION_CHECKS ?= lock,design,bench
 
-.PHONY: all test test-python model tile-function top-function signoff clean
+.PHONY: all test test-python model tile-function top-function tile-floorplan-check top-ci-early signoff clean
 
 all: test
 
@@ -38,3 +38,16 @@ model:
 
 clean:
 	rm -rf build/*
+
+# the top's own synthesis with the tile as a black box, without views, then its early checks
+TOP_CI_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/gudja_pd/config.mk \
+	WORK_HOME=$(CURDIR)/build/gudja_pd FLOW_VARIANT=ci NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*" \
+	TILE_VIEWS=$(CURDIR)/build/gudja_pd/ci_no_views ADDITIONAL_LEFS= ADDITIONAL_LIBS=
+
+top-ci-early:
+	rm -rf build/gudja_pd/*/asap7/gudja_pd/ci
+	mkdir -p build/gudja_pd/ci_no_views
+	$(TOP_CI_FLOW) $(CURDIR)/build/gudja_pd/results/asap7/gudja_pd/ci/1_2_yosys.v
+	signoff run signoff/gudja_pd.toml -j $(THREADS) -D tile_views=build/gudja_pd/ci_no_views \
+	  --early build/gudja_pd/results/asap7/gudja_pd/ci/1_2_yosys.v --out build/signoff/gudja_pd.ci_early
