@@ -4,7 +4,7 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 TILE_VIEW_SOURCE ?= build/binning_tile/views
 TOP_TILE_VIEWS = $(TOP_BUILD)/tile_views
 TOP_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/gudja_pd/config.mk \
-  WORK_HOME=$(TOP_BUILD) NUM_CORES=4 DONT_USE_CELLS="$(TOP_DONT_USE)" TILE_VIEWS=$(TOP_TILE_VIEWS)
+  WORK_HOME=$(TOP_BUILD) NUM_CORES=6 DONT_USE_CELLS="$(TOP_DONT_USE)" TILE_VIEWS=$(TOP_TILE_VIEWS)
 
 .PHONY: top-synth top-floorplan top-place top-feed-points top-early
 
@@ -27,8 +27,9 @@ top-place: $(TOP_VIEW_FILES)
 # the feed points follow the grid, so they are written again whenever it changes
 top-feed-points: top-floorplan
 	ODB=$(TOP_RESULTS)/2_floorplan.odb CONFIG=signoff/gudja_pd.toml \
-	  openroad -no_init -threads 4 -exit flow/gudja_pd/feed_points.tcl
+	  openroad -no_init -threads 6 -exit flow/gudja_pd/feed_points.tcl
 
 top-early: top-place
-	signoff run signoff/gudja_pd.toml -j 4 -D tile_views=build/gudja_pd/tile_views \
+	signoff run signoff/gudja_pd.toml -j 6 -D tile_views=build/gudja_pd/tile_views \
 	  --early $(TOP_RESULTS)/3_place.odb --out build/signoff/gudja_pd.early
+

@@ -27,6 +27,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/binning_tile_ff.lib
 # synthesis
 export ADDER_MAP_FILE =
 export SYNTH_HIERARCHICAL = 0
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_keep.tcl
 
 # floorplan
 # the stock outline is only a start, and floorplan.tcl sizes the strip from the tile

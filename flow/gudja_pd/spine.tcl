@@ -40,3 +40,5 @@ dict for {stage centre} $centres {
   }
   puts "spine stage $stage: [llength $registers] registers, $rows rows from $south um"
 }
+
+source [file join [file dirname [info script]] port_gates.tcl]
