@@ -1445,16 +1445,22 @@ module gudja_pd_tb;
       reg_expect(START_SEQUENCE, pattern_values[i], "START_SEQUENCE");
       reg_expect(NEXT_SEQUENCE, pattern_values[i], "NEXT_SEQUENCE following START_SEQUENCE");
     end
+    // every rectangle word written first and read back after, so that a write
+    // landing in the wrong word shows
     for (int k = 0; k < TILES; k++) begin
       for (int r = 0; r < 8; r++) begin
-        if (k != 0 && k != 7 && r != k) continue;
         pattern = {4'(k), 4'(r), 8'h5a, 4'(r), 4'(k), 8'ha5} ^ {16'h0, 16'(k * 'h1111)};
         reg_write(rect_min_address(k, r), pattern);
         reg_write(rect_max_address(k, r), ~pattern);
+      end
+      reg_write(region_enable_address(k), 32'hffff_ff00 | 32'(8'h5a ^ 8'(k)));
+    end
+    for (int k = 0; k < TILES; k++) begin
+      for (int r = 0; r < 8; r++) begin
+        pattern = {4'(k), 4'(r), 8'h5a, 4'(r), 4'(k), 8'ha5} ^ {16'h0, 16'(k * 'h1111)};
         reg_expect(rect_min_address(k, r), pattern, $sformatf("RECT_MIN(%0d, %0d)", k, r));
         reg_expect(rect_max_address(k, r), ~pattern, $sformatf("RECT_MAX(%0d, %0d)", k, r));
       end
-      reg_write(region_enable_address(k), 32'hffff_ff00 | 32'(8'h5a ^ 8'(k)));
       reg_expect(region_enable_address(k), 32'(8'h5a ^ 8'(k)), $sformatf("REGION_ENABLE(%0d)", k));
       reg_write(region_enable_address(k), 32'h0);
     end
