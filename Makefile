@@ -4,7 +4,7 @@ THREADS ?= 6
 PYTHON ?= python3
 FUNCTION_CHECKS ?= lock,design,bench
 
-.PHONY: all test test-python model tile-function top-function tile-floorplan-check top-ci-early signoff clean
+.PHONY: all test test-python model tile-function top-function tile-floorplan-check top-ci-early pictures signoff clean
 
 all: test
 
@@ -51,3 +51,10 @@ top-ci-early:
 	$(TOP_CI_FLOW) $(CURDIR)/build/gudja_pd/results/asap7/gudja_pd/ci/1_2_yosys.v
 	signoff run signoff/gudja_pd.toml -j $(THREADS) -D tile_views=build/gudja_pd/ci_no_views \
 	  --early build/gudja_pd/results/asap7/gudja_pd/ci/1_2_yosys.v --out build/signoff/gudja_pd.ci_early
+
+# README picture, written from the tile's saved database by scripts/layout_picture.tcl
+PICTURE_ODB ?= build/binning_tile/results/asap7/binning_tile/base/3_place.odb
+
+pictures:
+	QT_QPA_PLATFORM=offscreen ODB=$(PICTURE_ODB) RESOLUTION=0.15 PICTURE=doc/images/binning_tile.png \
+	  openroad -no_init -exit scripts/layout_picture.tcl
