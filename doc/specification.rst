@@ -19,7 +19,7 @@ column (east). It is built in ASAP7 as two levels. The hardened tile
 root) to ``tile_7`` (north), and the top ``gudja_pd`` holds the root, the
 broadcast spine and the configuration slave. There are no macros other than
 the tile, and all storage is flip-flops. Ports, link protocols and registers
-are specified in :doc:`interface`.
+are specified in *Gudja-PD interface*.
 
 .. list-table:: Targets
    :header-rows: 1
@@ -119,7 +119,8 @@ the spine stages, which sit in the spine column beside the tiles.
    * - ``root_issue``
      - one credit counter per tile, issue gate, issue register
    * - ``broadcast_spine``
-     - forward stages A, B and C (record, configuration, reset) and return
+     - forward stages A, B and C (record, configuration, reset), a reset
+       synchronizer and engine port gate register in each stage, and return
        stages (credits, read data)
    * - ``ahb_slave``
      - AHB-Lite protocol on ``hclk``
@@ -129,7 +130,8 @@ the spine stages, which sit in the spine column beside the tiles.
      - control, status and counters on ``core_clk``, and the configuration bus
        to the tiles
    * - ``reset_control``
-     - core reset synchronizer, reset stretch and port gate
+     - core reset synchronizer, reset stretch and the root's port gate
+       register
 
 .. list-table:: Tile units
    :header-rows: 1
@@ -153,9 +155,13 @@ the spine stages, which sit in the spine column beside the tiles.
 Three wrappers hold the special cells. ``clock_gate`` wraps ICGx1 with its
 test enable on ``scan_en``. ``synchronizer`` is two flip-flops.
 ``reset_synchronizer`` asserts asynchronously, releases synchronously and is
-bypassed by ``test_mode``. ``ENTRIES_PER_BANK`` is a parameter of the package
-``gudja_pkg``, planned at 8 and allowed from 6 to 9. Throughput holds across
-that range.
+bypassed by ``test_mode``.
+
+``ENTRIES_PER_BANK`` is a parameter of the package ``gudja_pkg`` and is set
+to 9. The plan's value was 8, and the allowed range is 6 to 9, across which
+throughput holds. Trial synthesis gave 25,904 tile cells at 9 against 23,762
+at 8, and 9 is the value nearest the planned 26,000 (run record *Tile
+synthesis at full size*, section FIFO depth).
 
 Pipeline
 --------
@@ -224,7 +230,8 @@ latency is therefore fixed.
 ``eng_valid[k]`` is high in the cycle after the edge given, so
 ``fe_to_engine_cycles`` is 10 for ``tile_7`` against its limit of 12. Inside
 the tile the latency is 4 edges from ``record_valid`` at the tile pin to
-``eng_valid``.
+``eng_valid``. The testbench's latency run (``test=latency``) measures 8, 8, 9,
+9, 9, 9, 10 and 10 cycles for ``tile_0`` to ``tile_7``, as the table gives.
 
 Credit return
 ~~~~~~~~~~~~~
@@ -268,7 +275,8 @@ from the edge at which a FIFO entry is read into the engine output register.
      - 5
      - 4
 
-The limit is 7 cycles. A dropped record loads ``credit_drop`` at the edge
+The limit is 7 cycles, and the latency run measures 6 for ``tile_7``. A
+dropped record loads ``credit_drop`` at the edge
 after its select register, which is the edge at which a kept record would be
 written, and then follows the same path. Assertions in the RTL hold both
 segments of the return (tile free to credit pin, credit pin to counter).
@@ -291,7 +299,7 @@ which grants them. Three kinds of link exist.
    * - root to ``tile_k``
      - ``root_issue`` counter k
      - ``tile_k`` FIFO
-     - preset to 4 x ``ENTRIES_PER_BANK`` (32)
+     - preset to 4 x ``ENTRIES_PER_BANK`` (36)
      - none, the tile's reset travels the spine ahead of any record
    * - ``tile_k`` to engine k
      - ``engine_port`` of ``tile_k``
@@ -385,14 +393,35 @@ edge after the condition is seen, outside the one-cycle issue path. A head
 that is being discarded never issues, is discarded once and is counted once.
 The other head may issue in the same cycle when it matches.
 
+Because a discard or a move is registered, the condition that caused it is
+still visible in the cycle before it takes effect. The merge therefore does
+not test a queue's head for behind in the cycle in which that queue's
+registered discard takes effect, and tests the new head one cycle later. In
+the same way it does not test for two heads ahead in the cycle in which a
+move takes effect. Without these rules a second discard removes the valid
+record behind the first, or a second move counts one event twice. No record
+issues in the cycle after a move, while the match flags are computed against
+the new ``next_seq``.
+
 When both heads carry ``next_seq``, the local record issues. The peer's head
 is then behind and is discarded as an error, because a number repeated across
-the streams means that one stream is wrong. A valid head behind ``next_seq``
-is discarded even when the other head is idle. Without that rule a stale
-number with the other stream idle would wait forever and stop both dies.
+the streams means that one stream is wrong. Each die issues its own local
+record under that number, so after a tie the two dies issue different
+records under the same number. A rule that picked the same record on both
+dies would need to know which die it is on, and the block has no such input.
+A tie is therefore a fault of the front end that is counted and flagged, and
+the local-first rule stands.
+
+A valid head behind ``next_seq`` is discarded even when the other head is
+idle. Without that rule a stale number with the other stream idle would wait
+forever and stop both dies. Two heads ahead always resolve, so a lost number
+never stops the merge while both streams deliver. A number lost at the end of
+the traffic leaves the other stream's head waiting, counted in
+``STALL_ORDER``, until a later record arrives on the empty stream. This is
+the specified wait and not a deadlock.
 
 The checks of the merge, credits and resets in Murphi, and what they found,
-are described in :doc:`protocol_models`.
+are described in *Protocol models*.
 
 Configuration
 -------------
@@ -407,7 +436,7 @@ stages A, B and C with the same depth per tile as the records. A tile
 registers an access in ``tile_input`` at edge T, makes a write at T + 1 and
 answers a read at T + 2. The return stages OR the answers of the tiles, and a
 tile drives zero read data when it is not answering. The register map and the
-AHB-Lite behaviour are given in :doc:`interface`.
+AHB-Lite behaviour are given in *Gudja-PD interface*.
 
 A rectangle is changed only while its bit in the tile's region enable mask is
 clear. The mask is one register, so each record sees a region either enabled
@@ -450,32 +479,62 @@ reset delayed by 2 edges for ``tile_0`` and ``tile_1``, 3 for ``tile_2`` to
 ``tile_5`` and 4 for ``tile_6`` and ``tile_7``. The tile's reset thus runs
 ahead of any record and any configuration access.
 
-``hresetn`` enters a second ``reset_synchronizer`` on ``hclk``, whose output
+Each spine stage (A, B and C) holds a ``reset_synchronizer`` of its own on
+``core_clk``, also taken from ``core_rst_n`` and bypassed by ``test_mode``.
+Its output serves only the engine port gates of the stage's tiles (see Port
+gate below).
+
+``hresetn`` enters a fifth ``reset_synchronizer`` on ``hclk``, whose output
 resets the AHB slave's registers synchronously. The address-phase capture, its
 pending flag and the ``ahb_readyout`` and ``ahb_resp`` registers are cleared
 only while the ``hresetn`` pin itself is sampled low on ``hclk``. AMBA
 releases ``hresetn`` synchronously to ``hclk``, so this use of the pin is safe
 on release.
 
+The block thus has five reset synchronizers (core, ``hclk`` and one in each
+of the three spine stages), and ``test_mode`` bypasses all of them.
+
 Port gate
 ~~~~~~~~~
 
 The handshake outputs ``fe_ready``, ``d2d_tx_valid``, ``d2d_rx_credit``,
 ``d2d_tx_ready``, ``eng_valid[7:0]`` and ``eng_ready[7:0]`` are ANDed after
-their registers with the port enable. The port enable is low while the
-synchronizer output is low or the internal core reset is asserted. It falls
-asynchronously with ``core_rst_n``, at power-up too, and rises from a register
-one edge after the internal core reset ends. The gates for ``eng_valid[k]`` and
-``eng_ready[k]`` are placed in the port column beside ``tile_k``. While the
-port enable is low, valid and credit inputs have no effect.
+their registers with a port enable. Each port enable has an asynchronous half,
+which falls with ``core_rst_n`` at power-up too, and a registered half, which
+rises only after the internal core reset has ended. While a port enable is
+low, valid and credit inputs have no effect.
 
-The port enable stays low through the stretch, not only while the
-synchronizer output is low. After a short pulse the synchronizer releases in 2
-edges, while ``tile_7`` receives its reset 4 edges after the root. A gate
-that followed the synchronizer alone would reopen while ``tile_7`` still held
-a record in its engine output register and credits in its counter. When the
-port enable rises, every tile has been in reset for at least 28 edges and its
-engine port registers are clear, so every output is low at that edge and
+.. list-table:: Port enables
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Outputs
+     - Asynchronous half
+     - Registered half
+   * - ``fe_ready``, ``d2d_tx_valid``, ``d2d_rx_credit``, ``d2d_tx_ready``
+     - ``core_rst_n`` pin ANDed with the root's synchronizer output
+     - root register, high one edge after the internal core reset ends
+   * - ``eng_valid[k]``, ``eng_ready[k]``
+     - synchronizer output of the spine stage that feeds ``tile_k``
+     - open register of that stage, a copy of the root register delayed by
+       one edge per stage (A, B, C)
+
+The gates for ``eng_valid[k]`` and ``eng_ready[k]`` are placed in the port
+column beside ``tile_k``, so every engine port path starts at a register in
+the spine column level with the tile. A stage's open register is cleared at
+the first edge at which its synchronizer output is low. The root's port enable
+reached ``tile_7``'s engine ports over about 900 um and missed setup by
+359 ps in the first top placement. With a synchronizer in each stage every
+path met at the slow corner at placement (run record *Engine port gates
+beside their stages*).
+
+Every port enable stays low through the stretch, not only while a
+synchronizer output is low. After a short pulse a synchronizer releases in 2
+edges, while ``tile_7`` receives its reset 4 edges after the root. A gate that
+followed a synchronizer alone would reopen while ``tile_7`` still held a
+record in its engine output register and credits in its counter. Each stage's
+open register rises at the edge at which its tiles leave reset, so their
+engine port registers are clear, every engine output is low at that edge and
 rises later only from its register.
 
 A ``core_clk`` reset alone
@@ -491,6 +550,15 @@ enable is clear and the regions are disabled. ``d2d_tx_ready`` falls, so the
 peer empties its receive buffer and clears its transmit counter, and each
 ``eng_ready[k]`` falls, so each engine stops granting.
 
+The records that the reset die held are lost, including its records in the
+peer's receive buffer, which the peer empties at the fall of
+``d2d_tx_ready``. The peer may already have issued some of them, so the two
+dies' issued streams can differ after such a reset. The peer's merge treats the
+missing numbers like any lost number. Software restarts the merge of the reset die by writing
+``START_SEQUENCE`` and setting the merge enable, and the two dies issue the
+same stream again only once both merges are restarted from the same start
+value.
+
 The AHB slave sees the core reset through a synchronized status bit. An
 access whose address phase is sampled while the status shows the core in
 reset ends with ERROR. An access that is waiting when the core enters reset
@@ -504,8 +572,8 @@ peer grant their free entries again. Software then programs the regions, the
 start sequence and the merge enable. The two dies are reset together by the
 system, and the ready levels absorb any skew between the two releases.
 
-The stretch covers every credit and flit still travelling when
-the root leaves reset.
+The stretch covers every credit and flit still travelling when the root
+leaves reset.
 
 .. list-table:: Drains covered by the reset stretch
    :header-rows: 1
@@ -586,19 +654,19 @@ The receivers must assume the following at the assertion of ``core_rst_n``.
   the block, which is the normal system sequence for both dies.
 
 The case closes if the system launches the assertion of ``core_rst_n`` from a
-``core_clk`` register whenever ``core_clk`` runs. The gate path then becomes a
-timed path from ``core_rst_n`` through the synchronizer's clear to the output
+``core_clk`` register whenever ``core_clk`` runs. The gate paths then become
+timed paths from ``core_rst_n`` through the synchronizers' clear to the output
 ports, and it needs an input budget on ``core_rst_n`` that the present limits
 do not contain.
 
 Scan
 ----
 
-Every flip-flop outside the two reset synchronizers is a mux-D scan flop
+Every flip-flop outside the five reset synchronizers is a mux-D scan flop
 (SDFHx1), which has no asynchronous reset, so all of these registers have a
-synchronous reset. The synchronizers' flip-flops have an asynchronous clear
-and are not on a chain. ``test_mode`` bypasses both synchronizers, so the
-reset pins act directly in test. The flow swaps the flip-flops to scan flops
+synchronous reset. The synchronizers' ten flip-flops have an asynchronous
+clear and are not on a chain. ``test_mode`` bypasses every synchronizer, so
+the reset pins act directly in test. The flow swaps the flip-flops to scan flops
 and stitches the chains.
 
 .. list-table:: Chains
@@ -611,11 +679,13 @@ and stitches the chains.
    * - top chain 0 and 1
      - ``scan_in[1:0]``, ``scan_out[1:0]``
      - ``hclk`` flops first, then a lockup latch (DLLx1 on ``hclk``), then
-       ``core_clk`` flops, about 2,500 flops each (estimate)
+       ``core_clk`` flops, about 3,000 flops each (estimate from the 6,061
+       registers of *Top synthesis at full size*)
    * - ``tile_k`` chains 0 and 1
      - ``scan_in[2k+3:2k+2]``, ``scan_out[2k+3:2k+2]``
-     - two balanced chains stitched by location in the tile flow, about 2,650
-       flops each (estimate)
+     - two balanced chains stitched by location in the tile flow and ordered
+       again by clock tree leaf, 2,964 and 2,965 flops (*Scan chains of the
+       tile*)
 
 The lockup latch is transparent while ``hclk`` is low, so the first
 ``core_clk`` flop still captures the previous bit when ``core_clk`` arrives
@@ -633,12 +703,12 @@ Sizes and margins
 Buffers
 ~~~~~~~
 
-Each tile's FIFO has 4 x ``ENTRIES_PER_BANK`` = 32 entries, and the root's
-counter for the tile starts at 32. The tile credit loop runs from the issue at
+Each tile's FIFO has 4 x ``ENTRIES_PER_BANK`` = 36 entries, and the root's
+counter for the tile starts at 36. The tile credit loop runs from the issue at
 edge 2 to the counter update for ``tile_7`` at edge 16 (FIFO write at 9,
 engine register at 10, credit returned 6 edges later), about 14 cycles. At one
-record per cycle the root needs 14 credits per tile, so 32 credits hold full
-rate and leave 18 entries to absorb engine stalls. Across the allowed range of
+record per cycle the root needs 14 credits per tile, so 36 credits hold full
+rate and leave 22 entries to absorb engine stalls. Across the allowed range of
 6 to 9 entries per bank the FIFO has 24 to 36 entries, all above 14.
 
 The flit layer adds at most 4 cycles each way between the boundary registers
@@ -658,48 +728,87 @@ link. The testbench's peer model uses 4 cycles each way.
 Tile outline
 ~~~~~~~~~~~~
 
-.. list-table:: Tile estimates
+The tile at 9 entries a bank was synthesized and placed as given below (run
+records *Tile synthesis at full size* and *Placement at nine entries a
+bank*). The plan's estimate at 8 entries a bank is shown beside it.
+
+.. list-table:: Tile size
    :header-rows: 1
-   :widths: 50 50
+   :widths: 34 33 33
 
    * - Item
-     - Figure (estimate)
-   * - cells
-     - 26,000, about 5,300 of them flip-flops
+     - Plan (estimate)
+     - Placed
+   * - synthesized cells
+     - 26,000
+     - 25,910 (25,904 in the trial synthesis, one commit earlier)
+   * - flip-flops
+     - about 5,300
+     - 5,929
    * - FIFO storage
      - 32 x 128 = 4,096 flip-flops
+     - 36 x 128 = 4,608 flip-flops
+   * - placed cells (taps aside)
+     -
+     - 24,484, 3.4% SLVT
    * - cell area after repair
      - about 4,100 um2
-   * - core area at 58% utilization
-     - 4,100 / 0.58 = about 7,070 um2
-   * - outline at 1:1.6
-     - w x 1.6 w = 7,070 um2 gives w = 66.5 um, so about 67 um wide (east-west)
-       by 107 um tall (north-south)
+     - 4,072 um2
+   * - utilization
+     - 58%
+     - 57.5%
+   * - die
+     - about 67 x 107 um at 1:1.6
+     - 68.72 x 108.65 um, aspect 1.58
 
 Strip
 ~~~~~
 
-.. list-table:: Top estimates
+The top's own logic synthesized to about 24,000 cells and 6,061 flip-flops
+(run record *Top synthesis at full size*), 50% over the plan's 16,000. Placed
+at the planned root region of 70 um, global placement diverged, so the root
+region was raised to 90.18 um (run record *Top floorplan and placement at
+full size*). The root region is about half full, which leaves room for the
+clock tree, scan stitching and repair.
+
+.. list-table:: Strip size
    :header-rows: 1
-   :widths: 50 50
+   :widths: 30 35 35
 
    * - Item
-     - Figure (estimate)
+     - Plan (estimate)
+     - Placed
    * - top's own cells
-     - about 16,000 with the 20-entry receive buffer and 12-entry queue (14,000
-       in the requirements), about 5,000 flip-flops
-   * - placed cells
-     - about 222,000
+     - about 16,000, about 5,000 flip-flops
+     - 26,232 placed, 4,359 um2, 3.3% SLVT
    * - width
      - spine column 8 um + tile 67 um + port column 5 um = 80 um
+     - 81.784 um (spine column 8 um, tile 68.716 um, port column 5 um)
+   * - root region
+     - 70 um
+     - 90.18 um
+   * - channels
+     - 5 um
+     - 5.13 um (19 rows) between the tiles
    * - length
-     - root region 70 um + 8 x 107 um + 8 channels of 5 um = 966 um, about
-       970 um
+     - about 970 um
+     - 996.37 um
    * - aspect
-     - 970 / 80 = about 12:1
+     - about 12:1
+     - 12.2:1
+   * - utilization
+     -
+     - 25.1% of all rows, 50.4% in the root region
    * - spine tracks on M7
      - 177 forward and 49 return signals, 226 x 0.064 um = about 14.5 um at
        full use of the M7 pitch
+     -
+
+The length is the root region, eight tiles of 108.65 um, seven channels and
+a margin of about 1 um at the north edge. The placed cells of the top are
+from the newest top placement (run record *Engine port gates beside their
+stages*) and the utilization from the first one. All figures at the top are
+from placement, before the clock tree and routing.
 
 Floorplan
 ---------
@@ -707,27 +816,39 @@ Floorplan
 The tile has its spine, configuration, credit, reset, clock and scan pins on
 the west edge and its engine pins on the east edge, on M4 and M6. The record
 moves from west to east. The input register and the filter fill the west
-third, the four FIFO banks stand as four north-south bands in the middle, and
-the read multiplexer and engine register sit in the east. Signals use M1 to
-M6.
+third, the FIFO banks the middle, and the read multiplexer and engine register
+the east. Signals use M1 to M6.
 
-The top runs from south to north. The root region (about 70 um) holds the
-root units, with every die port, the AHB slave and the scan ports on the south
-edge. ``tile_0`` to ``tile_7`` follow in one column with channels of 5 um
-(10 um at most). A spine column of about 8 um on the west side holds the spine
-stages, repeaters and the clock trunk. A port column of about 5 um on the east
-side holds the buffers and port gates for the engine ports, whose pins sit on
-the east edge level with their tile. Channels hold no cells. Rows in the
-narrow columns get taps placed by the project's script. The spine's long wires
-use M7 over a band on the west side of the tiles. Signals use M1 to M7.
+The plan put the four FIFO banks in four north-south bands. Fencing each bank
+into its band made global placement diverge, and with the routability mode
+off 183 cells were left outside their bands at 2.4 times the wire length
+(run record *FIFO banks fenced into bands*). The tile flow therefore places no
+fences. The placer mixes the four banks over one span, from about 31% to 91%
+of the core width, and keeps the read select beside them. The M5 and M6 straps
+are made denser over that span instead of over four bands.
+
+The top runs from south to north. The root region (90.18 um) holds the root
+units, with every die port, the AHB slave and the scan ports on the south
+edge. ``tile_0`` to ``tile_7`` follow in one column with channels of 5.13 um
+between them. A spine column of 8 um on the west side holds the spine stages
+with their reset synchronizers and open registers, each stage in a fence of
+its own, and the repeaters and the clock trunk. A port column of 5 um
+on the east side holds the buffers and the port gates for the engine ports.
+The two gates of ``tile_k`` are fenced in two rows of the port column level
+with the tile's engine pins, which sit on the east edge. Channels hold no
+rows and no cells, because the tile's height is not a whole number of rows.
+Rows in the narrow columns get taps placed by the project's script. The
+spine's long wires use M7 over a band on the west side of the tiles. Signals
+use M1 to M7.
 
 Clocking
 --------
 
 ``core_clk`` and ``hclk`` enter at the south edge. ``core_clk`` is built as a
 trunk up the spine column with a branch to each tile's clock pin and to each
-spine stage. Each tile has its own tree of roughly 200 ps (estimate) behind
-its pin, so the top balances the tiles' registers rather than their pins. Each
+spine stage. Each tile has its own tree behind its pin, with register arrivals of 175 to
+219 ps at TT (run record *Clock tree of the tile*), so the top balances the
+tiles' registers rather than their pins. Each
 tile's pin is driven earlier by that tile's insertion delay, taken from its
 timing model at each corner. ``hclk`` drives only the AHB slave and the
 ``hclk`` half of the crossing in the root region.
@@ -748,8 +869,8 @@ Power
      - Grid
      - Pins or sources
    * - tile
-     - M1 and M2 rails, M5 straps, M6 straps across the full width, denser
-       over the FIFO bands
+     - M1 and M2 rails, M5 straps, M6 straps across the full width, M5 and
+       M6 denser over the span of the FIFO banks
      - the M6 straps are the tile's power pins
    * - top
      - M8 horizontal and M9 vertical mesh over the strip, at most 2 um wide,
