@@ -873,27 +873,85 @@ module gudja_pd_tb;
   endtask
 
   // register access
+  // every request goes through the bus driver below, so the transfer and its
+  // checks are built once and not at every call site
+  localparam int BUS_PLAIN = 0;
+  localparam int BUS_ACCESS = 1;
+  localparam int BUS_WRITE = 2;
+  localparam int BUS_READ = 3;
+  localparam int BUS_EXPECT = 4;
+  localparam int BUS_EXPECT_ERROR = 5;
+
+  logic        bus_request = 1'b0;
+  int          bus_kind;
+  logic        bus_is_write;
+  logic [11:0] bus_address;
+  logic [31:0] bus_data;
+  logic [2:0]  bus_size;
+  logic        bus_at_edge;
+  logic [31:0] bus_expected;
+  string       bus_name;
+  logic [31:0] bus_read_data;
+  int          bus_response;
+  int          bus_waits;
+
+  task automatic bus(input int kind, input logic is_write, input logic [11:0] address, input logic [31:0] data,
+                     input logic [2:0] size, input logic at_edge, input logic [31:0] expected_value, input string name);
+    bus_kind = kind;
+    bus_is_write = is_write;
+    bus_address = address;
+    bus_data = data;
+    bus_size = size;
+    bus_at_edge = at_edge;
+    bus_expected = expected_value;
+    bus_name = name;
+    bus_request = 1'b1;
+    wait (bus_request == 1'b0);
+  endtask
+
   // every accepted transfer starts with a wait state and, with the core
   // running, ends within 32 hclk cycles of its address phase
+  initial forever begin
+    wait (bus_request == 1'b1);
+    ahb.transfer(bus_is_write, bus_address, bus_data, bus_size, bus_at_edge, bus_read_data, bus_response, bus_waits);
+    if (bus_kind != BUS_PLAIN) begin
+      if (bus_response == OKAY && bus_waits == 0) fail($sformatf("access to 0x%03h ended OKAY without a wait state", bus_address));
+      if (bus_response == OKAY && bus_waits + 1 > 32) fail($sformatf("access to 0x%03h took %0d wait states", bus_address, bus_waits));
+      if (bus_response == ERROR && bus_waits != 1) fail($sformatf("ERROR at 0x%03h after %0d wait states", bus_address, bus_waits));
+    end
+    case (bus_kind)
+      BUS_WRITE: begin
+        if (bus_response != OKAY) begin
+          fail($sformatf("write of 0x%08h to 0x%03h answered %0d", bus_data, bus_address, bus_response));
+        end else begin
+          shadow_write(bus_address, bus_data);
+          model_control(bus_address, bus_data);
+        end
+      end
+      BUS_READ, BUS_EXPECT: begin
+        if (bus_response != OKAY) fail($sformatf("read of 0x%03h answered %0d", bus_address, bus_response));
+        if (bus_kind == BUS_EXPECT && bus_read_data !== bus_expected) begin
+          fail($sformatf("%s (0x%03h) reads 0x%08h, expected 0x%08h", bus_name, bus_address, bus_read_data, bus_expected));
+        end
+      end
+      BUS_EXPECT_ERROR: begin
+        if (bus_response != ERROR) fail($sformatf("%s access to 0x%03h size %0d (%s) answered %0d, expected ERROR",
+                                                  bus_is_write ? "write" : "read", bus_address, bus_size, bus_name, bus_response));
+      end
+      default: ;
+    endcase
+    bus_request = 1'b0;
+  end
+
   task automatic ahb_access(input logic is_write, input logic [11:0] address, input logic [31:0] data,
                             input logic [2:0] size, output logic [31:0] read_data, output int response);
-    int waits;
-    ahb.transfer(is_write, address, data, size, 1'b0, read_data, response, waits);
-    if (response == OKAY && waits == 0) fail($sformatf("access to 0x%03h ended OKAY without a wait state", address));
-    if (response == OKAY && waits + 1 > 32) fail($sformatf("access to 0x%03h took %0d wait states", address, waits));
-    if (response == ERROR && waits != 1) fail($sformatf("ERROR at 0x%03h after %0d wait states", address, waits));
+    bus(BUS_ACCESS, is_write, address, data, size, 1'b0, '0, "");
+    read_data = bus_read_data;
+    response = bus_response;
   endtask
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
-    logic [31:0] read_data;
-    int response;
-    ahb_access(1'b1, address, data, 3'b010, read_data, response);
-    if (response != OKAY) begin
-      fail($sformatf("write of 0x%08h to 0x%03h answered %0d", data, address, response));
-    end else begin
-      shadow_write(address, data);
-      model_control(address, data);
-    end
+    bus(BUS_WRITE, 1'b1, address, data, 3'b010, 1'b0, '0, "");
   endtask
 
   // the merge acts on the written control value, so the model follows it
@@ -906,23 +964,25 @@ module gudja_pd_tb;
   endfunction
 
   task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
-    int response;
-    ahb_access(1'b0, address, '0, 3'b010, data, response);
-    if (response != OKAY) fail($sformatf("read of 0x%03h answered %0d", address, response));
+    bus(BUS_READ, 1'b0, address, '0, 3'b010, 1'b0, '0, "");
+    data = bus_read_data;
   endtask
 
   task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected_value, input string name);
-    logic [31:0] data;
-    reg_read(address, data);
-    if (data !== expected_value) fail($sformatf("%s (0x%03h) reads 0x%08h, expected 0x%08h", name, address, data, expected_value));
+    bus(BUS_EXPECT, 1'b0, address, '0, 3'b010, 1'b0, expected_value, name);
   endtask
 
   task automatic expect_error(input logic is_write, input logic [11:0] address, input logic [2:0] size, input string why);
-    logic [31:0] data;
-    int response;
-    ahb_access(is_write, address, 32'hffff_ffff, size, data, response);
-    if (response != ERROR) fail($sformatf("%s access to 0x%03h size %0d (%s) answered %0d, expected ERROR",
-                                          is_write ? "write" : "read", address, size, why, response));
+    bus(BUS_EXPECT_ERROR, is_write, address, 32'hffff_ffff, size, 1'b0, '0, why);
+  endtask
+
+  // plain transfer, as the reset runs need it
+  task automatic transfer(input logic is_write, input logic [11:0] address, input logic [31:0] data, input logic at_edge,
+                          output logic [31:0] read_data, output int response, output int waits);
+    bus(BUS_PLAIN, is_write, address, data, 3'b010, at_edge, '0, "");
+    read_data = bus_read_data;
+    response = bus_response;
+    waits = bus_waits;
   endtask
 
   // regions
@@ -1218,7 +1278,7 @@ module gudja_pd_tb;
     // The peer die goes down a few cycles ahead of this one while a read of
     // tile_7 waits. The read ends OKAY only if its acknowledge came first.
     fork
-      ahb.transfer(1'b0, rect_min_address(7, 0), '0, 3'b010, 1'b0, data, response, waits);
+      transfer(1'b0, rect_min_address(7, 0), '0, 1'b0, data, response, waits);
       begin
         @(posedge core_clk);
         #0.05;
@@ -1262,7 +1322,7 @@ module gudja_pd_tb;
       end
     join_none
     // sampled long before e36, so ERROR and not made
-    ahb.transfer(1'b1, START_SEQUENCE, 32'h0002_f00d, 3'b010, 1'b0, data, response, waits);
+    transfer(1'b1, START_SEQUENCE, 32'h0002_f00d, 1'b0, data, response, waits);
     if (response != ERROR) fail($sformatf("write in the first cycle after core reset answered %0d, expected ERROR", response));
     tries = 0;
     forever begin
@@ -1361,7 +1421,7 @@ module gudja_pd_tb;
     count_at_start = delivered_total[0];
 
     fork
-      ahb.transfer(1'b0, rect_min_address(7, 6), '0, 3'b010, 1'b0, data, response, waits);
+      transfer(1'b0, rect_min_address(7, 6), '0, 1'b0, data, response, waits);
       begin
         hclk_cycles(3);
         #0.7;
@@ -1373,7 +1433,7 @@ module gudja_pd_tb;
     @(posedge hclk);
     #0.05;
     hresetn = 1'b1;
-    ahb.transfer(1'b1, rect_min_address(7, 7), 32'h2468_1357, 3'b010, 1'b1, data, response, waits);
+    transfer(1'b1, rect_min_address(7, 7), 32'h2468_1357, 1'b1, data, response, waits);
     if (response != OKAY) fail($sformatf("write in the first cycle after hresetn answered %0d", response));
     else shadow_write(rect_min_address(7, 7), 32'h2468_1357);
     $display("first write after hresetn: %0d wait states", waits);
@@ -1383,7 +1443,7 @@ module gudja_pd_tb;
 
     // a write cut by hresetn is made entirely or not at all
     fork
-      ahb.transfer(1'b1, rect_max_address(7, 7), 32'h7777_8888, 3'b010, 1'b0, data, response, waits);
+      transfer(1'b1, rect_max_address(7, 7), 32'h7777_8888, 1'b0, data, response, waits);
       begin
         hclk_cycles(2);
         #0.3;
@@ -1717,6 +1777,82 @@ module gudja_pd_tb;
     check_counters();
   endtask
 
+  // each test in its own process, started by its name
+  logic test_started = 1'b0;
+  logic test_finished = 1'b0;
+
+  initial begin
+    wait (test_started);
+    if (test_name == "power_virus_workload") begin
+      run_power_virus();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "latency") begin
+      run_latency();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "random_traffic") begin
+      run_random_traffic();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "core_reset") begin
+      run_core_reset();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "short_core_reset") begin
+      run_short_core_reset();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "ahb_reset") begin
+      run_ahb_reset();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "registers") begin
+      run_registers();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "sequence_errors") begin
+      run_sequence_errors();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "region_move") begin
+      run_region_move();
+      test_finished = 1'b1;
+    end
+  end
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1728,15 +1864,11 @@ module gudja_pd_tb;
     $display("gudja_pd_tb: test %s seed %0d core_clk %0.3f ns", test_name, seed, core_period_ns);
 
     case (test_name)
-      "power_virus_workload": run_power_virus();
-      "latency": run_latency();
-      "random_traffic": run_random_traffic();
-      "core_reset": run_core_reset();
-      "short_core_reset": run_short_core_reset();
-      "ahb_reset": run_ahb_reset();
-      "registers": run_registers();
-      "sequence_errors": run_sequence_errors();
-      "region_move": run_region_move();
+      "power_virus_workload", "latency", "random_traffic", "core_reset", "short_core_reset", "ahb_reset",
+      "registers", "sequence_errors", "region_move": begin
+        test_started = 1'b1;
+        wait (test_finished);
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
