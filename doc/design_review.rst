@@ -4,7 +4,8 @@ Gudja-PD design review
 The plan was reviewed before any design work, against the requirements and
 the plan alone. Every finding was shown with a concrete failing case, and the
 plan was fixed as stated below. DR-16 to DR-19 come from a second reading of
-the fixed plan. The last column names the testbench run (``+test=``) or check
+the fixed plan. DR-20 was found in the first placement of the top and fixed
+in the RTL. The last column names the testbench run (``+test=``) or check
 that covers each fix. The flat timing script, the IR report and the sign-off
 layout checks run on routed databases, so they cover their rows once both
 levels are routed.
@@ -184,8 +185,21 @@ levels are routed.
        kept. It now stays low through the reset stretch. The receivers'
        assumptions are stated in the specification.
      - ``core_reset``, four-state reset simulation
+   * - DR-20
+     - serious
+     - The gates of every ``eng_valid[k]`` and ``eng_ready[k]`` took the
+       root's port enable, whose asynchronous half is the ``core_rst_n`` pin
+       ANDed with the root's synchronizer. Its wire ran from the root region
+       to each tile's engine ports, about 900 um for ``tile_7``, and the
+       first top placement missed setup on ``eng_ready[7]`` by 359 ps at SS.
+     - Each spine stage (A, B, C) holds its own reset synchronizer and open
+       register, and ``tile_k``'s engine port gates take those of its stage.
+       Five reset synchronizers exist, all bypassed by ``test_mode``.
+     - ``core_reset``, ``short_core_reset``, top placement (run record
+       *Engine port gates beside their stages*, every path met at SS with
+       +4.3 ps)
 
 DR-19 remains open. The argument and the rules for the receivers are in
-:doc:`specification`, section Resets. The case closes if the system launches
+*Gudja-PD specification*, section Resets. The case closes if the system launches
 the assertion of ``core_rst_n`` from a ``core_clk`` register, which turns the
 gate into a timed path with an input budget on ``core_rst_n``.

@@ -4,23 +4,26 @@ Gudja-PD integration notes
 Placement
 ---------
 
-Each die carries one Gudja-PD in a strip of about 80 um by 970 um (estimate)
-between the L2 column (west) and the raster-engine column (east). The south
+Each die carries one Gudja-PD in a strip of 81.784 um by 996.37 um between
+the L2 column (west) and the raster-engine column (east). The strip is taken
+from the top placement (run record *Top floorplan and placement at full
+size*), before the clock tree and routing. The south
 edge faces the die edge and carries the front-end, die-to-die, AHB, scan,
 clock and reset pins. The engine pins are on the east edge, each group level
 with its tile.
 
-.. list-table:: Engine pin groups, distance from the south edge (estimate)
+.. list-table:: Engine pin groups, distance from the south edge
    :header-rows: 1
    :widths: 40 60
 
    * - Group
      - Span
    * - ``eng_*`` bit k (``tile_k``)
-     - 75 + 112 k um to 182 + 112 k um
+     - 90.18 + 113.78 k um to 198.83 + 113.78 k um
 
-The span of ``tile_7`` ends at about 966 um. The spans follow the tile
-outline and move with it after the first placement.
+Each span is the height of ``tile_k`` (108.65 um) above the root region of
+90.18 um, with a pitch of one tile and one channel of 5.13 um. The span of
+``tile_7`` ends at 995.29 um.
 
 Clocks
 ------
@@ -41,7 +44,9 @@ Resets
 At power-up both dies hold ``core_rst_n`` and ``hresetn`` low while their
 clocks start. The handshake outputs are low from the moment ``core_rst_n`` is
 low, before any clock edge. Each low pulse of ``core_rst_n`` must be at least
-the minimum pulse width of the synchronizer's clear pin in the Liberty views.
+the minimum pulse width of the clear pins of the four synchronizers on
+``core_clk`` (one in the root and one in each spine stage) in the Liberty
+views.
 ``hresetn`` is released synchronously to ``hclk``, as AMBA requires.
 ``core_rst_n`` may be released at any time, and the two dies may release it
 in either order with any skew, because the ready levels absorb it. The
@@ -55,14 +60,18 @@ from that start value, each in ascending order, and together without gaps.
 
 The system resets both dies' ``core_clk`` domains together with their front
 ends and engines. A core reset of one die alone under traffic loses the
-records in that die, and the peer's merge then waits for numbers that never
-come, so both dies and their front ends are restarted from a new start value.
+records that the die held, including its records in the peer's receive
+buffer, and the peer may already have issued some of them. The peer's merge
+waits (``STALL_ORDER``) for a missing number until a later record arrives.
+Software restarts the merge of the reset die with ``START_SEQUENCE``, and the
+two dies issue the same stream again only once both merges and both front
+ends restart from the same new start value.
 An ``hresetn`` reset alone is safe under traffic and leaves the
 configuration in place.
 
 The port gate falls asynchronously with ``core_rst_n``. A receiver that is
 not reset together with the block must follow the assumptions in
-:doc:`specification`, section Resets (open case).
+*Gudja-PD specification*, section Resets (open case).
 
 Link rules
 ----------
@@ -118,7 +127,7 @@ The block decodes ``ahb_addr[11:0]``, a 4 KB window for which the bus decoder
 drives ``ahb_sel``. Only 32-bit accesses at word-aligned addresses are
 accepted. Each access inserts wait states and ends within 32 ``hclk`` cycles
 while the core is out of reset. The register map and the ERROR cases are in
-:doc:`interface`.
+*Gudja-PD interface*.
 
 Power
 -----
@@ -137,10 +146,11 @@ Scan
 The block has 18 chains on ``scan_in[17:0]`` and ``scan_out[17:0]``. Bits 1
 and 0 are the top's own chains, which hold a lockup latch between their
 ``hclk`` and ``core_clk`` flops, and bits 2k+3 and 2k+2 are ``tile_k``'s
-chains. Each chain holds about 2,500 to 2,650 flip-flops (estimate), and the
-scan chain map gives the exact lengths and order. During shift ``scan_en``
-and ``test_mode`` are high and both reset pins are held high, since
-``test_mode`` bypasses the synchronizers and the pins then act directly.
+chains. Each tile chain holds 2,964 or 2,965 flip-flops (run record *Scan
+chains of the tile*), and each top chain about 3,000 (estimate). The scan chain map gives the exact lengths and order.
+During shift ``scan_en`` and ``test_mode`` are high and both reset pins are
+held high, since ``test_mode`` bypasses all five reset synchronizers and the
+pins then act directly.
 Every port has 4 ns in ``shift``. ``scan_out`` is low in ``func``.
 
 Hand-off views

@@ -9,9 +9,10 @@ from a register, with three exceptions. The ``ahb_readyout`` and
 ``ahb_resp`` registers are loaded from a decode of the live address-phase
 inputs, so that the first wait state or ERROR cycle is on time. The handshake
 outputs ``fe_ready``, ``d2d_tx_valid``, ``d2d_rx_credit``, ``d2d_tx_ready``,
-``eng_valid`` and ``eng_ready`` are ANDed after their registers with the port
-enable, which falls asynchronously with ``core_rst_n`` (see
-:doc:`specification`, section Resets). The ``ahb_`` ports belong to
+``eng_valid`` and ``eng_ready`` are ANDed after their registers with a port
+enable, which falls asynchronously with ``core_rst_n``. The engine ports of
+``tile_k`` take theirs from the spine stage that feeds the tile (see
+*Gudja-PD specification*, section Resets). The ``ahb_`` ports belong to
 ``hclk``, and the record, credit and ready ports to ``core_clk``.
 Each ``scan_out`` port is the end of its chain ANDed with ``scan_en``.
 
@@ -46,7 +47,7 @@ Top level (``gudja_pd``)
    * - ``test_mode``
      - in
      - 1
-     - bypasses both reset synchronizers, 0 in ``func``
+     - bypasses all five reset synchronizers, 0 in ``func``
    * - ``scan_en``
      - in
      - 1
@@ -346,10 +347,10 @@ Tile link
 The spine delivers at most one record per cycle to each tile on
 ``record_valid`` and ``record_data``, and every tile receives every issued
 record. The root's counter for each tile starts at 4 x ``ENTRIES_PER_BANK``
-and the tile never grants initial credits. The tile returns one
+(36) and the tile never grants initial credits. The tile returns one
 ``credit_free`` pulse per freed FIFO entry and one ``credit_drop`` pulse per
 dropped record, both in the same cycle when they coincide. The latencies are
-given in :doc:`specification`, section Pipeline.
+given in *Gudja-PD specification*, section Pipeline.
 
 The configuration bus carries one access at a time. The tile registers an
 access at edge T, makes a write at T + 1 and drives ``config_rvalid`` and
@@ -360,8 +361,11 @@ Release after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Edges are counted from e1, the first ``core_clk`` edge at which the first
-synchronizer flop samples ``core_rst_n`` high. When the rise is close to e1,
-every edge below can be one later.
+flop of the core synchronizer samples ``core_rst_n`` high. When the rise is
+close to e1, every edge below can be one later. The three stage synchronizers
+sample the pin on their own and can release one edge apart from the core
+synchronizer, which has no effect on the ports, because each stage's gate
+also waits for its open register.
 
 .. list-table::
    :header-rows: 1
@@ -373,8 +377,10 @@ every edge below can be one later.
      - e2
    * - internal core reset ends
      - e35
-   * - port enable high, ``d2d_tx_ready`` high
+   * - root port enable high, ``d2d_tx_ready`` high
      - e36
+   * - open registers of stages A, B and C high
+     - e37, e38 and e39
    * - ``eng_ready[0]``, ``eng_ready[1]`` high
      - e38
    * - ``eng_ready[2]`` to ``eng_ready[5]`` high
@@ -556,8 +562,8 @@ core reset except ``PARAMETERS``. Counters are 32 bits wide, wrap, count on
      - ``PARAMETERS``
      - ro
      - bits 7:0 ``ENTRIES_PER_BANK``, bits 15:8 tile count (8), bits 23:16
-       receive depth (20), bits 31:24 local queue depth (12), so 0x0C140808
-       at the planned size
+       receive depth (20), bits 31:24 local queue depth (12), so 0x0C140809
+       with 9 entries a bank
    * - 0x400 + 0x80 k + 8 r
      - ``RECT_MIN(k, r)``
      - rw
