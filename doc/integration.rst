@@ -147,7 +147,8 @@ The block has 18 chains on ``scan_in[17:0]`` and ``scan_out[17:0]``. Bits 1
 and 0 are the top's own chains, which hold a lockup latch between their
 ``hclk`` and ``core_clk`` flops, and bits 2k+3 and 2k+2 are ``tile_k``'s
 chains. Each tile chain holds 2,964 or 2,965 flip-flops (run record *Scan
-chains of the tile*), and each top chain about 3,000 (estimate). The scan chain map gives the exact lengths and order.
+chains of the tile*), and each top chain about 3,000 (estimate). The scan
+chain map gives the exact lengths and order.
 During shift ``scan_en`` and ``test_mode`` are high and both reset pins are
 held high, since ``test_mode`` bypasses all five reset synchronizers and the
 pins then act directly.

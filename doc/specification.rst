@@ -466,14 +466,15 @@ Resets
 Structure
 ~~~~~~~~~
 
-``core_rst_n`` enters ``reset_control``, where a ``reset_synchronizer`` of
-two flip-flops with asynchronous clear asserts at once and releases at the
-second ``core_clk`` edge after the pin rises. ``test_mode`` bypasses it. The
-synchronizer output drives a stretch counter, and the internal core reset
+``core_rst_n`` enters ``reset_control``, where the core synchronizer, a
+``reset_synchronizer`` of two flip-flops with asynchronous clear, asserts at
+once and releases at the second ``core_clk`` edge after the pin rises.
+``test_mode`` bypasses it. The synchronizer output drives a stretch counter, and the internal core reset
 falls at the 33rd ``core_clk`` edge after the synchronizer output rises, so
 every register sees it for at least 32 edges after the synchronized release.
 Every other ``core_clk`` register has a synchronous reset taken from the
-internal core reset. The internal core reset travels the spine to the tiles
+internal core reset, except the port gate registers, which are cleared by a
+synchronizer output. The internal core reset travels the spine to the tiles
 with one register per stage, so a tile's ``reset`` is the root's internal
 reset delayed by 2 edges for ``tile_0`` and ``tile_1``, 3 for ``tile_2`` to
 ``tile_5`` and 4 for ``tile_6`` and ``tile_7``. The tile's reset thus runs
@@ -520,8 +521,9 @@ low, valid and credit inputs have no effect.
        one edge per stage (A, B, C)
 
 The gates for ``eng_valid[k]`` and ``eng_ready[k]`` are placed in the port
-column beside ``tile_k``, so every engine port path starts at a register in
-the spine column level with the tile. A stage's open register is cleared at
+column beside ``tile_k``, and every engine port path starts at a register of
+the tile's own spine stage. The farthest gates are those of ``tile_5``, about
+230 um north of stage B. A stage's open register is cleared at
 the first edge at which its synchronizer output is low. The root's port enable
 reached ``tile_7``'s engine ports over about 900 um and missed setup by
 359 ps in the first top placement. With a synchronizer in each stage every
@@ -553,11 +555,11 @@ peer empties its receive buffer and clears its transmit counter, and each
 The records that the reset die held are lost, including its records in the
 peer's receive buffer, which the peer empties at the fall of
 ``d2d_tx_ready``. The peer may already have issued some of them, so the two
-dies' issued streams can differ after such a reset. The peer's merge treats the
-missing numbers like any lost number. Software restarts the merge of the reset die by writing
-``START_SEQUENCE`` and setting the merge enable, and the two dies issue the
-same stream again only once both merges are restarted from the same start
-value.
+dies' issued streams can differ after such a reset. The peer's merge treats
+the missing numbers like any lost number. Software restarts the merge of the
+reset die by writing ``START_SEQUENCE`` and setting the merge enable, and the
+two dies issue the same stream again only once both merges are restarted from
+the same start value.
 
 The AHB slave sees the core reset through a synchronized status bit. An
 access whose address phase is sampled while the status shows the core in
@@ -565,8 +567,8 @@ reset ends with ERROR. An access that is waiting when the core enters reset
 also ends with ERROR once the status is seen. A write in flight is made
 entirely or not at all, and the reset clears the register in either case.
 
-After release the internal core reset ends 33 edges after the synchronizer
-output rises. The ready levels rise from their registers, ``tile_k``'s
+After release the internal core reset ends 33 edges after the core
+synchronizer's output rises. The ready levels rise from their registers, ``tile_k``'s
 ``eng_ready`` after the tile's own delayed reset, and the engines and the
 peer grant their free entries again. Software then programs the regions, the
 start sequence and the merge enable. The two dies are reset together by the
@@ -765,8 +767,8 @@ Strip
 ~~~~~
 
 The top's own logic synthesized to about 24,000 cells and 6,061 flip-flops
-(run record *Top synthesis at full size*), 50% over the plan's 16,000. Placed
-at the planned root region of 70 um, global placement diverged, so the root
+(run record *Top synthesis at full size*), 50% over the plan's 16,000. With
+the planned root region of 70 um, global placement diverged, so the root
 region was raised to 90.18 um (run record *Top floorplan and placement at
 full size*). The root region is about half full, which leaves room for the
 clock tree, scan stitching and repair.
@@ -879,7 +881,7 @@ Power
      - VDD and VSS bumps at 50 um pitch in two columns
 
 The bumps alternate rail in each row, so each rail has one bump every 50 um
-along the strip, about 19 per rail (estimate). The bumps are not drawn in the
+along the strip, 20 per rail on the placed strip of 996.37 um. The bumps are not drawn in the
 block, because the kit allows M9 only up to 2 um wide. Each bump lands on the
 M9 straps of its rail under a 16 um footprint, and those strap segments are the
 feed points in the top's power configuration. The tile's own IR analysis is fed
@@ -887,8 +889,8 @@ where the top's M7 straps land on its M6 pins, not along the whole of each pin,
 so that the run of M6 under the spine band counts in the tile's share.
 
 The first estimate of the virus power is 130 mW at TT, about 13 mW per tile
-and 1.7 W/mm2. At 0.7 V this is about 186 mA, about 10 mA per bump (all
-estimates).
+and 1.6 W/mm2 over the placed strip. At 0.7 V this is about 186 mA, about
+10 mA per bump (all estimates).
 
 Static drop is linear in current, so the limit of 3% per rail at 1.25 times
 the virus power is 3% / 1.25 = 2.4% at the virus power. The tile's share is
