@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 THREADS ?= 6
 PYTHON ?= python3
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: all test test-python model tile-function top-function tile-floorplan-check top-ci-early pictures signoff clean
 
@@ -12,7 +12,7 @@ include $(sort $(wildcard flow/*.mk))
 
 # checks run on every landing
 test:
-	scripts/run_tests.sh test-python tile-function top-function tile-ci tile-floorplan-check
+	scripts/run_tests.sh test-python tile-function top-function tile-ci tile-floorplan-check top-ci-early
 
 # the tile as the CI flow left it after global placement
 TILE_CI_ODB = build/binning_tile/results/asap7/binning_tile/ci/3_3_place_gp.odb
