@@ -1,0 +1,119 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner with 5% derates and
+28 ps of setup uncertainty, from placement parasitics and ideal clocks unless the stage says
+otherwise. Hold is at SS and FF. Overflow is that of global routing or of the placer's
+routability estimate. A dash marks a figure that the run did not produce.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - ``tile_synthesis.rst``
+     - tile, 8 and 6 and 9 entries
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3,365 at 8, 3,679 at 9
+   * - ``tile_placement.rst``
+     - tile, 8 entries
+     - detailed placement
+     - +175.8
+     - 0
+     - +8.6 / +0.6
+     - 0.18
+     - -
+     - 3,713
+   * - ``tile_fifo_fences.rst``
+     - tile, 8 entries
+     - global placement, diverged with fences
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``tile_ci.rst``
+     - tile, CI variant
+     - global placement and early checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``tile_placement_nine.rst``
+     - tile, 9 entries
+     - detailed placement
+     - +130.1
+     - 0
+     - +9.0 / -0.5
+     - 0.03
+     - -
+     - 4,072
+   * - ``tile_scan_chains.rst``
+     - tile, 9 entries
+     - scan chains stitched at placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``tile_clock_tree.rst``
+     - tile, 9 entries
+     - clock tree and hold repair
+     - -
+     - -
+     - +10.0 within the margin
+     - -
+     - -
+     - -
+   * - ``top_synthesis.rst``
+     - top
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3,567 own
+   * - ``top_placement.rst``
+     - top
+     - detailed placement and setup repair
+     - -359
+     - -2,990
+     - +8.5
+     - -
+     - -
+     - 4,261 own
+   * - ``top_route_probe.rst``
+     - top
+     - global routing probe, before the tree
+     - -
+     - -
+     - -
+     - M2 and M3 overflow
+     - -
+     - -
+   * - ``top_port_gates.rst``
+     - top
+     - detailed placement and setup repair
+     - +4.3
+     - 0
+     - +8.3
+     - -
+     - -
+     - 4,359 own
