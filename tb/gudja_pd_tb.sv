@@ -841,7 +841,7 @@ module gudja_pd_tb;
   endfunction
 
   // every stream record delivered, then nothing more
-  task automatic quiesce(input int limit);
+  task automatic settle(input int limit);
     int waited;
     waited = 0;
     while (!all_delivered()) begin
@@ -1044,7 +1044,7 @@ module gudja_pd_tb;
   endtask
 
   // counters against the reference model, with the datapath idle
-  task automatic check_counters();
+  task automatic compare_counters();
     logic [31:0] data;
     reg_expect(RECORDS_ISSUED, model_issued, "RECORDS_ISSUED");
     reg_expect(RECORDS_LOCAL, model_issued_local, "RECORDS_LOCAL");
@@ -1057,6 +1057,35 @@ module gudja_pd_tb;
       reg_expect(records_dropped_address(k), model_issued - delivered[k], $sformatf("RECORDS_DROPPED(%0d)", k));
     end
   endtask
+
+  // the tests share these sequences through their own processes, so that
+  // each is built once
+  logic quiesce_request = 1'b0;
+  int   quiesce_limit;
+  logic counters_request = 1'b0;
+
+  task automatic quiesce(input int limit);
+    quiesce_limit = limit;
+    quiesce_request = 1'b1;
+    wait (quiesce_request == 1'b0);
+  endtask
+
+  initial forever begin
+    wait (quiesce_request == 1'b1);
+    settle(quiesce_limit);
+    quiesce_request = 1'b0;
+  end
+
+  task automatic check_counters();
+    counters_request = 1'b1;
+    wait (counters_request == 1'b0);
+  endtask
+
+  initial forever begin
+    wait (counters_request == 1'b1);
+    compare_counters();
+    counters_request = 1'b0;
+  end
 
   // resets
   task automatic power_up();
