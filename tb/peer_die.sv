@@ -41,6 +41,8 @@ module peer_die #(
   int           buffer_count = 0;
   int           buffer_granted = 0;
   int           transmit_credits = 0;
+  int           up_cycles = 0;
+  int           up_credits = 0;
   int           flits_sent = 0;
   int           flits_received = 0;
   int           errors = 0;
@@ -119,6 +121,8 @@ module peer_die #(
       buffer_count = 0;
       buffer_granted = 0;
       transmit_credits = 0;
+      up_cycles = 0;
+      up_credits = 0;
       link_up <= 1'b0;
     end else begin
       if (seen.credit === 1'b1 && seen.ready !== 1'b1) begin
@@ -134,12 +138,24 @@ module peer_die #(
         buffer_count = 0;
         buffer_granted = 0;
         transmit_credits = 0;
+        up_cycles = 0;
+        up_credits = 0;
         link_up <= 1'b0;
       end else begin
         link_up <= 1'b1;
 
+        // every entry of the other die's empty receive buffer is granted once
+        // the link is up, one per cycle, whether or not flits use them
+        up_cycles++;
+        if (up_cycles == BUFFER_DEPTH + 8 && up_credits < BUFFER_DEPTH) begin
+          $display("BENCH FAIL %m: %0d d2d credits in the first %0d cycles of the link, expected %0d",
+                   up_credits, up_cycles, BUFFER_DEPTH);
+          errors++;
+        end
+
         // credits for the other die's receive buffer
         if (seen.credit === 1'b1) begin
+          up_credits++;
           transmit_credits++;
           if (transmit_credits > BUFFER_DEPTH) begin
             $display("BENCH FAIL %m: %0d d2d credits held, more than the receive buffer", transmit_credits);
