@@ -21,7 +21,7 @@ define tile_report
 	done
 endef
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-eco tile-views tile-scan-map \
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views tile-scan-map \
 	tile-scan-sim tile-ci tile-ci-flow tile-early tile-clean
 
 tile-synth:

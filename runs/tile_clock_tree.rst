@@ -58,3 +58,46 @@ and ends.
 
 The skew and hold counts were read with placement parasitics, one corner a session. The
 leaf order adds 430 and 416 leaf changes to the two chains.
+
+Tree after repair
+-----------------
+
+Read on the saved tree with the sign-off ``func`` constraints (``scan_en`` and ``test_mode``
+held low), placement parasitics with the clock wires on M5 as in the flow, one corner a
+session (``flow/binning_tile/report.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - register arrivals (ps)
+     - skew (ps)
+     - mean insertion delay (ps)
+     - worst clock pin slew (ps)
+     - setup WNS (ps)
+     - hold WNS (ps)
+   * - SS
+     - 227.4 to 255.9
+     - 28.5
+     - 246.5
+     - 24.3
+     - +113.7 (``eng_data`` port)
+     - +32.0
+   * - TT
+     - 171.3 to 195.1
+     - 23.8
+     - 187.1
+     - 20.9
+     -
+     -
+   * - FF
+     - 139.6 to 161.3
+     - 21.7
+     - 153.7
+     - 19.9
+     - +240.0
+     - +10.0
+
+The stage reports written by ``make tile-cts`` before ``report.tcl`` applied the flow's clock
+wire estimate read 47.6, 44.1 and 42.7 ps of skew and -10.8 ps of hold at FF. These figures
+rest on estimated parasitics, since routing was not finished (see the routing record).
