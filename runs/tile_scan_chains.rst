@@ -47,7 +47,7 @@ the number of scan flops in the netlist, split as the stitch splits them.
    * - placed tile
      - 2,964 and 2,965 flops
      - SCAN PASS, 2,982 and 2,981 bits
-   * - tile after the tree, ordered by leaf, 1,109 hold buffers in
+   * - tile after the tree, ordered by leaf, 989 hold buffers in
      - 2,964 and 2,965 flops
      - SCAN PASS
    * - copy of the placed tile with the SI of chain 0's 1,001st flop tied low
