@@ -1535,7 +1535,9 @@ module gudja_pd_tb;
       reg_expect(NEXT_SEQUENCE, pattern_values[i], "NEXT_SEQUENCE following START_SEQUENCE");
     end
     // every rectangle word written first and read back after, so that a write
-    // landing in the wrong word shows
+    // landing in the wrong word shows. The clock gates are held open meanwhile,
+    // because a register must keep its value with its gate open.
+    reg_write(CONTROL, CLOCK_GATE_OVERRIDE);
     for (int k = 0; k < TILES; k++) begin
       for (int r = 0; r < 8; r++) begin
         pattern = {4'(k), 4'(r), 8'h5a, 4'(r), 4'(k), 8'ha5} ^ {16'h0, 16'(k * 'h1111)};
@@ -1553,6 +1555,7 @@ module gudja_pd_tb;
       reg_expect(region_enable_address(k), 32'(8'h5a ^ 8'(k)), $sformatf("REGION_ENABLE(%0d)", k));
       reg_write(region_enable_address(k), 32'h0);
     end
+    reg_write(CONTROL, 32'h0);
 
     // read-only registers ignore writes
     read_only = '{NEXT_SEQUENCE, RECORDS_ISSUED, RECORDS_LOCAL, RECORDS_PEER, STALL_ORDER, STALL_CREDIT,
