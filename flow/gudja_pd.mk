@@ -6,7 +6,7 @@ TOP_TILE_VIEWS = $(TOP_BUILD)/tile_views
 TOP_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/gudja_pd/config.mk \
   WORK_HOME=$(TOP_BUILD) NUM_CORES=6 DONT_USE_CELLS="$(TOP_DONT_USE)" TILE_VIEWS=$(TOP_TILE_VIEWS)
 
-.PHONY: top-synth top-floorplan top-place top-feed-points top-early
+.PHONY: top-synth top-floorplan top-place top-feed-points top-early top-cts top-route top-final top-scan-map
 
 # the top runs on its own copy of the tile views, so that a tile run in progress does not change them
 $(TOP_TILE_VIEWS)/%: $(TILE_VIEW_SOURCE)/%
@@ -33,3 +33,20 @@ top-early: top-place
 	signoff run signoff/gudja_pd.toml -j 6 -D tile_views=build/gudja_pd/tile_views \
 	  --early $(TOP_RESULTS)/3_place.odb --out build/signoff/gudja_pd.early
 
+top-cts: $(TOP_VIEW_FILES)
+	$(TOP_FLOW) cts
+
+top-route: $(TOP_VIEW_FILES)
+	$(TOP_FLOW) route
+
+top-final: $(TOP_VIEW_FILES)
+	$(TOP_FLOW) finish
+
+# scan chain map, traced in the database after the chains are stitched
+TOP_VIEWS = $(TOP_BUILD)/views
+TOP_MAP_STAGE ?= 6_final
+
+top-scan-map:
+	mkdir -p $(TOP_VIEWS)
+	ODB=$(TOP_RESULTS)/$(TOP_MAP_STAGE).odb MAP=$(TOP_VIEWS)/gudja_pd_scan_chains.csv \
+	  openroad -no_init -threads 6 -exit flow/gudja_pd/scan_map.tcl

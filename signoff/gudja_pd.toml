@@ -23,6 +23,17 @@ lef = "$tile_views/binning_tile.lef"
 gds = "$tile_views/binning_tile.gds"
 lib = { slow = "$tile_views/binning_tile_ss.lib", typical = "$tile_views/binning_tile_tt.lib", fast = "$tile_views/binning_tile_ff.lib" }
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in[0]", "scan_in[1]", "scan_out[0]", "scan_out[1]"]
+stage = "layout"
+reason = "The top's two chains are stitched after the clock tree, where the RTL leaves scan_in[1:0] unread and ties their chain ends low. With scan_en low every scan flop takes its functional input and scan_out[1:0] stay low, as in the RTL."
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0", "scan_lockup_1"]
+reason = "Lockup latch where each of the top's chains passes from its hclk flops to its core_clk flops. It is transparent while hclk is low and holds the last hclk bit through the next core_clk edge."
+
 [power]
 # feed points written by flow/gudja_pd/feed_points.tcl from the power grid in the database
 sources.VDD = [

@@ -55,5 +55,12 @@ export PLACE_DENSITY = 0.62
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
 
+# clock tree
+export TOP_SDC = $(PROJECT_ROOT)/constraints/gudja_pd/func.sdc
+export PRE_CTS_TCL = $(TOP_FLOW)/clock.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl

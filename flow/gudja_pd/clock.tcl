@@ -1,0 +1,3 @@
+# The platform's clock wire estimate (51 ohm/um) is the worst layer's. The tree is built on
+# M5 and above, so its wires are estimated at M5's resistance.
+set_wire_rc -clock -layer M5
