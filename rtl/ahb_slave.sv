@@ -134,8 +134,23 @@ module ahb_slave
     end
   end
 
+  // checks start after eight cycles of reset, because registers power up at random
+  logic [3:0] reset_cycles = '0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge hclk) begin
+    if (!reset) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // ahb-lite response rules
-  error_two_cycles : assert property (@(posedge hclk) disable iff (!hresetn) !$past(ahb_resp & !ahb_readyout) || ahb_resp & ahb_readyout);
-  request_held : assert property (@(posedge hclk) disable iff (reset) !$past(request & !finish & !fail) || request);
+  error_two_cycles : assert property (@(posedge hclk) disable iff (!hresetn || !checks_armed) !$past(ahb_resp & !ahb_readyout) || ahb_resp & ahb_readyout);
+  request_held : assert property (@(posedge hclk) disable iff (reset || !checks_armed) !$past(request & !finish & !fail) || request);
 
 endmodule

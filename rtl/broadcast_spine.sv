@@ -186,10 +186,25 @@ module broadcast_spine
     end
   end
 
+  // checks start after eight cycles of reset, because registers power up at random
+  logic [3:0] reset_cycles = '0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // a synchronizer output rises only while its stage's registered half is low, so only its fall reaches a port
-  a_release_masked : assert property (@(posedge clock) !a_reset_n || $past(a_reset_n) || !a_open);
-  b_release_masked : assert property (@(posedge clock) !b_reset_n || $past(b_reset_n) || !b_open);
-  c_release_masked : assert property (@(posedge clock) !c_reset_n || $past(c_reset_n) || !c_open);
+  a_release_masked : assert property (@(posedge clock) disable iff (!checks_armed) !a_reset_n || $past(a_reset_n) || !a_open);
+  b_release_masked : assert property (@(posedge clock) disable iff (!checks_armed) !b_reset_n || $past(b_reset_n) || !b_open);
+  c_release_masked : assert property (@(posedge clock) disable iff (!checks_armed) !c_reset_n || $past(c_reset_n) || !c_open);
 
   // tiles on their stages
   localparam int STAGE_A_TILES = 2;
@@ -317,11 +332,11 @@ module broadcast_spine
 
   // credit return latency
   // edges from the tile credit pin to the root return register, and the counter takes one more
-  return_a_free : assert property (@(posedge clock) disable iff (reset) credit_free[1:0] == $past(tile_credit_free[1:0], 2));
-  return_b_free : assert property (@(posedge clock) disable iff (reset) credit_free[5:2] == $past(tile_credit_free[5:2], 3));
-  return_c_free : assert property (@(posedge clock) disable iff (reset) credit_free[7:6] == $past(tile_credit_free[7:6], 4));
-  return_a_drop : assert property (@(posedge clock) disable iff (reset) credit_drop[1:0] == $past(tile_credit_drop[1:0], 2));
-  return_b_drop : assert property (@(posedge clock) disable iff (reset) credit_drop[5:2] == $past(tile_credit_drop[5:2], 3));
-  return_c_drop : assert property (@(posedge clock) disable iff (reset) credit_drop[7:6] == $past(tile_credit_drop[7:6], 4));
+  return_a_free : assert property (@(posedge clock) disable iff (reset || !checks_armed) credit_free[1:0] == $past(tile_credit_free[1:0], 2));
+  return_b_free : assert property (@(posedge clock) disable iff (reset || !checks_armed) credit_free[5:2] == $past(tile_credit_free[5:2], 3));
+  return_c_free : assert property (@(posedge clock) disable iff (reset || !checks_armed) credit_free[7:6] == $past(tile_credit_free[7:6], 4));
+  return_a_drop : assert property (@(posedge clock) disable iff (reset || !checks_armed) credit_drop[1:0] == $past(tile_credit_drop[1:0], 2));
+  return_b_drop : assert property (@(posedge clock) disable iff (reset || !checks_armed) credit_drop[5:2] == $past(tile_credit_drop[5:2], 3));
+  return_c_drop : assert property (@(posedge clock) disable iff (reset || !checks_armed) credit_drop[7:6] == $past(tile_credit_drop[7:6], 4));
 
 endmodule

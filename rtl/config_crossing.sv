@@ -96,7 +96,22 @@ module config_crossing
     .data_out ({acknowledge_synchronized, busy_synchronized, core_reset_synchronized})
   );
 
-  done_only_when_active : assert property (@(posedge core_clk) disable iff (core_reset) !access_done || active);
-  take_only_when_idle : assert property (@(posedge core_clk) disable iff (core_reset) !take || !acknowledge);
+  // checks start after eight cycles of reset, because registers power up at random
+  logic [3:0] reset_cycles = '0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  done_only_when_active : assert property (@(posedge core_clk) disable iff (core_reset || !checks_armed) !access_done || active);
+  take_only_when_idle : assert property (@(posedge core_clk) disable iff (core_reset || !checks_armed) !take || !acknowledge);
 
 endmodule

@@ -141,6 +141,21 @@ module config_registers
     end
   end
 
-  one_outstanding : assert property (@(posedge clock) disable iff (reset) !access_valid || !waiting);
+  // checks start after eight cycles of reset, because registers power up at random
+  logic [3:0] reset_cycles = '0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  one_outstanding : assert property (@(posedge clock) disable iff (reset || !checks_armed) !access_valid || !waiting);
 
 endmodule

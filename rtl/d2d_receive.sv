@@ -159,10 +159,25 @@ module d2d_receive
     end
   end
 
-  flit_needs_ready : assert property (@(posedge clock) disable iff (reset) !valid_sampled || peer_ready);
-  receive_overflow : assert property (@(posedge clock) disable iff (flush) !write_valid || stored + COUNT_WIDTH'(head_valid) < COUNT_WIDTH'(RECEIVE_DEPTH));
-  pop_needs_head : assert property (@(posedge clock) disable iff (flush) !pop || head_valid);
-  write_finds_slot : assert property (@(posedge clock) disable iff (flush) !write_valid || stored < COUNT_WIDTH'(STORAGE_DEPTH));
-  write_was_credited : assert property (@(posedge clock) disable iff (flush) stored + COUNT_WIDTH'(head_valid) <= committed);
+  // checks start after eight cycles of reset, because registers power up at random
+  logic [3:0] reset_cycles = '0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  flit_needs_ready : assert property (@(posedge clock) disable iff (reset || !checks_armed) !valid_sampled || peer_ready);
+  receive_overflow : assert property (@(posedge clock) disable iff (flush || !checks_armed) !write_valid || stored + COUNT_WIDTH'(head_valid) < COUNT_WIDTH'(RECEIVE_DEPTH));
+  pop_needs_head : assert property (@(posedge clock) disable iff (flush || !checks_armed) !pop || head_valid);
+  write_finds_slot : assert property (@(posedge clock) disable iff (flush || !checks_armed) !write_valid || stored < COUNT_WIDTH'(STORAGE_DEPTH));
+  write_was_credited : assert property (@(posedge clock) disable iff (flush || !checks_armed) stored + COUNT_WIDTH'(head_valid) <= committed);
 
 endmodule

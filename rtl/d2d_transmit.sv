@@ -58,8 +58,23 @@ module d2d_transmit
     end
   end
 
-  credit_needs_ready : assert property (@(posedge clock) disable iff (reset) !credit_pulse || peer_ready);
-  credit_limit : assert property (@(posedge clock) disable iff (reset) credits <= LINK_CREDIT_WIDTH'(RECEIVE_DEPTH));
-  reserved_credit_held : assert property (@(posedge clock) disable iff (reset) !(record_valid & peer_ready & $past(peer_ready)) || send);
+  // checks start after eight cycles of reset, because registers power up at random
+  logic [3:0] reset_cycles = '0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  credit_needs_ready : assert property (@(posedge clock) disable iff (reset || !checks_armed) !credit_pulse || peer_ready);
+  credit_limit : assert property (@(posedge clock) disable iff (reset || !checks_armed) credits <= LINK_CREDIT_WIDTH'(RECEIVE_DEPTH));
+  reserved_credit_held : assert property (@(posedge clock) disable iff (reset || !checks_armed) !(record_valid & peer_ready & $past(peer_ready)) || send);
 
 endmodule

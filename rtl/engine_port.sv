@@ -72,8 +72,23 @@ module engine_port
     eng_ready <= ~reset;
   end
 
+  // checks start after eight cycles of reset, because registers power up at random
+  logic [3:0] reset_cycles = '0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // a read loads the engine register at the next edge, and its credit leaves one edge later
-  credit_after_read : assert property (@(posedge clock) disable iff (reset) credit_free == $past(fifo_read, 2));
-  credit_overflow : assert property (@(posedge clock) disable iff (reset) !(credit_pulse & ~fifo_read) || ~&credits);
+  credit_after_read : assert property (@(posedge clock) disable iff (reset || !checks_armed) credit_free == $past(fifo_read, 2));
+  credit_overflow : assert property (@(posedge clock) disable iff (reset || !checks_armed) !(credit_pulse & ~fifo_read) || ~&credits);
 
 endmodule

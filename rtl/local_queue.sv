@@ -122,8 +122,23 @@ module local_queue
   assign occupancy = (COUNT_WIDTH + 1)'(stored) + (COUNT_WIDTH + 1)'(head_valid) + (COUNT_WIDTH + 1)'(reserved);
   assign room = occupancy < (COUNT_WIDTH + 1)'(LOCAL_QUEUE_DEPTH);
 
-  pop_needs_head : assert property (@(posedge clock) disable iff (reset) !pop || head_valid);
-  write_finds_slot : assert property (@(posedge clock) disable iff (reset) !write_valid || stored < COUNT_WIDTH'(STORAGE_DEPTH));
-  depth_limit : assert property (@(posedge clock) disable iff (reset) stored + COUNT_WIDTH'(head_valid) <= COUNT_WIDTH'(LOCAL_QUEUE_DEPTH));
+  // checks start after eight cycles of reset, because registers power up at random
+  logic [3:0] reset_cycles = '0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  pop_needs_head : assert property (@(posedge clock) disable iff (reset || !checks_armed) !pop || head_valid);
+  write_finds_slot : assert property (@(posedge clock) disable iff (reset || !checks_armed) !write_valid || stored < COUNT_WIDTH'(STORAGE_DEPTH));
+  depth_limit : assert property (@(posedge clock) disable iff (reset || !checks_armed) stored + COUNT_WIDTH'(head_valid) <= COUNT_WIDTH'(LOCAL_QUEUE_DEPTH));
 
 endmodule

@@ -196,15 +196,30 @@ module ordered_merge
     end
   end
 
+  // checks start after eight cycles of reset, because registers power up at random
+  logic [3:0] reset_cycles = '0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // flag checks
-  match_local_exact : assert property (@(posedge clock) disable iff (reset) stale || match_local == (local_head_valid & (local_head_sequence == next_sequence)));
-  match_peer_exact : assert property (@(posedge clock) disable iff (reset) stale || match_peer == (peer_head_valid & (peer_head_sequence == next_sequence)));
+  match_local_exact : assert property (@(posedge clock) disable iff (reset || !checks_armed) stale || match_local == (local_head_valid & (local_head_sequence == next_sequence)));
+  match_peer_exact : assert property (@(posedge clock) disable iff (reset || !checks_armed) stale || match_peer == (peer_head_valid & (peer_head_sequence == next_sequence)));
 
   // dense order at issue
-  issue_matches : assert property (@(posedge clock) disable iff (reset) !issue || (match_local ? local_head_sequence : peer_head_sequence) == next_sequence);
-  issue_steps_by_one : assert property (@(posedge clock) disable iff (reset) !$past(issue) || next_sequence == $past(next_sequence) + 1'b1);
-  sequence_held : assert property (@(posedge clock) disable iff (reset) !$past(merge_enable & !issue & !move) || next_sequence == $past(next_sequence));
-  local_discard_has_head : assert property (@(posedge clock) disable iff (reset) !(discard_local_pending | move_pending) || local_head_valid);
-  behind_never_issues : assert property (@(posedge clock) disable iff (reset) !discard_local_pending || !issue_local);
+  issue_matches : assert property (@(posedge clock) disable iff (reset || !checks_armed) !issue || (match_local ? local_head_sequence : peer_head_sequence) == next_sequence);
+  issue_steps_by_one : assert property (@(posedge clock) disable iff (reset || !checks_armed) !$past(issue) || next_sequence == $past(next_sequence) + 1'b1);
+  sequence_held : assert property (@(posedge clock) disable iff (reset || !checks_armed) !$past(merge_enable & !issue & !move) || next_sequence == $past(next_sequence));
+  local_discard_has_head : assert property (@(posedge clock) disable iff (reset || !checks_armed) !(discard_local_pending | move_pending) || local_head_valid);
+  behind_never_issues : assert property (@(posedge clock) disable iff (reset || !checks_armed) !discard_local_pending || !issue_local);
 
 endmodule

@@ -75,8 +75,23 @@ module record_fifo
     end
   end
 
+  // checks start after eight cycles of reset, because registers power up at random
+  logic [3:0] reset_cycles = '0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // the root's credits keep these from happening
-  write_when_full : assert property (@(posedge clock) disable iff (reset) !write_valid || count != TILE_CREDIT_WIDTH'(FIFO_DEPTH));
-  read_when_empty : assert property (@(posedge clock) disable iff (reset) !read || count != '0);
+  write_when_full : assert property (@(posedge clock) disable iff (reset || !checks_armed) !write_valid || count != TILE_CREDIT_WIDTH'(FIFO_DEPTH));
+  read_when_empty : assert property (@(posedge clock) disable iff (reset || !checks_armed) !read || count != '0);
 
 endmodule

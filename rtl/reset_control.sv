@@ -53,8 +53,23 @@ module reset_control
     end
   end
 
+  // checks start after eight cycles of reset, because registers power up at random
+  logic [3:0] reset_cycles = '0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (synchronized_reset_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // the synchronizer output rises only while the registered half is low, so only its fall reaches a port
-  release_masked : assert property (@(posedge core_clk) !synchronized_reset_n || $past(synchronized_reset_n) || !ports_open);
-  gate_after_reset : assert property (@(posedge core_clk) disable iff (!synchronized_reset_n) !ports_open || !core_reset);
+  release_masked : assert property (@(posedge core_clk) disable iff (!checks_armed) !synchronized_reset_n || $past(synchronized_reset_n) || !ports_open);
+  gate_after_reset : assert property (@(posedge core_clk) disable iff (!synchronized_reset_n || !checks_armed) !ports_open || !core_reset);
 
 endmodule

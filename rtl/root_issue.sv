@@ -29,6 +29,21 @@ module root_issue
   logic [TILE_COUNT-1:0] two_left;
   logic [TILE_COUNT-1:0] held;
 
+  // checks start after eight cycles of reset, because registers power up at random
+  logic [3:0] reset_cycles = '0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar k = 0; k < TILE_COUNT; k++) begin : counter
     logic [TILE_CREDIT_WIDTH-1:0] credits;
     logic [SUM_WIDTH-1:0] credit_sum;
@@ -46,8 +61,8 @@ module root_issue
       end
     end
 
-    credit_needed : assert property (@(posedge clock) disable iff (reset) !issue || held[k]);
-    credit_ceiling : assert property (@(posedge clock) disable iff (reset) credit_sum - SUM_WIDTH'(issue) <= SUM_WIDTH'(FIFO_DEPTH));
+    credit_needed : assert property (@(posedge clock) disable iff (reset || !checks_armed) !issue || held[k]);
+    credit_ceiling : assert property (@(posedge clock) disable iff (reset || !checks_armed) credit_sum - SUM_WIDTH'(issue) <= SUM_WIDTH'(FIFO_DEPTH));
   end
 
   // all-credits flag
@@ -60,7 +75,7 @@ module root_issue
     end
   end
 
-  credits_ok_exact : assert property (@(posedge clock) disable iff (reset) credits_ok == &held);
+  credits_ok_exact : assert property (@(posedge clock) disable iff (reset || !checks_armed) credits_ok == &held);
 
   // issue register
   // data loads every cycle so that only the valid bit waits for the decision
