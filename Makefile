@@ -58,3 +58,21 @@ PICTURE_ODB ?= build/binning_tile/results/asap7/binning_tile/base/3_place.odb
 pictures:
 	QT_QPA_PLATFORM=offscreen ODB=$(PICTURE_ODB) RESOLUTION=0.15 PICTURE=doc/images/binning_tile.png \
 	  openroad -no_init -exit scripts/layout_picture.tcl
+
+# every level from its sources to GDS, then the sign-off command and the project's own checks;
+# the tile comes first because the top reads its views and the levels check reads its run
+signoff:
+	$(MAKE) --no-print-directory tile-final TILE_VIEW_STAGE=6_final
+	$(MAKE) --no-print-directory tile-views TILE_VIEW_STAGE=6_final
+	$(MAKE) --no-print-directory tile-scan-sim
+	signoff run signoff/binning_tile.toml -j $(THREADS)
+	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory top-scan-map
+	signoff run signoff/gudja_pd.toml -j $(THREADS)
+	ODB=build/binning_tile/results/asap7/binning_tile/base/6_final.odb DEF=build/binning_tile/final.def openroad -no_init -exit -threads 1 scripts/write_def.tcl
+	ODB=build/gudja_pd/results/asap7/gudja_pd/base/6_final.odb DEF=build/gudja_pd/final.def openroad -no_init -exit -threads 1 scripts/write_def.tcl
+	$(PYTHON) scripts/check_floorplan.py binning_tile build/binning_tile/final.def flow/binning_tile/config.mk
+	$(PYTHON) scripts/check_floorplan.py gudja_pd build/gudja_pd/final.def flow/gudja_pd/config.mk \
+	  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*.lef) build/binning_tile/views/binning_tile.lef
+	$(PYTHON) scripts/check_vt_share.py build/binning_tile/final.def
+	$(PYTHON) scripts/check_vt_share.py build/gudja_pd/final.def --macro binning_tile
