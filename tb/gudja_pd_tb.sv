@@ -1258,20 +1258,27 @@ module gudja_pd_tb;
   task automatic run_random_traffic();
     int pattern;
     logic [31:0] data;
+    logic [31:0] control;
     watchdog_cycles = 40000;
     configure_engines(2, 16, 40, 100);
     fe_percent = random_range(60, 100);
     peer_send_percent = random_range(60, 100);
     peer_drain_percent = random_range(50, 100);
     pattern = (seed % 2 == 1) ? BATCH : ALTERNATE;
-    $display("pattern %0d, fe %0d%%, peer send %0d%% drain %0d%%", pattern, fe_percent, peer_send_percent, peer_drain_percent);
+
+    // even seeds hold every clock gate open, so a FIFO entry that changes
+    // while its record waits on a stalled engine is seen at the engine port
+    control = (seed % 2 == 0) ? CLOCK_GATE_OVERRIDE : 32'h0;
+    $display("pattern %0d, fe %0d%%, peer send %0d%% drain %0d%%, control %0h", pattern, fe_percent, peer_send_percent,
+             peer_drain_percent, control);
     for (int k = 0; k < TILES; k++) $display("engine %0d: depth %0d, drain %0d%%", k, engine_depth[k], engine_drain[k]);
     power_up();
+    reg_write(CONTROL, control);
     start_epoch(random32());
     program_random_regions();
     add_records(4000, pattern, 32, RANDOM_BOX);
     fe_enable = 1'b1;
-    start_merge(stream_start, 32'h0);
+    start_merge(stream_start, control);
     stalls_running = 1'b1;
     fork
       engine_stalls();
