@@ -17,8 +17,9 @@ registers in [doc/interface.rst](doc/interface.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst) and the integration notes in
 [doc/integration.rst](doc/integration.rst). The table of runs is [runs/index.rst](runs/index.rst).
 
-**The design is not signed off.** No level has been routed yet, and no whole `signoff run` has
-been made. The figures below come from commit FIGURES_COMMIT.
+**The design is not signed off.** Both levels are placed at full size and have a clock tree, but
+neither is routed, and no whole `signoff run` has passed. The figures below come from the runs
+that each row names, made on the commits up to FIGURES_COMMIT.
 
 ## Targets and results
 
@@ -26,6 +27,8 @@ been made. The figures below come from commit FIGURES_COMMIT.
 |---|---|---|---|
 | core_clk at SS, placed tile | 0.943 ns, WNS >= -47 ps at placement | +130 ps | runs/tile_placement_nine.rst |
 | core_clk at SS, placed top | 0.943 ns, WNS >= -47 ps at placement | +4.3 ps | runs/top_port_gates.rst |
+| core_clk at SS, tile after its clock tree | 0.943 ns | +113.7 ps, hold +10.0 ps at FF | runs/tile_clock_tree.rst |
+| core_clk at SS, top after its clock tree | 0.943 ns | -116 ps on input ports, hold met | runs/top_clock_tree.rst |
 | delivery rate under the power virus | >= 99.5% | 100.00% | bench test=power_virus_workload |
 | front end to engine port, tile_7 | <= 12 cycles | 10 | bench test=latency |
 | credit return, tile_7 | <= 7 cycles | 6 | bench test=latency |
@@ -34,23 +37,34 @@ been made. The figures below come from commit FIGURES_COMMIT.
 | tile utilization, aspect | 58%, about 1:1.6 | 57.5%, 68.72 x 108.65 um | runs/tile_placement_nine.rst |
 | strip aspect, channels | about 12:1, <= 10 um | 81.78 x 996.37 um (12.2:1), 5.13 um | runs/top_placement.rst |
 | SLVT share | <= 28% per level | tile 3.4%, top 3.3% (placed) | runs/tile_placement_nine.rst, runs/top_port_gates.rst |
-| tile skew | <= 80 ps (budget 60 ps) | 44 ps at TT, placement parasitics | runs/tile_clock_tree.rst |
-| skew across the hierarchy | <= 100 ps | not measured | |
+| tile skew | <= 80 ps (budget 60 ps) | 28.5 ps at SS, placement parasitics | runs/tile_clock_tree.rst |
+| skew across the hierarchy | <= 100 ps | not met: the top's own registers spread over 250 ps at SS | runs/top_clock_tree.rst |
 | hold at FF | >= 0 | not measured after routing | |
 | static IR drop at 1.25 x virus power | <= 3% per rail | not measured | |
-| line and branch coverage | >= 90% | 100%, 99.5% | signoff function checks |
-| mutants caught | bars of the sign-off command | 27 of 30, 18 of 20 | signoff function checks |
+| line and branch coverage | >= 90% | 100%, 99.5% | signoff coverage check, top level |
+| mutants caught, tile | bars of the sign-off command | 29 of 30, 20 of 20 | `make tile-function` |
+| mutants caught, top | bars of the sign-off command | 29 of 30, 19 of 20 | `make top-function` |
+| detailed routing, tile | no marker | 1,757 markers after three passes, stopped | runs/tile_route.rst |
 
 ## What is closed and what is open
 
 Closed: the specification, the Murphi models of the protocol, the reference model, the RTL of
 both levels at full size, the self-checking testbench with its power-virus and latency runs,
-constraints for `func` and `shift`, and both levels placed at full size at 0.943 ns with
-timing met at placement.
+constraints for `func` and `shift`, both levels placed at full size at 0.943 ns with timing
+met at placement, the scan chains of both levels with their maps, and the tile's scan shift
+simulation.
 
-Open: clock tree of the top, routing and GDS of both levels, hand-off views from routed
-databases, the IR analysis, flat timing, the scan shift simulation of the top, and a whole
-`signoff run` at each level. Items that are run and fail stand in `signoff/pending`.
+Open: routing of the tile, which did not converge in detailed routing (mostly M3 spacing),
+the top's clock tree (250 ps of spread among its own registers, input ports 116 ps short at
+SS), routing and GDS of both levels, hand-off views from routed databases, the IR analysis,
+flat timing, the top's scan shift simulation, the four-state reset simulation, and a whole
+`signoff run` at each level. The RTL is not frozen. Each open item stands in
+`signoff/pending`. The asynchronous fall of the handshake outputs at reset (design review
+DR-19) is open by design. Mutant survivors: the reset value of one bit of the tile's read-back
+register, which reaches only the top's return path while its valid is low, so no top-level
+port shows it; the spine's clock-gate override stuck low, which changes power only; and one
+bit of the root's tile-valid reset value, which two directed tests did not show at the ports
+and which is not proved unobservable.
 
 ## Building and testing
 
