@@ -1390,6 +1390,50 @@ module gudja_pd_tb;
     start_merge(start, 32'h0);
     quiesce(20000);
     check_counters();
+
+    // a tile write just ahead of core reset must not reach any tile after it
+    fe_enable = 1'b0;
+    reset_after_write(region_enable_address(5), 32'h0000_00a5);
+    reset_after_write(rect_max_address(2, 3), 32'h1234_5678);
+  endtask
+
+  task automatic reset_after_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    logic [11:0] offset;
+    int response;
+    int tries;
+    offset = address & 12'h07f;
+    reg_write(address, data);
+    @(posedge core_clk);
+    #0.05;
+    peer_reset = 1'b1;
+    core_cycles(8);
+    #0.37;
+    core_rst_n = 1'b0;
+    stop_epoch();
+    clear_shadow();
+    core_cycles(12);
+
+    @(posedge core_clk);
+    #0.29;
+    core_rst_n = 1'b1;
+    fork
+      begin
+        core_cycles(3);
+        #0.05;
+        peer_reset = 1'b0;
+      end
+    join_none
+    tries = 0;
+    do begin
+      ahb_access(1'b0, START_SEQUENCE, '0, 3'b010, read_data, response);
+      tries++;
+    end while (response != OKAY && tries <= 60);
+    if (response != OKAY) fail("no OKAY answer after core reset");
+    wait_ready(100);
+    for (int k = 0; k < TILES; k++) begin
+      reg_expect(12'h400 + 12'(k * 'h80) + offset, 32'h0, $sformatf("tile_%0d word 0x%02h after a write and core reset", k, offset));
+    end
   endtask
 
   // one cycle of core_rst_n, engine 7 stopped afterwards
