@@ -83,16 +83,18 @@ Placement parasitics, clock wires at M5's resistance, func mode:
    * - tile pins before the top's register mean
      - 207 to 275 ps
      - 112 to 156 ps
-   * - tile registers against the top's mean (pin plus mid insertion)
-     - -47 to +22 ps
-     - -13 to +31 ps
+   * - tiles' register means against the top's (pin plus the tile's own mean)
+     - -29 to +40 ps
+     - -2 to +41 ps
 
 The setup misses are on input ports (``d2d_rx_data`` into ``receive.data_sampled``,
 ``fe_data`` into ``front_end.record_data``). The tree builder left the top's ungated
 ``core_clk`` registers spread over 250 ps at SS (857 to 1,107 ps), while each of the 32
 gated groups is within 12 ps and the groups lie between 878 and 969 ps. Input registers that sit early in that spread need hold buffers at FF against
 the budget's zero minimum delay, and those buffers cost the setup margin. The hold repair
-put in 5,156 buffers. The spread of the tiles' alignment across the hierarchy (about 70 ps
-at SS) is above the 40 ps design budget.
+put in 5,156 buffers. The tile's own register means (246.5 ps at SS, 153.7 ps at FF, from
+the tile's clock tree) put every tile within 41 ps of the top's mean, at the edge of the
+40 ps alignment budget. The top's own spread of 250 ps is far above the 100 ps limit
+across the hierarchy, so the flat skew fails until the top's tree is rebuilt.
 
 Not done here: useful skew on the input registers, a trunk of the project's own, routing.
