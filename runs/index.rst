@@ -75,12 +75,12 @@ routability estimate. A dash marks a figure that the run did not produce.
    * - ``tile_clock_tree.rst``
      - tile, 9 entries
      - clock tree and hold repair
+     - +113.7
+     - 0
+     - +32.0 / +10.0
      - -
      - -
-     - +10.0 within the margin
-     - -
-     - -
-     - -
+     - 4,597
    * - ``top_synthesis.rst``
      - top
      - synthesis
@@ -117,3 +117,30 @@ routability estimate. A dash marks a figure that the run did not produce.
      - -
      - -
      - 4,359 own
+   * - ``tile_route.rst``
+     - tile, 9 entries
+     - detailed routing, stopped after three passes
+     - +8.5 at global route
+     - 0
+     - +9.9 at global route
+     - 0
+     - 1,757
+     - 4,621
+   * - ``top_clock_tree.rst``
+     - top
+     - clock tree, scan chains and hold repair
+     - -116
+     - -6,990
+     - +10.5 / +5.8
+     - -
+     - -
+     - -
+   * - ``top_global_route.rst``
+     - top
+     - global routing, stopped without converging
+     - -
+     - -
+     - -
+     - not printed
+     - -
+     - -
