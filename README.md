@@ -19,7 +19,7 @@ registers in [doc/interface.rst](doc/interface.rst), the review table in
 
 **The design is not signed off.** Both levels are placed at full size and have a clock tree, but
 neither is routed, and no whole `signoff run` has passed. The figures below come from the runs
-that each row names, made on the commits up to FIGURES_COMMIT.
+that each row names, made on the commits up to 9081a75.
 
 ## Targets and results
 
@@ -43,7 +43,7 @@ that each row names, made on the commits up to FIGURES_COMMIT.
 | static IR drop at 1.25 x virus power | <= 3% per rail | not measured | |
 | line and branch coverage | >= 90% | 100%, 99.5% | signoff coverage check, top level |
 | mutants caught, tile | bars of the sign-off command | 29 of 30, 20 of 20 | `make tile-function` |
-| mutants caught, top | bars of the sign-off command | 29 of 30, 19 of 20 | `make top-function` |
+| mutants caught, top | bars of the sign-off command | 30 of 30, 19 of 20 | `make top-function` |
 | detailed routing, tile | no marker | 1,757 markers after three passes, stopped | runs/tile_route.rst |
 
 ## What is closed and what is open
@@ -56,15 +56,14 @@ simulation.
 
 Open: routing of the tile, which did not converge in detailed routing (mostly M3 spacing),
 the top's clock tree (250 ps of spread among its own registers, input ports 116 ps short at
-SS), routing and GDS of both levels, hand-off views from routed databases, the IR analysis,
+SS), the top's global routing, which did not converge after the tree, GDS of both levels, hand-off views from routed databases, the IR analysis,
 flat timing, the top's scan shift simulation, the four-state reset simulation, and a whole
 `signoff run` at each level. The RTL is not frozen. Each open item stands in
 `signoff/pending`. The asynchronous fall of the handshake outputs at reset (design review
-DR-19) is open by design. Mutant survivors: the reset value of one bit of the tile's read-back
-register, which reaches only the top's return path while its valid is low, so no top-level
-port shows it; the spine's clock-gate override stuck low, which changes power only; and one
-bit of the root's tile-valid reset value, which two directed tests did not show at the ports
-and which is not proved unobservable.
+DR-19) is open by design. Two mutants survive: at the tile level, the reset value of one bit of
+the tile's read-back register, which reaches only the top's return path while its valid is
+low, so no top-level port shows it; at the top, the spine's clock-gate override stuck low,
+which changes power only, because every gated register keeps its logic enable.
 
 ## Building and testing
 
@@ -79,5 +78,6 @@ only its SIGNOFF PASS counts as signed off.
 | `make model` | the Murphi models (outside CI; installs `rumur`) |
 | `make tile-place`, `make top-place` | each level through detailed placement |
 | `make tile-views` | the tile's abstract and timing views |
+| `make signoff` | every level to GDS, the sign-off command at each level, and the project's own checks on the final layouts (stops today at the tile's detailed routing) |
 
 `build/` holds every output and is never committed.
