@@ -144,3 +144,12 @@ routability estimate. A dash marks a figure that the run did not produce.
      - not printed
      - -
      - -
+   * - ``tile_global_route_layers.rst``
+     - tile, 9 entries
+     - global routing with M2 and M3 derated, detailed routing not started
+     - 0 at global route
+     - 0
+     - +10.0 (repair margin)
+     - 0
+     - -
+     - -

@@ -55,3 +55,7 @@ export HOLD_SLACK_MARGIN = 10
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(tile_flow)/route_layers.tcl
+# Detailed routing stops after this many passes, so that a route that does not converge still
+# gives a database whose markers the final stage reports.
+export DETAILED_ROUTE_END_ITERATION = 20

@@ -45,6 +45,7 @@ that each row names, made on the commits up to 9081a75.
 | mutants caught, tile | bars of the sign-off command | 29 of 30, 20 of 20 | `make tile-function` |
 | mutants caught, top | bars of the sign-off command | 30 of 30, 19 of 20 | `make top-function` |
 | detailed routing, tile | no marker | 1,757 markers after three passes, stopped | runs/tile_route.rst |
+| global routing, tile, M2 and M3 derated | no overflow | no overflow; M3 demand 113,222 (was 169,348), +6.6% wire; detailed routing not yet run on it | runs/tile_global_route_layers.rst |
 
 ## What is closed and what is open
 
