@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 THREADS ?= 6
 PYTHON ?= python3
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: all test test-python model tile-function top-function tile-floorplan-check top-ci-early pictures signoff clean
 
