@@ -53,6 +53,13 @@ class Netlist:
             self.cells[instance.lstrip("\\")] = (master, pins)
         self.alias = alias
 
+    @staticmethod
+    def module_name(path):
+        match = re.search(r"^\s*module\s+(\w+)", open(path).read(), re.M)
+        if match is None:
+            raise SystemExit(f"{path}: no module")
+        return match.group(1)
+
     def resolve(self, net):
         seen = set()
         while net in self.alias and net not in seen:
@@ -172,24 +179,107 @@ def chain_ports(netlist):
     return [(f"scan_in[{k}]", f"scan_out[{k}]") for k in range(count)]
 
 
+def traced_chains(netlist):
+    flops = [name for name, (master, _) in netlist.cells.items() if kind(master) == "flop"]
+    chains = [trace(netlist, start, end) for start, end in chain_ports(netlist)]
+    stitched = sum(len(order) for order, _ in chains)
+    if stitched != len(flops):
+        raise SystemExit(f"{len(flops)} scan flops, {stitched} on chains")
+    return chains
+
+
 def write_map(arguments):
     netlist = read(arguments.netlist)
-    flops = [name for name, (master, _) in netlist.cells.items() if kind(master) == "flop"]
     rows = []
-    stitched = 0
-    for chain, (start, end) in enumerate(chain_ports(netlist)):
-        order, inversions = trace(netlist, start, end)
-        stitched += len(order)
+    for chain, ((start, end), (order, inversions)) in enumerate(zip(chain_ports(netlist), traced_chains(netlist))):
         for position, (name, parity) in enumerate(order):
             rows.append((chain, position, name, parity % 2))
         print(f"chain {chain}: {start} to {end}, {len(order)} flops, output inverted {inversions % 2}")
-    if stitched != len(flops):
-        raise SystemExit(f"{len(flops)} scan flops, {stitched} on chains")
     with open(arguments.out, "w", newline="") as handle:
         writer = csv.writer(handle)
         writer.writerow(["chain", "position", "flop", "scan_in_inverted"])
         writer.writerows(rows)
     print(f"scan chain map: {arguments.out}")
+
+
+class Chain:
+    def __init__(self, index, length, inverted, route):
+        self.index = index
+        self.length = length
+        self.inverted = inverted
+        self.route = route
+
+
+def tile_chains(path):
+    chains = traced_chains(read(path))
+    return [Chain(k, len(order), inversions % 2, f"chain {k}") for k, (order, inversions) in enumerate(chains)]
+
+
+MAP_HEADER = ["scan_in", "position", "instance", "cell", "clock_net", "inverted", "scan_out"]
+
+
+def top_chains(netlist_path, map_path, tile):
+    """Lengths and polarities of the top's chains from its chain map, with the tile's own chains
+    counted in where a chain passes a tile."""
+    with open(map_path, newline="") as handle:
+        rows = list(csv.reader(handle))
+    if not rows or rows[0] != MAP_HEADER:
+        raise SystemExit(f"{map_path}: header is not {','.join(MAP_HEADER)}")
+    elements = {}
+    for number, row in enumerate(rows[1:], start=2):
+        if len(row) != len(MAP_HEADER) or not re.fullmatch(r"scan_in\[\d+\]", row[0]) \
+                or not row[1].isdigit() or row[5] not in ("0", "1"):
+            raise SystemExit(f"{map_path}:{number}: unread line: {','.join(row)}")
+        elements.setdefault(int(row[0][8:-1]), []).append(row)
+
+    width = re.search(r"^\s*input\s*\[(\d+):0\]\s*scan_in\s*;", open(netlist_path).read(), re.M)
+    if width is None:
+        raise SystemExit(f"{netlist_path}: no scan_in bus")
+    count = int(width.group(1)) + 1
+    if sorted(elements) != list(range(count)):
+        raise SystemExit(f"{map_path}: chains {sorted(elements)}, the netlist has scan_in[{count - 1}:0]")
+
+    chains = []
+    for index in range(count):
+        rows = sorted(elements[index], key=lambda row: int(row[1]))
+        if [int(row[1]) for row in rows] != list(range(1, len(rows) + 1)):
+            raise SystemExit(f"{map_path}: scan_in[{index}] has gaps in its positions")
+        *path, end = rows
+        if end[2] or end[6] != f"scan_out[{index}]" or any(row[6] or not row[2] for row in path):
+            raise SystemExit(f"{map_path}: scan_in[{index}] does not end on scan_out[{index}] alone")
+
+        length = 0
+        inverted = int(end[5])
+        route = []
+        for row in path:
+            instance, cell = row[2], row[3]
+            if cell.startswith("SDFH"):
+                length += 1
+                if route and isinstance(route[-1], int):
+                    route[-1] += 1
+                else:
+                    route.append(1)
+            elif cell.startswith("DLL"):
+                route.append("lockup latch")
+            elif cell == "binning_tile":
+                # the map stops at the tile's pins; tile k takes scan_in[2k+2] on its chain 0
+                number = (index - 2) // 2
+                if index < 2 or instance != f"tile_{number}":
+                    raise SystemExit(f"{map_path}: scan_in[{index}] passes {instance}")
+                passed = tile[(index - 2) % 2]
+                length += passed.length
+                inverted ^= passed.inverted
+                route.append(f"{instance} {passed.route}")
+            elif not cell.startswith("AND2"):
+                raise SystemExit(f"{map_path}: scan_in[{index}] passes {instance} ({cell})")
+        route = [f"{part} flops" if isinstance(part, int) else part for part in route]
+        chains.append(Chain(index, length, inverted, ", ".join(route)))
+
+    flops = len([line for line in open(netlist_path) if re.match(r"\s*SDFH\w+\s", line)])
+    mapped = sum(1 for rows in elements.values() for row in rows if row[3].startswith("SDFH"))
+    if flops != mapped:
+        raise SystemExit(f"{netlist_path}: {flops} scan flops, {mapped} on the map's chains")
+    return chains
 
 
 def liberty_files(corner="TT"):
@@ -201,35 +291,164 @@ def liberty_files(corner="TT"):
     return files
 
 
+def instantiated_masters(path):
+    masters = set()
+    for line in open(path):
+        match = re.match(r"\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", line)
+        if match and match.group(1) not in ("module", "macromodule"):
+            masters.add(match.group(1))
+    return masters
+
+
+def cell_models(work, netlists, designs):
+    """Verilog models of the netlists' cells: Yosys writes them from the kit's Liberty, which has
+    no function for the clock gate, so that one comes from the project's own model."""
+    cells = os.path.join(work, "cells.v")
+    reads = " ".join(f"read_liberty -ignore_miss_func {path};" for path in liberty_files())
+    subprocess.run(["yosys", "-q", "-p", f"{reads} write_verilog -noattr {cells}"], check=True, timeout=600)
+    gate_model = os.path.join(PROJECT, "tests", "asap7_clock_gate_model.sv")
+    known = set(designs)
+    for path in (cells, gate_model):
+        known |= set(re.findall(r"^module\s+(\w+)", open(path).read(), re.M))
+
+    # tap, filler and decap cells have no pins that the simulation needs
+    missing = set().union(*(instantiated_masters(path) for path in netlists)) - known
+    physical = sorted(name for name in missing if re.match(r"(TAPCELL|FILLER|DECAP)", name))
+    if set(missing) - set(physical):
+        raise SystemExit(f"no simulation model for {', '.join(sorted(set(missing) - set(physical)))}")
+    stubs = os.path.join(work, "physical_cells.v")
+    with open(stubs, "w") as handle:
+        for name in physical:
+            handle.write(f"module {name} ();\nendmodule\n")
+    return [gate_model, cells, stubs]
+
+
+def patterns(chains, seed):
+    """A walking one a chain, then random bits from the seed, each stream long enough to leave
+    the longest chain twice over."""
+    longest = max(chain.length for chain in chains)
+    walk = longest + 8
+    cycles = walk + 2 * (longest + 8)
+    generator = random.Random(seed)
+    streams = []
+    for chain in chains:
+        stream = [int(cycle == chain.index) for cycle in range(walk)]
+        stream += [generator.getrandbits(1) for _ in range(cycles - walk)]
+        streams.append(stream)
+    return streams, walk
+
+
+def simulate(arguments, sources, testbench, streams):
+    build = os.path.join(arguments.work, "obj")
+    top = os.path.splitext(os.path.basename(testbench))[0]
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
+               "--top-module", top, "-j", str(arguments.threads), "-O1", "--Mdir", build] + sources + [testbench]
+    with open(os.path.join(arguments.work, "compile.log"), "w") as log:
+        subprocess.run(command, check=True, stdout=log, stderr=subprocess.STDOUT, timeout=4 * 3600)
+
+    pattern = os.path.join(arguments.work, "pattern.txt")
+    observed = os.path.join(arguments.work, "observed.txt")
+    with open(pattern, "w") as handle:
+        for cycle in range(len(streams[0])):
+            handle.write("".join(str(stream[cycle]) for stream in reversed(streams)) + "\n")
+    if os.path.exists(observed):
+        os.remove(observed)
+    result = subprocess.run([os.path.join(build, f"V{top}"), f"+pattern={pattern}", f"+observed={observed}"],
+                            capture_output=True, text=True, timeout=3600)
+    with open(os.path.join(arguments.work, "simulation.log"), "w") as log:
+        log.write(result.stdout + result.stderr)
+    if result.returncode != 0 or f"SCAN DONE {len(streams[0])} cycles" not in result.stdout.splitlines():
+        raise SystemExit(f"simulation did not finish (exit {result.returncode}), see {arguments.work}/simulation.log")
+
+    lines = open(observed).read().split()
+    if len(lines) != len(streams[0]) + 1:
+        raise SystemExit(f"{observed}: {len(lines)} samples for {len(streams[0])} cycles")
+    outputs = [[] for _ in streams]
+    for line in lines:
+        if len(line) != len(streams):
+            raise SystemExit(f"{observed}: unread sample {line}")
+        for chain, value in enumerate(reversed(line)):
+            outputs[chain].append(int(value) if value in "01" else None)
+    return outputs
+
+
+def best_delay(stream, output, start):
+    """The delay and polarity under which output best follows the random part of stream."""
+    applied = sum(bit << cycle for cycle, bit in enumerate(stream))
+    seen = sum((bit or 0) << cycle for cycle, bit in enumerate(output))
+    best = (0, 0, 0.0)
+    for delay in range(len(output) - start):
+        window = ((1 << (len(output) - delay)) - 1) & ~((1 << start) - 1) & ((1 << len(stream)) - 1)
+        bits = bin(window).count("1")
+        if bits < 16:
+            break
+        differ = bin(((seen >> delay) ^ applied) & window).count("1")
+        for inverted, agree in ((0, bits - differ), (1, differ)):
+            if agree / bits > best[2]:
+                best = (delay, inverted, agree / bits)
+    return best
+
+
+def diagnose(chain, stream, output, wrong, walk):
+    tail = output[chain.length:]
+    if len(set(tail)) == 1:
+        return f"first wrong bit at cycle {wrong[0]}, the output stays at {tail[0]}"
+    delay, inverted, agree = best_delay(stream, output, walk)
+    if agree < 0.9:
+        return f"first wrong bit at cycle {wrong[0]}, the output follows scan_in[{chain.index}] at no delay"
+    return (f"first wrong bit at cycle {wrong[0]}, the output follows scan_in[{chain.index}] {delay} cycles later"
+            f"{', inverted' if inverted else ''} ({100 * agree:.1f}% of bits)")
+
+
+def check(chains, streams, outputs, walk):
+    failures = 0
+    print(f"{'chain':<28} {'flops':>6} {'inverted':>8} {'bits':>6} {'wrong':>6}  result  route")
+    for chain, stream, output in zip(chains, streams, outputs):
+        wrong = []
+        for cycle in range(chain.length, len(output)):
+            if output[cycle] != stream[cycle - chain.length] ^ chain.inverted:
+                wrong.append(cycle)
+        compared = len(output) - chain.length
+        verdict = "PASS" if not wrong and compared > chain.length else "FAIL"
+        name = f"scan_in[{chain.index}] to scan_out[{chain.index}]"
+        print(f"{name:<28} {chain.length:>6} {chain.inverted:>8} {compared:>6} {len(wrong):>6}  {verdict:<6}  {chain.route}")
+        if wrong:
+            print(f"  {diagnose(chain, stream, output, wrong, walk)}")
+        failures += verdict == "FAIL"
+    return failures
+
+
 def flush(arguments):
     os.makedirs(arguments.work, exist_ok=True)
-    flops = len([line for line in open(arguments.netlist) if re.match(r"\s*SDFH\w+\s", line)])
-    if flops == 0:
-        raise SystemExit(f"{arguments.netlist}: no scan flops")
+    design = Netlist.module_name(arguments.netlist)
+    if design == "binning_tile":
+        chains = tile_chains(arguments.netlist)
+        netlists = [arguments.netlist]
+        designs = ["binning_tile"]
+    elif design == "gudja_pd":
+        if arguments.tile is None or arguments.map is None:
+            raise SystemExit("the top's flush needs --tile and --map")
+        tile = tile_chains(arguments.tile)
+        print(f"tile chains: {', '.join(f'{chain.length} flops' for chain in tile)}")
+        chains = top_chains(arguments.netlist, arguments.map, tile)
+        netlists = [arguments.tile, arguments.netlist]
+        designs = ["binning_tile", "gudja_pd"]
+    else:
+        raise SystemExit(f"{arguments.netlist}: no scan flush for module {design}")
+    if any(chain.length == 0 for chain in chains):
+        raise SystemExit("a chain without flops")
 
-    # cell models from Liberty; the clock gate has none there
-    cells = os.path.join(arguments.work, "cells.v")
-    reads = " ".join(f"read_liberty -ignore_miss_func {path};" for path in liberty_files())
-    subprocess.run(["yosys", "-q", "-p", f"{reads} write_verilog -noattr {cells}"], check=True)
+    sources = cell_models(arguments.work, netlists, designs) + netlists
+    testbench = os.path.join(PROJECT, "tests", f"{design}_scan_tb.sv")
+    streams, walk = patterns(chains, arguments.seed)
+    outputs = simulate(arguments, sources, testbench, streams)
+    failures = check(chains, streams, outputs, walk)
 
-    build = os.path.join(arguments.work, "obj")
-    seed = random.randrange(1 << 30) if arguments.seed is None else arguments.seed
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
-               "--top-module", "binning_tile_scan_tb", "-j", str(arguments.threads), "-O1",
-               "--Mdir", build, f"-GFLOPS={flops}",
-               os.path.join(PROJECT, "tests", "asap7_clock_gate_model.sv"), cells, arguments.netlist,
-               os.path.join(PROJECT, "tests", "binning_tile_scan_tb.sv")]
-    compile_log = open(os.path.join(arguments.work, "compile.log"), "w")
-    subprocess.run(command, check=True, stdout=compile_log, stderr=subprocess.STDOUT)
-    result = subprocess.run([os.path.join(build, "Vbinning_tile_scan_tb"), f"+seed={seed}"],
-                            capture_output=True, text=True)
-    print(result.stdout, end="")
-    print(result.stderr, end="", file=sys.stderr)
-    lines = result.stdout.splitlines()
-    if result.returncode != 0 or "SCAN PASS" not in lines or "SCAN FAIL" in lines:
-        print(f"scan flush: FAIL ({flops} flops, seed {seed})")
+    summary = f"{len(chains)} chains, {len(streams[0])} shift cycles, seed {arguments.seed}"
+    if failures:
+        print(f"scan flush {design}: FAIL ({failures} of {summary})")
         return 1
-    print(f"scan flush: PASS ({flops} flops, seed {seed})")
+    print(f"scan flush {design}: PASS ({summary})")
     return 0
 
 
@@ -242,13 +461,22 @@ def main():
     simulation = commands.add_parser("flush")
     simulation.add_argument("netlist")
     simulation.add_argument("--work", required=True)
-    simulation.add_argument("--seed", type=int)
-    simulation.add_argument("--threads", type=int, default=8)
+    simulation.add_argument("--tile", help="the tile's netlist, for the top")
+    simulation.add_argument("--map", help="the top's chain map")
+    simulation.add_argument("--seed", type=int, default=1)
+    simulation.add_argument("--threads", type=int, default=2)
     arguments = parser.parse_args()
     if arguments.command == "map":
         write_map(arguments)
         return 0
-    return flush(arguments)
+    try:
+        return flush(arguments)
+    except (subprocess.CalledProcessError, subprocess.TimeoutExpired, OSError) as error:
+        print(f"scan flush: FAIL ({error})")
+        return 1
+    except SystemExit as error:
+        print(f"scan flush: FAIL ({error})")
+        return 1
 
 
 if __name__ == "__main__":
