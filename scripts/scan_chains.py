@@ -300,6 +300,32 @@ def instantiated_masters(path):
     return masters
 
 
+def simulation_copy(path, work):
+    """Verilator refuses an instance that shares its name with a net, which the clock tree scripts
+    create, so such instances are renamed in a copy that only the simulation reads."""
+    text = open(path).read()
+    nets = set(name.lstrip("\\") for name in re.findall(r"^\s*(?:wire|input|output)\s*(?:\[[^\]]*\]\s*)?(\\\S+|\w+)", text, re.M))
+    renamed = 0
+
+    def rename(match):
+        nonlocal renamed
+        name = match.group(2).strip()
+        if match.group(1).strip() in ("module", "macromodule") or name.lstrip("\\") not in nets:
+            return match.group(0)
+        renamed += 1
+        space = " " if name.startswith("\\") else ""
+        return f"{match.group(1)}{name}_instance{space}{match.group(3)}"
+
+    text = re.sub(r"^(\s*[A-Za-z_]\w*\s+)(\\\S+ |[A-Za-z_][\w$]*)(\s*\()", rename, text, flags=re.M)
+    os.makedirs(work, exist_ok=True)
+    copy = os.path.join(work, os.path.basename(path))
+    with open(copy, "w") as handle:
+        handle.write(text)
+    if renamed:
+        print(f"{path}: {renamed} instances named like nets renamed for the simulation")
+    return copy
+
+
 def cell_models(work, netlists, designs):
     """Verilog models of the netlists' cells: Yosys writes them from the kit's Liberty, which has
     no function for the clock gate, so that one comes from the project's own model."""
@@ -438,6 +464,7 @@ def flush(arguments):
     if any(chain.length == 0 for chain in chains):
         raise SystemExit("a chain without flops")
 
+    netlists = [simulation_copy(path, os.path.join(arguments.work, design)) for path, design in zip(netlists, designs)]
     sources = cell_models(arguments.work, netlists, designs) + netlists
     testbench = os.path.join(PROJECT, "tests", f"{design}_scan_tb.sv")
     streams, walk = patterns(chains, arguments.seed)

@@ -55,6 +55,7 @@ def test_top_passes(top, tmp_path):
     code, output, verdicts = flush(top / "top.v", tmp_path, "--tile", str(TILE), "--map", str(top / "map.csv"))
     assert code == 0, output
     assert verdicts == {chain: "PASS" for chain in range(18)}
+    assert "1 instances named like nets renamed" in output
     assert re.search(r"scan_in\[0\] to scan_out\[0\]\s+5\s+1\s.*2 flops, lockup latch, 3 flops", output)
     assert re.search(r"scan_in\[1\] to scan_out\[1\]\s+7\s+0\s", output)
     assert re.search(r"scan_in\[17\] to scan_out\[17\]\s+4\s+0\s.*tile_7 chain 1", output)

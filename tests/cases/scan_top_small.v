@@ -53,7 +53,7 @@ module gudja_pd (core_clk, hclk, core_rst_n, hresetn, test_mode, scan_en, scan_i
   wire tile_7_scan_out_0;
   wire tile_7_scan_out_1;
 
-  BUFx4_ASAP7_75t_L hclk_buffer (.A(hclk), .Y(hclk_leaf));
+  BUFx4_ASAP7_75t_L hclk_leaf (.A(hclk), .Y(hclk_leaf));
   BUFx4_ASAP7_75t_L core_clk_buffer (.A(core_clk), .Y(core_leaf));
   ICGx1_ASAP7_75t_L core_clk_gate (.CLK(core_leaf), .ENA(core_rst_n), .SE(scan_en), .GCLK(core_gated));
 
