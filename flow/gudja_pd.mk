@@ -13,7 +13,8 @@ $(TOP_TILE_VIEWS)/%: $(TILE_VIEW_SOURCE)/%
 	mkdir -p $(@D)
 	cp $< $@
 
-TOP_VIEW_FILES = $(addprefix $(TOP_TILE_VIEWS)/,binning_tile.lef binning_tile_ss.lib binning_tile_tt.lib binning_tile_ff.lib)
+TOP_VIEW_FILES = $(addprefix $(TOP_TILE_VIEWS)/,binning_tile.lef binning_tile_ss.lib binning_tile_tt.lib binning_tile_ff.lib \
+  binning_tile_ss.clock binning_tile_tt.clock binning_tile_ff.clock)
 
 top-synth: $(TOP_VIEW_FILES)
 	$(TOP_FLOW) synth
@@ -50,3 +51,7 @@ top-scan-map:
 	mkdir -p $(TOP_VIEWS)
 	ODB=$(TOP_RESULTS)/$(TOP_MAP_STAGE).odb MAP=$(TOP_VIEWS)/gudja_pd_scan_chains.csv \
 	  openroad -no_init -threads 6 -exit flow/gudja_pd/scan_map.tcl
+
+# a stage again on the saved database before it, for example make top-do-5_1_grt
+top-do-%: $(TOP_VIEW_FILES)
+	$(TOP_FLOW) do-$*

@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] clock_trunk.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
 global_connect
 

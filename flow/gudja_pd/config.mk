@@ -13,6 +13,7 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/gudja_pd/func.sdc
 
 # hardened tile
 TILE_VIEWS ?= $(PROJECT_ROOT)/build/binning_tile/views
+export TOP_TILE_VIEWS = $(TILE_VIEWS)
 export SYNTH_BLACKBOXES = binning_tile
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/binning_tile.lef
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/binning_tile_ss.lib
@@ -48,6 +49,8 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/pdn_check.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_layers.tcl
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/spine.tcl
