@@ -109,6 +109,21 @@ proc warnings {text} {
   return [regexp -all -inline -line {^(?:Warning|Error).*$} $text]
 }
 
+# whether a driver pin has a wire to any load
+proc drives_load {pin} {
+  foreach vertex [$pin vertices] {
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      if {[[$edges next] role] eq "wire"} {
+        $edges finish
+        return 1
+      }
+    }
+    $edges finish
+  }
+  return 0
+}
+
 proc ps {seconds} {
   return [format %.1f [sta::time_sta_ui $seconds]]
 }
@@ -216,13 +231,18 @@ if {[llength $extracted]} {
     say $text
     stop "parasitic annotation report not understood"
   }
+  # Outputs that drive nothing have no net to extract, such as the tree's dummy loads (clkload*).
   set missing {}
+  set open_outputs 0
   foreach line [split $text \n] {
     if {[regexp {^Found \d+ (partially )?unannotated} $line -> part]} {
       set kind [expr {$part eq "" ? "without" : "in part"}]
     } elseif {[regexp {^\s+(\S+)$} $line -> driver]} {
       set level [expr {[regexp {^(tile_\d+)/} $driver -> tile] ? $tile : "top"}]
-      if {$level in $extracted} {
+      set pin [sta::find_pin $driver]
+      if {$kind eq "without" && $pin ne "NULL" && ![drives_load $pin]} {
+        incr open_outputs
+      } elseif {$level in $extracted} {
         dict lappend missing $kind $driver
       }
     } elseif {[string trim $line] ne ""} {
@@ -232,7 +252,7 @@ if {[llength $extracted]} {
   }
   set without [expr {[dict exists $missing without] ? [llength [dict get $missing without]] : 0}]
   set partial [expr {[dict exists $missing "in part"] ? [llength [dict get $missing "in part"]] : 0}]
-  say "parasitics of [join $extracted {, }]: $without drivers unannotated, $partial in part"
+  say "parasitics of [join $extracted {, }]: $without drivers unannotated, $partial in part, $open_outputs drive nothing"
   if {$without || $partial} {
     dict for {kind drivers} $missing {
       say "  $kind: [join [lrange $drivers 0 9] {, }][expr {[llength $drivers] > 10 ? ", ..." : ""}]"
