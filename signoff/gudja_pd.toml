@@ -397,6 +397,24 @@ sources.VDD = [
   ["M9", 61.200, 979.000],
   ["M9", 61.200, 981.000],
   ["M9", 61.200, 983.000],
+  ["M9", 21.200, 1017.000],
+  ["M9", 21.200, 1019.000],
+  ["M9", 21.200, 1021.000],
+  ["M9", 21.200, 1023.000],
+  ["M9", 21.200, 1025.000],
+  ["M9", 21.200, 1027.000],
+  ["M9", 21.200, 1029.000],
+  ["M9", 21.200, 1031.000],
+  ["M9", 21.200, 1033.000],
+  ["M9", 13.200, 1017.000],
+  ["M9", 13.200, 1019.000],
+  ["M9", 13.200, 1021.000],
+  ["M9", 13.200, 1023.000],
+  ["M9", 13.200, 1025.000],
+  ["M9", 13.200, 1027.000],
+  ["M9", 13.200, 1029.000],
+  ["M9", 13.200, 1031.000],
+  ["M9", 13.200, 1033.000],
 ]
 sources.VSS = [
   ["M9", 65.200, 17.000],
@@ -759,4 +777,22 @@ sources.VSS = [
   ["M9", 17.200, 979.000],
   ["M9", 17.200, 981.000],
   ["M9", 17.200, 983.000],
+  ["M9", 65.200, 1017.000],
+  ["M9", 65.200, 1019.000],
+  ["M9", 65.200, 1021.000],
+  ["M9", 65.200, 1023.000],
+  ["M9", 65.200, 1025.000],
+  ["M9", 65.200, 1027.000],
+  ["M9", 65.200, 1029.000],
+  ["M9", 65.200, 1031.000],
+  ["M9", 65.200, 1033.000],
+  ["M9", 57.200, 1017.000],
+  ["M9", 57.200, 1019.000],
+  ["M9", 57.200, 1021.000],
+  ["M9", 57.200, 1023.000],
+  ["M9", 57.200, 1025.000],
+  ["M9", 57.200, 1027.000],
+  ["M9", 57.200, 1029.000],
+  ["M9", 57.200, 1031.000],
+  ["M9", 57.200, 1033.000],
 ]
