@@ -203,6 +203,11 @@ if {$top_spef eq "none"} {
   lassign [captured {read_spef $top_spef}] status text
   if {$status || [llength [warnings $text]]} {
     say [join [lrange [split $text \n] 0 19] \n]
+    # OpenSTA takes an internal node (net:index) for a pin when an instance has the net's name
+    set clashes [lsort -unique [regexp -all -inline -line {pin \S+:\d+ not found} $text]]
+    if {[regexp {pin (\S+):\d+ not found} [lindex $clashes 0] -> name] && [llength [get_cells -quiet $name]]} {
+      stop "top parasitics $top_spef do not read cleanly: nets that share an instance's name ($name and others) lose their internal nodes"
+    }
     stop "top parasitics $top_spef do not read cleanly"
   }
   lappend extracted top
