@@ -53,7 +53,7 @@ top-ci-early:
 	  --early build/gudja_pd/results/asap7/gudja_pd/ci/1_2_yosys.v --out build/signoff/gudja_pd.ci_early
 
 # README picture, written from the tile's saved database by scripts/layout_picture.tcl
-PICTURE_ODB ?= build/binning_tile/results/asap7/binning_tile/base/3_place.odb
+PICTURE_ODB ?= build/binning_tile/results/asap7/binning_tile/base/6_final.odb
 
 pictures:
 	QT_QPA_PLATFORM=offscreen ODB=$(PICTURE_ODB) RESOLUTION=0.15 PICTURE=doc/images/binning_tile.png \
@@ -68,7 +68,10 @@ signoff:
 	signoff run signoff/binning_tile.toml -j $(THREADS)
 	$(MAKE) --no-print-directory top-final
 	$(MAKE) --no-print-directory top-scan-map
+	$(MAKE) --no-print-directory top-scan-sim
 	signoff run signoff/gudja_pd.toml -j $(THREADS)
+	$(MAKE) --no-print-directory flat-timing
+	$(MAKE) --no-print-directory reset-sim
 	ODB=build/binning_tile/results/asap7/binning_tile/base/6_final.odb DEF=build/binning_tile/final.def openroad -no_init -exit -threads 1 scripts/write_def.tcl
 	ODB=build/gudja_pd/results/asap7/gudja_pd/base/6_final.odb DEF=build/gudja_pd/final.def openroad -no_init -exit -threads 1 scripts/write_def.tcl
 	$(PYTHON) scripts/check_floorplan.py binning_tile build/binning_tile/final.def flow/binning_tile/config.mk

@@ -55,7 +55,7 @@ proc add_chain {prefix counts x y input output} {
     if {$index == [llength $masters]} {
       set next $output
     } else {
-      set next [clock_net ${prefix}_$index]
+      set next [clock_net ${prefix}_${index}_net]
     }
     set place_x [expr {$x - ($index % 2) * 4 * [$site getWidth]}]
     set place_y [expr {$y + ($index / 2 - [llength $masters] / 4) * [$site getHeight]}]
@@ -68,7 +68,7 @@ proc remove_chain {prefix} {
   set block [ord::get_db_block]
   for {set index 1} {[set inst [$block findInst ${prefix}_$index]] ne "NULL"} {incr index} {
     odb::dbInst_destroy $inst
-    if {[set net [$block findNet ${prefix}_$index]] ne "NULL"} {
+    if {[set net [$block findNet ${prefix}_${index}_net]] ne "NULL"} {
       odb::dbNet_destroy $net
     }
   }
@@ -132,13 +132,13 @@ set tiles [lsort -dictionary [lmap inst [$block getInsts] {
 }]]
 set trunk_x [expr {$spine_width / 2}]
 set branch_x [expr {$spine_width - 2 * [$site getWidth] - [$leaf_master getWidth]}]
-set previous [clock_net core_clk_trunk]
+set previous [clock_net core_clk_trunk_net]
 add_buffer core_clk_trunk $trunk_master $port_x $port_y $port_net $previous
 set nodes {}
 foreach tile $tiles {
   set pin_box [[[$block findInst $tile] findITerm core_clk] getBBox]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set net [clock_net core_clk_trunk_$tile]
+  set net [clock_net core_clk_trunk_${tile}_net]
   add_buffer core_clk_trunk_$tile $trunk_master $trunk_x $y $previous $net
   lappend nodes [list $net $y]
   set previous $net
@@ -166,7 +166,7 @@ foreach name $groups {
   set leaves [expr {int(ceil([llength $sinks] / 16.0))}]
   for {set leaf 0} {$leaf < $leaves} {incr leaf} {
     set members [lrange $sinks [expr {$leaf * [llength $sinks] / $leaves}] [expr {($leaf + 1) * [llength $sinks] / $leaves - 1}]]
-    set leaf_net [clock_net ${name}_leaf_$leaf]
+    set leaf_net [clock_net ${name}_leaf_${leaf}_net]
     foreach member $members {
       [lindex $member 0] disconnect
       [lindex $member 0] connect $leaf_net
@@ -181,7 +181,7 @@ foreach name $groups {
   set nearest [lindex [lsort -integer -index 1 [lmap node $nodes {list [lindex $node 0] [expr {abs([lindex $node 1] - $y)}]}]] 0 0]
   set pins {}
   for {set leaf 0} {$leaf < $leaves} {incr leaf} {
-    lappend pins {*}[get_pins -of_objects [get_nets ${name}_leaf_$leaf] -filter "direction == input"]
+    lappend pins {*}[get_pins -of_objects [get_nets ${name}_leaf_${leaf}_net] -filter "direction == input"]
   }
   dict set ::branches $name [dict create node $nearest x $branch_x y $y output $input \
     pins $pins offset 0.0 offset_fast 0.0]
