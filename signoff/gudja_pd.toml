@@ -37,6 +37,15 @@ reason = "Lockup latch where each of the top's chains passes from its hclk flops
 [power]
 # feed points written by flow/gudja_pd/feed_points.tcl from the power grid in the database
 sources.VDD = [
+  ["M9", 29.200, 17.000],
+  ["M9", 29.200, 19.000],
+  ["M9", 29.200, 21.000],
+  ["M9", 29.200, 23.000],
+  ["M9", 29.200, 25.000],
+  ["M9", 29.200, 27.000],
+  ["M9", 29.200, 29.000],
+  ["M9", 29.200, 31.000],
+  ["M9", 29.200, 33.000],
   ["M9", 21.200, 17.000],
   ["M9", 21.200, 19.000],
   ["M9", 21.200, 21.000],
@@ -46,15 +55,6 @@ sources.VDD = [
   ["M9", 21.200, 29.000],
   ["M9", 21.200, 31.000],
   ["M9", 21.200, 33.000],
-  ["M9", 13.200, 17.000],
-  ["M9", 13.200, 19.000],
-  ["M9", 13.200, 21.000],
-  ["M9", 13.200, 23.000],
-  ["M9", 13.200, 25.000],
-  ["M9", 13.200, 27.000],
-  ["M9", 13.200, 29.000],
-  ["M9", 13.200, 31.000],
-  ["M9", 13.200, 33.000],
   ["M9", 69.200, 67.000],
   ["M9", 69.200, 69.000],
   ["M9", 69.200, 71.000],
@@ -73,6 +73,15 @@ sources.VDD = [
   ["M9", 61.200, 79.000],
   ["M9", 61.200, 81.000],
   ["M9", 61.200, 83.000],
+  ["M9", 29.200, 117.000],
+  ["M9", 29.200, 119.000],
+  ["M9", 29.200, 121.000],
+  ["M9", 29.200, 123.000],
+  ["M9", 29.200, 125.000],
+  ["M9", 29.200, 127.000],
+  ["M9", 29.200, 129.000],
+  ["M9", 29.200, 131.000],
+  ["M9", 29.200, 133.000],
   ["M9", 21.200, 117.000],
   ["M9", 21.200, 119.000],
   ["M9", 21.200, 121.000],
@@ -82,15 +91,6 @@ sources.VDD = [
   ["M9", 21.200, 129.000],
   ["M9", 21.200, 131.000],
   ["M9", 21.200, 133.000],
-  ["M9", 13.200, 117.000],
-  ["M9", 13.200, 119.000],
-  ["M9", 13.200, 121.000],
-  ["M9", 13.200, 123.000],
-  ["M9", 13.200, 125.000],
-  ["M9", 13.200, 127.000],
-  ["M9", 13.200, 129.000],
-  ["M9", 13.200, 131.000],
-  ["M9", 13.200, 133.000],
   ["M9", 69.200, 167.000],
   ["M9", 69.200, 169.000],
   ["M9", 69.200, 171.000],
@@ -109,6 +109,15 @@ sources.VDD = [
   ["M9", 61.200, 179.000],
   ["M9", 61.200, 181.000],
   ["M9", 61.200, 183.000],
+  ["M9", 29.200, 217.000],
+  ["M9", 29.200, 219.000],
+  ["M9", 29.200, 221.000],
+  ["M9", 29.200, 223.000],
+  ["M9", 29.200, 225.000],
+  ["M9", 29.200, 227.000],
+  ["M9", 29.200, 229.000],
+  ["M9", 29.200, 231.000],
+  ["M9", 29.200, 233.000],
   ["M9", 21.200, 217.000],
   ["M9", 21.200, 219.000],
   ["M9", 21.200, 221.000],
@@ -118,15 +127,6 @@ sources.VDD = [
   ["M9", 21.200, 229.000],
   ["M9", 21.200, 231.000],
   ["M9", 21.200, 233.000],
-  ["M9", 13.200, 217.000],
-  ["M9", 13.200, 219.000],
-  ["M9", 13.200, 221.000],
-  ["M9", 13.200, 223.000],
-  ["M9", 13.200, 225.000],
-  ["M9", 13.200, 227.000],
-  ["M9", 13.200, 229.000],
-  ["M9", 13.200, 231.000],
-  ["M9", 13.200, 233.000],
   ["M9", 69.200, 267.000],
   ["M9", 69.200, 269.000],
   ["M9", 69.200, 271.000],
@@ -145,6 +145,15 @@ sources.VDD = [
   ["M9", 61.200, 279.000],
   ["M9", 61.200, 281.000],
   ["M9", 61.200, 283.000],
+  ["M9", 29.200, 317.000],
+  ["M9", 29.200, 319.000],
+  ["M9", 29.200, 321.000],
+  ["M9", 29.200, 323.000],
+  ["M9", 29.200, 325.000],
+  ["M9", 29.200, 327.000],
+  ["M9", 29.200, 329.000],
+  ["M9", 29.200, 331.000],
+  ["M9", 29.200, 333.000],
   ["M9", 21.200, 317.000],
   ["M9", 21.200, 319.000],
   ["M9", 21.200, 321.000],
@@ -154,15 +163,6 @@ sources.VDD = [
   ["M9", 21.200, 329.000],
   ["M9", 21.200, 331.000],
   ["M9", 21.200, 333.000],
-  ["M9", 13.200, 317.000],
-  ["M9", 13.200, 319.000],
-  ["M9", 13.200, 321.000],
-  ["M9", 13.200, 323.000],
-  ["M9", 13.200, 325.000],
-  ["M9", 13.200, 327.000],
-  ["M9", 13.200, 329.000],
-  ["M9", 13.200, 331.000],
-  ["M9", 13.200, 333.000],
   ["M9", 69.200, 367.000],
   ["M9", 69.200, 369.000],
   ["M9", 69.200, 371.000],
@@ -181,6 +181,15 @@ sources.VDD = [
   ["M9", 61.200, 379.000],
   ["M9", 61.200, 381.000],
   ["M9", 61.200, 383.000],
+  ["M9", 29.200, 417.000],
+  ["M9", 29.200, 419.000],
+  ["M9", 29.200, 421.000],
+  ["M9", 29.200, 423.000],
+  ["M9", 29.200, 425.000],
+  ["M9", 29.200, 427.000],
+  ["M9", 29.200, 429.000],
+  ["M9", 29.200, 431.000],
+  ["M9", 29.200, 433.000],
   ["M9", 21.200, 417.000],
   ["M9", 21.200, 419.000],
   ["M9", 21.200, 421.000],
@@ -190,15 +199,6 @@ sources.VDD = [
   ["M9", 21.200, 429.000],
   ["M9", 21.200, 431.000],
   ["M9", 21.200, 433.000],
-  ["M9", 13.200, 417.000],
-  ["M9", 13.200, 419.000],
-  ["M9", 13.200, 421.000],
-  ["M9", 13.200, 423.000],
-  ["M9", 13.200, 425.000],
-  ["M9", 13.200, 427.000],
-  ["M9", 13.200, 429.000],
-  ["M9", 13.200, 431.000],
-  ["M9", 13.200, 433.000],
   ["M9", 69.200, 467.000],
   ["M9", 69.200, 469.000],
   ["M9", 69.200, 471.000],
@@ -217,6 +217,15 @@ sources.VDD = [
   ["M9", 61.200, 479.000],
   ["M9", 61.200, 481.000],
   ["M9", 61.200, 483.000],
+  ["M9", 29.200, 517.000],
+  ["M9", 29.200, 519.000],
+  ["M9", 29.200, 521.000],
+  ["M9", 29.200, 523.000],
+  ["M9", 29.200, 525.000],
+  ["M9", 29.200, 527.000],
+  ["M9", 29.200, 529.000],
+  ["M9", 29.200, 531.000],
+  ["M9", 29.200, 533.000],
   ["M9", 21.200, 517.000],
   ["M9", 21.200, 519.000],
   ["M9", 21.200, 521.000],
@@ -226,15 +235,6 @@ sources.VDD = [
   ["M9", 21.200, 529.000],
   ["M9", 21.200, 531.000],
   ["M9", 21.200, 533.000],
-  ["M9", 13.200, 517.000],
-  ["M9", 13.200, 519.000],
-  ["M9", 13.200, 521.000],
-  ["M9", 13.200, 523.000],
-  ["M9", 13.200, 525.000],
-  ["M9", 13.200, 527.000],
-  ["M9", 13.200, 529.000],
-  ["M9", 13.200, 531.000],
-  ["M9", 13.200, 533.000],
   ["M9", 69.200, 567.000],
   ["M9", 69.200, 569.000],
   ["M9", 69.200, 571.000],
@@ -253,6 +253,15 @@ sources.VDD = [
   ["M9", 61.200, 579.000],
   ["M9", 61.200, 581.000],
   ["M9", 61.200, 583.000],
+  ["M9", 29.200, 617.000],
+  ["M9", 29.200, 619.000],
+  ["M9", 29.200, 621.000],
+  ["M9", 29.200, 623.000],
+  ["M9", 29.200, 625.000],
+  ["M9", 29.200, 627.000],
+  ["M9", 29.200, 629.000],
+  ["M9", 29.200, 631.000],
+  ["M9", 29.200, 633.000],
   ["M9", 21.200, 617.000],
   ["M9", 21.200, 619.000],
   ["M9", 21.200, 621.000],
@@ -262,15 +271,6 @@ sources.VDD = [
   ["M9", 21.200, 629.000],
   ["M9", 21.200, 631.000],
   ["M9", 21.200, 633.000],
-  ["M9", 13.200, 617.000],
-  ["M9", 13.200, 619.000],
-  ["M9", 13.200, 621.000],
-  ["M9", 13.200, 623.000],
-  ["M9", 13.200, 625.000],
-  ["M9", 13.200, 627.000],
-  ["M9", 13.200, 629.000],
-  ["M9", 13.200, 631.000],
-  ["M9", 13.200, 633.000],
   ["M9", 69.200, 667.000],
   ["M9", 69.200, 669.000],
   ["M9", 69.200, 671.000],
@@ -289,6 +289,15 @@ sources.VDD = [
   ["M9", 61.200, 679.000],
   ["M9", 61.200, 681.000],
   ["M9", 61.200, 683.000],
+  ["M9", 29.200, 717.000],
+  ["M9", 29.200, 719.000],
+  ["M9", 29.200, 721.000],
+  ["M9", 29.200, 723.000],
+  ["M9", 29.200, 725.000],
+  ["M9", 29.200, 727.000],
+  ["M9", 29.200, 729.000],
+  ["M9", 29.200, 731.000],
+  ["M9", 29.200, 733.000],
   ["M9", 21.200, 717.000],
   ["M9", 21.200, 719.000],
   ["M9", 21.200, 721.000],
@@ -298,15 +307,6 @@ sources.VDD = [
   ["M9", 21.200, 729.000],
   ["M9", 21.200, 731.000],
   ["M9", 21.200, 733.000],
-  ["M9", 13.200, 717.000],
-  ["M9", 13.200, 719.000],
-  ["M9", 13.200, 721.000],
-  ["M9", 13.200, 723.000],
-  ["M9", 13.200, 725.000],
-  ["M9", 13.200, 727.000],
-  ["M9", 13.200, 729.000],
-  ["M9", 13.200, 731.000],
-  ["M9", 13.200, 733.000],
   ["M9", 69.200, 767.000],
   ["M9", 69.200, 769.000],
   ["M9", 69.200, 771.000],
@@ -325,6 +325,15 @@ sources.VDD = [
   ["M9", 61.200, 779.000],
   ["M9", 61.200, 781.000],
   ["M9", 61.200, 783.000],
+  ["M9", 29.200, 817.000],
+  ["M9", 29.200, 819.000],
+  ["M9", 29.200, 821.000],
+  ["M9", 29.200, 823.000],
+  ["M9", 29.200, 825.000],
+  ["M9", 29.200, 827.000],
+  ["M9", 29.200, 829.000],
+  ["M9", 29.200, 831.000],
+  ["M9", 29.200, 833.000],
   ["M9", 21.200, 817.000],
   ["M9", 21.200, 819.000],
   ["M9", 21.200, 821.000],
@@ -334,15 +343,6 @@ sources.VDD = [
   ["M9", 21.200, 829.000],
   ["M9", 21.200, 831.000],
   ["M9", 21.200, 833.000],
-  ["M9", 13.200, 817.000],
-  ["M9", 13.200, 819.000],
-  ["M9", 13.200, 821.000],
-  ["M9", 13.200, 823.000],
-  ["M9", 13.200, 825.000],
-  ["M9", 13.200, 827.000],
-  ["M9", 13.200, 829.000],
-  ["M9", 13.200, 831.000],
-  ["M9", 13.200, 833.000],
   ["M9", 69.200, 867.000],
   ["M9", 69.200, 869.000],
   ["M9", 69.200, 871.000],
@@ -361,6 +361,15 @@ sources.VDD = [
   ["M9", 61.200, 879.000],
   ["M9", 61.200, 881.000],
   ["M9", 61.200, 883.000],
+  ["M9", 29.200, 917.000],
+  ["M9", 29.200, 919.000],
+  ["M9", 29.200, 921.000],
+  ["M9", 29.200, 923.000],
+  ["M9", 29.200, 925.000],
+  ["M9", 29.200, 927.000],
+  ["M9", 29.200, 929.000],
+  ["M9", 29.200, 931.000],
+  ["M9", 29.200, 933.000],
   ["M9", 21.200, 917.000],
   ["M9", 21.200, 919.000],
   ["M9", 21.200, 921.000],
@@ -370,15 +379,6 @@ sources.VDD = [
   ["M9", 21.200, 929.000],
   ["M9", 21.200, 931.000],
   ["M9", 21.200, 933.000],
-  ["M9", 13.200, 917.000],
-  ["M9", 13.200, 919.000],
-  ["M9", 13.200, 921.000],
-  ["M9", 13.200, 923.000],
-  ["M9", 13.200, 925.000],
-  ["M9", 13.200, 927.000],
-  ["M9", 13.200, 929.000],
-  ["M9", 13.200, 931.000],
-  ["M9", 13.200, 933.000],
   ["M9", 69.200, 967.000],
   ["M9", 69.200, 969.000],
   ["M9", 69.200, 971.000],
@@ -397,6 +397,15 @@ sources.VDD = [
   ["M9", 61.200, 979.000],
   ["M9", 61.200, 981.000],
   ["M9", 61.200, 983.000],
+  ["M9", 29.200, 1017.000],
+  ["M9", 29.200, 1019.000],
+  ["M9", 29.200, 1021.000],
+  ["M9", 29.200, 1023.000],
+  ["M9", 29.200, 1025.000],
+  ["M9", 29.200, 1027.000],
+  ["M9", 29.200, 1029.000],
+  ["M9", 29.200, 1031.000],
+  ["M9", 29.200, 1033.000],
   ["M9", 21.200, 1017.000],
   ["M9", 21.200, 1019.000],
   ["M9", 21.200, 1021.000],
@@ -406,17 +415,17 @@ sources.VDD = [
   ["M9", 21.200, 1029.000],
   ["M9", 21.200, 1031.000],
   ["M9", 21.200, 1033.000],
-  ["M9", 13.200, 1017.000],
-  ["M9", 13.200, 1019.000],
-  ["M9", 13.200, 1021.000],
-  ["M9", 13.200, 1023.000],
-  ["M9", 13.200, 1025.000],
-  ["M9", 13.200, 1027.000],
-  ["M9", 13.200, 1029.000],
-  ["M9", 13.200, 1031.000],
-  ["M9", 13.200, 1033.000],
 ]
 sources.VSS = [
+  ["M9", 73.200, 17.000],
+  ["M9", 73.200, 19.000],
+  ["M9", 73.200, 21.000],
+  ["M9", 73.200, 23.000],
+  ["M9", 73.200, 25.000],
+  ["M9", 73.200, 27.000],
+  ["M9", 73.200, 29.000],
+  ["M9", 73.200, 31.000],
+  ["M9", 73.200, 33.000],
   ["M9", 65.200, 17.000],
   ["M9", 65.200, 19.000],
   ["M9", 65.200, 21.000],
@@ -426,15 +435,6 @@ sources.VSS = [
   ["M9", 65.200, 29.000],
   ["M9", 65.200, 31.000],
   ["M9", 65.200, 33.000],
-  ["M9", 57.200, 17.000],
-  ["M9", 57.200, 19.000],
-  ["M9", 57.200, 21.000],
-  ["M9", 57.200, 23.000],
-  ["M9", 57.200, 25.000],
-  ["M9", 57.200, 27.000],
-  ["M9", 57.200, 29.000],
-  ["M9", 57.200, 31.000],
-  ["M9", 57.200, 33.000],
   ["M9", 25.200, 67.000],
   ["M9", 25.200, 69.000],
   ["M9", 25.200, 71.000],
@@ -453,6 +453,15 @@ sources.VSS = [
   ["M9", 17.200, 79.000],
   ["M9", 17.200, 81.000],
   ["M9", 17.200, 83.000],
+  ["M9", 73.200, 117.000],
+  ["M9", 73.200, 119.000],
+  ["M9", 73.200, 121.000],
+  ["M9", 73.200, 123.000],
+  ["M9", 73.200, 125.000],
+  ["M9", 73.200, 127.000],
+  ["M9", 73.200, 129.000],
+  ["M9", 73.200, 131.000],
+  ["M9", 73.200, 133.000],
   ["M9", 65.200, 117.000],
   ["M9", 65.200, 119.000],
   ["M9", 65.200, 121.000],
@@ -462,15 +471,6 @@ sources.VSS = [
   ["M9", 65.200, 129.000],
   ["M9", 65.200, 131.000],
   ["M9", 65.200, 133.000],
-  ["M9", 57.200, 117.000],
-  ["M9", 57.200, 119.000],
-  ["M9", 57.200, 121.000],
-  ["M9", 57.200, 123.000],
-  ["M9", 57.200, 125.000],
-  ["M9", 57.200, 127.000],
-  ["M9", 57.200, 129.000],
-  ["M9", 57.200, 131.000],
-  ["M9", 57.200, 133.000],
   ["M9", 25.200, 167.000],
   ["M9", 25.200, 169.000],
   ["M9", 25.200, 171.000],
@@ -489,6 +489,15 @@ sources.VSS = [
   ["M9", 17.200, 179.000],
   ["M9", 17.200, 181.000],
   ["M9", 17.200, 183.000],
+  ["M9", 73.200, 217.000],
+  ["M9", 73.200, 219.000],
+  ["M9", 73.200, 221.000],
+  ["M9", 73.200, 223.000],
+  ["M9", 73.200, 225.000],
+  ["M9", 73.200, 227.000],
+  ["M9", 73.200, 229.000],
+  ["M9", 73.200, 231.000],
+  ["M9", 73.200, 233.000],
   ["M9", 65.200, 217.000],
   ["M9", 65.200, 219.000],
   ["M9", 65.200, 221.000],
@@ -498,15 +507,6 @@ sources.VSS = [
   ["M9", 65.200, 229.000],
   ["M9", 65.200, 231.000],
   ["M9", 65.200, 233.000],
-  ["M9", 57.200, 217.000],
-  ["M9", 57.200, 219.000],
-  ["M9", 57.200, 221.000],
-  ["M9", 57.200, 223.000],
-  ["M9", 57.200, 225.000],
-  ["M9", 57.200, 227.000],
-  ["M9", 57.200, 229.000],
-  ["M9", 57.200, 231.000],
-  ["M9", 57.200, 233.000],
   ["M9", 25.200, 267.000],
   ["M9", 25.200, 269.000],
   ["M9", 25.200, 271.000],
@@ -525,6 +525,15 @@ sources.VSS = [
   ["M9", 17.200, 279.000],
   ["M9", 17.200, 281.000],
   ["M9", 17.200, 283.000],
+  ["M9", 73.200, 317.000],
+  ["M9", 73.200, 319.000],
+  ["M9", 73.200, 321.000],
+  ["M9", 73.200, 323.000],
+  ["M9", 73.200, 325.000],
+  ["M9", 73.200, 327.000],
+  ["M9", 73.200, 329.000],
+  ["M9", 73.200, 331.000],
+  ["M9", 73.200, 333.000],
   ["M9", 65.200, 317.000],
   ["M9", 65.200, 319.000],
   ["M9", 65.200, 321.000],
@@ -534,15 +543,6 @@ sources.VSS = [
   ["M9", 65.200, 329.000],
   ["M9", 65.200, 331.000],
   ["M9", 65.200, 333.000],
-  ["M9", 57.200, 317.000],
-  ["M9", 57.200, 319.000],
-  ["M9", 57.200, 321.000],
-  ["M9", 57.200, 323.000],
-  ["M9", 57.200, 325.000],
-  ["M9", 57.200, 327.000],
-  ["M9", 57.200, 329.000],
-  ["M9", 57.200, 331.000],
-  ["M9", 57.200, 333.000],
   ["M9", 25.200, 367.000],
   ["M9", 25.200, 369.000],
   ["M9", 25.200, 371.000],
@@ -561,6 +561,15 @@ sources.VSS = [
   ["M9", 17.200, 379.000],
   ["M9", 17.200, 381.000],
   ["M9", 17.200, 383.000],
+  ["M9", 73.200, 417.000],
+  ["M9", 73.200, 419.000],
+  ["M9", 73.200, 421.000],
+  ["M9", 73.200, 423.000],
+  ["M9", 73.200, 425.000],
+  ["M9", 73.200, 427.000],
+  ["M9", 73.200, 429.000],
+  ["M9", 73.200, 431.000],
+  ["M9", 73.200, 433.000],
   ["M9", 65.200, 417.000],
   ["M9", 65.200, 419.000],
   ["M9", 65.200, 421.000],
@@ -570,15 +579,6 @@ sources.VSS = [
   ["M9", 65.200, 429.000],
   ["M9", 65.200, 431.000],
   ["M9", 65.200, 433.000],
-  ["M9", 57.200, 417.000],
-  ["M9", 57.200, 419.000],
-  ["M9", 57.200, 421.000],
-  ["M9", 57.200, 423.000],
-  ["M9", 57.200, 425.000],
-  ["M9", 57.200, 427.000],
-  ["M9", 57.200, 429.000],
-  ["M9", 57.200, 431.000],
-  ["M9", 57.200, 433.000],
   ["M9", 25.200, 467.000],
   ["M9", 25.200, 469.000],
   ["M9", 25.200, 471.000],
@@ -597,6 +597,15 @@ sources.VSS = [
   ["M9", 17.200, 479.000],
   ["M9", 17.200, 481.000],
   ["M9", 17.200, 483.000],
+  ["M9", 73.200, 517.000],
+  ["M9", 73.200, 519.000],
+  ["M9", 73.200, 521.000],
+  ["M9", 73.200, 523.000],
+  ["M9", 73.200, 525.000],
+  ["M9", 73.200, 527.000],
+  ["M9", 73.200, 529.000],
+  ["M9", 73.200, 531.000],
+  ["M9", 73.200, 533.000],
   ["M9", 65.200, 517.000],
   ["M9", 65.200, 519.000],
   ["M9", 65.200, 521.000],
@@ -606,15 +615,6 @@ sources.VSS = [
   ["M9", 65.200, 529.000],
   ["M9", 65.200, 531.000],
   ["M9", 65.200, 533.000],
-  ["M9", 57.200, 517.000],
-  ["M9", 57.200, 519.000],
-  ["M9", 57.200, 521.000],
-  ["M9", 57.200, 523.000],
-  ["M9", 57.200, 525.000],
-  ["M9", 57.200, 527.000],
-  ["M9", 57.200, 529.000],
-  ["M9", 57.200, 531.000],
-  ["M9", 57.200, 533.000],
   ["M9", 25.200, 567.000],
   ["M9", 25.200, 569.000],
   ["M9", 25.200, 571.000],
@@ -633,6 +633,15 @@ sources.VSS = [
   ["M9", 17.200, 579.000],
   ["M9", 17.200, 581.000],
   ["M9", 17.200, 583.000],
+  ["M9", 73.200, 617.000],
+  ["M9", 73.200, 619.000],
+  ["M9", 73.200, 621.000],
+  ["M9", 73.200, 623.000],
+  ["M9", 73.200, 625.000],
+  ["M9", 73.200, 627.000],
+  ["M9", 73.200, 629.000],
+  ["M9", 73.200, 631.000],
+  ["M9", 73.200, 633.000],
   ["M9", 65.200, 617.000],
   ["M9", 65.200, 619.000],
   ["M9", 65.200, 621.000],
@@ -642,15 +651,6 @@ sources.VSS = [
   ["M9", 65.200, 629.000],
   ["M9", 65.200, 631.000],
   ["M9", 65.200, 633.000],
-  ["M9", 57.200, 617.000],
-  ["M9", 57.200, 619.000],
-  ["M9", 57.200, 621.000],
-  ["M9", 57.200, 623.000],
-  ["M9", 57.200, 625.000],
-  ["M9", 57.200, 627.000],
-  ["M9", 57.200, 629.000],
-  ["M9", 57.200, 631.000],
-  ["M9", 57.200, 633.000],
   ["M9", 25.200, 667.000],
   ["M9", 25.200, 669.000],
   ["M9", 25.200, 671.000],
@@ -669,6 +669,15 @@ sources.VSS = [
   ["M9", 17.200, 679.000],
   ["M9", 17.200, 681.000],
   ["M9", 17.200, 683.000],
+  ["M9", 73.200, 717.000],
+  ["M9", 73.200, 719.000],
+  ["M9", 73.200, 721.000],
+  ["M9", 73.200, 723.000],
+  ["M9", 73.200, 725.000],
+  ["M9", 73.200, 727.000],
+  ["M9", 73.200, 729.000],
+  ["M9", 73.200, 731.000],
+  ["M9", 73.200, 733.000],
   ["M9", 65.200, 717.000],
   ["M9", 65.200, 719.000],
   ["M9", 65.200, 721.000],
@@ -678,15 +687,6 @@ sources.VSS = [
   ["M9", 65.200, 729.000],
   ["M9", 65.200, 731.000],
   ["M9", 65.200, 733.000],
-  ["M9", 57.200, 717.000],
-  ["M9", 57.200, 719.000],
-  ["M9", 57.200, 721.000],
-  ["M9", 57.200, 723.000],
-  ["M9", 57.200, 725.000],
-  ["M9", 57.200, 727.000],
-  ["M9", 57.200, 729.000],
-  ["M9", 57.200, 731.000],
-  ["M9", 57.200, 733.000],
   ["M9", 25.200, 767.000],
   ["M9", 25.200, 769.000],
   ["M9", 25.200, 771.000],
@@ -705,6 +705,15 @@ sources.VSS = [
   ["M9", 17.200, 779.000],
   ["M9", 17.200, 781.000],
   ["M9", 17.200, 783.000],
+  ["M9", 73.200, 817.000],
+  ["M9", 73.200, 819.000],
+  ["M9", 73.200, 821.000],
+  ["M9", 73.200, 823.000],
+  ["M9", 73.200, 825.000],
+  ["M9", 73.200, 827.000],
+  ["M9", 73.200, 829.000],
+  ["M9", 73.200, 831.000],
+  ["M9", 73.200, 833.000],
   ["M9", 65.200, 817.000],
   ["M9", 65.200, 819.000],
   ["M9", 65.200, 821.000],
@@ -714,15 +723,6 @@ sources.VSS = [
   ["M9", 65.200, 829.000],
   ["M9", 65.200, 831.000],
   ["M9", 65.200, 833.000],
-  ["M9", 57.200, 817.000],
-  ["M9", 57.200, 819.000],
-  ["M9", 57.200, 821.000],
-  ["M9", 57.200, 823.000],
-  ["M9", 57.200, 825.000],
-  ["M9", 57.200, 827.000],
-  ["M9", 57.200, 829.000],
-  ["M9", 57.200, 831.000],
-  ["M9", 57.200, 833.000],
   ["M9", 25.200, 867.000],
   ["M9", 25.200, 869.000],
   ["M9", 25.200, 871.000],
@@ -741,6 +741,15 @@ sources.VSS = [
   ["M9", 17.200, 879.000],
   ["M9", 17.200, 881.000],
   ["M9", 17.200, 883.000],
+  ["M9", 73.200, 917.000],
+  ["M9", 73.200, 919.000],
+  ["M9", 73.200, 921.000],
+  ["M9", 73.200, 923.000],
+  ["M9", 73.200, 925.000],
+  ["M9", 73.200, 927.000],
+  ["M9", 73.200, 929.000],
+  ["M9", 73.200, 931.000],
+  ["M9", 73.200, 933.000],
   ["M9", 65.200, 917.000],
   ["M9", 65.200, 919.000],
   ["M9", 65.200, 921.000],
@@ -750,15 +759,6 @@ sources.VSS = [
   ["M9", 65.200, 929.000],
   ["M9", 65.200, 931.000],
   ["M9", 65.200, 933.000],
-  ["M9", 57.200, 917.000],
-  ["M9", 57.200, 919.000],
-  ["M9", 57.200, 921.000],
-  ["M9", 57.200, 923.000],
-  ["M9", 57.200, 925.000],
-  ["M9", 57.200, 927.000],
-  ["M9", 57.200, 929.000],
-  ["M9", 57.200, 931.000],
-  ["M9", 57.200, 933.000],
   ["M9", 25.200, 967.000],
   ["M9", 25.200, 969.000],
   ["M9", 25.200, 971.000],
@@ -777,6 +777,15 @@ sources.VSS = [
   ["M9", 17.200, 979.000],
   ["M9", 17.200, 981.000],
   ["M9", 17.200, 983.000],
+  ["M9", 73.200, 1017.000],
+  ["M9", 73.200, 1019.000],
+  ["M9", 73.200, 1021.000],
+  ["M9", 73.200, 1023.000],
+  ["M9", 73.200, 1025.000],
+  ["M9", 73.200, 1027.000],
+  ["M9", 73.200, 1029.000],
+  ["M9", 73.200, 1031.000],
+  ["M9", 73.200, 1033.000],
   ["M9", 65.200, 1017.000],
   ["M9", 65.200, 1019.000],
   ["M9", 65.200, 1021.000],
@@ -786,13 +795,4 @@ sources.VSS = [
   ["M9", 65.200, 1029.000],
   ["M9", 65.200, 1031.000],
   ["M9", 65.200, 1033.000],
-  ["M9", 57.200, 1017.000],
-  ["M9", 57.200, 1019.000],
-  ["M9", 57.200, 1021.000],
-  ["M9", 57.200, 1023.000],
-  ["M9", 57.200, 1025.000],
-  ["M9", 57.200, 1027.000],
-  ["M9", 57.200, 1029.000],
-  ["M9", 57.200, 1031.000],
-  ["M9", 57.200, 1033.000],
 ]

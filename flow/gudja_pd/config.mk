@@ -33,12 +33,12 @@ export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_keep.tcl
 # floorplan
 # the stock outline is only a start, and floorplan.tcl sizes the strip from the tile
 export CORE_UTILIZATION = 30
-export SPINE_COLUMN_UM = 8.0
+export SPINE_COLUMN_UM = 16.0
 export PORT_COLUMN_UM = 5.0
 export ROOT_REGION_UM = 140.0
 export CHANNEL_UM = 5.0
 export TILE_HALO_UM = 0.5
-export SPINE_BAND_UM = 24.0
+export SPINE_BAND_UM = 14.0
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/setup.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
