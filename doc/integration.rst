@@ -4,10 +4,9 @@ Gudja-PD integration notes
 Placement
 ---------
 
-Each die carries one Gudja-PD in a strip of 81.784 um by 996.37 um between
+Each die carries one Gudja-PD in a strip of 89.776 um by 1,046.32 um between
 the L2 column (west) and the raster-engine column (east). The strip is taken
-from the top placement (run record *Top floorplan and placement at full
-size*), before the clock tree and routing. The south
+from the top's floorplan for routing (run record *Top strip for routing*). The south
 edge faces the die edge and carries the front-end, die-to-die, AHB, scan,
 clock and reset pins. The engine pins are on the east edge, each group level
 with its tile.
@@ -19,11 +18,12 @@ with its tile.
    * - Group
      - Span
    * - ``eng_*`` bit k (``tile_k``)
-     - 90.18 + 113.78 k um to 198.83 + 113.78 k um
+     - 140.16 + 113.664 k um to 248.81 + 113.664 k um
 
 Each span is the height of ``tile_k`` (108.65 um) above the root region of
-90.18 um, with a pitch of one tile and one channel of 5.13 um. The span of
-``tile_7`` ends at 995.29 um.
+140.13 um, with a pitch of one tile and one channel of about 5.01 um, since
+each tile starts on the 0.192 um grid of its pin tracks. The span of
+``tile_7`` ends at 1,045.23 um.
 
 Clocks
 ------

@@ -770,8 +770,12 @@ The top's own logic synthesized to about 24,000 cells and 6,061 flip-flops
 (run record *Top synthesis at full size*), 50% over the plan's 16,000. With
 the planned root region of 70 um, global placement diverged, so the root
 region was raised to 90.18 um (run record *Top floorplan and placement at
-full size*). The root region is about half full, which leaves room for the
-clock tree, scan stitching and repair.
+full size*). After the clock tree and hold repair, that region was 55 to 88%
+full in 10 um bins and global routing did not converge, so it was raised to
+140.13 um. The spine signals around stage B, about 600 of them, overflowed the
+8 um spine column, because the tiles block M1 to M6 and leave no horizontal
+layer over them to reach the M7 band. The spine column is therefore 16 um wide
+(run record *Top strip for routing*).
 
 .. list-table:: Strip size
    :header-rows: 1
@@ -785,19 +789,19 @@ clock tree, scan stitching and repair.
      - 26,232 placed, 4,359 um2, 3.3% SLVT
    * - width
      - spine column 8 um + tile 67 um + port column 5 um = 80 um
-     - 81.784 um (spine column 8 um, tile 68.716 um, port column 5 um)
+     - 89.776 um (spine column 16 um, tile 68.716 um, port column 5 um)
    * - root region
      - 70 um
-     - 90.18 um
+     - 140.13 um
    * - channels
      - 5 um
      - 5.13 um (19 rows) between the tiles
    * - length
      - about 970 um
-     - 996.37 um
+     - 1,046.32 um
    * - aspect
      - about 12:1
-     - 12.2:1
+     - 11.7:1
    * - utilization
      -
      - 25.1% of all rows, 50.4% in the root region
@@ -829,10 +833,10 @@ fences. The placer mixes the four banks over one span, from about 31% to 91%
 of the core width, and keeps the read select beside them. The M5 and M6 straps
 are made denser over that span instead of over four bands.
 
-The top runs from south to north. The root region (90.18 um) holds the root
+The top runs from south to north. The root region (140.13 um) holds the root
 units, with every die port, the AHB slave and the scan ports on the south
 edge. ``tile_0`` to ``tile_7`` follow in one column with channels of 5.13 um
-between them. A spine column of 8 um on the west side holds the spine stages
+between them. A spine column of 16 um on the west side holds the spine stages
 with their reset synchronizers and open registers, each stage in a fence of
 its own, and the repeaters and the clock trunk. A port column of 5 um
 on the east side holds the buffers and the port gates for the engine ports.
@@ -840,8 +844,9 @@ The two gates of ``tile_k`` are fenced in two rows of the port column level
 with the tile's engine pins, which sit on the east edge. Channels hold no
 rows and no cells, because the tile's height is not a whole number of rows.
 Rows in the narrow columns get taps placed by the project's script. The
-spine's long wires use M7 over a band on the west side of the tiles. Signals
-use M1 to M7.
+spine's long wires run in the spine column on M3, M5 and M7, and a band of
+14 um over the west side of the tiles is kept free of M7 straps for them.
+Signals use M1 to M7.
 
 Clocking
 --------
@@ -881,7 +886,7 @@ Power
      - VDD and VSS bumps at 50 um pitch in two columns
 
 The bumps alternate rail in each row, so each rail has one bump every 50 um
-along the strip, 20 per rail on the placed strip of 996.37 um. The bumps are not drawn in the
+along the strip, 21 per rail on the placed strip of 1,046.32 um. The bumps are not drawn in the
 block, because the kit allows M9 only up to 2 um wide. Each bump lands on the
 M9 straps of its rail under a 16 um footprint, and those strap segments are the
 feed points in the top's power configuration. The tile's own IR analysis is fed
