@@ -14,7 +14,7 @@ $(TOP_TILE_VIEWS)/%: $(TILE_VIEW_SOURCE)/%
 	cp $< $@
 
 TOP_VIEW_FILES = $(addprefix $(TOP_TILE_VIEWS)/,binning_tile.lef binning_tile_ss.lib binning_tile_tt.lib binning_tile_ff.lib \
-  binning_tile_ss.clock binning_tile_tt.clock binning_tile_ff.clock)
+  binning_tile_ss.clock binning_tile_tt.clock binning_tile_ff.clock binning_tile.gds)
 
 top-synth: $(TOP_VIEW_FILES)
 	$(TOP_FLOW) synth

@@ -153,3 +153,30 @@ routability estimate. A dash marks a figure that the run did not produce.
      - 0
      - -
      - -
+   * - ``tile_route_final.rst``
+     - tile, 9 entries
+     - routed to GDS, final report and whole sign-off run
+     - +76.6 (sign-off, SS)
+     - 0
+     - +28.2 / +2.3 (sign-off)
+     - 0
+     - 0
+     - 4,648
+   * - ``top_clock_trunk.rst``
+     - top, 90 um root region
+     - clock trunk, scan chains and hold repair
+     - -1.5
+     - -1.5
+     - +9.2
+     - not converged
+     - -
+     - -
+   * - ``top_spine_column.rst``
+     - top, 140 um root region, 16 um spine column
+     - global routing and repair
+     - +1.8 at the tree
+     - 0
+     - +1.0 at the tree
+     - 0 (was 35,726 and 12,647)
+     - -
+     - -

@@ -17,6 +17,7 @@ export TOP_TILE_VIEWS = $(TILE_VIEWS)
 export SYNTH_BLACKBOXES = binning_tile
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/binning_tile.lef
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/binning_tile_ss.lib
+export ADDITIONAL_GDS = $(TILE_VIEWS)/binning_tile.gds
 
 # corners and flavours
 export ASAP7_USE_VT = LVT RVT SLVT
