@@ -163,6 +163,9 @@ def check(level, def_path, config_path, lef_paths):
             unplaced.append(name)
         if master == target.get("macro"):
             continue
+        # filler and decap cells of a finished layout fill the rows and are not logic
+        if master.startswith(("FILLER", "DECAP")):
+            continue
         if master not in sizes:
             unknown.add(master)
             continue

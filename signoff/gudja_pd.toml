@@ -34,6 +34,49 @@ what = "latch"
 names = ["scan_lockup_0", "scan_lockup_1"]
 reason = "Lockup latch where each of the top's chains passes from its hclk flops to its core_clk flops. It is transparent while hclk is low and holds the last hclk bit through the next core_clk edge."
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_burst", "ahb_prot", "ahb_trans[0]"]
+reason = "The AHB slave serves single word transfers and answers every burst beat as a transfer of its own, so neither HBURST nor HTRANS[0], which tells a sequential beat from a first one, is read. The registers have no protection levels, so HPROT is not read."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ahb.request", "crossing.acknowledge", "crossing.busy", "crossing.core_reset_copy"]
+reason = "Request and acknowledge handshake between hclk and core_clk, and the core's busy and reset status to hclk, each through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["ahb.hclk_synchronizer.first_stage", "ahb.hclk_synchronizer.second_stage"]
+reason = "hresetn is asserted without a clock and released through the hclk reset synchronizer."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "core_rst_n is asserted without a clock and released through the core_clk reset synchronizers of the root and of each spine stage."
+
+[[crossing]]
+scheme = "qualified"
+from = ["ahb.request_write", "ahb.request_word", "ahb.request_wdata"]
+reason = "Address, direction and write data are held in hclk registers from before the request rises until the acknowledge returns, and the core_clk side copies them on the synchronized rising request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["crossing.response_data"]
+reason = "Read data is held in a core_clk register from before the acknowledge rises until the request falls, and the hclk side loads it on the synchronized acknowledge."
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["ahb.ahb_readyout", "ahb.ahb_resp", "ahb.error_first", "ahb.pending"]
+reason = "These four hclk registers take hresetn as a synchronous reset, so that the bus response is defined from the first hclk edge of a reset. The AHB-Lite protocol releases HRESETn synchronously to HCLK, so the release meets their setup time from the system's reset controller, and the assertion acts only at an edge."
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["tile_*.scan_in"]
+reason = "The tiles' scan inputs reach only scan multiplexers, which scan_en holds on their functional inputs in func, and the tester holds them steady outside shift."
+
 [power]
 # feed points written by flow/gudja_pd/feed_points.tcl from the power grid in the database
 sources.VDD = [

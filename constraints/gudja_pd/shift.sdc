@@ -39,3 +39,9 @@ set_input_delay {*}$ahb_outside -max 4000 $ahb_inputs
 set_input_delay {*}$ahb_outside -min 0 $ahb_inputs
 set_output_delay {*}$ahb_outside -max 4000 $ahb_outputs
 set_output_delay {*}$ahb_outside -min 0 $ahb_outputs
+
+# hclk to core_clk
+# Every scan flop takes its scan input in this mode, so the functional D pins of the
+# crossing's core_clk registers capture nothing, and their hold checks from hclk are
+# removed. The chains' own path from the lockup latch ends at SI pins and keeps its checks.
+set_false_path -hold -from [get_clocks hclk] -to [get_pins {crossing.request_synchronizer.first_stage*/D crossing.access_*/D}]
