@@ -60,7 +60,8 @@ pictures:
 	  openroad -no_init -exit scripts/layout_picture.tcl
 
 # every level from its sources to GDS, then the sign-off command and the project's own checks;
-# the tile comes first because the top reads its views and the levels check reads its run
+# the tile comes first because the top reads its views and the levels check reads its run.
+# The own checks all run, and the target fails at the end if any of them failed.
 signoff:
 	$(MAKE) --no-print-directory tile-final TILE_VIEW_STAGE=6_final
 	$(MAKE) --no-print-directory tile-views TILE_VIEW_STAGE=6_final
@@ -70,12 +71,15 @@ signoff:
 	$(MAKE) --no-print-directory top-scan-map
 	$(MAKE) --no-print-directory top-scan-sim
 	signoff run signoff/gudja_pd.toml -j $(THREADS)
-	$(MAKE) --no-print-directory flat-timing
-	$(MAKE) --no-print-directory reset-sim
-	ODB=build/binning_tile/results/asap7/binning_tile/base/6_final.odb DEF=build/binning_tile/final.def openroad -no_init -exit -threads 1 scripts/write_def.tcl
-	ODB=build/gudja_pd/results/asap7/gudja_pd/base/6_final.odb DEF=build/gudja_pd/final.def openroad -no_init -exit -threads 1 scripts/write_def.tcl
-	$(PYTHON) scripts/check_floorplan.py binning_tile build/binning_tile/final.def flow/binning_tile/config.mk
+	status=0; \
+	for check in flat-timing reset-sim ir-report; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	ODB=build/binning_tile/results/asap7/binning_tile/base/6_final.odb DEF=build/binning_tile/final.def openroad -no_init -exit -threads 1 scripts/write_def.tcl || status=1; \
+	ODB=build/gudja_pd/results/asap7/gudja_pd/base/6_final.odb DEF=build/gudja_pd/final.def openroad -no_init -exit -threads 1 scripts/write_def.tcl || status=1; \
+	$(PYTHON) scripts/check_floorplan.py binning_tile build/binning_tile/final.def flow/binning_tile/config.mk || status=1; \
 	$(PYTHON) scripts/check_floorplan.py gudja_pd build/gudja_pd/final.def flow/gudja_pd/config.mk \
-	  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*.lef) build/binning_tile/views/binning_tile.lef
-	$(PYTHON) scripts/check_vt_share.py build/binning_tile/final.def
-	$(PYTHON) scripts/check_vt_share.py build/gudja_pd/final.def --macro binning_tile
+	  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*.lef) build/binning_tile/views/binning_tile.lef || status=1; \
+	$(PYTHON) scripts/check_vt_share.py build/binning_tile/final.def || status=1; \
+	$(PYTHON) scripts/check_vt_share.py build/gudja_pd/final.def --macro binning_tile || status=1; \
+	exit $$status
