@@ -41,16 +41,18 @@ here an RTL change needs a reason from a report, a review or a failing test.
 | front end to engine port, tile_7 | <= 12 cycles | 10 | bench test=latency |
 | credit return, tile_7 | <= 7 cycles | 6 | bench test=latency |
 | tile cells | about 26,000 | 25,910 synthesized, 27,563 placed | tile sign-off run |
-| top's own cells | about 14,000 (plan 16,000) | 24,016 synthesized | runs/top_synthesis.rst |
+| top's own cells | about 14,000 (plan 16,000) | 24,024 synthesized, 31,021 placed | top sign-off run |
+| placed cells, all levels | about 222,000 | 205,100 | top sign-off run |
+| power under the virus workload | estimate 130 mW | 282 mW (sign-off), 288.5 mW at TT in the IR report | top sign-off run, `make ir-report` |
 | tile utilization, aspect | 58%, about 1:1.6 | 65.7% after repair, 68.72 x 108.65 um | tile sign-off run |
 | strip aspect, channels | about 12:1, <= 10 um | 89.78 x 1,046.32 um (11.7:1), 5.01 um | runs/top_spine_column.rst |
 | SLVT share | <= 28% per level | tile 3.4%, top 3.3% (placed) | runs/tile_placement_nine.rst, runs/top_port_gates.rst |
 | detailed routing | no marker | tile 0; top 126 at the tiles' engine pins | runs/tile_route_final.rst, runs/top_route.rst |
 | static IR drop, tile's share at virus power | <= 0.5% | VDD within, VSS 0.534% | tile sign-off run |
 | static IR drop, top's share at virus power | <= 1.9% | VDD 2.152%, VSS 2.174% | top sign-off run |
-| static IR drop per placement at 1.25 x virus power | <= 3% per rail | see `make ir-report` below | `make ir-report` |
+| static IR drop per placement at 1.25 x virus power | <= 3% per rail | worst 2.837% (VSS, tile_1: 11.27 mV in the top and 4.62 mV in the tile); tile's own share 0.666% when fed at the top's M7 landings | `make ir-report` on the final databases |
 | line and branch coverage | >= 90% | top 100% and 99.3%, tile 100% and 98.3% | sign-off coverage check |
-| mutants caught | bars of the sign-off command | tile 29 of 30 and 20 of 20 | tile sign-off run |
+| mutants caught | bars of the sign-off command | tile 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | sign-off runs of both levels |
 | scan shift, every chain | no wrong bit | 18 chains of the final netlists, 9,111 shift cycles, no wrong bit | `make top-scan-sim` |
 | four-state reset | no control output unknown after reset | none unknown, RTL and its multiplexer form | `make reset-sim` |
 
@@ -72,7 +74,8 @@ Open, each in `signoff/pending` with its figure:
   column; setup -15 ps on five front-end inputs; hold -12.5 ps at FF on one scan input path;
   removal -64 ps in shift on the spine stages' reset synchronizers; `scan_en` slew at the
   `scan_out` gates and unbuffered scan ports; IR drop 2.15 and 2.17% against the top's
-  share of 1.9%, at the clock trunk's branch buffers.
+  share of 1.9%, at the clock trunk's branch buffers; four DRC markers at the same engine
+  pins.
 - Flat timing: skew across the hierarchy 125.5 ps at FF, because the trunk's wire delay
   does not scale with the corner and tile_7's registers sit 63 ps late there.
 - The asynchronous fall of the handshake outputs at reset (design review DR-19) is open by
