@@ -180,3 +180,12 @@ routability estimate. A dash marks a figure that the run did not produce.
      - 0 (was 35,726 and 12,647)
      - -
      - -
+   * - ``top_route.rst``
+     - top, 16 um spine column
+     - routed to GDS and whole sign-off run
+     - -15.0 (sign-off, SS)
+     - -45.5
+     - -12.5 at FF (sign-off)
+     - 0
+     - 126 router, 4 deck
+     - 5,074 own
