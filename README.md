@@ -9,10 +9,9 @@ in ASAP7 at 1.06 GHz as two levels: the hardened tile `binning_tile`, placed eig
 the top `gudja_pd`, a strip of about 12:1 between the L2 column and the raster-engine column.
 
 ![gudja_pd routed: the root region at the south, tile_0 to tile_7 in one column, the spine column on the west side](doc/images/gudja_pd.png)
-![binning_tile routed: spine and configuration pins on the west edge, engine pins on the east edge](doc/images/binning_tile.png)
 
-The pictures are written from the routed databases, the top's by `scripts/layout_picture.tcl`
-and the tile's by `make pictures`.
+The picture of the routed top is written by `scripts/layout_picture.tcl`, and `make pictures`
+writes the routed tile's (doc/images/binning_tile.png).
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst), the review table in
@@ -23,7 +22,8 @@ registers in [doc/interface.rst](doc/interface.rst), the review table in
 been made at each level in both modes: the tile's ends SIGNOFF OPEN with two misses, the
 top's has the misses listed below. The figures come from the runs that each row names, made
 on the layouts built from commit e3e15ae (top) and eaa9dc8 (tile); the flow scripts have not
-changed since, except for the top's GDS merge and the shift-mode exception named below.
+changed since, except for the top's GDS merge and the sign-off configuration and shift-mode
+exception re-checked in runs/top_route.rst.
 
 **RTL freeze.** The RTL is frozen at commit 6aab451, the last commit that changed `rtl/`. From
 here an RTL change needs a reason from a report, a review or a failing test.
