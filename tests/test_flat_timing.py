@@ -19,7 +19,7 @@ LVT_LIBERTY = {
 }
 
 DECLARATION = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+);")
-INSTANCE = re.compile(r"^\s*(\w+)\s+(\w+)\s*\((.*)\);")
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\);")
 CONNECTION = re.compile(r"\.(\w+)\(([^)]*)\)")
 
 
@@ -46,6 +46,9 @@ def spef(text, tile_outputs):
         if not match or match.group(1) in ("module", "input", "output", "wire"):
             continue
         cell, instance, body = match.groups()
+        if instance.startswith("\\"):
+            # an escaped Verilog name keeps its dots and dollars, which SPEF escapes one by one
+            instance = re.sub(r"([^\w])", r"\\\1", instance[1:])
         for pin, net in CONNECTION.findall(body):
             if not net:
                 continue

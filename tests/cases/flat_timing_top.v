@@ -54,6 +54,8 @@ module gudja_pd (core_clk, hclk, core_rst_n, hresetn, test_mode, scan_en, scan_i
   wire clock_tile_5;
   wire clock_tile_6;
   wire clock_tile_7;
+  wire request_sampled_n;
+  wire access_write_n;
 
   BUFx4_ASAP7_75t_L clock_root (.A(core_clk), .Y(clock_trunk));
   BUFx4_ASAP7_75t_L clock_top_buffer (.A(clock_trunk), .Y(clock_top));
@@ -75,6 +77,8 @@ module gudja_pd (core_clk, hclk, core_rst_n, hresetn, test_mode, scan_en, scan_i
   HB4xp67_ASAP7_75t_L ahb_hold (.A(ahb_sel), .Y(ahb_select));
   DFFHQNx1_ASAP7_75t_L ahb_register (.CLK(hclk_leaf), .D(ahb_select), .QN(ahb_n));
   INVx2_ASAP7_75t_L ahb_inverter (.A(ahb_n), .Y(ahb_readyout));
+  DFFHQNx1_ASAP7_75t_L \crossing.request_synchronizer.first_stage$_DFF_P_  (.CLK(clock_top_leaf), .D(ahb_n), .QN(request_sampled_n));
+  DFFHQNx1_ASAP7_75t_L \crossing.access_write$_DFFE_PP_  (.CLK(clock_top_leaf), .D(ahb_n), .QN(access_write_n));
   binning_tile tile_0 (.core_clk(clock_tile_0), .scan_en(scan_en), .record_valid(spine_valid), .eng_credit(eng_credit[0]), .eng_valid(eng_valid[0]), .credit_free(credit_free_0));
   binning_tile tile_1 (.core_clk(clock_tile_1), .scan_en(scan_en), .record_valid(spine_valid), .eng_credit(eng_credit[1]), .eng_valid(eng_valid[1]), .credit_free());
   binning_tile tile_2 (.core_clk(clock_tile_2), .scan_en(scan_en), .record_valid(spine_valid), .eng_credit(eng_credit[2]), .eng_valid(eng_valid[2]), .credit_free());
