@@ -5,7 +5,8 @@ The plan was reviewed before any design work, against the requirements and
 the plan alone. Every finding was shown with a concrete failing case, and the
 plan was fixed as stated below. DR-16 to DR-19 come from a second reading of
 the fixed plan. DR-20 was found in the first placement of the top and fixed
-in the RTL. The last column names the testbench run (``+test=``) or check
+in the RTL. DR-21 and DR-22 come from the review of the change that closed
+DR-19, which was read once against the requirements and the specification. The last column names the testbench run (``+test=``) or check
 that covers each fix. The flat timing script, the IR report and the sign-off
 layout checks run on routed databases, so they cover their rows once both
 levels are routed.
@@ -87,10 +88,12 @@ levels are routed.
        ``fe_ready`` completed a transfer at the edge that reset the input
        register, ``tile_7`` traded on its engine port for 4 cycles, and
        outputs were unknown at power-up.
-     - Handshake outputs are gated after their registers by the
-       asynchronously asserted reset, and handshake inputs are ignored
-       behind it.
-     - ``core_reset``, four-state reset simulation
+     - Handshake outputs are gated after their registers by port enables,
+       and handshake inputs are ignored behind them. The enables were first
+       cleared asynchronously by ``core_rst_n``. Since DR-19 they are
+       registers cleared at an edge, no later than the edge at which the
+       logic behind each port enters reset.
+     - ``core_reset``, ``reset_mid_cycle``, four-state reset simulation
    * - DR-9
      - serious
      - After a core reset alone the engine port counters restarted at zero
@@ -177,14 +180,22 @@ levels are routed.
        or not the other head is valid.
      - ``sequence_errors``, Murphi models
    * - DR-19
-     - serious, open
+     - serious
      - The asynchronous port gate of DR-8 changes handshake outputs at any
        time relative to the clock of receivers that keep running (flit layer,
        engines), which can then sample them in their setup and hold window.
-     - No design inside the block meets both this and DR-8, so the gate is
-       kept. It now stays low through the reset stretch. The receivers'
-       assumptions are stated in the specification.
-     - ``core_reset``, four-state reset simulation
+     - The ``core_clk`` reset synchronizers sample ``core_rst_n`` on their D
+       inputs and have no asynchronous clear. Each port enable is a register
+       cleared from its own stage's synchronizer by edge 3 after the fall
+       (edge 4 after a metastable sample), so every handshake output changes
+       just after a ``core_clk`` edge. The requirement that outputs be low
+       before ``core_clk`` has run is replaced by a system rule: ``core_clk``
+       runs during reset, and ``core_rst_n`` stays low for at least 8
+       periods.
+     - ``reset_mid_cycle`` (pin falling at several phases of the cycle,
+       outputs changing only just after edges), ``core_reset``, RTL
+       assertions in ``reset_control`` and ``broadcast_spine``, Murphi
+       ``message_reset``
    * - DR-20
      - serious
      - The gates of every ``eng_valid[k]`` and ``eng_ready[k]`` took the
@@ -198,8 +209,42 @@ levels are routed.
      - ``core_reset``, ``short_core_reset``, top placement (run record
        *Engine port gates beside their stages*, every path met at SS with
        +4.3 ps)
+   * - DR-21
+     - serious
+     - Power-up with ``core_clk`` running and ``core_rst_n`` low. The root's
+       enables clear at edge 3, but engine enables cleared with each tile's
+       delayed reset, or copied stage by stage from the root's, clear only at
+       edges 5 to 7. An engine released from reset after edge 4 could take up
+       to three random records from ``tile_7``'s power-up output register
+       without having granted a credit. Leaving ``shift`` is the same case,
+       since every flip-flop holds chain data.
+     - Each stage's engine port enable is cleared from that stage's own
+       synchronizer, no later than the edge at which its logic enters reset
+       (by edge 3, edge 4 after a metastable sample). The system rule keeps
+       the receivers in reset until ``core_clk`` has run 8 edges with
+       ``core_rst_n`` low, at power-up and on leaving ``shift``.
+     - ``reset_power_up`` (engines leave reset 8 edges after ``core_rst_n``
+       falls at power-up and take nothing from an unknown output),
+       four-state reset simulation, RTL assertions ``a_closed_before_tiles``
+       to ``c_closed_before_tiles``
+   * - DR-22
+     - minor
+     - Power-up with ``hclk`` running and ``core_clk`` stopped. The core reset
+       status was an ``hclk`` copy of a ``core_clk`` register that had never
+       been clocked, so it could read out of reset. An AHB read then went to
+       the core side and ``ahb_readyout`` stayed low until ``core_clk``
+       started, which stalled the bus for good if the ``core_clk`` PLL was to
+       be programmed over it.
+     - An ``hclk`` synchronizer without asynchronous clear samples the
+       ``core_rst_n`` pin, and its output is ORed into the core reset
+       status, so such an access ends with ERROR.
+     - ``reset_clock_stopped_ahb`` (AHB accesses with ``core_rst_n`` low and
+       ``core_clk`` stopped end with ERROR)
 
-DR-19 remains open. The argument and the rules for the receivers are in
-*Gudja-PD specification*, section Resets. The case closes if the system launches
-the assertion of ``core_rst_n`` from a ``core_clk`` register, which turns the
-gate into a timed path with an input budget on ``core_rst_n``.
+The review of the DR-19 change also worked through these cases and found
+them held: a core reset alone in mid-traffic with the pin falling at any
+phase, synchronizers resolving one edge apart, reassertion during the
+stretch, AHB accesses taken between the fall and edge 3, the timing of the
+registered enables (no wire longer than that of stage B to ``tile_5``), and
+scan shift. The rules and the edge counts are in *Gudja-PD specification*,
+section Resets.

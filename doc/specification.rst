@@ -120,7 +120,7 @@ the spine stages, which sit in the spine column beside the tiles.
      - one credit counter per tile, issue gate, issue register
    * - ``broadcast_spine``
      - forward stages A, B and C (record, configuration, reset), a reset
-       synchronizer and engine port gate register in each stage, and return
+       synchronizer and engine port enable register in each stage, and return
        stages (credits, read data)
    * - ``ahb_slave``
      - AHB-Lite protocol on ``hclk``
@@ -130,7 +130,7 @@ the spine stages, which sit in the spine column beside the tiles.
      - control, status and counters on ``core_clk``, and the configuration bus
        to the tiles
    * - ``reset_control``
-     - core reset synchronizer, reset stretch and the root's port gate
+     - core reset synchronizer, reset stretch and the root's port enable
        register
 
 .. list-table:: Tile units
@@ -154,8 +154,11 @@ the spine stages, which sit in the spine column beside the tiles.
 
 Three wrappers hold the special cells. ``clock_gate`` wraps ICGx1 with its
 test enable on ``scan_en``. ``synchronizer`` is two flip-flops.
-``reset_synchronizer`` asserts asynchronously, releases synchronously and is
-bypassed by ``test_mode``.
+``reset_synchronizer`` is two flip-flops and is bypassed by ``test_mode``.
+On ``core_clk`` the first flip-flop samples the reset pin on its D input and
+neither has an asynchronous clear. On ``hclk`` (parameter
+``ASYNCHRONOUS_ASSERT``) the pin clears both at once and the release is
+synchronous.
 
 ``ENTRIES_PER_BANK`` is a parameter of the package ``gudja_pkg`` and is set
 to 9. The plan's value was 8, and the allowed range is 6 to 9, across which
@@ -467,90 +470,181 @@ Structure
 ~~~~~~~~~
 
 ``core_rst_n`` enters ``reset_control``, where the core synchronizer, a
-``reset_synchronizer`` of two flip-flops with asynchronous clear, asserts at
-once and releases at the second ``core_clk`` edge after the pin rises.
-``test_mode`` bypasses it. The synchronizer output drives a stretch counter, and the internal core reset
-falls at the 33rd ``core_clk`` edge after the synchronizer output rises, so
-every register sees it for at least 32 edges after the synchronized release.
-Every other ``core_clk`` register has a synchronous reset taken from the
-internal core reset, except the port gate registers, which are cleared by a
-synchronizer output. The internal core reset travels the spine to the tiles
-with one register per stage, so a tile's ``reset`` is the root's internal
-reset delayed by 2 edges for ``tile_0`` and ``tile_1``, 3 for ``tile_2`` to
-``tile_5`` and 4 for ``tile_6`` and ``tile_7``. The tile's reset thus runs
-ahead of any record and any configuration access.
+``reset_synchronizer`` of two flip-flops, samples the pin on its D input at
+every ``core_clk`` edge. It has no asynchronous clear, so the assertion and
+the release both act at edges: its output falls at the second edge after
+the pin falls and rises at the second edge after the pin rises, one edge
+later in each case after a metastable first sample. ``test_mode`` bypasses
+it. The synchronizer output drives a stretch counter, and the internal core
+reset rises at the next edge and falls at the 33rd ``core_clk`` edge after
+the synchronizer output rises, so every register sees it for at least 32
+edges after the synchronized release. Every other ``core_clk`` register has a
+synchronous reset taken from the internal core reset, except the port
+enables, which are cleared by a synchronizer output. The internal core reset
+travels the spine to the tiles with one register per stage, so a tile's
+``reset`` is the root's internal reset delayed by 2 edges for ``tile_0`` and
+``tile_1``, 3 for ``tile_2`` to ``tile_5`` and 4 for ``tile_6`` and
+``tile_7``. The tile's reset thus runs ahead of any record and any
+configuration access.
 
 Each spine stage (A, B and C) holds a ``reset_synchronizer`` of its own on
-``core_clk``, also taken from ``core_rst_n`` and bypassed by ``test_mode``.
-Its output serves only the engine port gates of the stage's tiles (see Port
-gate below).
+``core_clk``, of the same kind, also taken from ``core_rst_n`` and bypassed by
+``test_mode``. Its output serves only the engine port enables of the stage's
+tiles (see Port enables below).
 
-``hresetn`` enters a fifth ``reset_synchronizer`` on ``hclk``, whose output
-resets the AHB slave's registers synchronously. The address-phase capture, its
-pending flag and the ``ahb_readyout`` and ``ahb_resp`` registers are cleared
-only while the ``hresetn`` pin itself is sampled low on ``hclk``. AMBA
-releases ``hresetn`` synchronously to ``hclk``, so this use of the pin is safe
-on release.
+``hresetn`` enters a fifth ``reset_synchronizer`` on ``hclk``, which is the
+only one with an asynchronous clear. Its output falls with the pin and rises
+at the second ``hclk`` edge after the pin rises, and it resets the AHB
+slave's registers synchronously. The address-phase capture, its pending flag
+and the ``ahb_readyout`` and ``ahb_resp`` registers are cleared only while
+the ``hresetn`` pin itself is sampled low on ``hclk``. AMBA releases
+``hresetn`` synchronously to ``hclk``, so this use of the pin is safe on
+release.
 
 The block thus has five reset synchronizers (core, ``hclk`` and one in each
-of the three spine stages), and ``test_mode`` bypasses all of them.
+of the three spine stages), and ``test_mode`` bypasses all of them. A sixth
+two-flop ``synchronizer`` on ``hclk`` samples the ``core_rst_n`` pin for the
+core reset status (see A ``core_clk`` reset alone below). It has no clear and
+no bypass.
 
-Port gate
+.. list-table:: Reset registers on ``core_clk``
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Register
+     - Function
+   * - ``resets.core_synchronizer.first_stage``, ``second_stage``
+     - root synchronizer, D input from the pin
+   * - ``spine.a_synchronizer``, ``b_synchronizer``, ``c_synchronizer``
+       (``first_stage``, ``second_stage``)
+     - stage synchronizers, D input from the pin
+   * - ``resets.core_reset``, ``resets.stretch_count``
+     - internal core reset and its stretch
+   * - ``resets.ports_open``
+     - root port enable
+   * - ``spine.a_open``, ``spine.b_open``, ``spine.c_open``
+     - engine port enables of stages A, B and C
+   * - ``spine.a_reset``, ``spine.b_reset``, ``spine.c_reset``
+     - internal core reset in the spine stages
+
+System rule
+~~~~~~~~~~~
+
+The system must keep ``core_clk`` running while ``core_rst_n`` is low and
+must hold ``core_rst_n`` low for at least 8 ``core_clk`` periods. At power-up,
+and on leaving ``shift`` mode, the receivers of the handshake outputs (the
+front end, the flit layer and the engines) must stay in reset until
+``core_clk`` has run 8 edges with ``core_rst_n`` low. Before those edges the
+handshake outputs come from registers that hold power-up or chain values.
+With the rule, every synchronizer sees each assertion, every enable is low
+before any receiver leaves reset, and a receiver never samples an unknown
+output.
+
+Assertion
 ~~~~~~~~~
+
+Edges are counted on ``core_clk`` after the fall of ``core_rst_n``. Every
+handshake output changes only just after a ``core_clk`` edge, at the
+assertion too, so a receiver that keeps running (the flit layer, the peer
+die and the engines) samples a settled level.
+
+.. list-table:: Assertion of ``core_rst_n``
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Event
+   * - 1
+     - each synchronizer's first stage samples the pin low or goes
+       metastable
+   * - 2
+     - synchronizer outputs low (edge 3 after a metastable first sample)
+   * - 3
+     - internal core reset high, root port enable and the stage's engine
+       port enables low, so ``fe_ready``, ``d2d_tx_valid``, ``d2d_rx_credit``,
+       ``d2d_tx_ready``, ``eng_valid[7:0]`` and ``eng_ready[7:0]`` are low
+       from here (edge 4 after a metastable first sample)
+   * - 4
+     - root registers at their reset values
+   * - 5 to 7
+     - ``tile_0`` and ``tile_1`` receive their reset at edge 5,
+       ``tile_2`` to ``tile_5`` at edge 6 and ``tile_6`` and ``tile_7`` at
+       edge 7 (one edge later after a metastable sample at the root)
+
+Each synchronizer resolves on its own, so two of them can show the fall one
+edge apart. The root's enable and its internal reset come from the same
+synchronizer and change at the same edge. A stage's engine port enables close
+by edge 4 in every case, while that stage's tiles receive their reset at edge
+5 at the earliest, so every engine port is closed before the tile behind it
+is reset. Until then a tile keeps running, and a record that it moves into
+its engine output register behind a closed enable is lost with the rest of
+the datapath. The handshake outputs between the fall and edge 3 behave as in
+normal operation, and a transfer at edge 3 on ``fe_`` or ``d2d_rx_`` is taken
+into an input register that is reset at edge 4.
+
+Port enables
+~~~~~~~~~~~~
 
 The handshake outputs ``fe_ready``, ``d2d_tx_valid``, ``d2d_rx_credit``,
 ``d2d_tx_ready``, ``eng_valid[7:0]`` and ``eng_ready[7:0]`` are ANDed after
-their registers with a port enable. Each port enable has an asynchronous half,
-which falls with ``core_rst_n`` at power-up too, and a registered half, which
-rises only after the internal core reset has ended. While a port enable is
-low, valid and credit inputs have no effect.
+their registers with a port enable. Each port enable is a register with no
+asynchronous half. It is cleared from its own stage's synchronizer, no later
+than the edge at which the logic behind its port enters reset, and rises only
+after that logic has left reset. While a port enable is low, valid and credit
+inputs have no effect.
 
 .. list-table:: Port enables
    :header-rows: 1
    :widths: 30 35 35
 
    * - Outputs
-     - Asynchronous half
-     - Registered half
+     - Cleared
+     - Set
    * - ``fe_ready``, ``d2d_tx_valid``, ``d2d_rx_credit``, ``d2d_tx_ready``
-     - ``core_rst_n`` pin ANDed with the root's synchronizer output
-     - root register, high one edge after the internal core reset ends
+     - ``resets.ports_open``, at the first edge with the root's
+       synchronizer output low, the edge at which the internal core reset
+       rises
+     - one edge after the internal core reset ends
    * - ``eng_valid[k]``, ``eng_ready[k]``
-     - synchronizer output of the spine stage that feeds ``tile_k``
-     - open register of that stage, a copy of the root register delayed by
-       one edge per stage (A, B, C)
+     - ``spine.a_open``, ``b_open`` or ``c_open`` of the stage that feeds
+       ``tile_k``, at the first edge with that stage's synchronizer output
+       low
+     - a copy of the root's enable delayed by one edge per stage (A, B, C),
+       at the edge at which the stage's tiles leave reset
 
 The gates for ``eng_valid[k]`` and ``eng_ready[k]`` are placed in the port
 column beside ``tile_k``, and every engine port path starts at a register of
 the tile's own spine stage. The farthest gates are those of ``tile_5``, about
-230 um north of stage B. A stage's open register is cleared at
-the first edge at which its synchronizer output is low. The root's port enable
-reached ``tile_7``'s engine ports over about 900 um and missed setup by
-359 ps in the first top placement. With a synchronizer in each stage every
-path met at the slow corner at placement (run record *Engine port gates
-beside their stages*).
+230 um north of stage B. The root's port enable reached ``tile_7``'s engine
+ports over about 900 um and missed setup by 359 ps in the first top
+placement. With a synchronizer in each stage every path met at the slow
+corner at placement (run record *Engine port gates beside their stages*).
+The registered enables of this section add no wire longer than that of stage
+B to ``tile_5``. The placement figures predate them and have not been run
+again.
 
 Every port enable stays low through the stretch, not only while a
 synchronizer output is low. After a short pulse a synchronizer releases in 2
-edges, while ``tile_7`` receives its reset 4 edges after the root. A gate that
-followed a synchronizer alone would reopen while ``tile_7`` still held a
+edges, while ``tile_7`` receives its reset 4 edges after the root. An enable
+that followed a synchronizer alone would reopen while ``tile_7`` still held a
 record in its engine output register and credits in its counter. Each stage's
-open register rises at the edge at which its tiles leave reset, so their
-engine port registers are clear, every engine output is low at that edge and
-rises later only from its register.
+enable rises at the edge at which its tiles leave reset, so their engine port
+registers are clear, every engine output is low at that edge and rises later
+only from its register.
 
 A ``core_clk`` reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A reset of ``core_rst_n`` without ``hresetn`` empties the datapath. From the
-assertion no port offers or accepts a transfer. The local queue, the receive
-buffer, the root issue register, the spine and every tile's FIFO and engine
-port are emptied, the root's counters are preset to 4 x
-``ENTRIES_PER_BANK``, and the engine and transmit counters are cleared. Every
-``core_clk`` register in the map returns to its reset value, so the merge
-enable is clear and the regions are disabled. ``d2d_tx_ready`` falls, so the
-peer empties its receive buffer and clears its transmit counter, and each
-``eng_ready[k]`` falls, so each engine stops granting.
+A reset of ``core_rst_n`` without ``hresetn`` empties the datapath. From edge
+3 after the assertion (edge 4 after a metastable sample) no port offers or
+accepts a transfer. The local queue, the receive buffer, the root issue
+register, the spine and every tile's FIFO and engine port are emptied, the
+root's counters are preset to 4 x ``ENTRIES_PER_BANK``, and the engine and
+transmit counters are cleared. Every ``core_clk`` register in the map returns
+to its reset value, so the merge enable is clear and the regions are
+disabled. ``d2d_tx_ready`` falls, so the peer empties its receive buffer and
+clears its transmit counter, and each ``eng_ready[k]`` falls, so each engine
+stops granting.
 
 The records that the reset die held are lost, including its records in the
 peer's receive buffer, which the peer empties at the fall of
@@ -561,18 +655,25 @@ reset die by writing ``START_SEQUENCE`` and setting the merge enable, and the
 two dies issue the same stream again only once both merges are restarted from
 the same start value.
 
-The AHB slave sees the core reset through a synchronized status bit. An
-access whose address phase is sampled while the status shows the core in
-reset ends with ERROR. An access that is waiting when the core enters reset
-also ends with ERROR once the status is seen. A write in flight is made
+The AHB slave sees the core reset through a status bit, the OR of two
+``hclk`` synchronizers: one of ``crossing.core_reset_copy``, a ``core_clk``
+copy of the internal core reset, and one of the ``core_rst_n`` pin itself
+(``crossing.core_pin_synchronizer``). The pin's synchronizer shows the
+reset within 3 ``hclk`` edges of the fall whether or not ``core_clk`` runs,
+and the copy holds the status through the stretch. An access whose address
+phase is sampled while the status shows the core in reset ends with ERROR,
+also before ``core_clk`` has ever run. An access that is waiting when the
+core enters reset also ends with ERROR once the status is seen, unless its
+acknowledge is seen at the same ``hclk`` edge. A write in flight is made
 entirely or not at all, and the reset clears the register in either case.
 
 After release the internal core reset ends 33 edges after the core
-synchronizer's output rises. The ready levels rise from their registers, ``tile_k``'s
-``eng_ready`` after the tile's own delayed reset, and the engines and the
-peer grant their free entries again. Software then programs the regions, the
-start sequence and the merge enable. The two dies are reset together by the
-system, and the ready levels absorb any skew between the two releases.
+synchronizer's output rises. The ready levels rise from their registers,
+``tile_k``'s ``eng_ready`` after the tile's own delayed reset, and the engines
+and the peer grant their free entries again. Software then programs the
+regions, the start sequence and the merge enable. The two dies are reset
+together by the system, and the ready levels absorb any skew between the two
+releases.
 
 The stretch covers every credit and flit still travelling when the root
 leaves reset.
@@ -619,57 +720,35 @@ it until the internal reset has ended and the synchronized busy and
 acknowledge bits of the ``core_clk`` side are both low, and it is then served
 like any other transfer.
 
-Open case: assertion of ``core_rst_n`` while receivers run
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Model of the assertion
+~~~~~~~~~~~~~~~~~~~~~~
 
-The port gate falls asynchronously, so when ``core_rst_n`` is asserted while
-``core_clk`` runs, the six handshake outputs fall at an arbitrary time within
-the cycle. A receiver that keeps running (a flit layer or an engine that is
-not reset with the block) can sample such an output in its setup and hold
-window. No design inside the block avoids this. Outputs that must be low
-before ``core_clk`` has run, from any power-up state and at either clock
-level, need a path from ``core_rst_n`` to the outputs that works without a
-clock edge. A running circuit can be in any of those states, so the same path
-acts when the reset is asserted mid-cycle. A flag that records whether the
-clock has run would need its own power-up value from ``core_rst_n`` and would
-be cleared by the same assertion. The mux-D scan flip-flops have no
-asynchronous reset, and a latch on the path would hold the output for up to
-half a cycle and still release it at a time set by ``core_rst_n``. The
-asynchronous gate is therefore kept, and the case stays open.
-
-The receivers must assume the following at the assertion of ``core_rst_n``.
-
-* Each gated output can fall at any time relative to ``core_clk``, and only
-  the fall is asynchronous. The first sample after the assertion can be high,
-  low or metastable. Every rise comes from a register.
-* A transfer seen in that cycle on ``eng_`` or ``d2d_tx_`` carries complete
-  data from a stable register, but the block does not count it. An engine may
-  keep such a record. The peer treats such a flit like any flit sent just
-  before the reset, so it is either issued before the fall of
-  ``d2d_tx_ready`` reaches the peer or emptied with the peer's receive
-  buffer.
-* ``eng_ready[k]`` and ``d2d_tx_ready`` stay low for at least 32 edges, so a
-  receiver can sample them through a synchronizer and still see every fall.
-  A credit sent while ready is low is ignored, and the owner grants all of its
-  free entries again after the next rise.
-* The metastability risk is absent when the receivers are reset together with
-  the block, which is the normal system sequence for both dies.
-
-The case closes if the system launches the assertion of ``core_rst_n`` from a
-``core_clk`` register whenever ``core_clk`` runs. The gate paths then become
-timed paths from ``core_rst_n`` through the synchronizers' clear to the output
-ports, and it needs an input budget on ``core_rst_n`` that the present limits
-do not contain.
+The message model of *Protocol models* splits the assertion into the fall of
+the pin, the root synchronizer's edge (root reset, root port enable and
+``d2d_tx_ready`` low, tile reset sent down the spine) and each stage
+synchronizer's edge (engine port enable and ``eng_ready`` low), in any order.
+The die and its tiles run on until their own step, a tile may move a record
+behind its closed enable, which is lost, and a tile takes its reset only
+after its enable has closed, because the enable closes by edge 4 and the tile
+is reset at edge 5 at the earliest. ``message_reset`` passes every property
+with 1,427,375 states in 41.7 s, and the three short-reset configurations
+still give their counterexamples (``make model``). The model starts from a
+clean state, so power-up and the exit from ``shift`` are covered by the
+system rule and the four-state reset simulation, not by the model.
 
 Scan
 ----
 
-Every flip-flop outside the five reset synchronizers is a mux-D scan flop
-(SDFHx1), which has no asynchronous reset, so all of these registers have a
-synchronous reset. The synchronizers' ten flip-flops have an asynchronous
-clear and are not on a chain. ``test_mode`` bypasses every synchronizer, so
-the reset pins act directly in test. The flow swaps the flip-flops to scan flops
-and stitches the chains.
+Every flip-flop except the two of the ``hclk`` reset synchronizer is a mux-D
+scan flop (SDFHx1), which has no asynchronous reset, so all of these
+registers have a synchronous reset. The ``hclk`` reset synchronizer's two
+flip-flops have an asynchronous clear and are not on a chain. The four
+``core_clk`` reset synchronizers have none, so they are scan flops like any
+other register. ``test_mode`` bypasses every reset synchronizer, so the reset
+pins act directly in test. In ``shift``, ``core_rst_n`` is a timed input of
+``core_clk`` with the 4 ns budget of every port, and it reaches only
+synchronous resets. The flow swaps the flip-flops to scan flops and stitches
+the chains.
 
 .. list-table:: Chains
    :header-rows: 1
@@ -766,11 +845,17 @@ bank*). The plan's estimate at 8 entries a bank is shown beside it.
 Strip
 ~~~~~
 
-The top's own logic synthesized to about 24,000 cells and 6,061 flip-flops
-(run record *Top synthesis at full size*), 50% over the plan's 16,000. With
-the planned root region of 70 um, global placement diverged, so the root
-region was raised to 90.18 um (run record *Top floorplan and placement at
-full size*). After the clock tree and hold repair, that region was 55 to 88%
+The top's own logic is planned at 24,000 cells and 6,061 flip-flops, as
+measured by its synthesis at full size (24,016 cells, run record *Top
+synthesis at full size*). The first plan gave about 16,000 cells and 5,000
+flip-flops. It left out the select cells in front of the gated storage. The
+receive buffer and the local queue hold 32 entries of 128 bits behind clock
+gates, and every gated register also keeps its logic enable, so each of
+their 4,096 storage bits has a select cell in front of it. The design was
+neither padded nor cut to meet either figure. With the planned root region
+of 70 um, global placement diverged, so the root region was raised to
+90.18 um (run record *Top floorplan and placement at full size*). After the
+clock tree and hold repair, that region was 55 to 88%
 full in 10 um bins and global routing did not converge, so it was raised to
 140.13 um. The spine signals around stage B, about 600 of them, overflowed the
 8 um spine column, because the tiles block M1 to M6 and leave no horizontal
@@ -785,7 +870,7 @@ layer over them to reach the M7 band. The spine column is therefore 16 um wide
      - Plan (estimate)
      - Placed
    * - top's own cells
-     - about 16,000, about 5,000 flip-flops
+     - 24,000, 6,061 flip-flops (first plan about 16,000 and 5,000)
      - 26,232 placed, 4,359 um2, 3.3% SLVT
    * - width
      - spine column 8 um + tile 67 um + port column 5 um = 80 um

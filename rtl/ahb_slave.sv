@@ -28,7 +28,7 @@ module ahb_slave
   logic reset_n;
   logic reset;
 
-  reset_synchronizer hclk_synchronizer (
+  reset_synchronizer #(.ASYNCHRONOUS_ASSERT(1'b1)) hclk_synchronizer (
     .clock       (hclk),
     .reset_in_n  (hresetn),
     .test_mode   (test_mode),

@@ -19,7 +19,6 @@ module broadcast_spine
   output logic [CONFIG_DATA_WIDTH-1:0] config_rdata,
   output logic [TILE_COUNT-1:0]        tile_reset,
   output logic [TILE_COUNT-1:0]        tile_ports_open,
-  output logic [TILE_COUNT-1:0]        tile_port_reset_n,
   output logic [TILE_COUNT-1:0]        tile_record_valid,
   output record_t                      tile_record_data [TILE_COUNT],
   output logic [TILE_COUNT-1:0]        tile_config_valid,
@@ -133,8 +132,8 @@ module broadcast_spine
   end
 
   // stage reset synchronizers
-  // each stage holds the asynchronous half of the port gate for its own tiles, so that the
-  // pin reaches the engine ports through a local register and not through 900 um of wire
+  // each stage samples the pin itself, so that its engine port enables close within four edges
+  // of the fall, before its tiles enter reset, and stay local to the stage
   logic a_reset_n;
   logic b_reset_n;
   logic c_reset_n;
@@ -160,7 +159,7 @@ module broadcast_spine
     .reset_out_n (c_reset_n)
   );
 
-  // port gate registers
+  // engine port enables
   // they close at the first edge with the stage's synchronizer low and open stage by stage after the root
   always_ff @(posedge clock) begin
     if (!a_reset_n) begin
@@ -201,10 +200,10 @@ module broadcast_spine
     end
   end
 
-  // a synchronizer output rises only while its stage's registered half is low, so only its fall reaches a port
-  a_release_masked : assert property (@(posedge clock) disable iff (!checks_armed) !a_reset_n || $past(a_reset_n) || !a_open);
-  b_release_masked : assert property (@(posedge clock) disable iff (!checks_armed) !b_reset_n || $past(b_reset_n) || !b_open);
-  c_release_masked : assert property (@(posedge clock) disable iff (!checks_armed) !c_reset_n || $past(c_reset_n) || !c_open);
+  // every enable is closed before its tiles enter reset and opens only after they leave it
+  a_closed_before_tiles : assert property (@(posedge clock) disable iff (!checks_armed) !a_reset || !a_open);
+  b_closed_before_tiles : assert property (@(posedge clock) disable iff (!checks_armed) !b_reset || !b_open);
+  c_closed_before_tiles : assert property (@(posedge clock) disable iff (!checks_armed) !c_reset || !c_open);
 
   // tiles on their stages
   localparam int STAGE_A_TILES = 2;
@@ -214,7 +213,6 @@ module broadcast_spine
     if (k < STAGE_A_TILES) begin : from_a
       assign tile_reset[k] = a_reset;
       assign tile_ports_open[k] = a_open;
-      assign tile_port_reset_n[k] = a_reset_n;
       assign tile_record_valid[k] = a_record_valid;
       assign tile_record_data[k] = a_record_data;
       assign tile_config_valid[k] = a_config_valid[k];
@@ -225,7 +223,6 @@ module broadcast_spine
     end else if (k < STAGE_B_TILES) begin : from_b
       assign tile_reset[k] = b_reset;
       assign tile_ports_open[k] = b_open;
-      assign tile_port_reset_n[k] = b_reset_n;
       assign tile_record_valid[k] = b_record_valid;
       assign tile_record_data[k] = b_record_data;
       assign tile_config_valid[k] = b_config_valid[k];
@@ -236,7 +233,6 @@ module broadcast_spine
     end else begin : from_c
       assign tile_reset[k] = c_reset;
       assign tile_ports_open[k] = c_open;
-      assign tile_port_reset_n[k] = c_reset_n;
       assign tile_record_valid[k] = c_record_valid;
       assign tile_record_data[k] = c_record_data;
       assign tile_config_valid[k] = c_config_valid[k];

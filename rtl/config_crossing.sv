@@ -3,6 +3,7 @@ module config_crossing
 (
   input  logic                         hclk,
   input  logic                         core_clk,
+  input  logic                         core_rst_n,
   input  logic                         core_reset,
   input  logic                         request,
   input  logic [8:0]                   request_word,
@@ -90,11 +91,26 @@ module config_crossing
   end
 
   // status into hclk
+  logic core_reset_status;
+
   synchronizer #(.WIDTH(3)) status_synchronizer (
     .clock    (hclk),
     .data_in  ({acknowledge, busy, core_reset_copy}),
-    .data_out ({acknowledge_synchronized, busy_synchronized, core_reset_synchronized})
+    .data_out ({acknowledge_synchronized, busy_synchronized, core_reset_status})
   );
+
+  // reset pin into hclk
+  // the copy above is never clocked while core_clk is stopped, so the pin itself also reports
+  // the reset, and an access made before core_clk has run ends with ERROR instead of waiting
+  logic core_pin_synchronized_n;
+
+  synchronizer #(.WIDTH(1)) core_pin_synchronizer (
+    .clock    (hclk),
+    .data_in  (core_rst_n),
+    .data_out (core_pin_synchronized_n)
+  );
+
+  assign core_reset_synchronized = core_reset_status | !core_pin_synchronized_n;
 
   // checks start after eight cycles of reset, because registers power up at random
   logic [3:0] reset_cycles = '0;

@@ -41,20 +41,14 @@ module gudja_pd
   // resets
   logic core_reset;
   logic ports_open;
-  logic port_reset_n;
-  logic root_port_enable;
 
   reset_control resets (
-    .core_clk             (core_clk),
-    .core_rst_n           (core_rst_n),
-    .test_mode            (test_mode),
-    .core_reset           (core_reset),
-    .ports_open           (ports_open),
-    .port_reset_n         (port_reset_n)
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .test_mode  (test_mode),
+    .core_reset (core_reset),
+    .ports_open (ports_open)
   );
-
-  // the asynchronous half closes the gate at once, and the registered half keeps it closed through the stretch
-  assign root_port_enable = port_reset_n & ports_open;
 
   // configuration registers
   logic merge_enable;
@@ -91,7 +85,7 @@ module gudja_pd
     .record_data  (local_data)
   );
 
-  assign fe_ready = fe_ready_register & root_port_enable;
+  assign fe_ready = fe_ready_register & ports_open;
 
   // die-to-die link
   logic peer_ready;
@@ -113,8 +107,8 @@ module gudja_pd
     .d2d_tx_ready  (d2d_tx_ready_register)
   );
 
-  assign d2d_tx_valid = d2d_tx_valid_register & root_port_enable;
-  assign d2d_tx_ready = d2d_tx_ready_register & root_port_enable;
+  assign d2d_tx_valid = d2d_tx_valid_register & ports_open;
+  assign d2d_tx_ready = d2d_tx_ready_register & ports_open;
 
   logic pop_peer;
   logic peer_head_valid;
@@ -143,7 +137,7 @@ module gudja_pd
     .advance_sequence (peer_advance_sequence)
   );
 
-  assign d2d_rx_credit = d2d_rx_credit_register & root_port_enable;
+  assign d2d_rx_credit = d2d_rx_credit_register & ports_open;
 
   // local queue
   logic pop_local;
@@ -276,6 +270,7 @@ module gudja_pd
   config_crossing crossing (
     .hclk                     (hclk),
     .core_clk                 (core_clk),
+    .core_rst_n               (core_rst_n),
     .core_reset               (core_reset),
     .request                  (request),
     .request_word             (request_word),
@@ -332,7 +327,6 @@ module gudja_pd
   // spine
   logic [TILE_COUNT-1:0] tile_reset;
   logic [TILE_COUNT-1:0] tile_ports_open;
-  logic [TILE_COUNT-1:0] tile_port_reset_n;
   logic [TILE_COUNT-1:0] tile_record_valid;
   record_t tile_record_data [TILE_COUNT];
   logic [TILE_COUNT-1:0] tile_config_valid;
@@ -364,7 +358,6 @@ module gudja_pd
     .config_rdata         (bus_rdata),
     .tile_reset           (tile_reset),
     .tile_ports_open      (tile_ports_open),
-    .tile_port_reset_n    (tile_port_reset_n),
     .tile_record_valid    (tile_record_valid),
     .tile_record_data     (tile_record_data),
     .tile_config_valid    (tile_config_valid),
@@ -576,8 +569,8 @@ module gudja_pd
   );
 
   // engine port gates, placed beside each tile
-  assign eng_valid = tile_eng_valid & tile_ports_open & tile_port_reset_n;
-  assign eng_ready = tile_eng_ready & tile_ports_open & tile_port_reset_n;
+  assign eng_valid = tile_eng_valid & tile_ports_open;
+  assign eng_ready = tile_eng_ready & tile_ports_open;
 
   // scan outputs
   // the top's own chain ends are tied low until the flow stitches them

@@ -5,8 +5,7 @@ module reset_control
   input  logic core_rst_n,
   input  logic test_mode,
   output logic core_reset,
-  output logic ports_open,
-  output logic port_reset_n
+  output logic ports_open
 );
 
   // pin synchronizer
@@ -18,10 +17,6 @@ module reset_control
     .test_mode   (test_mode),
     .reset_out_n (synchronized_reset_n)
   );
-
-  // asynchronous half of the port gate
-  // the pin is repeated so that the gate is low before any clock edge, also in simulation, and it reaches no register
-  assign port_reset_n = core_rst_n & synchronized_reset_n;
 
   // reset stretch
   // a short pulse must still drain the tiles and the flit layer and be seen on hclk
@@ -44,7 +39,8 @@ module reset_control
     end
   end
 
-  // port gate register, one edge after the internal reset ends
+  // port enable
+  // it closes at the edge at which the internal reset rises and opens one edge after that reset ends
   always_ff @(posedge core_clk) begin
     if (!synchronized_reset_n) begin
       ports_open <= 1'b0;
@@ -68,8 +64,7 @@ module reset_control
     end
   end
 
-  // the synchronizer output rises only while the registered half is low, so only its fall reaches a port
-  release_masked : assert property (@(posedge core_clk) disable iff (!checks_armed) !synchronized_reset_n || $past(synchronized_reset_n) || !ports_open);
-  gate_after_reset : assert property (@(posedge core_clk) disable iff (!synchronized_reset_n || !checks_armed) !ports_open || !core_reset);
+  closed_with_reset : assert property (@(posedge core_clk) disable iff (!checks_armed) $past(synchronized_reset_n) || !ports_open && core_reset);
+  closed_in_reset : assert property (@(posedge core_clk) disable iff (!checks_armed) !ports_open || !core_reset);
 
 endmodule

@@ -53,7 +53,7 @@ reason = "hresetn is asserted without a clock and released through the hclk rese
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-reason = "core_rst_n is asserted without a clock and released through the core_clk reset synchronizers of the root and of each spine stage."
+reason = "core_rst_n comes from the system without a timing relation to either clock. It reaches only the D inputs of two-flop synchronizers: the core_clk reset synchronizers of the root and of each spine stage, which have no asynchronous clear and take both the assertion and the release at edges, and the hclk synchronizer that reports the pin in the core reset status."
 
 [[crossing]]
 scheme = "qualified"

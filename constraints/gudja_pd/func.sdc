@@ -67,8 +67,10 @@ set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
 # asynchronous resets
-# Both resets are asserted without a clock and released through a synchronizer,
-# so their paths are bounded by one core_clk period and carry no hold check.
+# core_rst_n is sampled on the D inputs of two-flop synchronizers, four on core_clk
+# and one on hclk, at assertion and at release. hresetn is asserted without a clock
+# and released through the hclk reset synchronizer. Neither pin has a timing relation
+# to the clocks, so their paths are bounded by one core_clk period and carry no hold check.
 set reset_inputs [get_ports {core_rst_n hresetn}]
 set_max_delay 943 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

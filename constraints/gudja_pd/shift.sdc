@@ -23,6 +23,7 @@ set_load 10 [all_outputs]
 
 # core_clk ports
 # test_mode bypasses the reset synchronizers, so core_rst_n is an ordinary input here
+# with setup and hold checks only, because no core_clk register has an asynchronous clear
 set core_outside [at_mean_arrival core_clk]
 set core_inputs [get_ports {core_rst_n scan_in[*] fe_valid fe_data[*] d2d_rx_valid d2d_rx_data[*] d2d_rx_ready d2d_tx_credit eng_credit[*]}]
 set core_outputs [get_ports {scan_out[*] fe_ready d2d_rx_credit d2d_tx_valid d2d_tx_data[*] d2d_tx_ready eng_valid[*] eng_data[*] eng_ready[*]}]

@@ -59,6 +59,7 @@ type
   end;
   tile_state_t: record
     in_reset: boolean;
+    port_open: boolean;
     fifo_count: 0..TILE_DEPTH;
     engine_credits: 0..ENGINE_COUNT_LIMIT;
     expected: index_t;
@@ -75,6 +76,7 @@ type
     origin: die_t;
   end;
   die_state_t: record
+    pin_low: boolean;
     in_reset: boolean;
     front_end_next: index_t;
     last_sent: sequence_t;
@@ -251,7 +253,7 @@ end;
 procedure update_engine_ready(d: die_t; t: tile_t);
 var level: boolean;
 begin
-  level := !dies[d].in_reset & !tiles[t].in_reset;
+  level := tiles[t].port_open & !tiles[t].in_reset;
   if level != tiles[t].engine_port_ready then
     tiles[t].engine_port_ready := level;
     if level then
@@ -637,9 +639,11 @@ end;
 -- tiles and engines
 
 ruleset t: tile_t; keep: boolean do
+  -- the stage's enable closes by edge 4 after the pin falls and its tiles enter reset at edge 5 at the earliest
   rule "spine delivers to the tile"
     spine[t].count > 0
     & (keep | spine[t].items[0].kind = SPINE_RECORD)
+    & (spine[t].items[0].kind != RESET_ON | !tiles[t].port_open)
   ==>
   var message: spine_message_t;
   begin
@@ -654,6 +658,7 @@ ruleset t: tile_t; keep: boolean do
         tile.expected := 0;
       case RESET_OFF:
         tile.in_reset := false;
+        tile.port_open := true;
       case SPINE_RECORD:
         assert !tile.in_reset "record reaches a tile in reset";
         if !lossy & FAULT_BUDGET = 0 then
@@ -676,9 +681,9 @@ ruleset t: tile_t; keep: boolean do
 end;
 
 ruleset t: tile_t do
+  -- the tile runs until its own reset arrives, and a record sent behind a closed enable is lost
   rule "engine port sends a record"
-    !dies[TILED_DIE].in_reset
-    & !tiles[t].in_reset
+    !tiles[t].in_reset
     & tiles[t].fifo_count > 0
     & tiles[t].engine_credits > 0
   ==>
@@ -686,7 +691,9 @@ ruleset t: tile_t do
     alias tile: tiles[t] do
       tile.fifo_count := tile.fifo_count - 1;
       tile.engine_credits := tile.engine_credits - 1;
-      engine_push(tile.engine_link, ENGINE_RECORD);
+      if tile.port_open then
+        engine_push(tile.engine_link, ENGINE_RECORD);
+      end;
       assert tile.returning < TILE_DEPTH "credit return overflow";
       tile.returning := tile.returning + 1;
     end;
@@ -755,7 +762,7 @@ ruleset t: tile_t do
   begin
     alias tile: tiles[t] do
       tile.engine_credit_wire := tile.engine_credit_wire - 1;
-      if !dies[TILED_DIE].in_reset & !tile.in_reset then
+      if !tile.in_reset then
         assert !CHECK_ENGINE_LINK | (tile.engine_credits < ENGINE_DEPTH) "engine credit overflow";
         tile.engine_credits := tile.engine_credits + 1;
       end;
@@ -764,25 +771,37 @@ ruleset t: tile_t do
 end;
 
 -- core reset of one die
+-- the pin is sampled at edges, so the die runs on after the fall until its synchronizers see it
 
 ruleset d: die_t do
-  rule "core reset asserted"
+  rule "core_rst_n falls"
     resets_left > 0
+    & !dies[d].pin_low
     & !dies[d].in_reset
     & !dies[peer(d)].in_reset
   ==>
   begin
     resets_left := resets_left - 1;
     lossy := true;
+    dies[d].pin_low := true;
+  end;
+
+  rule "root synchronizer sees the fall"
+    dies[d].pin_low
+    & !dies[d].in_reset
+  ==>
+  begin
     reset_die(d);
   end;
 
   rule "core reset released"
     dies[d].in_reset
+    & (d != TILED_DIE | forall t: tile_t do !tiles[t].port_open end)
     & (SHORT_RESET_LINK | link_drained(d))
     & (SHORT_RESET_TILES | tiles_drained(d))
   ==>
   begin
+    dies[d].pin_low := false;
     dies[d].in_reset := false;
     dies[d].receive_ungranted := RECEIVE_DEPTH;
     if d = TILED_DIE then
@@ -792,6 +811,17 @@ ruleset d: die_t do
       end;
     end;
     link_push(links[d], READY_UP, 0);
+  end;
+end;
+
+ruleset t: tile_t do
+  rule "stage synchronizer sees the fall"
+    dies[TILED_DIE].pin_low
+    & tiles[t].port_open
+  ==>
+  begin
+    tiles[t].port_open := false;
+    update_engine_ready(TILED_DIE, t);
   end;
 end;
 
@@ -815,6 +845,7 @@ ruleset split: 0..(1 << RECORD_COUNT) - 1 do
     end;
     undefine dies;
     for d: die_t do
+      dies[d].pin_low := false;
       dies[d].in_reset := false;
       dies[d].front_end_next := next_owned(d, 0);
       dies[d].local_queue.count := 0;
@@ -831,6 +862,7 @@ ruleset split: 0..(1 << RECORD_COUNT) - 1 do
         credits[t] := TILE_DEPTH;
         spine[t].count := 0;
         tiles[t].in_reset := false;
+        tiles[t].port_open := true;
         tiles[t].fifo_count := 0;
         tiles[t].engine_credits := 0;
         tiles[t].expected := 0;
