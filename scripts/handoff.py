@@ -43,6 +43,7 @@ def views(arguments):
          os.path.join(PROJECT, "constraints", "binning_tile", "shift.sdc"), None),
         ("binning_tile", "binning_tile_scan_chains.csv", "scan chain map", "-",
          os.path.join(tile_views, "binning_tile_scan_chains.csv"), tile_odb),
+        ("binning_tile", "pins.txt", "pin map of the abstract", "-", None, tile_odb),
     ]
     for corner in CORNERS:
         rows.append(("binning_tile", f"binning_tile_{corner}.lib", "timing model", corner,
@@ -61,6 +62,7 @@ def views(arguments):
          os.path.join(top_views, "gudja_pd_scan_chains.csv"), top_odb),
         ("gudja_pd", "gudja_pd.lef", "abstract", "-", None, top_odb),
         ("gudja_pd", "scan_chains.txt", "scan chain summary", "-", None, top_odb),
+        ("gudja_pd", "pins.txt", "pin map of the abstract", "-", None, top_odb),
     ]
     for corner in CORNERS:
         rows.append(("gudja_pd", f"gudja_pd_{corner}.lib", "timing model", corner, None, top_odb))
@@ -166,13 +168,18 @@ def collect(arguments):
     """Copy the views into the hand-off folder and write its manifest."""
     out = arguments.out
     merged_tiles(os.path.join(arguments.top_results, "6_final.gds"), "binning_tile", 8)
+    rows = views(arguments)
+    for level, name, view, corner, source, database in rows:
+        if source:
+            target = os.path.join(out, level, name)
+            os.makedirs(os.path.dirname(target), exist_ok=True)
+            shutil.copyfile(source, target)
+    pins(arguments)
+
     records = []
     cache = {}
-    for level, name, view, corner, source, database in views(arguments):
+    for level, name, view, corner, source, database in rows:
         target = os.path.join(out, level, name)
-        os.makedirs(os.path.dirname(target), exist_ok=True)
-        if source:
-            shutil.copyfile(source, target)
         if not os.path.isfile(target) or os.path.getsize(target) == 0:
             fail(f"{target} was not written")
         if database not in cache:
@@ -218,9 +225,64 @@ def latency(arguments):
         print(f"{corner:<7} binning_tile core_clk pin to its registers, mean {open(path).read().strip()} ps")
 
 
+def lef_pins(path):
+    """Pins of a LEF abstract by edge, layer and bus: rows of (edge, layer, bus, bits, low, high),
+    with low and high the span along the edge in um."""
+    import re
+
+    text = open(path).read()
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text)
+    if size is None:
+        fail(f"{path}: no SIZE")
+    width, height = float(size.group(1)), float(size.group(2))
+    groups = {}
+    for name, body in re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\s*$", text, re.M | re.S):
+        layer = None
+        for line in body.splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                x0, y0, x1, y1 = (float(value) for value in words[1:5])
+                if x0 <= 0.001:
+                    edge, position = "west", (y0 + y1) / 2
+                elif x1 >= width - 0.001:
+                    edge, position = "east", (y0 + y1) / 2
+                elif y0 <= 0.001:
+                    edge, position = "south", (x0 + x1) / 2
+                elif y1 >= height - 0.001:
+                    edge, position = "north", (x0 + x1) / 2
+                else:
+                    edge, position = "inside", (y0 + y1) / 2
+                bus = re.sub(r"\[\d+\]$", "", name)
+                entry = groups.setdefault((edge, layer, bus), [set(), position, position])
+                entry[0].add(name)
+                entry[1] = min(entry[1], position)
+                entry[2] = max(entry[2], position)
+    order = {"south": 0, "west": 1, "east": 2, "north": 3, "inside": 4}
+    rows = [(edge, layer, bus, len(names), low, high) for (edge, layer, bus), (names, low, high) in groups.items()]
+    return width, height, sorted(rows, key=lambda row: (order[row[0]], row[4], row[2], row[1]))
+
+
+def pins(arguments):
+    """The pin map of each level's abstract, by edge and layer."""
+    for level in ("binning_tile", "gudja_pd"):
+        path = os.path.join(arguments.out, level, f"{level}.lef")
+        if not os.path.isfile(path):
+            fail(f"no {path}")
+        width, height, rows = lef_pins(path)
+        lines = [f"{level}: {width:.3f} x {height:.3f} um; span along the edge from its south or west end",
+                 f"{'edge':<7} {'layer':<6} {'pin':<16} {'bits':>5} {'from_um':>9} {'to_um':>9}"]
+        lines += [f"{edge:<7} {layer:<6} {bus:<16} {bits:>5} {low:>9.3f} {high:>9.3f}" for edge, layer, bus, bits, low, high in rows]
+        text = "\n".join(lines) + "\n"
+        with open(os.path.join(arguments.out, level, "pins.txt"), "w") as handle:
+            handle.write(text)
+        print(text, end="")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("command", choices=("check", "collect", "latency"))
+    parser.add_argument("command", choices=("check", "collect", "latency", "pins"))
     parser.add_argument("--tile-views", required=True)
     parser.add_argument("--tile-results", required=True)
     parser.add_argument("--top-results", required=True)
@@ -232,7 +294,7 @@ def main():
     arguments = parser.parse_args()
     for name in ("tile_views", "tile_results", "top_results", "top_views", "top_tile_views", "ir", "out"):
         setattr(arguments, name, os.path.abspath(getattr(arguments, name)))
-    {"check": check, "collect": collect, "latency": latency}[arguments.command](arguments)
+    {"check": check, "collect": collect, "latency": latency, "pins": pins}[arguments.command](arguments)
 
 
 if __name__ == "__main__":
