@@ -1,77 +1,303 @@
 Gudja-PD integration notes
 ==========================
 
+Each die carries one Gudja-PD, a hardened strip that holds the top level
+``gudja_pd`` and eight copies of the hardened tile ``binning_tile``. The chip
+places the strip between the L2 column and the raster-engine column, feeds it
+from bumps over its M9 straps, drives its two clocks and two resets, and
+connects its die ports, its AHB window and its scan ports. This document
+gives what the chip needs for that. The behaviour at the ports is in
+*Gudja-PD interface* and the design in *Gudja-PD specification*.
+
+Figures below come from the routed databases of the run records *Tile routed
+to GDS* and *Top routed to GDS*, through ``make handoff`` and
+``make ir-report``, unless a figure names another run. ``make handoff``
+writes every figure again from the final databases.
+
 Placement
 ---------
 
-Each die carries one Gudja-PD in a strip of 89.776 um by 1,046.32 um between
-the L2 column (west) and the raster-engine column (east). The strip is taken
-from the top's floorplan for routing (run record *Top strip for routing*). The south
-edge faces the die edge and carries the front-end, die-to-die, AHB, scan,
-clock and reset pins. The engine pins are on the east edge, each group level
-with its tile.
+The strip is placed unrotated (R0). Its south edge faces the die edge, its
+west edge abuts the L2 column and its east edge the raster-engine column.
+Nothing connects on the west and north edges. The strip is 89.776 um wide and
+1,046.32 um long. From south to north it holds the root region (140.13 um),
+then ``tile_0`` to ``tile_7`` in one column with channels of about 5 um.
+A spine column of 16 um runs up the west side and a port column of 5 um up
+the east side.
 
-.. list-table:: Engine pin groups, distance from the south edge
+.. list-table:: Pins of the strip
    :header-rows: 1
-   :widths: 40 60
+   :widths: 12 12 40 36
 
-   * - Group
-     - Span
-   * - ``eng_*`` bit k (``tile_k``)
-     - 140.16 + 113.664 k um to 248.81 + 113.664 k um
+   * - Edge
+     - Layer
+     - Pins, west to east or south to north
+     - Span from the south-west corner
+   * - south
+     - M5
+     - ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``,
+       ``scan_in[17:0]``, ``scan_out[17:0]``, ``hclk``, ``hresetn``, the
+       ``ahb_`` ports, the stream controls of ``fe_``, ``d2d_rx_`` and
+       ``d2d_tx_``, then ``fe_data``, ``d2d_tx_data`` and ``d2d_rx_data``
+       interleaved bit by bit
+     - x = 0.97 um to 76.72 um, at a step of 0.144 um
+   * - east
+     - M4 and M6
+     - ``eng_valid[k]``, ``eng_credit[k]``, ``eng_ready[k]`` and
+       ``eng_data[128k+127:128k]``, each group level with the engine pins of
+       ``tile_k``
+     - y = 142.57 um to 1,037.10 um
+   * - west
+     - M1, M2, M6, M8
+     - ends of the grid's VDD and VSS straps, which the abstract shows as
+       supply pin shapes; the chip makes no connection there
+     - whole edge
+   * - inside
+     - M9
+     - VDD and VSS ports at the bump landings (see Power)
+     - y = 17 um to 1,033 um
 
-Each span is the height of ``tile_k`` (108.65 um) above the root region of
-140.13 um, with a pitch of one tile and one channel of about 5.01 um, since
-each tile starts on the 0.192 um grid of its pin tracks. The span of
-``tile_7`` ends at 1,045.23 um.
+The engine pins of one tile span its height, so the chip's engine k is best
+placed level with ``tile_k``. ``make handoff`` writes the exact span of every
+bus by edge and layer into ``gudja_pd/pins.txt``, and that of the tile into
+``binning_tile/pins.txt``. The tile has its spine, configuration, clock,
+reset and scan pins on its west edge and its engine pins on its east edge,
+on M4 and M6, and its M6 supply straps are its power pins. Signals use M1 to
+M7 at the top and M1 to M6 in the tile.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of both levels into ``build/handoff`` from
+the final databases. It runs after ``make signoff``, which writes the tile's
+views, both scan chain maps and the IR report. The target first checks that
+every source exists, that the tile's views were written from the tile's
+final database, that the top was built with exactly the tile views handed
+off, that the scan maps and the IR report are newer than both databases, and
+that the top's GDS holds all eight tiles with their layout. When a check
+fails, the target lists every miss and stops before it writes anything.
+
+.. list-table:: Views
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - File
+     - Level
+     - Use
+   * - ``gudja_pd.gds``
+     - top
+     - layout with the eight tiles merged, for the chip's assembly, DRC and
+       LVS
+   * - ``gudja_pd.lef``
+     - top
+     - abstract for placement and routing: outline, signal pins, VDD and VSS
+       ports at the bump landings, and obstructions
+   * - ``gudja_pd_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - top
+     - timing model of ``func`` for the chip's timing, one corner each
+   * - ``gudja_pd_ss.clock``, ``_tt.clock``, ``_ff.clock``
+     - top
+     - register clock arrival of ``core_clk`` and ``hclk`` per corner, for
+       the chip's clock tree
+   * - ``gudja_pd.v``
+     - top
+     - netlist with the tiles as instances of ``binning_tile``
+   * - ``gudja_pd.spef``, ``binning_tile.spef``
+     - both
+     - extracted parasitics, the tile's read once for each copy
+   * - ``gudja_pd_func.sdc``, ``gudja_pd_shift.sdc``
+     - top
+     - constraints of each mode
+   * - ``gudja_pd_scan_chains.csv``, ``scan_chains.txt``
+     - top
+     - scan chain map with every element in shift order, and its summary
+   * - ``binning_tile.lef``, ``binning_tile_*.lib``, ``binning_tile_*.clock``,
+       ``binning_tile.v``, ``binning_tile.gds``, ``binning_tile_*.sdc``,
+       ``binning_tile_scan_chains.csv``
+     - tile
+     - the tile's views as the top used them, for a flat run of the whole
+       hierarchy
+   * - ``ir_report/``
+     - both
+     - per-placement IR report with its maps
+   * - ``MANIFEST.csv``
+     - both
+     - each file with its source, database, the last commit before that
+       database was written, the level's sources changed since and a SHA-256
+
+Each Liberty view is written by ``write_timing_model`` in a session that
+holds one corner, with the top's SPEF read for that corner and the ``func``
+constraints read without ``set_driving_cell``, since the tool would count
+the port's driving cell into every arc. The tile's views are written the
+same way by ``make tile-views``. The session stops when a driver with a load
+has no parasitics.
+
+The abstract leaves out the following.
+
+* Every layer from M1 to M9 is blocked over the whole strip, so the chip
+  routes nothing over it. Its M9 is the block's power mesh.
+* The supplies are ports only at the bump landings. The mesh between them,
+  and the straps that end on the west edge, carry no port that the chip may
+  use.
+* Antenna data is absent, since ASAP7 has no antenna rules.
+* The Liberty views model ``func`` only. ``scan_en`` and ``test_mode`` are
+  held low there, so the scan paths and every ``shift`` timing need the
+  netlist, the SPEF and ``gudja_pd_shift.sdc``.
+* The models hold no power data beyond leakage, and no noise or signal
+  integrity data.
+
+Both SDC files source the sign-off helper ``/opt/signoff/sdc.tcl`` for
+``at_mean_arrival``, which sets each budget against the mean register
+arrival. A chip flow without that helper replaces the reference by the
+register arrival of the ``.clock`` views.
 
 Clocks
 ------
 
 ``core_clk`` (0.943 ns) and ``hclk`` (2.0 ns, asynchronous to ``core_clk``)
-enter at the south edge. The front end, the flit layer's boundary registers
-and the raster engines' port registers are on this die's ``core_clk``. Port
-budgets are relative to the mean clock arrival at the block's registers, so
-the chip's clock tree balances its own registers against that arrival, using
-the insertion delay found by timing the top's netlist and SPEF. No port is on
-a divided clock.
-In ``shift`` both clocks run at 10 ns in phase, with ``scan_en`` and
-``test_mode`` high.
+enter at the south edge. ``core_clk`` climbs a trunk up the spine column,
+which drives each tile's clock pin earlier by the tile's own insertion
+delay. Every port budget counts from the mean clock arrival at the top's own
+registers, so the chip's tree must drive the block's clock pin earlier than
+its own registers at the ports by that arrival.
+
+.. list-table:: Register clock arrival after the pin (ps)
+   :header-rows: 1
+   :widths: 14 16 14 14 14 14 14
+
+   * - Corner
+     - Clock
+     - Registers
+     - Earliest
+     - Mean
+     - Latest
+     - Tile pin to tile registers, mean
+   * - SS
+     - ``core_clk``
+     - 5,970
+     - 842.3
+     - 869.2
+     - 909.5
+     - 236.7
+   * - TT
+     - ``core_clk``
+     - 5,970
+     - 640.6
+     - 662.4
+     - 706.4
+     - 185.7
+   * - FF
+     - ``core_clk``
+     - 5,970
+     - 531.1
+     - 549.7
+     - 587.4
+     - 157.0
+   * - SS
+     - ``hclk``
+     - 99
+     - 56.3
+     - 57.4
+     - 63.7
+     -
+   * - TT
+     - ``hclk``
+     - 99
+     - 43.5
+     - 44.6
+     - 46.4
+     -
+   * - FF
+     - ``hclk``
+     - 99
+     - 36.3
+     - 37.5
+     - 38.7
+     -
+
+The figures are of the database of *Top routed to GDS*, written by
+``make handoff``. ``make handoff-latency`` prints them again from the
+hand-off folder. The ``core_clk`` arrival is nearly one period, most of it in
+the trunk's wire up the strip, and it does not scale with the corner as a
+chip tree of cells does. The chip's tree therefore matches it at one corner
+and carries the difference at the other as skew at the ports. No port is on
+a divided clock. In ``shift`` both clocks run at 10 ns in phase.
+
+Port budgets
+------------
+
+The budgets are the chip's share of each cycle at the block's pins, counted
+from the mean register arrival of the port's clock. An input must settle no
+later than its budget after that edge, and an output leaves the chip the
+budget from the pin to its capturing register, setup included. Both hold
+checks count from 0.
+
+.. list-table:: Chip share in ``func``
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Clock
+     - Inputs
+     - Outputs
+   * - ``fe_``
+     - ``core_clk``
+     - 425 ps
+     - 425 ps
+   * - ``d2d_rx_``, ``d2d_tx_``
+     - ``core_clk``
+     - 380 ps
+     - 380 ps
+   * - ``eng_``
+     - ``core_clk``
+     - 470 ps
+     - 470 ps
+   * - ``ahb_``
+     - ``hclk``
+     - 900 ps
+     - 1.0 ns
+
+The block's timing assumes a BUFx4_ASAP7_75t_L driving each input and
+10 fF on each output. ``core_rst_n``, ``hresetn`` and ``scan_in`` are bounded
+by one ``core_clk`` period without a clock and carry no hold check in
+``func``. Every port has 4 ns in ``shift``. ``scan_out`` is low in ``func``.
 
 Resets
 ------
 
-At power-up both dies hold ``core_rst_n`` and ``hresetn`` low while their
-clocks start. The handshake outputs are low from the moment ``core_rst_n`` is
-low, before any clock edge. Each low pulse of ``core_rst_n`` must be at least
-the minimum pulse width of the clear pins of the four synchronizers on
-``core_clk`` (one in the root and one in each spine stage) in the Liberty
-views.
-``hresetn`` is released synchronously to ``hclk``, as AMBA requires.
-``core_rst_n`` may be released at any time, and the two dies may release it
-in either order with any skew, because the ready levels absorb it. The
-internal core reset ends 33 ``core_clk`` edges after the synchronizer
-releases.
+The system must keep ``core_clk`` running while ``core_rst_n`` is low and
+must hold ``core_rst_n`` low for at least 8 ``core_clk`` periods. At power-up,
+and on leaving ``shift``, the front end, the flit layer and the engines must
+stay in reset until ``core_clk`` has run 8 edges with ``core_rst_n`` low.
+Before those edges the handshake outputs come from registers that hold
+power-up or chain values. The reason and the edge-by-edge assertion are in
+*Gudja-PD specification*, section Resets.
 
-After the release, software on each die writes the rectangles and region
-enables of every tile, writes the same ``START_SEQUENCE`` on both dies and
-then sets ``CONTROL.merge_enable``. The two front ends number their records
-from that start value, each in ascending order, and together without gaps.
+Every handshake output changes only just after a ``core_clk`` edge, at the
+assertion of ``core_rst_n`` too, so a receiver that keeps running samples a
+settled level. ``core_rst_n`` may be released at any time, and the two dies
+may release it in either order with any skew, because the ready levels
+absorb it. ``hresetn`` is asserted at any time and released synchronously to
+``hclk``, as AMBA requires.
+
+The ``hclk`` side samples the ``core_rst_n`` pin through a synchronizer of
+its own. An AHB access made while ``core_rst_n`` is low, or before
+``core_clk`` has run, ends with ERROR within a few ``hclk`` cycles and does
+not wait for ``core_clk``.
+
+After release, software on each die writes the rectangles and region enables
+of every tile, writes the same ``START_SEQUENCE`` on both dies and then sets
+``CONTROL.merge_enable``. The two front ends number their records from that
+start value, each in ascending order, and together without gaps.
 
 The system resets both dies' ``core_clk`` domains together with their front
 ends and engines. A core reset of one die alone under traffic loses the
 records that the die held, including its records in the peer's receive
-buffer, and the peer may already have issued some of them. The peer's merge
-waits (``STALL_ORDER``) for a missing number until a later record arrives.
-Software restarts the merge of the reset die with ``START_SEQUENCE``, and the
-two dies issue the same stream again only once both merges and both front
-ends restart from the same new start value.
-An ``hresetn`` reset alone is safe under traffic and leaves the
-configuration in place.
-
-The port gate falls asynchronously with ``core_rst_n``. A receiver that is
-not reset together with the block must follow the assumptions in
-*Gudja-PD specification*, section Resets (open case).
+buffer. Software restarts the merge of the reset die with
+``START_SEQUENCE``, and the two dies issue the same stream again only once
+both merges and both front ends restart from the same new start value. An
+``hresetn`` reset alone is safe under traffic and leaves the configuration
+in place.
 
 Link rules
 ----------
@@ -106,8 +332,8 @@ Flit layer
      - ``d2d_tx_ready`` of one die becomes ``d2d_rx_ready`` of the other,
        held low while the link is not up
    * - reset
-     - a fall of the ready level can be sampled through a synchronizer,
-       because it stays low for at least 32 cycles
+     - a fall of the ready level lasts at least 32 cycles, because the
+       internal core reset is stretched
 
 Raster engines
 ~~~~~~~~~~~~~~
@@ -115,80 +341,189 @@ Raster engines
 Engine k takes a record at every edge at which ``eng_valid[k]`` is high. It
 grants credits on ``eng_credit[k]``, one pulse per free entry and at most one
 per cycle, only after it has seen ``eng_ready[k]`` high, and it grants every
-free entry again after each rise of ``eng_ready[k]``. It samples
-``eng_ready[k]`` through a synchronizer unless it is reset together with the
-block. For one record per cycle the engine holds enough entries to cover its
-own credit loop and drains without stalls.
+free entry again after each rise of ``eng_ready[k]``. For one record per
+cycle the engine holds enough entries to cover its own credit loop and
+drains without stalls.
 
 AHB window
-----------
+~~~~~~~~~~
 
 The block decodes ``ahb_addr[11:0]``, a 4 KB window for which the bus decoder
 drives ``ahb_sel``. Only 32-bit accesses at word-aligned addresses are
-accepted. Each access inserts wait states and ends within 32 ``hclk`` cycles
-while the core is out of reset. The register map and the ERROR cases are in
+accepted. With both clocks running and the core out of reset, each access
+ends within 32 ``hclk`` cycles. The register map and the ERROR cases are in
 *Gudja-PD interface*.
 
 Power
 -----
 
-The block has one supply, VDD and VSS, with no power gating. The chip places
-VDD and VSS bumps at 50 um pitch in two columns over the strip, alternating
-rail in each row, at the feed points of the top's power configuration, and
-connects them to the top's M9 straps, which are at most 2 um wide. The
-estimated virus current is about 186 mA at 0.7 V, about 10 mA per bump and 12
-mA at 1.25 times the virus power. The block's IR limit counts from the bumps,
-so the drop above them belongs to the chip.
+The block has one supply, VDD and VSS, at 0.70 V, with no power gating. Its
+main grid is an M8 and M9 mesh over the whole strip, with straps of 1.6 um at
+a pitch of 8 um per rail on both layers. M7 straps over the tiles land on the
+tiles' M6 power pins, except over a band of 14 um on the west side of the
+tiles that is kept free for the spine.
+
+The chip places VDD and VSS bumps at 50 um pitch along the strip in two
+columns, at a quarter and three quarters of the width (x = 22.4 um and
+67.3 um). The rails alternate in each row, so each rail has one bump every
+50 um along the strip, every 100 um in each column, 21 bumps a rail. The first
+row is 25 um from the south edge. The bumps are not drawn in the block,
+because the kit allows M9 only up to 2 um wide. Each bump covers a footprint
+of 16 um and connects to the two M9 straps of its rail under it. Those strap
+segments are the feed points of the top's power configuration, written by
+``make top-feed-points`` from the grid in the database, a point every 2 um
+along each segment (378 points a rail). In the abstract each segment is an M9
+port of its rail. The block's IR limit counts from the bumps, so the drop
+above them belongs to the chip.
+
+.. list-table:: Power under the virus workload at TT
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - Power
+     - Source
+   * - one tile (each of the eight copies)
+     - 31.64 mW
+     - ``make ir-report``
+   * - the top's own cells
+     - 35.40 mW
+     - ``make ir-report``
+   * - whole strip
+     - 288.5 mW
+     - ``make ir-report``
+   * - whole strip, sign-off power check
+     - 282 mW
+     - *Top routed to GDS*
+
+At 0.70 V the strip draws about 412 mA, about 20 mA a bump, and 25 mA at
+1.25 times the virus power.
+
+IR report
+~~~~~~~~~
+
+``make ir-report`` judges each of the eight tile placements, and the top's
+own cells in the root region and the columns, per rail at 1.25 times the
+virus power against 3%. The power-virus workload of the testbench runs on
+the final netlists of both levels together, and the activity of a window of
+4,000 ``core_clk`` cycles inside the bench's delivery-rate window is split by
+instance, so each tile copy and the top get their own. The report names the
+cycles, the share of pins that the activity annotates (the analysis stops
+below 95%), the bumps behind the feed points, and the landings at which each
+tile is fed. The top is analysed from its bumps with each tile drawing its
+own power, and the top's drop is read at the M6 end of the landing vias over
+each tile. Each tile placement is analysed alone, fed at exactly those
+landings, so the M6 under the spine band counts in the tile. A placement's
+drop is the top's worst landing plus the tile's worst cell, which bounds it
+from above, because the two need not coincide. The report lists both shares
+apart and writes maps of the worst placement and of the top per rail.
+``make ir-report-one-bump`` feeds the top from one bump a rail and must fail.
+
+The sign-off command's ``ir`` check judges each level alone at the virus
+power against its locked share (0.5% for the tile, 1.9% for the top), at the
+power of its own workload run. It feeds the tile along the whole length of
+its M6 pins and takes each tile as one block of its own run's power at the
+top. It also uses the kit's layer resistances, while the report takes those
+of M8 and M9 from the extraction rules, as the top's flow sets them. Its figures therefore differ from the
+report's. The tile's figure is lower because it is fed also under the spine
+band, and the top's is the worst cell anywhere in the top, not the drop at
+the landings. The report decides whether a cell in a tile placement meets
+3% at 1.25 times the virus power. The sign-off check decides whether each
+level meets its share.
+
+.. list-table:: Worst drop per rail, *Top routed to GDS* and *Tile routed to GDS*
+   :header-rows: 1
+   :widths: 14 18 17 17 17 17
+
+   * - Rail
+     - Placement
+     - Top share at virus power
+     - Tile share at virus power
+     - Sum at virus power
+     - At 1.25 times
+   * - VDD
+     - ``tile_7``
+     - 1.468%
+     - 0.666%
+     - 2.133%
+     - 2.667%
+   * - VSS
+     - ``tile_1``
+     - 1.610%
+     - 0.659%
+     - 2.269%
+     - 2.837%
 
 Scan
 ----
 
-The block has 18 chains on ``scan_in[17:0]`` and ``scan_out[17:0]``. Bits 1
-and 0 are the top's own chains, which hold a lockup latch between their
-``hclk`` and ``core_clk`` flops, and bits 2k+3 and 2k+2 are ``tile_k``'s
-chains. Each tile chain holds 2,964 or 2,965 flip-flops (run record *Scan
-chains of the tile*), and each top chain about 3,000 (estimate). The scan
-chain map gives the exact lengths and order.
-During shift ``scan_en`` and ``test_mode`` are high and both reset pins are
-held high, since ``test_mode`` bypasses all five reset synchronizers and the
-pins then act directly.
-Every port has 4 ns in ``shift``. ``scan_out`` is low in ``func``.
+The block has 18 chains on ``scan_in[17:0]`` and ``scan_out[17:0]``, of
+mux-D scan flops (SDFHx1) that capture on the rising edge. Shift runs at
+100 MHz (10 ns) on both clocks, in phase, with ``test_mode`` and ``scan_en``
+high. ``test_mode`` bypasses all five reset synchronizers, so both reset pins
+act directly and are held high during shift. Bits 1 and 0 are the top's own chains, which start
+with ``hclk`` flops and pass a lockup latch (DLLx1, transparent while
+``hclk`` is low) into ``core_clk`` flops. Bits 2k+3 and 2k+2 are the two
+chains of ``tile_k``, connected to the top ports without flattening. Each
+``scan_out`` is ANDed with ``scan_en``, so it is low in ``func``.
 
-Hand-off views
---------------
-
-.. list-table::
+.. list-table:: Chains of *Top routed to GDS* (``scan_chains.txt``)
    :header-rows: 1
-   :widths: 30 25 45
+   :widths: 12 12 10 46 20
 
-   * - View
-     - Level
-     - Built by
-   * - abstract LEF
-     - ``binning_tile``
-     - ``make views``
-   * - Liberty at SS, TT and FF
-     - ``binning_tile``
-     - ``make views``
-   * - netlist
-     - both levels
-     - ``make views``
-   * - SPEF
-     - both levels
-     - ``make views``
-   * - SDC for ``func`` and ``shift``
-     - both levels
-     - ``make views``
-   * - GDS
-     - ``gudja_pd`` with the tiles
-     - ``make views``
-   * - IR report per tile placement, worst drop per rail at 1.25 times the
-       virus power
-     - ``gudja_pd``
-     - ``make signoff``
-   * - scan chain map
-     - both levels
-     - ``make views``
+   * - Scan in
+     - Scan out
+     - Flops
+     - Clock domains in shift order (flops)
+     - Lockup latches
+   * - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 3,028
+     - ``hclk`` 47, latch, ``core_clk`` 2,981
+     - ``scan_lockup_0``
+   * - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 3,029
+     - ``hclk`` 48, latch, ``core_clk`` 2,981
+     - ``scan_lockup_1``
+   * - ``scan_in[2k+2]``
+     - ``scan_out[2k+2]``
+     - 2,964
+     - ``core_clk`` 2,964 (``tile_k`` chain 0)
+     - none
+   * - ``scan_in[2k+3]``
+     - ``scan_out[2k+3]``
+     - 2,965
+     - ``core_clk`` 2,965 (``tile_k`` chain 1)
+     - none
 
-``make signoff`` rebuilds every level from a clean checkout to GDS and runs
-the sign-off of both levels.
+The table is the summary that ``scripts/scan_summary.py`` writes from the two
+chain maps, with the clock of each flop traced to its port in the netlists.
+It fails on a change of clock along a chain without a lockup latch between.
+The 18 chains hold 53,489 flops. The map lists every element with its
+polarity against ``scan_in``. ``make top-scan-sim`` shifts a walking one and
+a random stream through every chain of the netlist.
+
+What was not checked
+--------------------
+
+* ``make handoff`` ran on the databases of *Tile routed to GDS* and *Top
+  routed to GDS*, whose sources have changed since. The final databases of the
+  session are not in these figures until ``make handoff`` runs on them.
+* The Liberty views were not compared with flat timing of the netlists and
+  SPEF. Sign-off does not judge a block's Liberty against its layout.
+* Neither mirrored nor rotated placement of the strip was checked. The bump
+  plan and the pin edges hold for R0 only.
+* The IR report is static. Dynamic drop, electromigration and the drop above
+  the bumps were not analysed.
+* The commit in the manifest is the last one before the database was
+  written. Edits that were not committed while the flow ran do not show
+  there.
+* The top's routing and LVS misses listed in the pending list stand in the
+  GDS that is handed off.
+* Only shift is simulated (``make top-scan-sim``). Capture, and the timing of
+  a capture cycle, were neither simulated nor timed.
+* ``make handoff`` was seen to stop on a missing scan chain map, on a tile
+  Liberty view that differs from the one the top was built with and on an IR
+  report older than the databases. Its other checks were not run on a bad
+  input.
