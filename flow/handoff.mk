@@ -1,5 +1,7 @@
 HANDOFF = build/handoff
 HANDOFF_THREADS ?= 3
+# the interpreter that has the klayout module, for the check of the merged GDS
+HANDOFF_PYTHON = $(or $(PYTHON_EXE),python3)
 HANDOFF_IR = build/ir_report
 HANDOFF_IR_FILES = ir_report.txt ir_report.csv ir_map_worst_tile_VDD.png ir_map_worst_tile_VSS.png \
   ir_map_top_VDD.png ir_map_top_VSS.png
@@ -34,16 +36,16 @@ endef
 # Views of both levels from their final databases, run after make signoff. Every source
 # must be there and belong to its database, or the target stops before writing anything.
 handoff:
-	$(PYTHON_EXE) scripts/handoff.py check $(HANDOFF_SOURCES)
+	$(HANDOFF_PYTHON) scripts/handoff.py check $(HANDOFF_SOURCES)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/gudja_pd $(HANDOFF)/binning_tile $(HANDOFF)/logs
 	$(foreach corner,ss tt ff,$(call handoff_top_corner,$(corner)))
 	$(PYTHON) scripts/scan_summary.py --top-map $(TOP_VIEWS)/gudja_pd_scan_chains.csv \
 	  --top-netlist $(TOP_RESULTS)/6_final.v --tile-map $(TILE_VIEWS)/binning_tile_scan_chains.csv \
 	  --tile-netlist $(TILE_RESULTS)/6_final.v --out $(HANDOFF)/gudja_pd/scan_chains.txt
-	$(PYTHON_EXE) scripts/handoff.py collect $(HANDOFF_SOURCES)
-	$(PYTHON_EXE) scripts/handoff.py latency $(HANDOFF_SOURCES)
+	$(HANDOFF_PYTHON) scripts/handoff.py collect $(HANDOFF_SOURCES)
+	$(HANDOFF_PYTHON) scripts/handoff.py latency $(HANDOFF_SOURCES)
 
 # register clock arrival at each corner from the hand-off folder
 handoff-latency:
-	$(PYTHON_EXE) scripts/handoff.py latency $(HANDOFF_SOURCES)
+	$(HANDOFF_PYTHON) scripts/handoff.py latency $(HANDOFF_SOURCES)
