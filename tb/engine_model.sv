@@ -1,5 +1,6 @@
 module engine_model (
   input  logic         core_clk,
+  input  logic         reset,
   input  logic         eng_valid,
   input  logic [127:0] eng_data,
   input  logic         eng_ready,
@@ -35,13 +36,28 @@ module engine_model (
   endfunction
 
   always @(posedge core_clk) begin
-    int free_entries;
-    logic drain;
-
     if (!seeded) begin
       random_state = (seed == 0) ? 32'h2545f491 : seed;
       seeded = 1'b1;
     end
+
+    // an engine in reset takes nothing and grants nothing
+    if (reset) begin
+      occupancy = 0;
+      granted = 0;
+      eng_credit <= 1'b0;
+    end else begin
+      if ($isunknown({eng_valid, eng_ready})) begin
+        $display("BENCH FAIL %m: eng_valid %b eng_ready %b unknown with the engine out of reset", eng_valid, eng_ready);
+        errors++;
+      end
+      take_and_grant();
+    end
+  end
+
+  task automatic take_and_grant();
+    int free_entries;
+    logic drain;
 
     // arrival
     if (eng_valid === 1'b1) begin
@@ -95,6 +111,6 @@ module engine_model (
         eng_credit <= 1'b0;
       end
     end
-  end
+  endtask
 
 endmodule

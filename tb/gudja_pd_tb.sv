@@ -70,6 +70,9 @@ module gudja_pd_tb;
   real  core_high_ns;
   real  core_low_ns;
 
+  // core_clk stops low before its next rising edge while core_clock_running is low
+  logic core_clock_running = 1'b1;
+
   initial begin
     int period_ps;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.943;
@@ -77,7 +80,12 @@ module gudja_pd_tb;
     core_high_ns = real'(period_ps / 2) / 1000.0;
     core_low_ns = real'(period_ps - period_ps / 2) / 1000.0;
     forever begin
-      #(core_low_ns) core_clk = 1'b1;
+      #(core_low_ns);
+      if (!core_clock_running) begin
+        wait (core_clock_running);
+        #(core_low_ns);
+      end
+      core_clk = 1'b1;
       #(core_high_ns) core_clk = 1'b0;
     end
   end
@@ -213,6 +221,7 @@ module gudja_pd_tb;
   int          engine_drain [TILES];
   logic [31:0] engine_seed [TILES];
   logic        stray_credits = 1'b0;
+  logic        engine_reset = 1'b1;
 
   initial begin
     for (int k = 0; k < TILES; k++) begin
@@ -225,6 +234,7 @@ module gudja_pd_tb;
   for (genvar k = 0; k < TILES; k++) begin : engines
     engine_model engine (
       .core_clk      (core_clk),
+      .reset         (engine_reset),
       .eng_valid     (eng_valid[k]),
       .eng_data      (eng_data[128*k +: 128]),
       .eng_ready     (eng_ready[k]),
@@ -244,7 +254,11 @@ module gudja_pd_tb;
   longint      watchdog_cycles = 60000;
   logic [31:0] random_state = 32'h1;
 
+  longint      hclk_cycle = 0;
+
   always @(posedge core_clk) cycle <= cycle + 1;
+
+  always @(posedge hclk) hclk_cycle <= hclk_cycle + 1;
 
   function void fail(input string message);
     $display("BENCH FAIL [%0t] %s", $realtime, message);
@@ -258,6 +272,14 @@ module gudja_pd_tb;
   always @(posedge core_clk) begin
     if (cycle > watchdog_cycles) begin
       $display("BENCH FAIL watchdog: %s still running after %0d cycles", test_name, cycle);
+      $finish;
+    end
+  end
+
+  // hclk runs at about half the core_clk rate, so this fires first only when core_clk stands still
+  always @(posedge hclk) begin
+    if (hclk_cycle > watchdog_cycles) begin
+      $display("BENCH FAIL watchdog: %s still running after %0d hclk cycles and %0d core_clk cycles", test_name, hclk_cycle, cycle);
       $finish;
     end
   end
@@ -606,7 +628,7 @@ module gudja_pd_tb;
 
   // peer records taken by the receive buffer
   always @(posedge core_clk) begin
-    if (d2d_rx_valid === 1'b1 && d2d_rx_ready === 1'b1 && core_rst_n === 1'b1 && epoch_active) begin
+    if (d2d_rx_valid === 1'b1 && d2d_rx_ready === 1'b1 && !ports_closed() && epoch_active) begin
       model_peer.push_back(d2d_rx_data);
       model_step();
     end
@@ -665,7 +687,7 @@ module gudja_pd_tb;
   always @(posedge core_clk) begin
     if (window_open) window_cycles++;
     for (int k = 0; k < TILES; k++) begin
-      if (eng_valid[k] === 1'b1) begin
+      if (eng_valid[k] === 1'b1 && !engine_reset) begin
         delivered_total[k]++;
         last_delivery_cycle[k] = cycle;
         if (window_open) window_count[k]++;
@@ -687,8 +709,11 @@ module gudja_pd_tb;
   end
 
   // port rules at every run
+  // Edges are counted from the last fall and from the last rise of core_rst_n.
+  // At a rising edge the outputs still show the state after the edge before.
   logic        reset_seen = 1'b0;
   logic        outputs_defined = 1'b0;
+  longint      fall_edges = 0;
   longint      release_edges = 0;
   longint      root_ready_edge = -1;
   longint      tile_ready_edge [TILES];
@@ -696,48 +721,74 @@ module gudja_pd_tb;
   logic [7:0]  previous_eng_ready = '0;
   longint      rx_ready_low_edges = 0;
 
-  function automatic logic [23:0] handshake_outputs();
+  function automatic logic [19:0] handshake_outputs();
     return {fe_ready, d2d_tx_valid, d2d_rx_credit, d2d_tx_ready, eng_valid, eng_ready};
   endfunction
 
+  function automatic string handshake_names(input logic [19:0] bits);
+    string text;
+    text = "";
+    for (int b = 19; b >= 0; b--) begin
+      if (!bits[b]) continue;
+      if (text != "") text = {text, " "};
+      if (b == 19) text = {text, "fe_ready"};
+      else if (b == 18) text = {text, "d2d_tx_valid"};
+      else if (b == 17) text = {text, "d2d_rx_credit"};
+      else if (b == 16) text = {text, "d2d_tx_ready"};
+      else if (b >= 8) text = {text, $sformatf("eng_valid[%0d]", b - 8)};
+      else text = {text, $sformatf("eng_ready[%0d]", b)};
+    end
+    return text;
+  endfunction
+
+  // port enables close at the third edge after the fall and open after e36
+  function automatic logic ports_closed();
+    if (!reset_seen || fall_edges < 3) return 1'b0;
+    return core_rst_n !== 1'b1 || release_edges <= 35;
+  endfunction
+
   function void check_port_gate(input string where);
-    if (reset_seen && core_rst_n !== 1'b1 && handshake_outputs() !== '0) begin
-      fail($sformatf("handshake outputs 0x%06h while core_rst_n is low (%s)", handshake_outputs(), where));
+    logic [19:0] outputs;
+    logic [19:0] offending;
+    outputs = handshake_outputs();
+    for (int b = 0; b < 20; b++) offending[b] = outputs[b] !== 1'b0;
+    if (ports_closed() && offending != '0) begin
+      fail($sformatf("%s high or unknown (0x%05h) after edge %0d from the fall of core_rst_n, %s (%s), expected low",
+                     handshake_names(offending), outputs, fall_edges,
+                     core_rst_n === 1'b1 ? $sformatf("edge %0d from its rise", release_edges) : "with the pin low", where));
     end
   endfunction
 
-  always @(negedge core_rst_n) begin
+  function void note_core_reset_fall();
     reset_seen = 1'b1;
-    #0.001;
-    check_port_gate("at its fall");
-  end
+    fall_edges = 0;
+    release_edges = 0;
+  endfunction
+
+  always @(negedge core_rst_n) note_core_reset_fall();
 
   always @(negedge core_clk) check_port_gate("falling core_clk");
 
   always @(posedge core_clk) begin
+    logic [19:0] fell;
     check_port_gate("rising core_clk");
 
-    // port enable rises after e36 at the earliest
-    if (core_rst_n !== 1'b1) begin
-      release_edges = 0;
-    end else if (reset_seen) begin
-      release_edges++;
-      if (release_edges <= 36 && handshake_outputs() !== '0) begin
-        fail($sformatf("handshake outputs 0x%06h only %0d edges after core_rst_n rose", handshake_outputs(), release_edges));
-      end
+    // ready levels fall only at edges 1 to 3 after the fall of core_rst_n
+    fell = {3'b0, previous_tx_ready === 1'b1 && d2d_tx_ready !== 1'b1, 8'h0, previous_eng_ready & ~eng_ready};
+    if (fell != '0 && !(reset_seen && fall_edges >= 1 && fall_edges <= 3)) begin
+      fail($sformatf("%s fell at edge %0d after the last fall of core_rst_n, expected at edge 1, 2 or 3",
+                     handshake_names(fell), fall_edges));
     end
 
-    // ready levels fall only with the reset and rise in spine order
-    if (previous_tx_ready === 1'b1 && d2d_tx_ready !== 1'b1 && core_rst_n === 1'b1) begin
-      fail("d2d_tx_ready fell without a core reset");
-    end
+    if (reset_seen) fall_edges++;
+    if (core_rst_n !== 1'b1) release_edges = 0;
+    else if (reset_seen) release_edges++;
+
+    // ready levels rise in spine order
     if (previous_tx_ready !== 1'b1 && d2d_tx_ready === 1'b1) begin
       root_ready_edge = release_edges;
     end
     for (int k = 0; k < TILES; k++) begin
-      if (previous_eng_ready[k] === 1'b1 && eng_ready[k] !== 1'b1 && core_rst_n === 1'b1) begin
-        fail($sformatf("eng_ready[%0d] fell without a core reset", k));
-      end
       if (previous_eng_ready[k] !== 1'b1 && eng_ready[k] === 1'b1) begin
         tile_ready_edge[k] = release_edges;
       end
@@ -759,6 +810,28 @@ module gudja_pd_tb;
       end
       if (scan_out !== '0) fail($sformatf("scan_out 0x%05h in func", scan_out));
     end
+  end
+
+  // Every handshake output comes from a register, so in this zero-delay
+  // simulation it may change only in the time step of a core_clk rising edge.
+  localparam realtime EDGE_WINDOW_NS = 0.001;
+
+  realtime     last_core_edge = 0.0;
+  logic [19:0] settled_outputs = '0;
+
+  always @(posedge core_clk) last_core_edge = $realtime;
+
+  always @(fe_ready or d2d_tx_valid or d2d_rx_credit or d2d_tx_ready or eng_valid or eng_ready) begin
+    logic [19:0] outputs;
+    logic [19:0] changed;
+    outputs = handshake_outputs();
+    changed = outputs ^ settled_outputs;
+    if ($realtime - last_core_edge > EDGE_WINDOW_NS) begin
+      fail($sformatf("%s changed from 0x%05h to 0x%05h at %0.3f ns with core_rst_n %b, %0.3f ns after the core_clk edge at %0.3f ns; expected a change only at a core_clk edge",
+                     handshake_names(changed), settled_outputs, outputs, $realtime, core_rst_n, $realtime - last_core_edge,
+                     last_core_edge));
+    end
+    settled_outputs = outputs;
   end
 
   // +verbose traces the AHB bus
@@ -827,6 +900,19 @@ module gudja_pd_tb;
       waited++;
       if (waited > limit) begin
         fail($sformatf("engine %0d: %0d records after %0d cycles, waiting for %0d", tile, delivered_total[tile], limit, count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_issued(input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (model_issued < count) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d records issued after %0d cycles, waiting for %0d", model_issued, limit, count));
         return;
       end
     end
@@ -1088,14 +1174,50 @@ module gudja_pd_tb;
   end
 
   // resets
+  // the fall lands this long after a rising edge of core_clk
+  function automatic realtime random_phase();
+    return real'(random_range(60, int'(core_period_ns * 1000.0) - 60)) / 1000.0;
+  endfunction
+
+  // The ports keep trading until they close at the third edge after the fall,
+  // so the reference model follows them until then.
+  task automatic end_traffic_at_reset();
+    fe_stream.delete();
+    peer.clear_stream();
+    core_cycles(3);
+    #0.1;
+    stop_epoch();
+    clear_shadow();
+  endtask
+
+  // what a receiver sees as it leaves reset, 8 edges after core_rst_n fell
+  function void check_outputs_at_receiver_release(input string when);
+    logic [19:0] outputs;
+    outputs = handshake_outputs();
+    if ($isunknown(outputs)) begin
+      fail($sformatf("handshake outputs 0x%05h unknown as the receivers leave reset %s", outputs, when));
+    end else if (outputs != '0) begin
+      fail($sformatf("%s high as the receivers leave reset %s, edge %0d after core_rst_n fell", handshake_names(outputs), when,
+                     fall_edges));
+    end
+  endfunction
+
+  task automatic release_receivers(input string when);
+    check_outputs_at_receiver_release(when);
+    engine_reset = 1'b0;
+  endtask
+
   task automatic power_up();
     core_rst_n = 1'b1;
     hresetn = 1'b1;
     peer_reset = 1'b1;
+    engine_reset = 1'b1;
     #0.3;
     core_rst_n = 1'b0;
     hresetn = 1'b0;
     core_cycles(8);
+    #0.05;
+    release_receivers("at power-up");
     @(posedge hclk);
     #0.05;
     hresetn = 1'b1;
@@ -1322,10 +1444,7 @@ module gudja_pd_tb;
         core_cycles(8);
         #0.37;
         core_rst_n = 1'b0;
-        fe_stream.delete();
-        peer.clear_stream();
-        stop_epoch();
-        clear_shadow();
+        end_traffic_at_reset();
       end
     join
     $display("read of tile_7 cut by core reset: response %0d after %0d wait states", response, waits);
@@ -1410,9 +1529,8 @@ module gudja_pd_tb;
     core_cycles(8);
     #0.37;
     core_rst_n = 1'b0;
-    stop_epoch();
-    clear_shadow();
-    core_cycles(12);
+    end_traffic_at_reset();
+    core_cycles(9);
 
     @(posedge core_clk);
     #0.29;
@@ -1436,7 +1554,7 @@ module gudja_pd_tb;
     end
   endtask
 
-  // one cycle of core_rst_n, engine 7 stopped afterwards
+  // core_rst_n low for 8 core_clk periods, the shortest the system allows, engine 7 stopped afterwards
   task automatic run_short_core_reset();
     int occupancy;
     int free_entries;
@@ -1455,12 +1573,9 @@ module gudja_pd_tb;
     engine_drain[7] = 0;
     #0.4;
     core_rst_n = 1'b0;
-    fe_stream.delete();
-    peer.clear_stream();
-    stop_epoch();
-    clear_shadow();
-    @(posedge core_clk);
-    #0.4;
+    end_traffic_at_reset();
+    core_cycles(5);
+    #0.5;
     core_rst_n = 1'b1;
     wait_ready(200);
 
@@ -1541,6 +1656,194 @@ module gudja_pd_tb;
 
     quiesce(20000);
     check_counters();
+  endtask
+
+  // core reset alone in mid-traffic, at a random phase of core_clk, with the
+  // engines and the peer die running through it
+  task automatic run_reset_mid_cycle();
+    realtime fall_phase;
+    realtime rise_phase;
+    int low_edges;
+    logic [31:0] start;
+    watchdog_cycles = 20000;
+    configure_engines(3, 16, 60, 100);
+    power_up();
+    start = 32'h0004_0000;
+    start_epoch(start);
+    program_columns();
+    add_records(1500, RANDOM_RUNS, 16, RANDOM_BOX);
+    fe_enable = 1'b1;
+    start_merge(stream_start, 32'h0);
+
+    for (int round = 0; round < 3; round++) begin
+      wait_issued(300, 6000);
+      fall_phase = random_phase();
+      rise_phase = random_phase();
+      low_edges = random_range(9, 16);
+      $display("reset %0d: core_rst_n falls %0.3f ns after a core_clk edge, rises %0.3f ns after edge %0d",
+               round, fall_phase, rise_phase, low_edges);
+      @(posedge core_clk);
+      #(fall_phase);
+      core_rst_n = 1'b0;
+      end_traffic_at_reset();
+      core_cycles(low_edges - 3);
+      #(rise_phase);
+      core_rst_n = 1'b1;
+      wait_ready(100);
+
+      // traffic again, into the next reset or to the end
+      start = start + 32'h0001_0000;
+      start_epoch(start);
+      add_records(round < 2 ? 1500 : 600, RANDOM_RUNS, 16, RANDOM_BOX);
+      fe_enable = 1'b1;
+      program_columns();
+      start_merge(start, 32'h0);
+    end
+    quiesce(20000);
+    check_counters();
+    reg_expect(STATUS, 32'h0, "STATUS");
+  endtask
+
+  // AHB with core_clk stopped and core_rst_n low: ERROR after one wait state
+  task automatic stopped_core_accesses(input string when);
+    longint core_edges;
+    longint first_hclk;
+    core_edges = cycle;
+    first_hclk = hclk_cycle;
+    expect_error(1'b0, CONTROL, 3'b010, when);
+    expect_error(1'b0, START_SEQUENCE, 3'b010, when);
+    expect_error(1'b1, START_SEQUENCE, 3'b010, when);
+    expect_error(1'b0, rect_min_address(7, 0), 3'b010, when);
+    expect_error(1'b1, region_enable_address(3), 3'b010, when);
+    expect_error(1'b0, PARAMETERS, 3'b010, when);
+    ahb.idle_selected(CONTROL, 2'b00);
+    if (cycle != core_edges) fail($sformatf("core_clk ran %0d edges during the accesses %s", cycle - core_edges, when));
+    $display("accesses %s: %0d hclk cycles for 7 transfers", when, hclk_cycle - first_hclk);
+  endtask
+
+  task automatic run_reset_clock_stopped_ahb();
+    logic [31:0] start;
+    watchdog_cycles = 12000;
+    configure_engines(4, 16, 80, 100);
+
+    // power-up before core_clk has run, hresetn released as AMBA does
+    hclk_cycles(4);
+    #0.05;
+    hresetn = 1'b1;
+    hclk_cycles(2);
+    stopped_core_accesses("before core_clk has run");
+
+    // core_clk starts, then the system rule of 8 edges and release
+    core_clock_running = 1'b1;
+    core_cycles(8);
+    #0.05;
+    release_receivers("after core_clk started");
+    core_cycles(4);
+    #(random_phase());
+    core_rst_n = 1'b1;
+    core_cycles(2);
+    #0.05;
+    peer_reset = 1'b0;
+    wait_ready(120);
+    outputs_defined = 1'b1;
+    reg_expect(START_SEQUENCE, 32'h0, "START_SEQUENCE after a write answered ERROR");
+    reg_expect(region_enable_address(3), 32'h0, "REGION_ENABLE(3) after a write answered ERROR");
+    start = 32'h0600_0000;
+    start_epoch(start);
+    program_columns();
+    add_records(400, ALTERNATE, 1, RANDOM_BOX);
+    fe_enable = 1'b1;
+    start_merge(start, 32'h0);
+    wait_issued(150, 4000);
+
+    // both dies reset in traffic, then core_clk stopped with core_rst_n low
+    @(posedge core_clk);
+    #0.05;
+    peer_reset = 1'b1;
+    @(posedge core_clk);
+    #(random_phase());
+    core_rst_n = 1'b0;
+    end_traffic_at_reset();
+    core_cycles(9);
+    core_clock_running = 1'b0;
+    hclk_cycles(3);
+    stopped_core_accesses("with core_clk stopped in reset");
+    hclk_cycles(40);
+    stopped_core_accesses("after 40 hclk cycles with core_clk stopped");
+
+    // core_clk again, 8 edges with core_rst_n low, release and traffic
+    core_clock_running = 1'b1;
+    core_cycles(8);
+    #(random_phase());
+    core_rst_n = 1'b1;
+    core_cycles(2);
+    #0.05;
+    peer_reset = 1'b0;
+    wait_ready(120);
+    reg_expect(START_SEQUENCE, 32'h0, "START_SEQUENCE after writes answered ERROR");
+    start = 32'h0700_0000;
+    start_epoch(start);
+    program_columns();
+    add_records(400, BATCH, 8, RANDOM_BOX);
+    fe_enable = 1'b1;
+    start_merge(start, 32'h0);
+    quiesce(6000);
+    check_counters();
+  endtask
+
+  // Power-up with core_rst_n low from time zero, then a reset of the whole
+  // system in traffic. Engines, peer and flit layer leave reset 8 edges after
+  // the fall, while core_rst_n is still low.
+  task automatic run_reset_power_up();
+    logic [31:0] start;
+    watchdog_cycles = 15000;
+    configure_engines(2, 16, 60, 100);
+    engine_depth[7] = 2;
+
+    core_cycles(8);
+    #0.05;
+    release_receivers("at power-up");
+    peer_reset = 1'b0;
+    hclk_cycles(1);
+    #0.05;
+    hresetn = 1'b1;
+    wait (fall_edges >= 16);
+    #(random_phase());
+    core_rst_n = 1'b1;
+    wait_ready(120);
+    outputs_defined = 1'b1;
+    start = 32'h0800_0000;
+    start_epoch(start);
+    program_columns();
+    add_records(800, BATCH, 16, RANDOM_BOX);
+    fe_enable = 1'b1;
+    start_merge(start, 32'h0);
+    wait_issued(300, 6000);
+
+    // engines, peer and flit layer go down with this die
+    @(posedge core_clk);
+    #(random_phase());
+    core_rst_n = 1'b0;
+    engine_reset = 1'b1;
+    peer_reset = 1'b1;
+    end_traffic_at_reset();
+    core_cycles(5);
+    #0.05;
+    release_receivers("after a system reset in traffic");
+    peer_reset = 1'b0;
+    core_cycles(4);
+    #(random_phase());
+    core_rst_n = 1'b1;
+    wait_ready(120);
+    start = 32'h0900_0000;
+    start_epoch(start);
+    program_columns();
+    add_records(600, RANDOM_RUNS, 16, RANDOM_BOX);
+    fe_enable = 1'b1;
+    start_merge(start, 32'h0);
+    quiesce(8000);
+    check_counters();
+    reg_expect(STATUS, 32'h0, "STATUS");
   endtask
 
   // register map
@@ -1937,6 +2240,30 @@ module gudja_pd_tb;
   end
 
   initial begin
+    wait (test_started);
+    if (test_name == "reset_mid_cycle") begin
+      run_reset_mid_cycle();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_clock_stopped_ahb") begin
+      run_reset_clock_stopped_ahb();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_power_up") begin
+      run_reset_power_up();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
@@ -1946,9 +2273,17 @@ module gudja_pd_tb;
     for (int k = 0; k < TILES; k++) engine_seed[k] = random32();
     $display("gudja_pd_tb: test %s seed %0d core_clk %0.3f ns", test_name, seed, core_period_ns);
 
+    // these runs start with core_rst_n and hresetn low from time zero
+    if (test_name == "reset_power_up" || test_name == "reset_clock_stopped_ahb") begin
+      core_rst_n = 1'b0;
+      hresetn = 1'b0;
+      note_core_reset_fall();
+      if (test_name == "reset_clock_stopped_ahb") core_clock_running = 1'b0;
+    end
+
     case (test_name)
       "power_virus_workload", "latency", "random_traffic", "core_reset", "short_core_reset", "ahb_reset",
-      "registers", "sequence_errors", "region_move": begin
+      "registers", "sequence_errors", "region_move", "reset_mid_cycle", "reset_clock_stopped_ahb", "reset_power_up": begin
         test_started = 1'b1;
         wait (test_finished);
       end

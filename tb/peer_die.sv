@@ -91,14 +91,27 @@ module peer_die #(
   assign d2d_rx_ready = outbound[LINK_CYCLES-1].ready;
   assign d2d_tx_credit = outbound[LINK_CYCLES-1].credit;
 
+  // the flit layer is reset with the peer and samples nothing while in reset
   always @(posedge core_clk) begin
-    outbound[0] <= own;
-    for (int i = 1; i < LINK_CYCLES; i++) begin
-      outbound[i] <= outbound[i-1];
-    end
-    inbound[0] <= '{valid: d2d_tx_valid, data: d2d_tx_data, ready: d2d_tx_ready, credit: d2d_rx_credit};
-    for (int i = 1; i < LINK_CYCLES; i++) begin
-      inbound[i] <= inbound[i-1];
+    if (reset) begin
+      for (int i = 0; i < LINK_CYCLES; i++) begin
+        outbound[i] <= '0;
+        inbound[i] <= '0;
+      end
+    end else begin
+      if ($isunknown({d2d_tx_valid, d2d_tx_ready, d2d_rx_credit})) begin
+        $display("BENCH FAIL %m: d2d_tx_valid %b d2d_tx_ready %b d2d_rx_credit %b unknown with the flit layer out of reset",
+                 d2d_tx_valid, d2d_tx_ready, d2d_rx_credit);
+        errors++;
+      end
+      outbound[0] <= own;
+      for (int i = 1; i < LINK_CYCLES; i++) begin
+        outbound[i] <= outbound[i-1];
+      end
+      inbound[0] <= '{valid: d2d_tx_valid, data: d2d_tx_data, ready: d2d_tx_ready, credit: d2d_rx_credit};
+      for (int i = 1; i < LINK_CYCLES; i++) begin
+        inbound[i] <= inbound[i-1];
+      end
     end
   end
 
