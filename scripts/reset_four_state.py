@@ -15,13 +15,13 @@ DESIGN = json.loads((ROOT / "designs" / "gudja_pd.json").read_text())
 
 # outputs judged for unknowns, and the reason
 CHECKED = {
-    "fe_ready": "handshake, gated by the core reset, low from the assertion",
-    "d2d_tx_valid": "handshake, gated by the core reset, low from the assertion",
-    "d2d_tx_ready": "ready level to the peer, gated, low from the assertion",
-    "d2d_rx_credit": "credit pulse to the peer, gated, low from the assertion",
-    "eng_valid": "handshake of each engine port, gated by its stage, low from the assertion",
-    "eng_ready": "ready level of each tile, gated by its stage, low from the assertion",
-    "scan_out": "chain ends ANDed with scan_en, constant in func",
+    "fe_ready": "handshake behind the root's port enable, low from the eighth core_clk edge",
+    "d2d_tx_valid": "handshake behind the root's port enable, low from the eighth core_clk edge",
+    "d2d_tx_ready": "ready level to the peer behind the root's port enable, low from the eighth core_clk edge",
+    "d2d_rx_credit": "credit pulse to the peer behind the root's port enable, low from the eighth core_clk edge",
+    "eng_valid": "handshake of each engine port behind its stage's port enable, low from the eighth core_clk edge",
+    "eng_ready": "ready level of each tile behind its stage's port enable, low from the eighth core_clk edge",
+    "scan_out": "chain ends ANDed with scan_en, constant in func from time zero",
     "ahb_readyout": "AHB handshake, high from the first hclk edge with hresetn low",
     "ahb_resp": "AHB response, OKAY from the first hclk edge with hresetn low",
 }
@@ -33,11 +33,11 @@ UNCHECKED = {
     "ahb_rdata": "data qualified by ahb_readyout, register without reset",
 }
 
-# pin low time in edges of each pin's own clock
-# the short run releases each pin after a single edge, far inside the reset stretch
+# pin low time in edges of each pin's own clock, both pins low from time zero
+# the minimum run releases core_rst_n after the 8 edges that the system rule requires
 SCENARIOS = {
     "long": ["+core_reset_cycles=16", "+ahb_reset_cycles=4"],
-    "short": ["+core_reset_cycles=1", "+ahb_reset_cycles=1"],
+    "minimum": ["+core_reset_cycles=8", "+ahb_reset_cycles=1"],
 }
 
 # Icarus reads the SystemVerilog itself (rtl), where an if on an unknown condition takes its
@@ -49,6 +49,8 @@ VIEWS = ["rtl", "mux"]
 KNOWN_LINES = (
     re.compile(r"core_rst_n low for \d+ core_clk cycles, hresetn low for \d+ hclk cycles$"),
     re.compile(r"core_rst_n released at [\d.]+ ns$"),
+    re.compile(r"core outputs judged from core_clk edge \d+ at [\d.]+ ns$"),
+    re.compile(r"handshake outputs (known from core_clk edge \d+|unknown at the end)$"),
     re.compile(r"output \S+ (pass|FAIL) .*$"),
     re.compile(r"data \S+ unchecked, .*$"),
     re.compile(r"RESET CHECK (PASS|FAIL.*)$"),
@@ -129,9 +131,11 @@ def judge(view, scenario, output, log_path):
         fields = line.split(maxsplit=2)
         if fields[0] == "output":
             seen[fields[1]] = fields[2].split()[0]
-            print(f"{view:4} {scenario:6} {fields[1]:14} {fields[2]}")
+            print(f"{view:4} {scenario:7} {fields[1]:14} {fields[2]}")
         elif fields[0] == "data":
-            print(f"{view:4} {scenario:6} {fields[1]:14} {fields[2]}")
+            print(f"{view:4} {scenario:7} {fields[1]:14} {fields[2]}")
+        elif fields[0] in ("handshake", "core"):
+            print(f"{view:4} {scenario:7} {line}")
         elif line.startswith("RESET CHECK"):
             verdict_line = line
     for name in CHECKED:
@@ -145,7 +149,7 @@ def judge(view, scenario, output, log_path):
     if verdict_line != "RESET CHECK PASS":
         failures.append(f"bench verdict: {verdict_line or 'missing'}")
     for failure in failures:
-        print(f"{view:4} {scenario:6} FAIL {failure} ({log_path})")
+        print(f"{view:4} {scenario:7} FAIL {failure} ({log_path})")
     return not failures
 
 
@@ -194,7 +198,7 @@ def main():
             log_path = work / f"{view}_{scenario}.log"
             output = run(["vvp", "-n", str(image)] + plusargs, log_path, arguments.timeout)
             if output is None:
-                print(f"{view:4} {scenario:6} FAIL simulation did not finish ({log_path})")
+                print(f"{view:4} {scenario:7} FAIL simulation did not finish ({log_path})")
                 passed = False
                 continue
             passed = judge(view, scenario, output, log_path) and passed

@@ -17,15 +17,16 @@ module reset_four_state_tb;
   localparam int AHB_RESP = 8;
 
   localparam int RELEASE_CYCLES = 40;
+  localparam int SYSTEM_RESET_EDGES = 8;
   localparam int AFTER_RELEASE_CYCLES = 120;
   localparam int GRANTS = 4;
   localparam int ENGINE_DATA_WIDTH = TILE_COUNT * RECORD_WIDTH;
 
-  // resets unknown until asserted, every other input at its idle value
+  // both resets low from time zero, every other input at its idle value
   logic core_clk = 1'b0;
   logic hclk = 1'b0;
-  logic core_rst_n;
-  logic hresetn;
+  logic core_rst_n = 1'b0;
+  logic hresetn = 1'b0;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [2*TILE_COUNT+1:0] scan_in = '0;
@@ -97,11 +98,8 @@ module reset_four_state_tb;
     .ahb_resp      (ahb_resp)
   );
 
-  // clocks, started after both resets are asserted
-  logic clocks_on = 1'b0;
-
+  // clocks from time zero
   initial begin
-    wait (clocks_on);
     forever begin
       #0.472 core_clk = 1'b1;
       #0.471 core_clk = 1'b0;
@@ -109,7 +107,6 @@ module reset_four_state_tb;
   end
 
   initial begin
-    wait (clocks_on);
     #0.3;
     forever begin
       #1.0 hclk = 1'b1;
@@ -184,13 +181,37 @@ module reset_four_state_tb;
   end
 
   // check windows
-  // ahb_readyout and ahb_resp are registers that hresetn sets only at an hclk edge, so they
-  // are judged from the first hclk edge with the pin low. The other outputs are judged from
-  // the assertion of core_rst_n, before any clock edge.
+  // The handshake outputs come from registers without an asynchronous clear, and the system
+  // keeps their receivers in reset for the first 8 core_clk edges with core_rst_n low, so they
+  // are judged from the eighth edge. ahb_readyout and ahb_resp are registers that hresetn sets
+  // only at an hclk edge, so they are judged from the first hclk edge with the pin low.
+  // scan_out is the chain end ANDed with scan_en and is judged from time zero.
+  logic scan_checks = 1'b0;
   logic core_checks = 1'b0;
   logic ahb_checks = 1'b0;
-  logic core_pin_low = 1'b0;
-  logic ahb_pin_low = 1'b0;
+  logic core_pin_low = 1'b1;
+  logic ahb_pin_low = 1'b1;
+  int core_edges = 0;
+  int known_from_edge = -1;
+
+  always @(posedge core_clk) begin
+    core_edges = core_edges + 1;
+    if (core_edges == SYSTEM_RESET_EDGES) begin
+      core_checks = 1'b1;
+      $display("core outputs judged from core_clk edge %0d at %0.3f ns", core_edges, $realtime);
+    end
+  end
+
+  // first edge after which every handshake output stays known
+  always @(posedge core_clk) begin
+    #0.1;
+    // Icarus 13 gives $isunknown of a concatenation as 1 even when every bit is known
+    if ((^{fe_ready, d2d_tx_valid, d2d_tx_ready, d2d_rx_credit, eng_valid, eng_ready}) === 1'bx) begin
+      known_from_edge = -1;
+    end else if (known_from_edge < 0) begin
+      known_from_edge = core_edges;
+    end
+  end
 
   always @(posedge hclk) begin
     if (hresetn === 1'b0) begin
@@ -232,6 +253,9 @@ module reset_four_state_tb;
   endtask
 
   task automatic sample_outputs();
+    if (scan_checks) begin
+      judge(SCAN_OUT, 18'(scan_out), '0, core_pin_low);
+    end
     if (core_checks) begin
       judge(FE_READY, 18'(fe_ready), '0, core_pin_low);
       judge(D2D_TX_VALID, 18'(d2d_tx_valid), '0, core_pin_low);
@@ -239,7 +263,6 @@ module reset_four_state_tb;
       judge(D2D_RX_CREDIT, 18'(d2d_rx_credit), '0, core_pin_low);
       judge(ENG_VALID, 18'(eng_valid), '0, core_pin_low);
       judge(ENG_READY, 18'(eng_ready), '0, core_pin_low);
-      judge(SCAN_OUT, 18'(scan_out), '0, core_pin_low);
     end
     if (ahb_checks) begin
       judge(AHB_READYOUT, 18'(ahb_readyout), 18'd1, ahb_pin_low);
@@ -291,19 +314,10 @@ module reset_four_state_tb;
     end
     $display("core_rst_n low for %0d core_clk cycles, hresetn low for %0d hclk cycles", core_reset_cycles, ahb_reset_cycles);
 
-    // power-up, both reset pins asserted before the clocks start
-    // the pins start unknown and fall at 100 ps, because an asynchronous clear written on
-    // negedge acts only on a falling edge of the pin
-    #0.1;
-    core_rst_n = 1'b0;
-    hresetn = 1'b0;
-    core_pin_low = 1'b1;
-    ahb_pin_low = 1'b1;
+    // power-up, both pins low from time zero with no falling edge
     #0.01;
-    core_checks = 1'b1;
+    scan_checks = 1'b1;
     sample_outputs();
-    #0.1;
-    clocks_on = 1'b1;
 
     // hresetn rises just after an hclk edge, as AMBA releases it
     fork
@@ -354,6 +368,11 @@ module reset_four_state_tb;
       $display("output %s %s %0d samples, %0d with a bit high, last %s%s", names[i], verdict, samples[i], high_samples[i], bit_text(last_value[i], widths[i]), detail);
     end
 
+    if (known_from_edge < 0) begin
+      $display("handshake outputs unknown at the end");
+    end else begin
+      $display("handshake outputs known from core_clk edge %0d", known_from_edge);
+    end
     $display("data d2d_tx_data unchecked, %0d of %0d bits unknown at the end", unknown_count(ENGINE_DATA_WIDTH'(d2d_tx_data), RECORD_WIDTH), RECORD_WIDTH);
     $display("data eng_data unchecked, %0d of %0d bits unknown at the end", unknown_count(eng_data, ENGINE_DATA_WIDTH), ENGINE_DATA_WIDTH);
     $display("data ahb_rdata unchecked, %0d of %0d bits unknown at the end", unknown_count(ENGINE_DATA_WIDTH'(ahb_rdata), CONFIG_DATA_WIDTH), CONFIG_DATA_WIDTH);
