@@ -730,11 +730,12 @@ synchronizer's edge (engine port enable and ``eng_ready`` low), in any order.
 The die and its tiles run on until their own step, a tile may move a record
 behind its closed enable, which is lost, and a tile takes its reset only
 after its enable has closed, because the enable closes by edge 4 and the tile
-is reset at edge 5 at the earliest. ``message_reset`` passes every property
-with 1,427,375 states in 41.7 s, and the three short-reset configurations
-still give their counterexamples (``make model``). The model starts from a
-clean state, so power-up and the exit from ``shift`` are covered by the
-system rule and the four-state reset simulation, not by the model.
+is reset at edge 5 at the earliest. In ``make model`` on one thread,
+``message_reset`` passes every property with 1,427,375 states in 63.3 s
+(705,602 before the split), and the three short-reset configurations still
+give their counterexamples. The model starts from a clean state, so
+power-up and the exit from ``shift`` are covered by the system rule and the
+four-state reset simulation, not by the model.
 
 Scan
 ----
