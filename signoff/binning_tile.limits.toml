@@ -25,3 +25,7 @@ period_ns = 10.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.028]
+
+[[goal]]
+figure = "die_area_um2"
+max = 7500

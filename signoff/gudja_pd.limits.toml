@@ -73,3 +73,7 @@ min = 99.5
 [[goal]]
 figure = "bench_fe_to_engine_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 94500

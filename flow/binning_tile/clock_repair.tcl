@@ -9,5 +9,9 @@ restitch_by_clock_net scan_in scan_out 2 SDFHx1_ASAP7_75t_L 6.0
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 estimate_parasitics -placement
+
+# The placement's repair left the scan_en tree at 0.340 ns after routing, at up to 29 SE pins
+# against 0.32, so slew and load are repaired again here with a margin.
+repair_design -slew_margin 25 -cap_margin 25
 repair_timing_helper
 detailed_placement

@@ -35,6 +35,8 @@ export IO_CONSTRAINTS = $(tile_flow)/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 export PDN_TCL = $(tile_flow)/pdn.tcl
+# offsets of the extra M5 straps over the FIFO, within each 5.4 um pitch
+export FIFO_STRAP_OFFSETS ?= 1.8 3.6
 export POST_PDN_TCL = $(tile_flow)/pdn_bands.tcl
 
 # placement
@@ -48,6 +50,8 @@ export PRE_CTS_TCL = $(tile_flow)/clock.tcl
 # over 79 ps at TT, these over 44 ps.
 export CTS_CLUSTER_SIZE = 12
 export CTS_CLUSTER_DIAMETER = 20
+# The builder's own choice was BUFx24 at every level, for leaves of at most 15 registers.
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export POST_CTS_TCL = $(tile_flow)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
@@ -56,6 +60,10 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(tile_flow)/route_layers.tcl
+# Clock nets on M3 to M6. On every layer from M2, the FIFO's entry clocks were routed on M2
+# through the busiest part of the tile and ran up to 35 ps later than the tree's estimate.
+# M4 to M6 alone did not converge in global routing.
+export CLOCK_ROUTING_LAYERS ?= M3-M6
 # Detailed routing stops after this many passes, so that a route that does not converge still
 # gives a database whose markers the final stage reports.
 export DETAILED_ROUTE_END_ITERATION = 20

@@ -13,14 +13,17 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M5 straps between the others over the FIFO, which draws the most current
+# M5 straps at a third of the pitch over the FIFO, which draws the most current. At half
+# the pitch the VSS drop reached 0.534% there against the tile's share of 0.5%.
 set block [ord::get_db_block]
 set band_west [ord::dbu_to_microns [[odb::dbIntProperty_find $block fifo_west] getValue]]
 set band_east [ord::dbu_to_microns [[odb::dbIntProperty_find $block fifo_east] getValue]]
 set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
-set first [expr {0.3 + 2.7 + 5.4 * ceil(($band_west - $core_x - 3.0) / 5.4)}]
-set count [expr {int(($band_east - $core_x - $first) / 5.4) + 1}]
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $first -number_of_straps $count
+foreach shift $::env(FIFO_STRAP_OFFSETS) {
+  set first [expr {0.3 + $shift + 5.4 * ceil(($band_west - $core_x - $shift - 0.3) / 5.4)}]
+  set count [expr {int(($band_east - $core_x - $first) / 5.4) + 1}]
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $first -number_of_straps $count
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

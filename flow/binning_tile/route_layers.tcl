@@ -10,3 +10,8 @@ set_global_routing_layer_adjustment M3 0.55
 set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5 0.20
 set_global_routing_layer_adjustment M6 0.20
+
+# clock layers, from the flow's settings
+if {$::env(CLOCK_ROUTING_LAYERS) ne ""} {
+  set_routing_layers -signal M2-M6 -clock $::env(CLOCK_ROUTING_LAYERS)
+}
