@@ -10,7 +10,9 @@ from a register, with three exceptions. The ``ahb_readyout`` and
 inputs, so that the first wait state or ERROR cycle is on time. The handshake
 outputs ``fe_ready``, ``d2d_tx_valid``, ``d2d_rx_credit``, ``d2d_tx_ready``,
 ``eng_valid`` and ``eng_ready`` are ANDed after their registers with a port
-enable, which falls asynchronously with ``core_rst_n``. The engine ports of
+enable register, which is cleared at the third ``core_clk`` edge after
+``core_rst_n`` falls, so every handshake output changes just after a
+``core_clk`` edge. The engine ports of
 ``tile_k`` take theirs from the spine stage that feeds the tile (see
 *Gudja-PD specification*, section Resets). The ``ahb_`` ports belong to
 ``hclk``, and the record, credit and ready ports to ``core_clk``.
@@ -38,7 +40,8 @@ Top level (``gudja_pd``)
    * - ``core_rst_n``
      - in
      - 1
-     - core reset, active low, asserted asynchronously
+     - core reset, active low, sampled by ``core_clk`` at assertion and
+       release, held low for at least 8 ``core_clk`` periods
    * - ``hresetn``
      - in
      - 1
@@ -478,7 +481,10 @@ synchronized into ``hclk`` by two flip-flops. An access whose address phase is
 sampled before e36 ends with ERROR. An access sampled at the third ``hclk``
 edge after e36 or later is served. Between the two, either outcome can occur.
 At the assertion of ``core_rst_n``, an access whose acknowledge has already
-been seen ends OKAY, and every other access ends with ERROR.
+been seen ends OKAY, and every other access ends with ERROR. The slave also
+samples the ``core_rst_n`` pin through its own two ``hclk`` flip-flops, so an
+access made while the pin is low ends with ERROR even when ``core_clk`` is not
+running.
 
 While the ``hresetn`` pin is sampled low, ``ahb_readyout`` is high,
 ``ahb_resp`` is OKAY and no transfer is captured. A transfer whose address

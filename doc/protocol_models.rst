@@ -64,8 +64,10 @@ the spine, the return path and the engines is covered.
      - ``eng_ready`` and records in order towards the engine, credit pulses
        back, an engine that grants every free entry after it sees ready rise
    * - core reset of one die
-     - the die empties its datapath, presets its counters, drops
-       ``d2d_tx_ready`` and the gated ``eng_ready``, and sends the tile reset
+     - the fall of the pin, the root synchronizer's edge and each spine
+       stage's edge are separate steps, and each part of the die runs on
+       until its own step; the die then empties its datapath, presets its
+       counters, drops ``d2d_tx_ready`` and the gated ``eng_ready``, and sends the tile reset
        down the spine; the release waits until every flit and credit sent
        before the peer saw the fall has arrived, every leaf has received its
        reset and the return path and engine credits have drained, which is
@@ -166,8 +168,8 @@ Results
      - pass
    * - ``message_reset``
      - 2 records, 1 core reset
-     - 705,602
-     - 28
+     - 1,427,375
+     - 63 (one thread)
      - pass
    * - ``message_tie_agreement``
      - 4 records, 1 fault
