@@ -47,7 +47,9 @@
       "+test=ahb_reset",
       "+test=registers",
       "+test=sequence_errors",
-      "+test=region_move"
+      "+test=region_move",
+      "+test=reset_mid_cycle",
+      "+test=reset_power_up"
     ]
   },
   "spec": "doc/specification.rst",
