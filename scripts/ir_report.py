@@ -143,8 +143,8 @@ def activity(arguments):
     run([os.path.join(build, "Vir_virus_window"), "+test=power_virus_workload", f"+saif={saif}",
          f"+skip_cycles={arguments.skip_cycles}", f"+window_cycles={arguments.window_cycles}"], simulation_log)
     text = open(simulation_log).read()
-    start = re.search(r"^WINDOW start_ps (\d+)", text, re.M)
-    end = re.search(r"^WINDOW end_ps (\d+) cycles (\d+) open (\d+) errors (\d+)", text, re.M)
+    start = re.search(r"^WINDOW start_ps (\d+) cycle (\d+) measured (\d+)", text, re.M)
+    end = re.search(r"^WINDOW end_ps (\d+) cycles (\d+) open (\d+) errors (\d+) cycle (\d+)", text, re.M)
     if not start or not end:
         fail(f"{simulation_log}: the workload did not reach the end of its window")
     if "BENCH FAIL" in text or int(end.group(4)) != 0:
@@ -159,7 +159,7 @@ def activity(arguments):
     split_saif(saif, ["ir_virus_window", "bench", "dut"], tiles, set(), window_start, arguments.out)
     split_saif(saif, ["ir_virus_window", "bench"], {"dut": arguments.top_scope}, set(tiles), window_start, arguments.out)
     with open(os.path.join(arguments.out, "window.txt"), "w") as window:
-        window.write(f"{start.group(1)} {end.group(1)} {end.group(2)}\n")
+        window.write(f"{start.group(1)} {end.group(1)} {end.group(2)} {start.group(2)} {end.group(5)} {start.group(3)}\n")
 
 
 def feed(arguments):
@@ -258,12 +258,162 @@ def share(level):
         return tomllib.load(limits)["limits"]["ir_drop_pct"]
 
 
+def feed_plan(config):
+    """Bumps behind the feed points of a configuration: each rail's M9 strap segments, one per
+    run of points 2 um apart, grouped into bumps by row, and the bumps into columns."""
+    with open(config, "rb") as handle:
+        sources = tomllib.load(handle).get("power", {}).get("sources", {})
+    plan = {}
+    for rail in RAILS:
+        straps = {}
+        for layer, x, y in sources.get(rail, []):
+            straps.setdefault(round(x, 3), []).append(y)
+        segments = []
+        for x, ys in straps.items():
+            ys.sort()
+            first = previous = ys[0]
+            for y in ys[1:] + [None]:
+                if y is None or y - previous > 2.5:
+                    segments.append((x, first, previous))
+                    first = y
+                previous = y
+        bumps = []
+        for x, south, north in sorted(segments, key=lambda segment: ((segment[1] + segment[2]) / 2, segment[0])):
+            middle = (south + north) / 2
+            bump = next((bump for bump in bumps if abs(bump["y"] - middle) < 1.0 and abs(bump["x"][-1] - x) <= 16.0), None)
+            if bump is None:
+                bumps.append({"x": [x], "y": middle, "length": north - south})
+            else:
+                bump["x"].append(x)
+        for bump in bumps:
+            bump["center"] = sum(bump["x"]) / len(bump["x"])
+        plan[rail] = {"points": len(sources.get(rail, [])), "segments": len(segments), "bumps": bumps}
+
+    # columns across both rails, then the pitch of each rail along a column
+    centers = sorted(bump["center"] for rail in RAILS for bump in plan[rail]["bumps"])
+    columns = []
+    for x in centers:
+        if columns and x - columns[-1][-1] <= 16.0:
+            columns[-1].append(x)
+        else:
+            columns.append([x])
+    columns = [sum(column) / len(column) for column in columns]
+    for rail in RAILS:
+        pitches = []
+        for column in columns:
+            rows = sorted(bump["y"] for bump in plan[rail]["bumps"] if abs(bump["center"] - column) <= 16.0)
+            pitches += [b - a for a, b in zip(rows, rows[1:])]
+        plan[rail]["pitch"] = (min(pitches), max(pitches)) if pitches else None
+    return plan, columns
+
+
+def feed_lines(config):
+    plan, columns = feed_plan(config)
+    lines = [f"top feed points: {config}, bumps in {len(columns)} column{'s' * (len(columns) != 1)} at x = "
+             + ", ".join(f"{x:.1f}" for x in columns) + " um"]
+    for rail in RAILS:
+        entry = plan[rail]
+        straps = sorted({len(bump["x"]) for bump in entry["bumps"]})
+        pitch = entry["pitch"]
+        pitch_text = (f"{pitch[0]:.0f} um pitch along a column" if pitch and pitch[1] - pitch[0] < 1.0 else
+                      f"{pitch[0]:.0f} to {pitch[1]:.0f} um apart along a column" if pitch else "one a column")
+        count = len(entry["bumps"])
+        lines.append(f"  {rail}: {count} bump{'s' * (count != 1)}, {pitch_text}, each on "
+                     f"{' or '.join(str(count) for count in straps)} M9 straps over "
+                     f"{max(bump['length'] for bump in entry['bumps']):.0f} um, {entry['points']} points")
+    return lines
+
+
+def landing_lines(work, tiles):
+    """How the tile is fed in each placement: the top's M6-M7 vias on its M6 pins."""
+    found = {}
+    with open(os.path.join(work, "landings.csv")) as table:
+        for row in csv.DictReader(table):
+            found.setdefault((row["instance"], row["net"]), []).append(float(row["tile_x_um"]))
+    lines = ["tile feed: the top's M7 straps land on the tile's M6 pins through M6-M7 vias, and each placement's",
+             "own analysis is fed at those vias alone (landings a placement, span across the tile's width):"]
+    for rail in RAILS:
+        parts = []
+        for tile in tiles:
+            xs = found.get((tile, rail), [])
+            if not xs:
+                fail(f"report: no landing of {rail} on {tile}")
+            parts.append(f"{tile} {len(xs)}")
+        spans = [xs for (tile, net), xs in found.items() if net == rail]
+        west = min(min(xs) for xs in spans)
+        east = max(max(xs) for xs in spans)
+        lines.append(f"  {rail}: {', '.join(parts)}; x = {west:.1f} to {east:.1f} um of the tile")
+    return lines
+
+
+def png(path, width, height, pixels):
+    """An RGB picture without a plotting package: rows of (r, g, b) from the top row down."""
+    import struct
+    import zlib
+
+    raw = b"".join(b"\x00" + bytes(value for pixel in row for value in pixel) for row in pixels)
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xffffffff)
+
+    with open(path, "wb") as handle:
+        handle.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
+                     + chunk(b"IDAT", zlib.compress(raw, 6)) + chunk(b"IEND", b""))
+
+
+def colour(fraction):
+    # blue, cyan, green, yellow, red
+    stops = [(0, 0, 160), (0, 200, 255), (0, 200, 0), (255, 230, 0), (230, 0, 0)]
+    fraction = min(max(fraction, 0.0), 1.0) * (len(stops) - 1)
+    index = min(int(fraction), len(stops) - 2)
+    part = fraction - index
+    return tuple(int(a + (b - a) * part) for a, b in zip(stops[index], stops[index + 1]))
+
+
+def drop_map(path, voltage_file, rail, supply, scale_mv, marks=(), exclude=(), pixels_per_um=2.0, zoom=1):
+    """Worst drop of the cells in each pixel, blue at 0 and red at scale_mv; marks are
+    drawn white, and pixels without a cell dark grey. A colour bar runs up the right edge."""
+    cells = []
+    with open(voltage_file) as table:
+        for row in csv.DictReader(table):
+            if row["Instance"] in exclude:
+                continue
+            voltage = float(row["Voltage"])
+            cells.append((float(row["X location"]), float(row["Y location"]), voltage if rail == "VSS" else supply - voltage))
+    if not cells:
+        fail(f"report: no cells in {voltage_file}")
+    width_um = max(max(x for x, _, _ in cells), max((x for x, _ in marks), default=0.0)) + 1.0
+    height_um = max(max(y for _, y, _ in cells), max((y for _, y in marks), default=0.0)) + 1.0
+    width = int(width_um * pixels_per_um) + 1
+    height = int(height_um * pixels_per_um) + 1
+    worst = [[None] * width for _ in range(height)]
+    for x, y, drop in cells:
+        column, row = int(x * pixels_per_um), height - 1 - int(y * pixels_per_um)
+        if worst[row][column] is None or drop > worst[row][column]:
+            worst[row][column] = drop
+    bar = 12
+    pixels = []
+    for row in range(height):
+        line = [(40, 40, 40) if value is None else colour(value * 1e3 / scale_mv) for value in worst[row]]
+        line += [(255, 255, 255)] * 2 + [colour(1.0 - row / max(1, height - 1))] * bar
+        pixels.append(line)
+    for x, y in marks:
+        column, row = int(x * pixels_per_um), height - 1 - int(y * pixels_per_um)
+        for dx, dy in ((0, 0), (1, 0), (0, 1), (-1, 0), (0, -1)):
+            if 0 <= row + dy < height and 0 <= column + dx < width:
+                pixels[row + dy][column + dx] = (255, 255, 255)
+    pixels = [[pixel for pixel in line for _ in range(zoom)] for line in pixels for _ in range(zoom)]
+    png(path, (width + 2 + bar) * zoom, height * zoom, pixels)
+    return width_um, height_um
+
+
 def report(arguments):
     """Combine both levels per placement and judge them at the scaled power."""
     work, out = arguments.work, arguments.out
     need = [os.path.join(work, "tile_power.csv"), os.path.join(out, "top_landings.csv"),
             os.path.join(work, "notes.tile.txt"), os.path.join(out, "notes.top.txt"),
-            os.path.join(work, "activity", "window.txt")]
+            os.path.join(work, "activity", "window.txt"), os.path.join(work, "landings.csv"), arguments.feed]
     need += [os.path.join(work, "voltage", f"{tile}.{rail}.csv") for tile in arguments.tile_instances for rail in RAILS]
     need += [os.path.join(out, "voltage", f"{arguments.top_scope}.{rail}.csv") for rail in RAILS]
     missing = [path for path in need if not os.path.exists(path)]
@@ -274,7 +424,9 @@ def report(arguments):
     landings = {(row["instance"], row["net"]): row for row in csv.DictReader(open(need[1]))}
     tile_notes = read_notes(need[2])
     top_notes = read_notes(need[3])
-    window = open(need[4]).read().split()
+    window = [int(value) for value in open(need[4]).read().split()]
+    if len(window) != 6:
+        fail(f"report: {need[4]} is not start_ps end_ps cycles start_cycle end_cycle measured")
     root_height = float(top_notes["root_height_um"])
 
     table = []
@@ -294,8 +446,8 @@ def report(arguments):
             drop, cell, x, y = found
             table.append([rail, name, drop, 0.0, cell, x, y])
 
-    header = ["rail", "placement", "top_mv", "own_mv", "sum_mv", "sum_pct", "scaled_pct", "limit_pct", "result",
-              "worst_cell", "x_um", "y_um"]
+    header = ["rail", "placement", "top_mv", "top_pct", "own_mv", "own_pct", "sum_pct", "scaled_pct", "limit_pct",
+              "result", "worst_cell", "x_um", "y_um"]
     rows = []
     misses = 0
     for rail, placement, top_drop, own_drop, cell, x, y in table:
@@ -304,31 +456,63 @@ def report(arguments):
         scaled = percent * arguments.scale
         result = "pass" if scaled <= arguments.limit else "FAIL"
         misses += result == "FAIL"
-        rows.append([rail, placement, f"{top_drop * 1e3:.2f}", f"{own_drop * 1e3:.2f}", f"{total * 1e3:.2f}",
-                     f"{percent:.3f}", f"{scaled:.3f}", f"{arguments.limit:.1f}", result, cell, f"{x:.2f}", f"{y:.2f}"])
+        rows.append([rail, placement, f"{top_drop * 1e3:.2f}", f"{100.0 * top_drop / arguments.supply:.3f}",
+                     f"{own_drop * 1e3:.2f}", f"{100.0 * own_drop / arguments.supply:.3f}", f"{percent:.3f}",
+                     f"{scaled:.3f}", f"{arguments.limit:.1f}", result, cell, f"{x:.2f}", f"{y:.2f}"])
     with open(os.path.join(out, "ir_report.csv"), "w", newline="") as csv_file:
         writer = csv.writer(csv_file)
         writer.writerow(header)
         writer.writerows(rows)
 
+    # maps of the worst placement and of the top's own cells, one per rail
     tiles = [row for row in table if row[1] in arguments.tile_instances]
+    worst_tile = max(tiles, key=lambda row: row[2] + row[3])[1]
+    scale_mv = 1e3 * arguments.supply * arguments.limit / 100.0 / arguments.scale
+    feed_points = {}
+    with open(arguments.feed, "rb") as handle:
+        for rail, points in tomllib.load(handle).get("power", {}).get("sources", {}).items():
+            feed_points[rail] = [(x, y) for _, x, y in points]
+    tile_marks = {rail: [] for rail in RAILS}
+    with open(os.path.join(work, "landings.csv")) as landing_table:
+        for row in csv.DictReader(landing_table):
+            if row["instance"] == worst_tile:
+                tile_marks[row["net"]].append((float(row["tile_x_um"]), float(row["tile_y_um"])))
+    pictures = []
+    for rail in RAILS:
+        top_offset = float(landings[(worst_tile, rail)]["drop_v"])
+        name = f"ir_map_worst_tile_{rail}.png"
+        drop_map(os.path.join(out, name), os.path.join(work, "voltage", f"{worst_tile}.{rail}.csv"), rail,
+                 arguments.supply, scale_mv - 1e3 * top_offset, tile_marks[rail], zoom=3)
+        pictures.append(f"{name}: {worst_tile}'s own drop, red at {scale_mv - 1e3 * top_offset:.2f} mV "
+                        f"(the share left above the top's {1e3 * top_offset:.2f} mV), landings white")
+        name = f"ir_map_top_{rail}.png"
+        drop_map(os.path.join(out, name), os.path.join(out, "voltage", f"{arguments.top_scope}.{rail}.csv"), rail,
+                 arguments.supply, scale_mv, feed_points.get(rail, []), set(arguments.tile_instances))
+        pictures.append(f"{name}: the top's own cells, red at {scale_mv:.2f} mV, feed points white, tiles dark")
+
     top_worst = 100.0 * max(row[2] for row in tiles) / arguments.supply
     own_worst = 100.0 * max(row[3] for row in tiles) / arguments.supply
     tile_power = [float(powers[tile]["power_w"]) for tile in arguments.tile_instances]
-    annotated = min(float(powers[tile]["annotated_pct"]) for tile in arguments.tile_instances)
+    annotated = [float(powers[tile]["annotated_pct"]) for tile in arguments.tile_instances]
+    start_ps, end_ps, cycles, start_cycle, end_cycle, measured = window
     lines = [
         f"Static IR drop of each placement at {arguments.scale:g} times the power-virus power, "
         f"against {arguments.limit:g}% of {arguments.supply:.2f} V per rail",
         "",
         f"top database: {arguments.top_odb} (parasitics: {top_notes['parasitics']})",
         f"tile database: {arguments.tile_odb} (parasitics: {tile_notes['parasitics']})",
-        f"top feed points: {arguments.feed}",
-        f"workload: power_virus_workload on both netlists, {int(window[2])} core_clk cycles from "
-        f"{int(window[0]) / 1000:.1f} ns, pins annotated {annotated:.2f}% (tile), "
-        f"{float(top_notes['annotated_pct']):.2f}% (top)",
+        f"workload: power_virus_workload of the testbench on the final netlists of both levels, core_clk cycles "
+        f"{start_cycle} to {end_cycle} of the run ({cycles} cycles, {start_ps / 1000:.1f} to {end_ps / 1000:.1f} ns), "
+        f"starting {measured} cycles into the bench's delivery-rate window",
+        f"pins with the workload's activity: tiles {min(annotated):.2f} to {max(annotated):.2f}%, "
+        f"top {float(top_notes['annotated_pct']):.2f}% (the analysis stops below 95%)",
         f"power at the typical corner: top's own cells {float(top_notes['power_w']) * 1e3:.2f} mW, "
         f"tiles {min(tile_power) * 1e3:.2f} to {max(tile_power) * 1e3:.2f} mW each, "
         f"{(float(top_notes['power_w']) + sum(tile_power)) * 1e3:.1f} mW in all",
+    ]
+    lines += feed_lines(arguments.feed)
+    lines += landing_lines(work, arguments.tile_instances)
+    lines += [
         "ohm per square, M6 to M9: " + ", ".join(top_notes[f"resistance_M{index}"] for index in (6, 7, 8, 9)),
         f"supply pins connected in the session: top {top_notes['supply_pins_connected']}, "
         f"tile {tile_notes['supply_pins_connected']}",
@@ -336,12 +520,17 @@ def report(arguments):
         f"(locked {share('gudja_pd')}%), tile's own {own_worst:.3f}% (locked {share('binning_tile')}%)",
         "",
         "top_mv is the top's drop at the tile's M6 landings, or at the top's own cells. own_mv is the tile's",
-        "own drop with the tile fed at those landings. scaled_pct is sum_pct times the scale.",
+        "own drop with the tile fed at those landings. Both percentages and sum_pct are at the virus power,",
+        "and scaled_pct is sum_pct times the scale.",
         "",
     ]
-    widths = [max(len(str(row[index])) for row in [header] + rows) for index in range(9)]
+    widths = [max(len(str(row[index])) for row in [header] + rows) for index in range(10)]
     for row in [header] + rows:
-        lines.append("  ".join(str(value).rjust(width) for value, width in zip(row[:9], widths)))
+        lines.append("  ".join(str(value).rjust(width) for value, width in zip(row[:10], widths)))
+    lines.append("")
+    worst = max(rows, key=lambda row: float(row[7]))
+    lines.append(f"worst: {worst[0]} {worst[1]} {worst[7]}% at {worst[10]} ({worst[11]}, {worst[12]} um)")
+    lines += [f"map {line}" for line in pictures]
     lines.append("")
     lines.append(f"IR REPORT {'FAIL' if misses else 'PASS'}: {misses} of {len(rows)} rows above the limit")
     text = "\n".join(lines) + "\n"

@@ -75,7 +75,9 @@ proc read_activity {saif scope} {
   return $share
 }
 
+# a failed analysis must not leave an earlier run's map behind for the report
 proc analyze {net vsrc voltage_file} {
+  file delete $voltage_file
   if {![file exists $vsrc] || [file size $vsrc] == 0} {
     error "ir: no feed points in $vsrc"
   }
@@ -193,7 +195,9 @@ if {$step eq "tile"} {
   read_timing $::env(TILE_ODB) $::env(TILE_SDC)
   set_pdnsim_net_voltage -net VDD -voltage $supply
   set_pdnsim_net_voltage -net VSS -voltage 0.0
-  set powers [open $work/tile_power.csv w]
+  # written under another name and renamed at the end, so that make never takes a
+  # half-written table from a failed session as up to date
+  set powers [open $work/tile_power.csv.partial w]
   puts $powers "instance,power_w,annotated_pct"
   foreach name $::env(TILE_INSTANCES) {
     set share [read_activity $work/activity/$name.saif $name]
@@ -205,6 +209,7 @@ if {$step eq "tile"} {
     }
   }
   close $powers
+  file rename -force $work/tile_power.csv.partial $work/tile_power.csv
   exit
 }
 

@@ -17,10 +17,11 @@ module ir_virus_window;
     repeat (skip_cycles) @(posedge bench.core_clk);
     $dumpfile(saif);
     $dumpvars(0, bench.dut);
-    $display("WINDOW start_ps %0d", $time);
+    $display("WINDOW start_ps %0d cycle %0d measured %0d", $time, bench.cycle, bench.window_cycles);
 
     repeat (window_cycles) @(posedge bench.core_clk);
-    $display("WINDOW end_ps %0d cycles %0d open %0d errors %0d", $time, window_cycles, bench.window_open, bench.errors);
+    $display("WINDOW end_ps %0d cycles %0d open %0d errors %0d cycle %0d", $time, window_cycles, bench.window_open,
+             bench.errors, bench.cycle);
     $finish;
   end
 endmodule
