@@ -134,8 +134,11 @@ has no parasitics.
 
 The abstract leaves out the following.
 
-* Every layer from M1 to M9 is blocked over the whole strip, so the chip
-  routes nothing over it. Its M9 is the block's power mesh.
+* Every layer from M1 to M9 is blocked over the strip, so the chip routes
+  nothing over it. Its M9 is the block's power mesh. The blockage ends at the
+  last drawn shape, 1,045.73 um from the south edge in *Top routed to GDS*,
+  so a strip of 0.59 um at the north edge is open in the abstract although
+  the chip must keep it free.
 * The supplies are ports only at the bump landings. The mesh between them,
   and the straps that end on the west edge, carry no port that the chip may
   use.

@@ -81,7 +81,9 @@ def check(arguments):
     rows = views(arguments)
     needed = {os.path.join(arguments.tile_results, "6_final.odb"), os.path.join(arguments.top_results, "6_final.odb")}
     needed |= {source for *_, source, _ in rows if source}
-    needed |= {os.path.join(arguments.top_tile_views, f"binning_tile_{corner}.lib") for corner in CORNERS}
+    needed |= {os.path.join(arguments.top_tile_views, f"binning_tile_{corner}.{kind}") for corner in CORNERS
+               for kind in ("lib", "clock")}
+    needed |= {os.path.join(arguments.tile_results, f"6_final.{kind}") for kind in ("v", "spef", "gds")}
     missing = sorted(path for path in needed if not os.path.isfile(path) or os.path.getsize(path) == 0)
     if missing:
         fail("missing source files:\n  " + "\n  ".join(missing))
@@ -102,7 +104,8 @@ def check(arguments):
             problems.append(f"{source} is older than {top_odb}")
 
     # the top was built with the tile views that are handed off
-    for name in ["binning_tile.lef", "binning_tile.gds"] + [f"binning_tile_{corner}.lib" for corner in CORNERS]:
+    for name in ["binning_tile.lef", "binning_tile.gds"] + [f"binning_tile_{corner}.{kind}" for corner in CORNERS
+                                                           for kind in ("lib", "clock")]:
         built = os.path.join(arguments.top_tile_views, name)
         shipped = os.path.join(arguments.tile_views, name)
         if not os.path.isfile(built) or not filecmp.cmp(built, shipped, shallow=False):
