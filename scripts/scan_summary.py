@@ -167,11 +167,6 @@ def summarize(arguments):
     if arguments.out:
         with open(arguments.out, "w") as handle:
             handle.write(text)
-    if arguments.rst:
-        with open(arguments.rst, "w") as handle:
-            handle.write(".. list-table::\n   :header-rows: 1\n\n")
-            for row in [header] + table:
-                handle.write(f"   * - {row[0]}\n" + "".join(f"     - {value}\n" for value in row[1:]))
     return 1 if misses else 0
 
 
@@ -183,7 +178,6 @@ def main():
     parser.add_argument("--tile-netlist")
     parser.add_argument("--chains", type=int, default=18)
     parser.add_argument("--out")
-    parser.add_argument("--rst")
     arguments = parser.parse_args()
     for path in (arguments.top_map, arguments.top_netlist, arguments.tile_map, arguments.tile_netlist):
         if path and not os.path.isfile(path):
