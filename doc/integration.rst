@@ -527,6 +527,6 @@ What was not checked
 * Only shift is simulated (``make top-scan-sim``). Capture, and the timing of
   a capture cycle, were neither simulated nor timed.
 * ``make handoff`` was seen to stop on a missing scan chain map, on a tile
-  Liberty view that differs from the one the top was built with and on an IR
-  report older than the databases. Its other checks were not run on a bad
-  input.
+  Liberty view that differs from the one the top was built with, on an IR
+  report older than the databases, and in the views session on a SPEF that
+  covers part of the nets. Its other checks were not run on a bad input.
