@@ -4,8 +4,9 @@ set_wire_rc -clock -layer M5
 
 # The tree builder balances the root region's registers alone. The tiles' clock pins and the
 # registers beside the tiles (spine stages B and C) leave the port net before it runs, and
-# clock_trunk.tcl drives them from a trunk up the spine column after it. With them on one
-# tree, every register of the root region waited for the branch to stage C (600 ps at SS).
+# clock_trunk.tcl drives them, and the root region's tree, from the leaves of a balanced
+# trunk after it. With them on one tree, every register of the root region waited for the
+# branch to stage C (600 ps at SS).
 set block [ord::get_db_block]
 set port_net [[$block findBTerm core_clk] getNet]
 set reach [expr {[[odb::dbIntProperty_find $block root_height] getValue] + [ord::microns_to_dbu 60]}]

@@ -1,28 +1,36 @@
-# core_clk trunk up the spine column. It has a buffer level with each tile's clock pin, and
-# from it a branch of buffers drives each tile's pin and each group of registers that
-# clock.tcl took off the port net. A tile has its own tree behind its pin, so its pin is
-# driven earlier than the top's registers by the tile's mean register arrival
-# (binning_tile_CORNER.clock, written with its timing models).
+# core_clk trunk: a straight run from the port up the spine column to the middle of the tile
+# column, then a binary tree down to the eight tiles' clock pins. Every path from the middle
+# has the same wire length and the same buffers in the same order, so the tiles' pins stay
+# together at every corner. Each tile's registers lie behind its pin by the tile's mean
+# register arrival (binning_tile_CORNER.clock, written with its timing models).
 #
-# Each branch is balanced at the slow and the fast corner together. Its buffers are LVT, RVT
-# and SLVT, whose delays scale differently between the corners, while the trunk's wire delay
-# does not scale at all. Where even one buffer is too late for the farthest branch, the root
-# region's tree is delayed behind a chain at the port instead.
+# The top's registers hang on the same leaves. The root region's tree (built by the tree
+# builder) is driven from tile_0's leaf, and each group of registers that clock.tcl took off
+# the port net from the leaf nearest to it. Every leaf ends in a chain of BUFx4f over the same
+# length of wire, the run from tile_0's leaf down to the root region's tree. Only the number
+# and flavour of the chain's buffers differ between a tile, the root region and a group.
+# A tile's chain alternates LVT and SLVT, because the tile's own tree scales less from FF to
+# SS than LVT buffers do, and the other chains are SLVT for the same reason.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set site [[lindex [$block getRows] 0] getSite]
-set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-set ::flavours [lmap suffix {L R SL} {[ord::get_db] findMaster BUFx4f_ASAP7_75t_$suffix}]
+set ::row_height [$site getHeight]
+set ::site_width [$site getWidth]
+set node_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set lvt [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set slvt [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set ::chain_masters [dict create tile [list $lvt $slvt] root [list $slvt] group [list $slvt]]
 set spine_width [[odb::dbIntProperty_find $block spine_width] getValue]
 set corners {slow fast}
 
 foreach {corner view} {slow ss fast ff} {
   set channel [open $::env(TOP_TILE_VIEWS)/binning_tile_$view.clock]
-  set tile_insertion($corner) [string trim [read $channel]]
+  set ::tile_insertion($corner) [string trim [read $channel]]
   close $channel
+  puts [format "clock: tile insertion %.1f ps at %s" $::tile_insertion($corner) $corner]
 }
 
 proc clock_net {name} {
@@ -33,6 +41,8 @@ proc clock_net {name} {
 
 proc add_buffer {name master x y input output} {
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  set x [expr {int($x / $::site_width) * $::site_width}]
+  set y [expr {int($y / $::row_height) * $::row_height}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
@@ -40,28 +50,71 @@ proc add_buffer {name master x y input output} {
   return $inst
 }
 
-# lvt, rvt and slvt buffers from input to output, two to a row around one place, so that
-# legalizing them moves them little
-proc add_chain {prefix counts x y input output} {
-  set masters {}
-  foreach count $counts master $::flavours {
-    lappend masters {*}[lrepeat $count $master]
-  }
-  set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
+# A wire from one node to the next, driven by a node buffer, with a repeater wherever the
+# run would be longer than one tile pitch.
+set ::segment_limit [expr {int(120 * $dbu)}]
+set ::node_master $node_master
+proc add_segment {name input x from_y to_y {output ""}} {
+  set pieces [expr {max(1, int(ceil(abs($to_y - $from_y) / double($::segment_limit))))}]
   set net $input
-  set index 0
-  foreach master $masters {
-    incr index
-    if {$index == [llength $masters]} {
+  for {set piece 0} {$piece < $pieces} {incr piece} {
+    set y [expr {$from_y + ($to_y - $from_y) * $piece / $pieces}]
+    if {$piece == $pieces - 1 && $output ne ""} {
+      set next $output
+    } else {
+      set next [clock_net ${name}_${piece}_net]
+    }
+    add_buffer ${name}_$piece $::node_master $x $y $net $next
+    set net $next
+  }
+  return $net
+}
+
+# tree nodes, one column lane for each level so that node buffers do not stand together
+set ::lanes [lmap microns {4.0 6.5 9.0} {expr {int($microns * [[ord::get_db_block] getDbUnitsPerMicron])}}]
+proc add_tree {name input level from_y leaves} {
+  if {[llength $leaves] == 1} {
+    dict set ::leaf_nets [lindex $leaves 0 0] [list $input $from_y]
+    return
+  }
+  set half [expr {[llength $leaves] / 2}]
+  set x [lindex $::lanes $level]
+  foreach side {s n} part [list [lrange $leaves 0 $half-1] [lrange $leaves $half end]] {
+    set to_y [expr {([lindex $part 0 1] + [lindex $part end 1]) / 2}]
+    set offset [expr {$side eq "s" ? -$::row_height : $::row_height}]
+    set net [add_segment ${name}_$side $input $x [expr {$from_y + $offset}] $to_y]
+    add_tree ${name}_$side $net [expr {$level + 1}] $to_y $part
+  }
+}
+
+# Chain of buffers evenly spaced along a path of waypoints from a leaf to its load. The first
+# stands at the leaf, so that the tree sees the same load at every leaf whatever the path.
+proc add_chain {prefix kind count path input output} {
+  set length 0
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  set net $input
+  for {set index 1} {$index <= $count} {incr index} {
+    set left [expr {double($length) * ($index - 1) / $count}]
+    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+      set piece [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+      if {$left <= $piece || $to eq [lindex $path end]} break
+      set left [expr {$left - $piece}]
+    }
+    set fraction [expr {$piece ? min(1.0, $left / $piece) : 1.0}]
+    set place_x [expr {[lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $fraction}]
+    set place_y [expr {[lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $fraction}]
+    if {$index == $count} {
       set next $output
     } else {
       set next [clock_net ${prefix}_${index}_net]
     }
-    set place_x [expr {$x - ($index % 2) * 4 * [$site getWidth]}]
-    set place_y [expr {$y + ($index / 2 - [llength $masters] / 4) * [$site getHeight]}]
-    add_buffer ${prefix}_$index $master $place_x $place_y $net $next
+    set masters [dict get $::chain_masters $kind]
+    add_buffer ${prefix}_$index [lindex $masters [expr {($index - 1) % [llength $masters]}]] $place_x $place_y $net $next
     set net $next
   }
+  return $length
 }
 
 proc remove_chain {prefix} {
@@ -72,6 +125,117 @@ proc remove_chain {prefix} {
       odb::dbNet_destroy $net
     }
   }
+}
+
+# tile pins, south to north
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "binning_tile"} continue
+  set box [[$inst findITerm core_clk] getBBox]
+  lappend tiles [list [$inst getName] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set tiles [lsort -integer -index 1 $tiles]
+set middle [expr {([lindex $tiles 0 1] + [lindex $tiles end 1]) / 2}]
+
+# port to the middle of the tile column
+set port_box [[$block findBTerm core_clk] getBBox]
+set port_net [[$block findBTerm core_clk] getNet]
+set register_net [clock_net core_clk_registers]
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $register_net
+}
+set trunk_x [expr {int(1.5 * $dbu)}]
+set trunk_net [add_segment core_clk_trunk_port $port_net $trunk_x [expr {[$port_box yMax] + 2 * $::row_height}] $middle]
+add_tree core_clk_trunk $trunk_net 0 $middle $tiles
+
+# leaves: the root region's tree from tile_0's leaf. Its chain runs south from the leaf to the
+# tree builder's root, and that run sets the wire length of every other leaf.
+set lane [dict create tile_out 13.9 tile_back 15.3 root 12.6 group_out 10.6 group_back 11.6]
+set lane [dict map {key microns} $lane {expr {int($microns * $dbu)}}]
+set root_tile [lindex $tiles 0 0]
+set root_y [lindex $tiles 0 1]
+set sinks [lmap iterm [$register_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  [$iterm getInst] getLocation
+}]
+set sink_x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / [llength $sinks]}]
+set sink_y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+set path [list [list [dict get $lane root] $root_y] [list [dict get $lane root] $sink_y] [list $sink_x $sink_y]]
+set leaf_length [expr {abs($root_y - $sink_y) + abs($sink_x - [dict get $lane root])}]
+dict set ::leaves core_clk_leaf_root [dict create kind root source $root_tile path $path output $register_net pins {}]
+puts [format "clock: leaf wire %.1f um" [expr {double($leaf_length) / $dbu}]]
+
+# leaves: each tile's pin behind a chain that runs out toward the middle of the strip and back
+set hop [expr {[dict get $lane tile_back] - [dict get $lane tile_out]}]
+set reach [expr {($leaf_length - 2 * $hop) / 2}]
+foreach entry $tiles {
+  lassign $entry tile y
+  set pin_net [clock_net core_clk_$tile]
+  [[$block findInst $tile] findITerm core_clk] connect $pin_net
+  set turn [expr {$y < $middle ? $y + $reach : $y - $reach}]
+  set path [list [list [dict get $lane tile_out] $y] [list [dict get $lane tile_out] $turn] \
+    [list [dict get $lane tile_back] $turn] [list [dict get $lane tile_back] $y]]
+  dict set ::leaves core_clk_leaf_$tile [dict create kind tile source $tile path $path \
+    output $pin_net pins [list [get_pins $tile/core_clk]]]
+}
+
+# leaves: each group of registers beside the tiles, a driver at its centre and leaf buffers
+# in a grid over it, fed from the nearest tile leaf
+set groups [lsort -dictionary [lmap net [$block getNets] {
+  if {![string match core_clk_group_* [$net getName]]} continue
+  $net getName
+}]]
+set leaf_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+foreach name $groups {
+  set net [$block findNet $name]
+  set sinks [lsort -integer -index 2 [lmap iterm [$net getITerms] {
+    list $iterm {*}[[$iterm getInst] getLocation]
+  }]]
+  set y [expr {([lindex $sinks 0 2] + [lindex $sinks end 2]) / 2}]
+  set x [expr {int([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks])}]
+  set root [clock_net ${name}_root]
+  set leaf_count [expr {int(ceil([llength $sinks] / 36.0))}]
+  set columns [expr {min(3, $leaf_count)}]
+  set bands [expr {int(ceil($leaf_count / double($columns)))}]
+  set leaf 0
+  for {set band 0} {$band < $bands} {incr band} {
+    set band_sinks [lrange $sinks [expr {$band * [llength $sinks] / $bands}] [expr {($band + 1) * [llength $sinks] / $bands - 1}]]
+    set band_sinks [lsort -integer -index 1 $band_sinks]
+    set band_columns [expr {min($columns, $leaf_count - $band * $columns)}]
+    for {set column 0} {$column < $band_columns} {incr column} {
+      set members [lrange $band_sinks [expr {$column * [llength $band_sinks] / $band_columns}] \
+        [expr {($column + 1) * [llength $band_sinks] / $band_columns - 1}]]
+      if {![llength $members]} continue
+      set leaf_net [clock_net ${name}_leaf_${leaf}_net]
+      foreach member $members {
+        [lindex $member 0] disconnect
+        [lindex $member 0] connect $leaf_net
+      }
+      set leaf_x [expr {int([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members])}]
+      set leaf_y [expr {int([tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members])}]
+      add_buffer ${name}_leaf_$leaf $leaf_master $leaf_x $leaf_y $root $leaf_net
+      incr leaf
+    }
+  }
+  set input [clock_net ${name}_input]
+  add_buffer ${name}_driver $node_master $x $y $input $root
+  odb::dbNet_destroy $net
+
+  set nearest [lindex [lsort -integer -index 1 [lmap entry $tiles {list [lindex $entry 0] [expr {abs([lindex $entry 1] - $y)}]}]] 0 0]
+  set source_y [lindex [lsearch -inline -index 0 $tiles $nearest] 1]
+  set pins {}
+  for {set index 0} {$index < $leaf} {incr index} {
+    lappend pins {*}[get_pins -of_objects [get_nets ${name}_leaf_${index}_net] -filter "direction == input"]
+  }
+  set toward [expr {$y > $source_y ? 1 : -1}]
+  set hop [expr {[dict get $lane group_back] - [dict get $lane group_out]}]
+  set extra [expr {max(0, ($leaf_length - abs($y - $source_y) - 2 * $hop - abs($x - [dict get $lane group_back])) / 2)}]
+  set turn [expr {$source_y - $toward * $extra}]
+  set path [list [list [dict get $lane group_out] $source_y] [list [dict get $lane group_out] $turn] \
+    [list [dict get $lane group_back] $turn] [list [dict get $lane group_back] $y] [list $x $y]]
+  dict set ::leaves core_clk_leaf_$name [dict create kind group source $nearest path $path output $input pins $pins]
+  puts "clock: $name, [llength $sinks] registers under $leaf leaf buffers, fed from the leaf of $nearest"
 }
 
 proc pin_arrival {pin corner} {
@@ -87,187 +251,133 @@ proc mean_arrival {pins corner} {
   return [expr {$sum / [llength $pins]}]
 }
 
-proc chain_delay {counts corner} {
-  lassign $counts lvt rvt slvt
-  return [expr {$lvt * $::delay(lvt,$corner) + $rvt * $::delay(rvt,$corner) + $slvt * $::delay(slvt,$corner)}]
+proc set_count {name count} {
+  set leaf [dict get $::leaves $name]
+  remove_chain $name
+  lassign [dict get $::leaf_nets [dict get $leaf source]] input
+  add_chain $name [dict get $leaf kind] $count [dict get $leaf path] $input [dict get $leaf output]
+  dict set ::leaves $name count $count
 }
 
-# the counts of each flavour that come nearest to the delay needed at both corners
-proc solve_chain {need_slow need_fast} {
-  set best {}
-  for {set slvt 0} {$slvt <= 60} {incr slvt} {
-    for {set rvt 0} {$rvt <= 40} {incr rvt} {
-      set rest [expr {$need_slow - $rvt * $::delay(rvt,slow) - $slvt * $::delay(slvt,slow)}]
-      set lvt [expr {max(0, int(round($rest / $::delay(lvt,slow))))}]
-      if {$lvt + $rvt + $slvt < 1} {
-        set lvt 1
-      }
-      set counts [list $lvt $rvt $slvt]
-      set error [expr {max(abs($need_slow - [chain_delay $counts slow]), abs($need_fast - [chain_delay $counts fast]))}]
-      if {![llength $best] || $error < [lindex $best 0] - 0.5} {
-        set best [list $error $counts]
-      }
-    }
-  }
-  return [lindex $best 1]
-}
-
-# root region's tree behind a chain at the port
-set port_net [[$block findBTerm core_clk] getNet]
-set port_box [[$block findBTerm core_clk] getBBox]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set port_y [expr {[$port_box yMax] + 2 * [$site getHeight]}]
-set register_net [clock_net core_clk_registers]
-foreach iterm [$port_net getITerms] {
-  $iterm disconnect
-  $iterm connect $register_net
-}
-set root_counts {1 0 0}
-add_chain core_clk_root $root_counts $port_x $port_y $port_net $register_net
-
-# trunk buffers level with each tile's pin, in the middle of the spine column
-set tiles [lsort -dictionary [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "binning_tile"} continue
-  $inst getName
-}]]
-set trunk_x [expr {$spine_width / 2}]
-set branch_x [expr {$spine_width - 2 * [$site getWidth] - [$leaf_master getWidth]}]
-set previous [clock_net core_clk_trunk_net]
-add_buffer core_clk_trunk $trunk_master $port_x $port_y $port_net $previous
-set nodes {}
-foreach tile $tiles {
-  set pin_box [[[$block findInst $tile] findITerm core_clk] getBBox]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set net [clock_net core_clk_trunk_${tile}_net]
-  add_buffer core_clk_trunk_$tile $trunk_master $trunk_x $y $previous $net
-  lappend nodes [list $net $y]
-  set previous $net
-
-  set pin_net [clock_net core_clk_$tile]
-  [[$block findInst $tile] findITerm core_clk] connect $pin_net
-  dict set ::branches $tile [dict create node $net x $branch_x y $y output $pin_net \
-    pins [list [get_pins $tile/core_clk]] offset $tile_insertion(slow) offset_fast $tile_insertion(fast)]
-}
-
-# each group of registers: a driver at its centre, one leaf buffer per 16 registers in order
-# along the strip, and a branch from the trunk buffer nearest to it
-set groups [lsort -dictionary [lmap net [$block getNets] {
-  if {![string match core_clk_group_* [$net getName]]} continue
-  $net getName
-}]]
-foreach name $groups {
-  set net [$block findNet $name]
-  set sinks [lsort -integer -index 1 [lmap iterm [$net getITerms] {
-    list $iterm [lindex [[$iterm getInst] getLocation] 1] [lindex [[$iterm getInst] getLocation] 0]
-  }]]
-  set y [expr {([lindex $sinks 0 1] + [lindex $sinks end 1]) / 2}]
-  set x [expr {int([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks])}]
-  set root [clock_net ${name}_root]
-  set leaves [expr {int(ceil([llength $sinks] / 16.0))}]
-  for {set leaf 0} {$leaf < $leaves} {incr leaf} {
-    set members [lrange $sinks [expr {$leaf * [llength $sinks] / $leaves}] [expr {($leaf + 1) * [llength $sinks] / $leaves - 1}]]
-    set leaf_net [clock_net ${name}_leaf_${leaf}_net]
-    foreach member $members {
-      [lindex $member 0] disconnect
-      [lindex $member 0] connect $leaf_net
-    }
-    set leaf_y [lindex $members [expr {[llength $members] / 2}] 1]
-    add_buffer ${name}_leaf_$leaf $leaf_master $x $leaf_y $root $leaf_net
-  }
-  set input [clock_net ${name}_input]
-  add_buffer ${name}_driver $trunk_master $x $y $input $root
-  odb::dbNet_destroy $net
-
-  set nearest [lindex [lsort -integer -index 1 [lmap node $nodes {list [lindex $node 0] [expr {abs([lindex $node 1] - $y)}]}]] 0 0]
+# the root region's registers: those on the tree builder's nets
+proc root_pins {} {
   set pins {}
-  for {set leaf 0} {$leaf < $leaves} {incr leaf} {
-    lappend pins {*}[get_pins -of_objects [get_nets ${name}_leaf_${leaf}_net] -filter "direction == input"]
+  lassign [::clock_arrival::measure core_clk] name all means
+  dict for {pin corners} $all {
+    if {[string match core_clk_group_* [get_name [get_nets -of_objects $pin]]]} continue
+    lappend pins $pin
   }
-  dict set ::branches $name [dict create node $nearest x $branch_x y $y output $input \
-    pins $pins offset 0.0 offset_fast 0.0]
-  puts "clock: $name, [llength $sinks] registers under $leaves leaf buffers"
+  return $pins
 }
 
-# one lvt buffer a branch, then calibrate each flavour's delay on a branch of its own
-dict for {name branch} $::branches {
-  dict set ::branches $name counts {1 0 0}
-  add_chain core_clk_branch_$name {1 0 0} [dict get $branch x] [dict get $branch y] \
-    [dict get $branch node] [dict get $branch output]
+proc leaf_input {name} {
+  set inst [[ord::get_db_block] findInst ${name}_1]
+  return [get_pins [$inst getName]/A]
 }
 
-proc arrival {name corner} {
-  set branch [dict get $::branches $name]
-  set offset [dict get $branch [expr {$corner eq "slow" ? "offset" : "offset_fast"}]]
-  return [expr {[mean_arrival [dict get $branch pins] $corner] + $offset}]
+proc chain_output {name} {
+  set count [dict get $::leaves $name count]
+  return [get_pins ${name}_$count/Y]
 }
 
-proc set_counts {name counts} {
-  set branch [dict get $::branches $name]
-  remove_chain core_clk_branch_$name
-  add_chain core_clk_branch_$name $counts [dict get $branch x] [dict get $branch y] \
-    [dict get $branch node] [dict get $branch output]
-  dict set ::branches $name counts $counts
+dict for {name leaf} $::leaves {
+  set_count $name [dict get {tile 4 root 6 group 19} [dict get $leaf kind]]
 }
 
-detailed_placement
-estimate_parasitics -placement
-mean_clock_arrival core_clk slow
-set calibration [list lvt [lindex $tiles 0] {11 0 0} rvt [lindex $tiles 1] {1 10 0} slvt [lindex $tiles 2] {1 0 10}]
-foreach {flavour tile counts} $calibration {
-  foreach corner $corners {
-    set before($flavour,$corner) [arrival $tile $corner]
-  }
-  set_counts $tile $counts
-}
-detailed_placement
-estimate_parasitics -placement
-mean_clock_arrival core_clk slow
-foreach {flavour tile counts} $calibration {
-  foreach corner $corners {
-    set ::delay($flavour,$corner) [expr {([arrival $tile $corner] - $before($flavour,$corner)) / 10.0}]
-  }
-  puts [format "clock: %s branch buffer %.2f / %.2f ps (slow / fast)" $flavour $::delay($flavour,slow) $::delay($flavour,fast)]
-}
-
-# balance
-for {set round 0} {$round < 7} {incr round} {
+proc measure_leaves {round} {
+  global start stage behind root_mean tile_insertion
   detailed_placement
   estimate_parasitics -placement
-  foreach corner $corners {
-    set target($corner) [mean_clock_arrival core_clk $corner]
-  }
-  set deficit(slow) 0.0
-  set deficit(fast) 0.0
-  dict for {name branch} $::branches {
-    foreach corner $corners {
-      set bare($name,$corner) [expr {[arrival $name $corner] - [chain_delay [dict get $branch counts] $corner]}]
-      set late [expr {$bare($name,$corner) + $::delay(lvt,$corner) - $target($corner)}]
-      set deficit($corner) [expr {max($deficit($corner), $late)}]
+  set root_registers [root_pins]
+  foreach corner {slow fast} {
+    set root_mean($corner) [mean_arrival $root_registers $corner]
+    set tile_means {}
+    set group_means {}
+    dict for {name leaf} $::leaves {
+      set count [dict get $leaf count]
+      set start($name,$corner) [pin_arrival [leaf_input $name] $corner]
+      if {[dict get $leaf kind] eq "tile"} {
+        set end [pin_arrival [lindex [dict get $leaf pins] 0] $corner]
+      } else {
+        set end [pin_arrival [chain_output $name] $corner]
+      }
+      set stage($name,$corner) [expr {($end - $start($name,$corner)) / $count}]
+      switch [dict get $leaf kind] {
+        tile {
+          set behind($name,$corner) $tile_insertion($corner)
+          lappend tile_means [expr {$end + $tile_insertion($corner)}]
+        }
+        root {
+          set behind($name,$corner) [expr {$root_mean($corner) - $end}]
+        }
+        group {
+          set mean [mean_arrival [dict get $leaf pins] $corner]
+          set behind($name,$corner) [expr {$mean - $end}]
+          lappend group_means $mean
+        }
+      }
     }
+    puts [format "clock trunk round %d at %s: root region %.1f ps, tiles %.1f to %.1f ps, groups %.1f to %.1f ps" \
+      $round $corner $root_mean($corner) [tcl::mathfunc::min {*}$tile_means] [tcl::mathfunc::max {*}$tile_means] \
+      [tcl::mathfunc::min {*}$group_means] [tcl::mathfunc::max {*}$group_means]]
   }
-  puts [format "clock trunk round %d: register mean %.1f / %.1f ps, root chain %s" \
-    $round $target(slow) $target(fast) $root_counts]
+}
 
-  # the farthest branch is late even with one buffer: delay the root region
-  if {($deficit(slow) > 5.0 || $deficit(fast) > 5.0) && $round < 2} {
-    set extra [solve_chain [expr {$deficit(slow) + 5.0}] [expr {$deficit(fast) + 5.0}]]
-    puts [format "  root chain short by %.1f / %.1f ps" $deficit(slow) $deficit(fast)]
-    set root_counts [lmap old $root_counts add $extra {expr {$old + $add}}]
-    remove_chain core_clk_root
-    add_chain core_clk_root $root_counts $port_x $port_y $port_net $register_net
-    continue
+# The chain of a leaf with count buffers, at both corners, from the last round's stage delay.
+proc predict {name count corner} {
+  global start stage behind
+  return [expr {$start($name,$corner) + $count * $stage($name,$corner) + $behind($name,$corner)}]
+}
+
+# balance: the tiles keep their chain, the root region's chain is set against the tiles, and
+# each group's against the root region, at both corners; a count moves by at most two a round
+# because a chain's stage delay changes with its count
+set tile_names [lmap name [dict keys $::leaves] {expr {[dict get $::leaves $name kind] eq "tile" ? $name : [continue]}}]
+set tile_count [dict get $::leaves [lindex $tile_names 0] count]
+for {set round 0} {$round < 6} {incr round} {
+  measure_leaves $round
+  set counts {}
+  dict for {name leaf} $::leaves {
+    if {[dict get $leaf kind] eq "tile"} continue
+    set current [dict get $leaf count]
+    set best {}
+    for {set count [expr {max(1, $current - 2)}]} {$count <= $current + 2} {incr count} {
+      set error 0.0
+      foreach corner $corners {
+        if {[dict get $leaf kind] eq "root"} {
+          set root [predict $name $count $corner]
+          foreach tile $tile_names {
+            set error [expr {max($error, abs([predict $tile $tile_count $corner] - $root))}]
+          }
+        } else {
+          set error [expr {max($error, abs([predict $name $count $corner] - $root_target($corner)))}]
+        }
+      }
+      if {![llength $best] || $error < [lindex $best 0] - 0.5} {
+        set best [list $error $count]
+      }
+    }
+    dict set counts $name [lindex $best 1]
+    if {[dict get $leaf kind] eq "root"} {
+      foreach corner $corners {
+        set root_target($corner) [predict $name [lindex $best 1] $corner]
+      }
+    }
   }
 
   set changed 0
-  dict for {name branch} $::branches {
-    set counts [solve_chain [expr {$target(slow) - $bare($name,slow)}] [expr {$target(fast) - $bare($name,fast)}]]
-    puts [format "  %-18s off %+6.1f / %+6.1f ps with %s, next %s" $name \
-      [expr {[arrival $name slow] - $target(slow)}] [expr {[arrival $name fast] - $target(fast)}] \
-      [dict get $branch counts] $counts]
-    if {$counts ne [dict get $branch counts]} {
-      set_counts $name $counts
+  dict for {name leaf} $::leaves {
+    set count [expr {[dict exists $counts $name] ? [dict get $counts $name] : [dict get $leaf count]}]
+    puts [format "  %-30s %2d buffers, next %2d, leaf %.1f / %.1f ps, stage %.1f / %.1f ps, behind %.1f / %.1f ps" \
+      $name [dict get $leaf count] $count $::start($name,slow) $::start($name,fast) \
+      $::stage($name,slow) $::stage($name,fast) $::behind($name,slow) $::behind($name,fast)]
+    if {$count != [dict get $leaf count]} {
+      set_count $name $count
       set changed 1
     }
   }
   if {!$changed} break
+}
+if {$changed} {
+  measure_leaves $round
 }
