@@ -70,12 +70,16 @@ Hand-off views
 
 ``make handoff`` builds the views of both levels into ``build/handoff`` from
 the final databases. It runs after ``make signoff``, which writes the tile's
-views, both scan chain maps and the IR report. The target first checks that
-every source exists, that the tile's views were written from the tile's
-final database, that the top was built with exactly the tile views handed
-off, that the scan maps and the IR report are newer than both databases, and
-that the top's GDS holds all eight tiles with their layout. When a check
-fails, the target lists every miss and stops before it writes anything.
+views, both scan chain maps and the IR report. The target checks that every
+source exists, that the tile's netlist, SPEF and GDS are those of its final
+database, that the top was built with exactly the tile views handed off,
+that the scan maps and the IR report are newer than both databases, and that
+the top's GDS holds all eight tiles with their layout. It also writes the
+tile's abstract and its clock insertion at SS once more from the tile's
+final database, and both must equal the copied views, because
+``make tile-views`` writes them from earlier stages too. When a check fails,
+the target lists every miss and stops. After an ECO, ``HANDOFF_TILE_RESULTS``
+and ``HANDOFF_TOP_RESULTS`` name the results folders of its variant.
 
 .. list-table:: Views
    :header-rows: 1
@@ -528,5 +532,6 @@ What was not checked
   a capture cycle, were neither simulated nor timed.
 * ``make handoff`` was seen to stop on a missing scan chain map, on a tile
   Liberty view that differs from the one the top was built with, on an IR
-  report older than the databases, and in the views session on a SPEF that
-  covers part of the nets. Its other checks were not run on a bad input.
+  report older than the databases, on tile views written from another
+  database than the final one, and in the views session on a SPEF that covers
+  part of the nets. Its other checks were not run on a bad input.

@@ -15,15 +15,19 @@ HANDOFF_CORNER_ss = WC
 HANDOFF_CORNER_tt = TC
 HANDOFF_CORNER_ff = BC
 
-HANDOFF_SOURCES = --tile-views $(TILE_VIEWS) --tile-results $(TILE_RESULTS) --top-results $(TOP_RESULTS) \
+# the routed variants, base unless an ECO variant is handed off
+HANDOFF_TILE_RESULTS ?= $(TILE_RESULTS)
+HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
+
+HANDOFF_SOURCES = --tile-views $(TILE_VIEWS) --tile-results $(HANDOFF_TILE_RESULTS) --top-results $(HANDOFF_TOP_RESULTS) \
   --top-views $(TOP_VIEWS) --top-tile-views $(TOP_TILE_VIEWS) --ir $(HANDOFF_IR) --ir-files $(HANDOFF_IR_FILES) \
   --out $(HANDOFF)
 
 # the top's timing model, abstract and register clock arrival of one corner, in a session of its own
 define handoff_top_corner
 	@echo "handoff: gudja_pd views at $(1), log $(HANDOFF)/logs/gudja_pd_$(1).log"
-	@VIEW_CORNER=$(1) VIEW_DIR=$(HANDOFF)/gudja_pd VIEW_ODB=$(TOP_RESULTS)/6_final.odb \
-	  VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_SDC=constraints/gudja_pd/func.sdc VIEW_FEED=signoff/gudja_pd.toml \
+	@VIEW_CORNER=$(1) VIEW_DIR=$(HANDOFF)/gudja_pd VIEW_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb \
+	  VIEW_SPEF=$(HANDOFF_TOP_RESULTS)/6_final.spef VIEW_SDC=constraints/gudja_pd/func.sdc VIEW_FEED=signoff/gudja_pd.toml \
 	  VIEW_LIBERTY="$(call handoff_liberty,$(HANDOFF_CORNER_$(1))) $(TOP_TILE_VIEWS)/binning_tile_$(1).lib" \
 	  openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/gudja_pd/views.tcl \
 	  > $(HANDOFF)/logs/gudja_pd_$(1).log 2>&1 || { tail -5 $(HANDOFF)/logs/gudja_pd_$(1).log; exit 1; }
@@ -34,15 +38,24 @@ endef
 .PHONY: handoff handoff-latency
 
 # Views of both levels from their final databases, run after make signoff. Every source
-# must be there and belong to its database, or the target stops before writing anything.
+# must be there and belong to its database. The tile's abstract and clock insertion are
+# written once more from its final database and must equal the copied views, because
+# make tile-views also writes them from earlier stages.
 handoff:
 	$(HANDOFF_PYTHON) scripts/handoff.py check $(HANDOFF_SOURCES)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/gudja_pd $(HANDOFF)/binning_tile $(HANDOFF)/logs
+	@echo "handoff: binning_tile abstract and clock insertion at ss again, log $(HANDOFF)/logs/binning_tile_ss.log"
+	@SCAN_CONTROLS_FREE=1 VIEW_CORNER=ss VIEW_DIR=$(HANDOFF)/logs VIEW_ODB=$(HANDOFF_TILE_RESULTS)/6_final.odb \
+	  VIEW_SPEF=$(HANDOFF_TILE_RESULTS)/6_final.spef VIEW_SDC=constraints/binning_tile/func.sdc \
+	  VIEW_LIBERTY="$(call handoff_liberty,WC)" \
+	  openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/gudja_pd/views.tcl \
+	  > $(HANDOFF)/logs/binning_tile_ss.log 2>&1 || { tail -5 $(HANDOFF)/logs/binning_tile_ss.log; exit 1; }
+	$(HANDOFF_PYTHON) scripts/handoff.py fingerprint $(HANDOFF_SOURCES)
 	$(foreach corner,ss tt ff,$(call handoff_top_corner,$(corner)))
 	$(PYTHON) scripts/scan_summary.py --top-map $(TOP_VIEWS)/gudja_pd_scan_chains.csv \
-	  --top-netlist $(TOP_RESULTS)/6_final.v --tile-map $(TILE_VIEWS)/binning_tile_scan_chains.csv \
-	  --tile-netlist $(TILE_RESULTS)/6_final.v --out $(HANDOFF)/gudja_pd/scan_chains.txt
+	  --top-netlist $(HANDOFF_TOP_RESULTS)/6_final.v --tile-map $(TILE_VIEWS)/binning_tile_scan_chains.csv \
+	  --tile-netlist $(HANDOFF_TILE_RESULTS)/6_final.v --out $(HANDOFF)/gudja_pd/scan_chains.txt
 	$(HANDOFF_PYTHON) scripts/handoff.py collect $(HANDOFF_SOURCES)
 	$(HANDOFF_PYTHON) scripts/handoff.py latency $(HANDOFF_SOURCES)
 

@@ -123,6 +123,38 @@ def check(arguments):
     print(f"handoff: {len(needed)} source files present and consistent")
 
 
+def lef_content(path):
+    """A LEF's pins as a set of blocks and the rest in order, since the order of the pins
+    follows the database's order of its terminals."""
+    import re
+
+    pin = re.compile(r"^\s*PIN (\S+)\n.*?^\s*END \1\s*$", re.M | re.S)
+    text = open(path).read()
+    return sorted(match.group(0) for match in pin.finditer(text)), pin.sub("", text)
+
+
+def fingerprint(arguments):
+    """The tile's views were written from its final database: the abstract and the mean clock
+    arrival at SS that make handoff wrote again from that database match the copied ones."""
+    fresh = os.path.join(arguments.out, "logs")
+    problems = []
+    lef = os.path.join(arguments.tile_views, "binning_tile.lef")
+    if lef_content(os.path.join(fresh, "binning_tile.lef")) != lef_content(lef):
+        problems.append(f"{lef} differs from the abstract of {arguments.tile_results}/6_final.odb")
+    with open(os.path.join(fresh, "binning_tile_ss.clock"), newline="") as handle:
+        rows = [row for row in csv.DictReader(handle) if row["clock"] == "core_clk"]
+    copied = os.path.join(arguments.tile_views, "binning_tile_ss.clock")
+    if len(rows) != 1:
+        fail(f"{fresh}/binning_tile_ss.clock has no core_clk row")
+    mean = float(rows[0]["mean_ps"])
+    shipped = float(open(copied).read())
+    if abs(mean - shipped) > 0.05:
+        problems.append(f"{copied} gives {shipped} ps, the final database {mean} ps at SS")
+    if problems:
+        fail("tile views not written from the final database:\n  " + "\n  ".join(problems))
+    print(f"handoff: tile abstract and SS clock insertion ({mean} ps) match {arguments.tile_results}/6_final.odb")
+
+
 def merged_tiles(gds, tile, instances):
     """The top's GDS holds the tile's layout, not an empty cell, and every placement of it."""
     import klayout.db
@@ -285,7 +317,7 @@ def pins(arguments):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("command", choices=("check", "collect", "latency", "pins"))
+    parser.add_argument("command", choices=("check", "fingerprint", "collect", "latency", "pins"))
     parser.add_argument("--tile-views", required=True)
     parser.add_argument("--tile-results", required=True)
     parser.add_argument("--top-results", required=True)
@@ -297,7 +329,8 @@ def main():
     arguments = parser.parse_args()
     for name in ("tile_views", "tile_results", "top_results", "top_views", "top_tile_views", "ir", "out"):
         setattr(arguments, name, os.path.abspath(getattr(arguments, name)))
-    {"check": check, "collect": collect, "latency": latency, "pins": pins}[arguments.command](arguments)
+    {"check": check, "fingerprint": fingerprint, "collect": collect, "latency": latency,
+     "pins": pins}[arguments.command](arguments)
 
 
 if __name__ == "__main__":
