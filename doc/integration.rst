@@ -58,12 +58,14 @@ the east side.
      - y = 17 um to 1,033 um
 
 The engine pins of one tile span its height, so the chip's engine k is best
-placed level with ``tile_k``. ``make handoff`` writes the exact span of every
-bus by edge and layer into ``gudja_pd/pins.txt``, and that of the tile into
-``binning_tile/pins.txt``. The tile has its spine, configuration, clock,
-reset and scan pins on its west edge and its engine pins on its east edge,
-on M4 and M6, and its M6 supply straps are its power pins. Signals use M1 to
-M7 at the top and M1 to M6 in the tile.
+placed level with ``tile_k``. Each top engine pin takes the layer of the
+tile pin beside it. The tile flow now puts every engine pin on M4, so in the
+next run the top's east edge is on M4 alone. ``make handoff`` writes the
+exact span of every bus by edge and layer into ``gudja_pd/pins.txt``, and
+that of the tile into ``binning_tile/pins.txt``. The tile has its spine,
+configuration, clock, reset and scan pins on its west edge on M4 and M6, its
+engine pins on its east edge, and its M6 supply straps are its power pins.
+Signals use M1 to M7 at the top and M1 to M6 in the tile.
 
 Hand-off views
 --------------
@@ -155,8 +157,8 @@ The abstract leaves out the following.
 
 Both SDC files source the sign-off helper ``/opt/signoff/sdc.tcl`` for
 ``at_mean_arrival``, which sets each budget against the mean register
-arrival. A chip flow without that helper replaces the reference by the
-register arrival of the ``.clock`` views.
+arrival. A chip flow without that helper sets the same budgets against the
+mean arrival given in the ``.clock`` views.
 
 Clocks
 ------
@@ -224,11 +226,10 @@ its own registers at the ports by that arrival.
 
 The figures are of the database of *Top routed to GDS*, written by
 ``make handoff``. ``make handoff-latency`` prints them again from the
-hand-off folder. The ``core_clk`` arrival is nearly one period, most of it in
-the trunk's wire up the strip, and it does not scale with the corner as a
-chip tree of cells does. The chip's tree therefore matches it at one corner
-and carries the difference at the other as skew at the ports. No port is on
-a divided clock. In ``shift`` both clocks run at 10 ns in phase.
+hand-off folder. The ``core_clk`` arrival is nearly one period at SS and
+falls by about 320 ps from SS to FF, so a chip tree that scales otherwise
+between the corners carries the difference as skew at the ports. No port is
+on a divided clock. In ``shift`` both clocks run at 10 ns in phase.
 
 Port budgets
 ------------
@@ -364,8 +365,8 @@ ends within 32 ``hclk`` cycles. The register map and the ERROR cases are in
 Power
 -----
 
-The block has one supply, VDD and VSS, at 0.70 V, with no power gating. Its
-main grid is an M8 and M9 mesh over the whole strip, with straps of 1.6 um at
+The block has one supply pair, VDD and VSS, with no power gating. Power and
+IR figures are at the typical corner and 0.70 V. The main grid is an M8 and M9 mesh over the whole strip, with straps of 1.6 um at
 a pitch of 8 um per rail on both layers. M7 straps over the tiles land on the
 tiles' M6 power pins, except over a band of 14 um on the west side of the
 tiles that is kept free for the spine.
@@ -431,8 +432,8 @@ power against its locked share (0.5% for the tile, 1.9% for the top), at the
 power of its own workload run. It feeds the tile along the whole length of
 its M6 pins and takes each tile as one block of its own run's power at the
 top. It also uses the kit's layer resistances, while the report takes those
-of M8 and M9 from the extraction rules, as the top's flow sets them. Its figures therefore differ from the
-report's. The tile's figure is lower because it is fed also under the spine
+of M8 and M9 from the extraction rules, as the top's flow sets them. Its
+figures therefore differ from the report's. The tile's figure is lower because it is fed also under the spine
 band, and the top's is the worst cell anywhere in the top, not the drop at
 the landings. The report decides whether a cell in a tile placement meets
 3% at 1.25 times the virus power. The sign-off check decides whether each
@@ -468,9 +469,9 @@ The block has 18 chains on ``scan_in[17:0]`` and ``scan_out[17:0]``, of
 mux-D scan flops (SDFHx1) that capture on the rising edge. Shift runs at
 100 MHz (10 ns) on both clocks, in phase, with ``test_mode`` and ``scan_en``
 high. ``test_mode`` bypasses all five reset synchronizers, so both reset pins
-act directly and are held high during shift. Bits 1 and 0 are the top's own chains, which start
-with ``hclk`` flops and pass a lockup latch (DLLx1, transparent while
-``hclk`` is low) into ``core_clk`` flops. Bits 2k+3 and 2k+2 are the two
+act directly and are held high during shift. Bits 1 and 0 are the top's own
+chains, which start with ``hclk`` flops and pass a lockup latch (DLLx1,
+transparent while ``hclk`` is low) into ``core_clk`` flops. Bits 2k+3 and 2k+2 are the two
 chains of ``tile_k``, connected to the top ports without flattening. Each
 ``scan_out`` is ANDed with ``scan_en``, so it is low in ``func``.
 
@@ -515,8 +516,9 @@ What was not checked
 --------------------
 
 * ``make handoff`` ran on the databases of *Tile routed to GDS* and *Top
-  routed to GDS*, whose sources have changed since. The final databases of the
-  session are not in these figures until ``make handoff`` runs on them.
+  routed to GDS*, whose sources have changed since. The databases rebuilt
+  after those runs are not in these figures until ``make handoff`` and
+  ``make ir-report`` run on them.
 * The Liberty views were not compared with flat timing of the netlists and
   SPEF. Sign-off does not judge a block's Liberty against its layout.
 * Neither mirrored nor rotated placement of the strip was checked. The bump
