@@ -289,9 +289,12 @@ absorb it. ``hresetn`` is asserted at any time and released synchronously to
 ``hclk``, as AMBA requires.
 
 The ``hclk`` side samples the ``core_rst_n`` pin through a synchronizer of
-its own. An AHB access made while ``core_rst_n`` is low, or before
-``core_clk`` has run, ends with ERROR within a few ``hclk`` cycles and does
-not wait for ``core_clk``.
+its own, which shows the reset within 3 ``hclk`` edges of the pin's fall
+whether or not ``core_clk`` runs. An AHB access sampled after that, while the
+pin is low, ends with ERROR from its first data-phase cycle and does not wait
+for ``core_clk``. At power-up the rule above holds ``core_rst_n`` low until
+``core_clk`` has run, so an access before ``core_clk`` starts cannot stall
+the bus.
 
 After release, software on each die writes the rectangles and region enables
 of every tile, writes the same ``START_SEQUENCE`` on both dies and then sets
