@@ -1,10 +1,8 @@
-# core_clk balance of the top on a clock tree or global route database, one corner a session:
-#   ODB=... SDC=... CORNER=ss|ff TILE_VIEWS=... [PARASITICS=placement|global_routing ROUTE_LAYERS=...]
-#   [TILE_RANGE="low high"] openroad -no_init -threads 4 -exit scripts/clock_balance.tcl
-# A tile's registers are taken at its clock pin plus its mean register arrival from the views
-# (binning_tile_CORNER.clock). TILE_RANGE is the spread of the tile's own registers about that
-# mean (ps), from the flat timing of a routed top, and only the estimate of the spread across
-# the hierarchy uses it.
+# ODB=... SDC=... CORNER=ss|ff TILE_VIEWS=... [PARASITICS=global_routing] [TILE_RANGE="below above"]
+# A tile's registers are taken at its clock pin plus its mean register arrival from the views.
+# TILE_RANGE is how far a tile's own registers spread below and above that mean (ps), from the
+# flat timing of a routed top, and only the estimate of the spread across the hierarchy uses it.
+# At global route the database is routed again, since no parasitics are estimated from guides.
 source /opt/signoff/sdc.tcl
 
 foreach name {ODB SDC CORNER TILE_VIEWS} {

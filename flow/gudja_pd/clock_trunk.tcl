@@ -9,8 +9,8 @@
 # the port net from the leaf nearest to it. Every leaf ends in a chain of BUFx4f over the same
 # length of wire, the run from tile_0's leaf down to the root region's tree. Only the number
 # and flavour of the chain's buffers differ between a tile, the root region and a group.
-# A tile's chain alternates LVT and SLVT, because the tile's own tree scales less from FF to
-# SS than LVT buffers do, and the other chains are SLVT for the same reason.
+# A tile's chain alternates LVT and SLVT: with LVT alone the tiles came out about 12 ps after
+# the root region at both corners, with SLVT alone 14 ps before it at SS.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 
@@ -180,8 +180,8 @@ foreach entry $tiles {
     output $pin_net pins [list [get_pins $tile/core_clk]]]
 }
 
-# leaves: each group of registers beside the tiles, a driver at its centre and leaf buffers
-# in a grid over it, fed from the nearest tile leaf
+# leaves: each group of registers beside the tiles, with leaf buffers in a grid over it and a
+# driver on its west edge, away from the tree's nodes, fed from the nearest tile leaf
 set groups [lsort -dictionary [lmap net [$block getNets] {
   if {![string match core_clk_group_* [$net getName]]} continue
   $net getName
@@ -193,9 +193,9 @@ foreach name $groups {
     list $iterm {*}[[$iterm getInst] getLocation]
   }]]
   set y [expr {([lindex $sinks 0 2] + [lindex $sinks end 2]) / 2}]
-  set x [expr {int([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks])}]
+  set x [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 1}]]
   set root [clock_net ${name}_root]
-  set leaf_count [expr {int(ceil([llength $sinks] / 36.0))}]
+  set leaf_count [expr {int(ceil([llength $sinks] / 44.0))}]
   set columns [expr {min(3, $leaf_count)}]
   set bands [expr {int(ceil($leaf_count / double($columns)))}]
   set leaf 0
