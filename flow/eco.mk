@@ -1,0 +1,41 @@
+# Post-route ECO of each level, in a flow variant of its own. It starts from the routed
+# variant's 6_final (base unless ECO_SOURCE_VARIANT names another), writes 6_1_fill.odb
+# of the ECO variant, and the flow's own final report and GDS merge then give its 6_final.
+ECO_VARIANT ?= eco
+ECO_SOURCE_VARIANT ?= base
+ECO_DELAY_CELL ?= HB1xp67_ASAP7_75t_R
+
+TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/gudja_pd/$(ECO_VARIANT)
+TOP_ECO_SOURCE = $(TOP_BUILD)/results/asap7/gudja_pd/$(ECO_SOURCE_VARIANT)
+TOP_ECO_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/gudja_pd/config.mk \
+	WORK_HOME=$(TOP_BUILD) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(TOP_DONT_USE)" TILE_VIEWS=$(TOP_TILE_VIEWS)
+
+TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/binning_tile/$(ECO_VARIANT)
+TILE_ECO_SOURCE = $(TILE_WORK)/results/asap7/binning_tile/$(ECO_SOURCE_VARIANT)
+TILE_ECO_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/binning_tile/config.mk \
+	WORK_HOME=$(TILE_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(TILE_DONT_USE)"
+
+.PHONY: top-eco tile-eco
+
+# repair session, then extraction, reports and GDS of the ECO variant
+define eco_stage
+	test "$(ECO_VARIANT)" != "$(ECO_SOURCE_VARIANT)"
+	rm -rf $(2)
+	mkdir -p $(2)
+	cp $(3)/6_final.sdc $(2)/6_1_fill.sdc
+	cp $(3)/6_final.sdc $(2)/6_final.sdc
+	$(1) run RUN_SCRIPT=$(4) RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=$(3) ECO_SDC=$(5) \
+		ECO_SCAN_CONTROLS="$(6)" ECO_DELAY_CELL=$(ECO_DELAY_CELL)
+	$(1) do-6_report do-gds
+endef
+
+# The top's functional constraints hold the scan controls by case analysis, which the ECO
+# lifts for repair_design. The tile's flow leaves them free (SCAN_CONTROLS_FREE).
+top-eco:
+	$(MAKE) --no-print-directory $(TOP_VIEW_FILES)
+	$(call eco_stage,$(TOP_ECO_FLOW),$(TOP_ECO_RESULTS),$(TOP_ECO_SOURCE),$(CURDIR)/flow/gudja_pd/eco.tcl,$(CURDIR)/constraints/gudja_pd/func.sdc,scan_en test_mode)
+
+tile-eco:
+	$(call eco_stage,$(TILE_ECO_FLOW),$(TILE_ECO_RESULTS),$(TILE_ECO_SOURCE),$(CURDIR)/flow/binning_tile/eco.tcl,$(CURDIR)/constraints/binning_tile/func.sdc,)

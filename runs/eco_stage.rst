@@ -1,0 +1,113 @@
+Post-route ECO stage
+====================
+
+Each level now has an ECO stage after the final report of its routed run. ``make top-eco``
+and ``make tile-eco`` (``flow/eco.mk``) read ``6_final.odb`` and ``6_final.spef`` of the
+routed variant (``base`` by default, ``ECO_SOURCE_VARIANT``) and work in a flow variant of
+their own (``eco`` by default, ``ECO_VARIANT``). The stage refuses to run when the two
+variants are the same, so the routed run it starts from is never written.
+
+The repair session (``flow/gudja_pd/eco.tcl``, which the tile's ``flow/binning_tile/eco.tcl``
+sources) reads the extraction at both corners and the level's functional constraints after
+the tree. It removes the fillers, opens incremental global routing and runs
+``repair_design`` with the scan controls released from their case analysis, then
+``repair_timing`` for setup and hold with the flow's margins. A hold endpoint that
+``repair_timing`` leaves gets a delay cell in front of its pin alone
+(``insert_buffer -load_pins``), when the pin has at least 50 ps of setup slack. Unchanged
+cells are locked while the new and resized ones are legalized. Every net whose pins
+changed, or that reaches a new, resized or moved cell, loses its wires, and detailed
+routing runs on the result. Fillers go back in and the session writes ``6_1_fill.odb``. The
+flow's own ``do-6_report`` and ``do-gds`` then extract it and write ``6_final.odb``,
+``.def``, ``.v``, ``.spef`` and ``.gds`` of the ECO variant.
+
+When nothing needs repair, no cell changes, no net is routed again and only the fillers are
+placed again, so the ECO variant holds the routed database with a fresh extraction.
+
+Run on the previous routed top
+------------------------------
+
+The stage was run on the previous complete routed top (variant ``prev``, the layout of
+``top_route.rst``) with its tile views, at 4 threads::
+
+   make top-eco ECO_SOURCE_VARIANT=prev ECO_VARIANT=eco_prev THREADS=4 \
+     TOP_TILE_VIEWS=$PWD/build/gudja_pd/tile_views_prev TILE_VIEW_SOURCE=build/binning_tile/views_prev
+
+The log shows the four threads and the previous views
+(``read_liberty -corner slow .../tile_views_prev/binning_tile_ss.lib``). The repair took
+under a minute:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 80 slew violations.
+   [INFO RSZ-0036] Found 1 capacitance violations.
+   [INFO RSZ-0038] Inserted 78 buffers in 76 nets.
+   [INFO RSZ-0051] Resized 6 instances: 0 up, 0 up match, 0 down, 6 VT
+   [INFO RSZ-0046] Found 58 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 67 hold buffers.
+   eco: hold at tile_7/eng_credit left, setup slack 13.082202
+   eco: hold at tile_6/eng_credit left, setup slack 24.125813
+   eco: 157 cells changed, 288 nets to route
+
+Detailed routing took 55 minutes (pin access 2.7 minutes, the first pass about 25, the
+second about 20), since the router works over the whole strip however few nets changed. It
+ended at its pass limit of 20 with 124 markers, against 126 on the routed top. No DRT-1231
+stop occurred, so the retry on it is not exercised. The final report and GDS merge took
+3 minutes.
+
+Each figure below is from a session of its own, one corner and one mode, on the database
+and its extraction (``openroad`` with ``read_db``, ``read_spef`` and the mode's SDC after
+the tree, at 2 threads). ``prev`` is the routed top, ``eco_prev`` the ECO's output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - prev
+     - eco_prev
+   * - setup, SS func
+     - -15.0 ps, 5 endpoints (``fe_data[109]``)
+     - +2.9 ps
+   * - hold, FF func
+     - -12.5 ps, 9 endpoints (``spine.b_config_valid[2]/SI``)
+     - -7.0 ps, 2 endpoints (``tile_7/eng_credit``, ``tile_6/eng_credit``)
+   * - hold, SS func
+     - -0.3 ps, 1 endpoint
+     - +28.7 ps
+   * - hold, FF shift
+     - -12.5 ps (``spine.b_config_valid[2]/SI``)
+     - -2.4 ps (``tile_7/eng_credit``)
+   * - removal, shift, SS and FF
+     - -64.1 and -46.6 ps (``spine.a_synchronizer``)
+     - -65.1 and -47.7 ps
+   * - slew over 320 ps, SS func
+     - 112 pins, worst 3,235 ps at ``scan_out_gate_1/B``
+     - 16 pins, worst 373 ps at ``_39728_/Y``
+   * - capacitance, SS shift
+     - 8 pins over
+     - none
+   * - router markers
+     - 126
+     - 124
+
+Open
+----
+
+- ``tile_7/eng_credit`` and ``tile_6/eng_credit`` keep their hold miss at FF (-7.0 and
+  -4.0 ps in func, -2.4 ps at ``tile_7`` in shift), because the same port path has only 13 and 24 ps of
+  setup slack at SS, so the delay cell was not put in. The tile's hold requirement on
+  ``eng_credit`` is the cause, and it needs a change of the tile's budget or of the top's
+  port path, not an ECO buffer.
+- 16 pins at SS stay over the slew limit, the outputs of spine stage C that drive
+  ``tile_6`` and ``tile_7``. ``repair_timing`` and ``repair_design`` here evaluate changed
+  nets without estimated parasitics (EST-0027, wire load models) and did not see these
+  nets. An ``estimate_parasitics`` ahead of ``repair_design`` is the next candidate and
+  was not tried.
+- The removal misses of ``core_rst_n`` and ``hresetn`` at the reset synchronizers in shift
+  are not touched, since the repair session times the functional mode only, where both
+  resets carry no hold or removal check. A second session on the shift constraints is needed
+  for them.
+- ``make tile-eco`` was not run.
+- The slew figures above count output and input pins as the timer lists them, which
+  sign-off may count differently. No ``signoff run`` was made on the ECO's output, since
+  the configuration points at the base variant.
