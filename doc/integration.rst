@@ -135,8 +135,8 @@ Each Liberty view is written by ``write_timing_model`` in a session that
 holds one corner, with the top's SPEF read for that corner and the ``func``
 constraints read without ``set_driving_cell``, since the tool would count
 the port's driving cell into every arc. The tile's views are written the
-same way by ``make tile-views``. The session stops when a driver with a load
-has no parasitics.
+same way by ``make tile-views``. The top's sessions stop when a driver with
+a load has no parasitics.
 
 The abstract leaves out the following.
 
