@@ -72,7 +72,7 @@ repair_timing_helper
 # endpoint pin alone, which slows no other load of its net. An endpoint with less than
 # 50 ps of setup slack is left to the report.
 set delay_cell $::env(ECO_DELAY_CELL)
-set mended 0
+set pins {}
 foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
   set pin [get_property $path endpoint]
   if {[get_property $pin direction] ne "input"} continue
@@ -80,11 +80,15 @@ foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_
     puts "eco: hold at [get_full_name $pin] left, setup slack [get_property $pin slack_max]"
     continue
   }
+  lappend pins $pin
+}
+
+# the paths are stale once the netlist changes, so the pins are collected first
+foreach pin $pins {
   set label [regsub -all {[^A-Za-z0-9]+} [get_full_name $pin] _]
   insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_hold_$label -net_name eco_hold_$label
-  incr mended
 }
-puts "eco: $mended hold endpoints mended with $delay_cell"
+puts "eco: [llength $pins] hold endpoints mended with $delay_cell"
 
 # Only new and resized cells are legalized. Every other cell is locked where it was routed.
 set changed {}
