@@ -4,6 +4,11 @@ THREADS ?= 6
 PYTHON ?= python3
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
+# the routed databases after the ECO stage, which sign-off and the own checks read
+FINAL_VARIANT ?= eco
+TILE_FINAL_RESULTS = $(CURDIR)/build/binning_tile/results/asap7/binning_tile/$(FINAL_VARIANT)
+TOP_FINAL_RESULTS = $(CURDIR)/build/gudja_pd/results/asap7/gudja_pd/$(FINAL_VARIANT)
+
 .PHONY: all test test-python model tile-function top-function tile-floorplan-check top-ci-early pictures signoff clean
 
 all: test
@@ -53,7 +58,7 @@ top-ci-early:
 	  --early build/gudja_pd/results/asap7/gudja_pd/ci/1_2_yosys.v --out build/signoff/gudja_pd.ci_early
 
 # README picture, written from the tile's saved database by scripts/layout_picture.tcl
-PICTURE_ODB ?= build/binning_tile/results/asap7/binning_tile/base/6_final.odb
+PICTURE_ODB ?= $(TILE_FINAL_RESULTS)/6_final.odb
 
 pictures:
 	QT_QPA_PLATFORM=offscreen ODB=$(PICTURE_ODB) RESOLUTION=0.15 PICTURE=doc/images/binning_tile.png \
@@ -64,19 +69,21 @@ pictures:
 # The own checks all run, and the target fails at the end if any of them failed.
 signoff:
 	$(MAKE) --no-print-directory tile-final TILE_VIEW_STAGE=6_final
-	$(MAKE) --no-print-directory tile-views TILE_VIEW_STAGE=6_final
-	$(MAKE) --no-print-directory tile-scan-sim
-	signoff run signoff/binning_tile.toml -j $(THREADS)
+	$(MAKE) --no-print-directory tile-eco ECO_VARIANT=$(FINAL_VARIANT)
+	$(MAKE) --no-print-directory tile-views TILE_VARIANT=$(FINAL_VARIANT) TILE_VIEW_STAGE=6_final
+	$(MAKE) --no-print-directory tile-scan-sim TILE_VARIANT=$(FINAL_VARIANT)
+	signoff run signoff/binning_tile.toml -j $(THREADS) -D variant=$(FINAL_VARIANT)
 	$(MAKE) --no-print-directory top-final
-	$(MAKE) --no-print-directory top-scan-map
+	$(MAKE) --no-print-directory top-eco ECO_VARIANT=$(FINAL_VARIANT)
+	$(MAKE) --no-print-directory top-scan-map TOP_RESULTS=$(TOP_FINAL_RESULTS)
 	$(MAKE) --no-print-directory top-scan-sim
-	signoff run signoff/gudja_pd.toml -j $(THREADS)
+	signoff run signoff/gudja_pd.toml -j $(THREADS) -D variant=$(FINAL_VARIANT)
 	status=0; \
-	for check in flat-timing reset-sim ir-report; do \
+	for check in flat-timing reset-sim ir-report handoff; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	ODB=build/binning_tile/results/asap7/binning_tile/base/6_final.odb DEF=build/binning_tile/final.def openroad -no_init -exit -threads 1 scripts/write_def.tcl || status=1; \
-	ODB=build/gudja_pd/results/asap7/gudja_pd/base/6_final.odb DEF=build/gudja_pd/final.def openroad -no_init -exit -threads 1 scripts/write_def.tcl || status=1; \
+	ODB=$(TILE_FINAL_RESULTS)/6_final.odb DEF=build/binning_tile/final.def openroad -no_init -exit -threads 1 scripts/write_def.tcl || status=1; \
+	ODB=$(TOP_FINAL_RESULTS)/6_final.odb DEF=build/gudja_pd/final.def openroad -no_init -exit -threads 1 scripts/write_def.tcl || status=1; \
 	$(PYTHON) scripts/check_floorplan.py binning_tile build/binning_tile/final.def flow/binning_tile/config.mk || status=1; \
 	$(PYTHON) scripts/check_floorplan.py gudja_pd build/gudja_pd/final.def flow/gudja_pd/config.mk \
 	  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*.lef) build/binning_tile/views/binning_tile.lef || status=1; \

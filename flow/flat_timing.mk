@@ -1,6 +1,6 @@
 FLAT_OUT ?= build/flat_timing
-FLAT_TILE_NETLIST ?= build/binning_tile/results/asap7/binning_tile/base/6_final.v
-FLAT_TOP_NETLIST ?= build/gudja_pd/results/asap7/gudja_pd/base/6_final.v
+FLAT_TILE_NETLIST ?= $(TILE_FINAL_RESULTS)/6_final.v
+FLAT_TOP_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
 FLAT_TILE_SPEF ?= $(dir $(FLAT_TILE_NETLIST))6_final.spef
 FLAT_TOP_SPEF ?= $(dir $(FLAT_TOP_NETLIST))6_final.spef
 FLAT_SDC_func ?= constraints/gudja_pd/func.sdc

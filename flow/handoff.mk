@@ -15,9 +15,9 @@ HANDOFF_CORNER_ss = WC
 HANDOFF_CORNER_tt = TC
 HANDOFF_CORNER_ff = BC
 
-# the routed variants, base unless an ECO variant is handed off
-HANDOFF_TILE_RESULTS ?= $(TILE_RESULTS)
-HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
+# the routed variants after the ECO stage
+HANDOFF_TILE_RESULTS ?= $(TILE_FINAL_RESULTS)
+HANDOFF_TOP_RESULTS ?= $(TOP_FINAL_RESULTS)
 
 HANDOFF_SOURCES = --tile-views $(TILE_VIEWS) --tile-results $(HANDOFF_TILE_RESULTS) --top-results $(HANDOFF_TOP_RESULTS) \
   --top-views $(TOP_VIEWS) --top-tile-views $(TOP_TILE_VIEWS) --ir $(HANDOFF_IR) --ir-files $(HANDOFF_IR_FILES) \

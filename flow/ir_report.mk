@@ -1,6 +1,6 @@
 IR_DIR = build/ir_report
-IR_TILE_ODB ?= $(TILE_RESULTS)/6_final.odb
-IR_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+IR_TILE_ODB ?= $(TILE_FINAL_RESULTS)/6_final.odb
+IR_TOP_ODB ?= $(TOP_FINAL_RESULTS)/6_final.odb
 IR_TILE_SDC ?= $(IR_TILE_ODB:.odb=.sdc)
 IR_TOP_SDC ?= $(IR_TOP_ODB:.odb=.sdc)
 IR_FEED_CONFIG ?= signoff/gudja_pd.toml

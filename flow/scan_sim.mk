@@ -1,8 +1,10 @@
 SCAN_STAGE ?= 6_final
 TOP_SCAN_STAGE ?= $(SCAN_STAGE)
 TILE_SCAN_STAGE ?= $(SCAN_STAGE)
-TOP_SCAN_NETLIST ?= build/gudja_pd/results/asap7/gudja_pd/base/$(TOP_SCAN_STAGE).v
-TILE_SCAN_NETLIST ?= build/binning_tile/results/asap7/binning_tile/base/$(TILE_SCAN_STAGE).v
+# the ECO variant for the final stage, base for earlier ones (make top-scan-sim SCAN_STAGE=4_cts SCAN_VARIANT=base)
+SCAN_VARIANT ?= $(FINAL_VARIANT)
+TOP_SCAN_NETLIST ?= build/gudja_pd/results/asap7/gudja_pd/$(SCAN_VARIANT)/$(TOP_SCAN_STAGE).v
+TILE_SCAN_NETLIST ?= build/binning_tile/results/asap7/binning_tile/$(SCAN_VARIANT)/$(TILE_SCAN_STAGE).v
 TOP_SCAN_WORK ?= build/gudja_pd/scan_sim/$(TOP_SCAN_STAGE)
 TOP_SCAN_MAP ?= $(TOP_SCAN_WORK)/gudja_pd_scan_chains.csv
 SCAN_THREADS ?= 2

@@ -189,3 +189,39 @@ routability estimate. A dash marks a figure that the run did not produce.
      - 0
      - 126 router, 4 deck
      - 5,074 own
+   * - ``tile_clock_layers.rst``
+     - tile, clock buffers BUFx4f to BUFx12f, clock nets on M3 to M6
+     - routed to GDS and whole sign-off run
+     - +26.5 (sign-off, SS)
+     - 0
+     - +11.0 / -1.3 (sign-off)
+     - 0
+     - 0
+     - 4,385
+   * - ``top_clock_balance.rst``
+     - top, balanced trunk and binary tree
+     - global routing
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - ``top_scan_repair.rst``
+     - top, scan repair after stitching
+     - global routing
+     - +0.1 at global route
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - ``eco_stage.rst``
+     - top of ``top_route.rst``, ECO stage
+     - ECO routed
+     - +2.9 (SS)
+     - -
+     - -7.0 at FF
+     - -
+     - 124 router
+     - -

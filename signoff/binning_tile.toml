@@ -10,10 +10,14 @@ sdc = ["constraints/binning_tile/func.sdc"]
 name = "shift"
 sdc = ["constraints/binning_tile/shift.sdc"]
 
+[vars]
+# the routed variant after the ECO stage
+variant = "eco"
+
 [files]
 synth = "build/binning_tile/results/asap7/binning_tile/base/1_2_yosys.v"
-odb = "build/binning_tile/results/asap7/binning_tile/base/6_final.odb"
-gds = "build/binning_tile/results/asap7/binning_tile/base/6_final.gds"
+odb = "build/binning_tile/results/asap7/binning_tile/$variant/6_final.odb"
+gds = "build/binning_tile/results/asap7/binning_tile/$variant/6_final.gds"
 
 [[timing.port]]
 name = "*"

@@ -11,11 +11,13 @@ sdc = ["constraints/gudja_pd/shift.sdc"]
 
 [files]
 synth = "build/gudja_pd/results/asap7/gudja_pd/base/1_2_yosys.v"
-odb = "build/gudja_pd/results/asap7/gudja_pd/base/6_final.odb"
-gds = "build/gudja_pd/results/asap7/gudja_pd/base/6_final.gds"
+odb = "build/gudja_pd/results/asap7/gudja_pd/$variant/6_final.odb"
+gds = "build/gudja_pd/results/asap7/gudja_pd/$variant/6_final.gds"
 
 [vars]
 tile_views = "build/binning_tile/views"
+# the routed variant after the ECO stage
+variant = "eco"
 
 [[macro]]
 name = "binning_tile"
