@@ -185,11 +185,28 @@ settings file, and the ``prev`` figures used the settings from before this chang
 stops with an error on a missing input, for example a views folder without
 ``binning_tile_ss.clock``.
 
+Detailed routing
+----------------
+
+Detailed routing of the ``trunk`` variant at 4 threads fell from 9,762 violations after pass 0
+to 1,452, 938 and 347 after passes 1 to 3 and 198 after pass 18, and the process was killed
+(signal 9, 19.3 GB) in pass 19, so no routed database was written. In the report of pass 15,
+51 of the 197 markers lie on trunk and chain nets, all of them ``Rect Only`` on M6 inside the
+spine column (x = 1.5 to 15.0 um):
+
+.. code-block:: text
+
+   violation type: Rect Only
+   	srcs: net:core_clk_trunk_port_1_net
+   	bbox = (1.4560, 234.5440) - (1.4880, 234.5920) on Layer M6
+
+The double-width rule on M6, where these nets only step across from their pins to M7, is
+the likely cause. A rule on M7 alone was not tried.
+
 Not checked
 -----------
 
-Detailed routing, extraction, flat timing and the IR analysis were not run on the new
-trunk, so the hierarchy spread above is an estimate and the drop at the old hot spot is not
+Extraction, flat timing and the IR analysis were not run on the new trunk, so the hierarchy spread above is an estimate and the drop at the old hot spot is not
 measured. TT was not measured. The tiles' views were the previous ones. A rebuilt tile
 brings its own ``binning_tile_CORNER.clock``, which the trunk script reads, and the chain
 counts move with it. The shift mode was not measured. The runs used the committed
