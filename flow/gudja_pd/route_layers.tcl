@@ -10,11 +10,12 @@ set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.20
 set_global_routing_layer_adjustment M7 0.05
 
-# core_clk trunk on M7 in the spine column, at double width and spacing. The layer range for
+# core_clk trunk on M7 in the spine column, at double width and spacing on M7 only. With the
+# rule on M6 as well, detailed routing left 51 Rect Only markers on the trunk's M6 wires. The layer range for
 # clock nets binds the nets that drive no register (the trunk, its leaf chains and the upper
 # levels of the root region's tree), so the tree's register nets keep M2 to M7.
 if {[[ord::get_db_block] findNonDefaultRule clock_trunk] eq "NULL"} {
-  create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+  create_ndr -name clock_trunk -width {M7 *2} -spacing {M7 *2}
 }
 foreach net [[ord::get_db_block] getNets] {
   if {[string match core_clk_trunk_* [$net getName]] || [string match core_clk_leaf_* [$net getName]]} {
