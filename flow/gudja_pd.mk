@@ -3,8 +3,9 @@ TOP_RESULTS = $(TOP_BUILD)/results/asap7/gudja_pd/base
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 TILE_VIEW_SOURCE ?= build/binning_tile/views
 TOP_TILE_VIEWS = $(TOP_BUILD)/tile_views
+TOP_THREADS ?= 6
 TOP_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/gudja_pd/config.mk \
-  WORK_HOME=$(TOP_BUILD) NUM_CORES=6 DONT_USE_CELLS="$(TOP_DONT_USE)" TILE_VIEWS=$(TOP_TILE_VIEWS)
+  WORK_HOME=$(TOP_BUILD) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" TILE_VIEWS=$(TOP_TILE_VIEWS)
 
 .PHONY: top-synth top-floorplan top-place top-feed-points top-early top-cts top-route top-final top-scan-map
 
