@@ -164,11 +164,20 @@ Clocks
 ------
 
 ``core_clk`` (0.943 ns) and ``hclk`` (2.0 ns, asynchronous to ``core_clk``)
-enter at the south edge. ``core_clk`` climbs a trunk up the spine column,
-which drives each tile's clock pin earlier by the tile's own insertion
-delay. Every port budget counts from the mean clock arrival at the top's own
-registers, so the chip's tree must drive the block's clock pin earlier than
-its own registers at the ports by that arrival.
+enter at the south edge. ``hclk`` stays in the root region. ``core_clk`` runs
+from its pin up the spine column on M7 to the middle of the tile column, and a
+balanced tree of three levels takes it from there to eight leaves level with
+the tiles' clock pins. Every leaf ends in a chain of BUFx4f buffers over the
+same 163.4 um of wire, which drives a tile's clock pin, the root region's tree
+or a group of the top's registers beside the tiles. Each tile's pin is driven
+ahead of the top's registers by the tile's own mean register arrival. The
+design is in *Gudja-PD specification*, section Clocking.
+
+Every port budget counts from the mean clock arrival at the top's own
+registers, so the chip's tree must drive the block's ``core_clk`` pin earlier
+than its own registers at the ports by that arrival. ``make handoff`` writes
+the arrival of each corner into the ``.clock`` views and prints the figures
+of the table below.
 
 .. list-table:: Register clock arrival after the pin (ps)
    :header-rows: 1
@@ -226,10 +235,24 @@ its own registers at the ports by that arrival.
 
 The figures are of the database of *Top routed to GDS*, written by
 ``make handoff``. ``make handoff-latency`` prints them again from the
-hand-off folder. The ``core_clk`` arrival is nearly one period at SS and
-falls by about 320 ps from SS to FF, so a chip tree that scales otherwise
-between the corners carries the difference as skew at the ports. No port is
-on a divided clock. In ``shift`` both clocks run at 10 ns in phase.
+hand-off folder. That database was built with the earlier trunk, so the
+table describes the earlier trunk until ``make handoff`` runs on a routed top
+with the trunk above. For that trunk the run record *Top clock balance* gives
+only an estimate from global routing, made with the earlier tile views. The
+estimated mean register arrival is 708.0 ps at SS and 444.2 ps at FF, and the
+tiles' means lie within -3.5 to +4.3 ps of the top's at SS and within +8.1 to
++15.3 ps at FF. TT was not measured there, and no routed or extracted
+database of the new trunk exists yet.
+
+The tile's column comes from the views of *Tile routed to GDS*. The routed
+tile of the run record *Tile clock tree on M3 to M6* writes a mean register arrival of
+225.6, 167.4 and 134.8 ps at SS, TT and FF into its views, and the top's chains
+are solved again against those figures when the top is rebuilt on them.
+
+The ``core_clk`` arrival falls by about 320 ps from SS to FF in the table and
+by about 264 ps in the estimate, so a chip tree that scales otherwise between
+the corners carries the difference as skew at the ports. No port is on a
+divided clock. In ``shift`` both clocks run at 10 ns in phase.
 
 Port budgets
 ------------

@@ -937,19 +937,159 @@ Signals use M1 to M7.
 Clocking
 --------
 
-``core_clk`` and ``hclk`` enter at the south edge. ``core_clk`` is built as a
-trunk up the spine column with a branch to each tile's clock pin and to each
-spine stage. Each tile has its own tree behind its pin, with register arrivals of 175 to
-219 ps at TT (run record *Clock tree of the tile*), so the top balances the
-tiles' registers rather than their pins. Each
-tile's pin is driven earlier by that tile's insertion delay, taken from its
-timing model at each corner. ``hclk`` drives only the AHB slave and the
-``hclk`` half of the crossing in the root region.
+``core_clk`` and ``hclk`` enter at the south edge. ``hclk`` drives only the
+AHB slave and the ``hclk`` half of the crossing in the root region. Each tile
+has its own ``core_clk`` tree behind its clock pin, so the top balances the
+tiles' registers rather than their pins. The top's trunk is built to reach all
+eight tile pins together, and the top's own registers hang behind longer chains,
+so that each tile's pin runs ahead of the top's registers by the tile's mean
+register arrival. The trunk step reads that arrival from the tile's timing
+views at SS and FF.
 
 The skew limits are 80 ps inside a tile and 100 ps across the hierarchy. The
 design budget is 60 ps inside the tile and 40 ps for aligning the tiles' mean
 arrivals with the top's registers. The two budgets add up to the hierarchy
 limit, so the project's flat timing, which measures both, decides.
+
+Tile tree
+~~~~~~~~~
+
+The flow's tree builder builds the tile's tree from the clock pin through the
+clock gates to the registers, with BUFx4f, BUFx8 and BUFx12f buffers (LVT),
+941 in all. The clock nets are routed on M3 to M6. The FIFO entries' trees run
+over the whole span of the banks, through the tile's busiest routing, and with
+the clock nets free to use M2 they were routed on M2 and M3 and ran late. With
+the builder's own BUFx24 on M4 to M6, global routing did not converge (run
+record *Tile clock tree on M3 to M6*).
+
+.. list-table:: Routed tile clock, flow's final report (run record *Tile clock tree on M3 to M6*)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - register skew
+     - 43.5 ps
+     - 36.6 ps
+     - 33.2 ps
+   * - register clock arrivals
+     - 220.3 to 263.8 ps
+     - 161.7 to 198.2 ps
+     - 128.2 to 161.5 ps
+   * - mean register arrival in the views
+     - 225.6 ps
+     - 167.4 ps
+     - 134.8 ps
+   * - worst clock pin slew
+     - 45.2 ps
+     - 39.1 ps
+     - 36.6 ps
+
+Skew is within the design budget of 60 ps at every corner. The mean register
+arrival is the figure that the top's trunk step reads.
+
+Top tree
+~~~~~~~~
+
+Before the tree builder runs, the tiles' clock pins and the registers more than
+60 um north of the root region (spine stages B and C) are taken off the port
+net. Those registers are gathered into groups along the strip, and a new group
+starts wherever the next register lies more than 40 um further north. The tree builder then balances the root region's
+registers alone, and the trunk step drives the root region's tree, the groups
+and the tiles from the leaves of a balanced trunk.
+
+From the ``core_clk`` port a BUFx12f and four repeaters carry the clock 592 um
+north in the spine column, at x = 1.5 um, to the middle of the tile column.
+There a binary tree of three levels (227.3, 113.7 and 56.8 um, the first level
+with one repeater) ends in eight leaves level with the tiles' clock pins. Each
+node has one BUFx12f for each child, and each level has its own lane in the
+spine column, so that node buffers do not stand together. Every path from the
+port has the same wire and the same nine BUFx12f (LVT) in the same order.
+
+Every leaf ends in a chain of BUFx4f buffers spread over the same 163.4 um of
+wire, which is the run from ``tile_0``'s leaf to the root of the root region's
+tree. A tile's chain runs out toward the middle of the strip and back to its
+pin, and a group's runs away from the group and back to it. The first buffer of
+each chain stands at its leaf, so the tree sees the same load at every leaf.
+Only the number and flavour of a chain's buffers differ.
+
+.. list-table:: Leaf chains (run record *Top clock balance*)
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Leaf
+     - Chain
+     - Drives
+   * - each tile
+     - 4, LVT and SLVT alternating
+     - the tile's clock pin
+   * - root region, from ``tile_0``'s leaf
+     - 6 SLVT
+     - the tree builder's two roots
+   * - ``core_clk_group_0`` (1 register), from ``tile_1``'s leaf
+     - 21 SLVT
+     - a BUFx12f driver and one leaf buffer
+   * - ``core_clk_group_1`` (223 registers, spine stage B), from
+       ``tile_2``'s leaf
+     - 19 SLVT
+     - a BUFx12f driver and 6 BUFx6f leaf buffers
+   * - ``core_clk_group_2`` (211 registers, spine stage C), from
+       ``tile_5``'s leaf
+     - 19 SLVT
+     - a BUFx12f driver and 5 BUFx6f leaf buffers
+
+The tiles' chains are fixed. A chain of 4 LVT put the tiles' registers about
+12 ps after the root region's at both corners, and one of 4 SLVT about 14 ps
+before them at SS, so the tile chain alternates the two. The trunk step sets
+the counts of the root region's chain against the tiles, and those of the
+groups against the root region, at SS and FF together, from a measure of every
+chain and its load on placement parasitics. A group's leaf buffers take at most
+44 registers each, and its driver stands on the group's west edge, away from
+the trunk's nodes.
+
+The trunk and chain nets carry the non-default rule ``clock_trunk``, double
+width and spacing on M7 only, and the clock nets that drive no register are
+routed on M6 and M7. At global routing in the run record *Top clock balance*,
+their guides held 3,535 um on M7, all of it inside the spine column
+(x = 1.1 to 15.4 um) and none in the spine band, and 222 um on M6. That run
+still had the rule on M6 as well. Its trial detailed routing was killed in
+pass 19 without writing a routed database, and 51 of the 197 markers of pass
+15 were ``Rect Only`` on the trunk's M6 wires, so the rule was limited to M7.
+No run has yet routed the trunk with the rule on M7 alone.
+
+.. list-table:: Top clock at global routing, estimates (run record *Top clock balance*)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - SS / FF
+   * - mean register arrival of the top (latency)
+     - 708.0 / 444.2 ps
+   * - spread of the top's own registers
+     - 30.7 / 22.2 ps
+   * - tiles' mean register arrival against the top's
+     - -3.5 to +4.3 / +8.1 to +15.3 ps
+   * - spread across the hierarchy
+     - 80.4 / 72.3 ps
+   * - trunk buffers (tree builder's buffers)
+     - 133 (795)
+   * - most trunk buffers in a 5 x 5 um window
+     - 5
+   * - clock power (OpenSTA clock group, default activity)
+     - 8.47 / 13.8 mW
+
+These figures are estimates from global-route parasitics, measured by
+``scripts/clock_balance.tcl`` one corner a session. The tiles' registers are
+taken at the pin plus the tile's mean register arrival, and the spread across
+the hierarchy adds the tile's own range about its mean from the flat timing of
+the previously routed top. That run used the earlier tile views (236.7 ps at
+SS and 157.0 ps at FF), not those of the routed tile above, so the chain counts
+are solved again when the top is built on the new views. TT was not measured.
+In this estimate the tiles' alignment is within its budget of 40 ps and the
+spread within the limit of 100 ps. Extraction, flat timing and the IR analysis
+have not been run on the new trunk.
 
 Power
 -----
