@@ -111,3 +111,29 @@ Open
 - The slew figures above count output and input pins as the timer lists them, which
   sign-off may count differently. No ``signoff run`` was made on the ECO's output, since
   the configuration points at the base variant.
+
+Run on the rebuilt tile
+-----------------------
+
+``make tile-eco THREADS=4`` on the tile of ``tile_clock_layers.rst`` (hold -1.3 ps at FF on one
+input, 21 pins over the slew limit at SS):
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 5 slew violations.
+   [INFO RSZ-0038] Inserted 5 buffers in 5 nets.
+   [INFO RSZ-0046] Found 36 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 37 hold buffers.
+   eco: 42 cells changed, 84 nets to route
+   [ERROR DRT-1231] Pin fifo.bank\[1\].entry\[2\].word\[122\]$_DFFE_PP_/D does not have access point
+   eco: DRT-1231, 26927 more nets routed again
+   [INFO DRT-0199]   Number of violations = 248.
+
+The repair saw 5 of the 21 slew misses, since it worked on estimated wires (EST-0027) and
+not on the extraction. Detailed routing of the 84 nets stopped on a pin without an access
+point, so the stage's fallback routed every signal net again. The stage took 2 hours 38 minutes at
+4 threads beside a top route, and ended its 20 passes at 248 markers (Metal Spacing 59 on M1
+and 172 on M2, 8 shorts), against 0 in the tile's own route. The ECO variant was not taken:
+sign-off reads the base variant, and ``make signoff`` does not run the stage until it
+routes clean. Next: repair on the extracted parasitics, and give the router the new cells'
+neighbours rather than every net when an access point is missing.

@@ -16,8 +16,8 @@ gds = "build/gudja_pd/results/asap7/gudja_pd/$variant/6_final.gds"
 
 [vars]
 tile_views = "build/binning_tile/views"
-# the routed variant after the ECO stage
-variant = "eco"
+# the routed variant that sign-off reads, base until an ECO run is taken
+variant = "base"
 
 [[macro]]
 name = "binning_tile"
