@@ -59,11 +59,13 @@ top-ci-early:
 	signoff run signoff/gudja_pd.toml -j $(THREADS) -D tile_views=build/gudja_pd/ci_no_views \
 	  --early build/gudja_pd/results/asap7/gudja_pd/ci/1_2_yosys.v --out build/signoff/gudja_pd.ci_early
 
-# README picture, written from the tile's saved database by scripts/layout_picture.tcl
+# layout pictures of both levels, written from their saved databases by scripts/layout_picture.tcl
 PICTURE_ODB ?= $(TILE_FINAL_RESULTS)/6_final.odb
 
 pictures:
 	QT_QPA_PLATFORM=offscreen ODB=$(PICTURE_ODB) RESOLUTION=0.15 PICTURE=doc/images/binning_tile.png \
+	  openroad -no_init -exit scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen ODB=$(TOP_FINAL_RESULTS)/6_final.odb RESOLUTION=1.0 PICTURE=doc/images/gudja_pd.png \
 	  openroad -no_init -exit scripts/layout_picture.tcl
 
 # every level from its sources to GDS, then the sign-off command and the project's own checks;

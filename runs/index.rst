@@ -216,6 +216,15 @@ routability estimate. A dash marks a figure that the run did not produce.
      - 0
      - -
      - -
+   * - ``top_closure.rst``
+     - top, edge-sampled reset, balanced trunk, scan repair
+     - routed to GDS and whole sign-off run
+     - -11.7 (sign-off, SS)
+     - -39.2
+     - -0.2 at FF (shift)
+     - 0
+     - 0 router
+     - -
    * - ``eco_stage.rst``
      - top of ``top_route.rst``, ECO stage
      - ECO routed

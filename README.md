@@ -18,74 +18,75 @@ registers in [doc/interface.rst](doc/interface.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst) and the integration notes in
 [doc/integration.rst](doc/integration.rst). The table of runs is [runs/index.rst](runs/index.rst).
 
-**The design is not signed off.** Both levels are routed to GDS, and a whole `signoff run` has
-been made at each level in both modes: the tile's ends SIGNOFF OPEN with two misses, the
-top's has the misses listed below. The figures come from the runs that each row names, made
-on the layouts built from commit e3e15ae (top) and eaa9dc8 (tile); the flow scripts have not
-changed since, except for the top's GDS merge and the sign-off configuration and shift-mode
-exception re-checked in runs/top_route.rst.
+**The design is not signed off.** Both levels were rebuilt from their sources and routed to
+GDS with no router marker, and a whole `signoff run` was made at each level in both modes.
+The tile's run ends SIGNOFF OPEN on two listed misses; the top's misses are listed below and
+in `signoff/pending`. The tile's figures come from the layout built with the flow of commit
+d822552 (runs/tile_clock_layers.rst), the top's from the layout built at commit 203e239
+(runs/top_closure.rst); the commits after them change the top's scan stitcher (not yet
+rebuilt), the sign-off configuration, the pending list and the documents.
 
-**RTL freeze.** The RTL is frozen at commit 6aab451, the last commit that changed `rtl/`. From
-here an RTL change needs a reason from a report, a review or a failing test.
+**RTL freeze.** The RTL is frozen at commit ab5046f, which made the core reset act at
+`core_clk` edges (design review DR-19, DR-21, DR-22). From here an RTL change needs a reason
+from a report, a review or a failing test.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk at SS, tile, sign-off | 0.943 ns, WNS >= 0 | +76.6 ps setup, hold +28.2 / +2.3 ps at SS / FF | runs/tile_route_final.rst |
-| core_clk at SS, top, sign-off | 0.943 ns, WNS >= 0 | setup -15.0 ps on 5 fe_data inputs, hold -12.5 ps at FF on one scan input path | runs/top_route.rst, signoff/pending |
-| tile skew | <= 80 ps (budget 60 ps) | 72.7 ps at SS after routing | runs/tile_route_final.rst |
-| skew across the hierarchy | <= 100 ps | 95.7 ps at SS, 125.5 ps at FF (not met) | `make flat-timing` |
-| tiles against the top's registers | budget 40 ps | -8 to +2 ps at SS, up to +48 ps at FF at the tree; 63.2 ps at FF flat | runs/top_clock_trunk.rst, `make flat-timing` |
+| core_clk at SS, tile, sign-off | 0.943 ns, WNS >= 0 | setup +26.5 ps, hold +11.0 / -1.3 ps at SS / FF (one input) | runs/tile_clock_layers.rst |
+| core_clk at SS, top, sign-off | 0.943 ns, WNS >= 0 | setup -11.7 ps on 7 fe_data inputs, hold -0.2 ps at FF in shift, removal -25.4 ps in shift on hresetn | runs/top_closure.rst |
+| tile skew | <= 80 ps (budget 60 ps) | 43.5 / 36.6 / 33.2 ps at SS / TT / FF after routing | runs/tile_clock_layers.rst |
+| skew across the hierarchy | <= 100 ps | 74.8 ps at SS, 47.7 ps at FF | `make flat-timing`, runs/top_closure.rst |
+| tiles against the top's registers | budget 40 ps | 34.3 ps at SS, 14.7 ps at FF (flat) | `make flat-timing`, runs/top_closure.rst |
+| flat setup and hold | WNS >= 0 | setup -72.7 ps at SS on scan_in into tile_7, -30.2 ps on fe_data; hold -3.3 ps at FF | `make flat-timing` |
 | delivery rate under the power virus | >= 99.5% | 100.00% | bench test=power_virus_workload |
 | front end to engine port, tile_7 | <= 12 cycles | 10 | bench test=latency |
 | credit return, tile_7 | <= 7 cycles | 6 | bench test=latency |
-| tile cells | about 26,000 | 25,910 synthesized, 27,563 placed | tile sign-off run |
-| top's own cells | about 14,000 (plan 16,000) | 24,024 synthesized, 31,021 placed | top sign-off run |
-| placed cells, all levels | about 222,000 | 205,100 | top sign-off run |
-| power under the virus workload | estimate 130 mW | 282 mW (sign-off), 288.5 mW at TT in the IR report | top sign-off run, `make ir-report` |
-| tile utilization, aspect | 58%, about 1:1.6 | 65.7% after repair, 68.72 x 108.65 um | tile sign-off run |
-| strip aspect, channels | about 12:1, <= 10 um | 89.78 x 1,046.32 um (11.7:1), 5.01 um | runs/top_spine_column.rst |
-| SLVT share | <= 28% per level | tile 3.4%, top 3.3% (placed) | runs/tile_placement_nine.rst, runs/top_port_gates.rst |
-| detailed routing | no marker | tile 0; top 126 at the tiles' engine pins | runs/tile_route_final.rst, runs/top_route.rst |
-| static IR drop, tile's share at virus power | <= 0.5% | VDD within, VSS 0.534% | tile sign-off run |
-| static IR drop, top's share at virus power | <= 1.9% | VDD 2.152%, VSS 2.174% | top sign-off run |
-| static IR drop per placement at 1.25 x virus power | <= 3% per rail | worst 2.837% (VSS, tile_1: 11.27 mV in the top and 4.62 mV in the tile); tile's own share 0.666% when fed at the top's M7 landings | `make ir-report` on the final databases |
-| line and branch coverage | >= 90% | top 100% and 99.3%, tile 100% and 98.3% | sign-off coverage check |
-| mutants caught | bars of the sign-off command | tile 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | sign-off runs of both levels |
-| scan shift, every chain | no wrong bit | 18 chains of the final netlists, 9,111 shift cycles, no wrong bit | `make top-scan-sim` |
-| four-state reset | no control output unknown after reset | none unknown, RTL and its multiplexer form | `make reset-sim` |
+| tile cells | about 26,000 | 25,910 synthesized, 27,153 placed | tile sign-off run |
+| top's own cells | about 24,000 (specification, measured) | TOP_CELLS | top sign-off run |
+| placed cells, all levels | about 222,000 | ALL_CELLS | top sign-off run |
+| power under the virus workload | estimate 130 mW | tile 23.9 mW (clock 12.2 mW); top TOP_POWER | sign-off power checks |
+| tile utilization, aspect | 58%, about 1:1.6 | 62.0% after repair, 68.72 x 108.65 um (7,466 um2, goal 7,500) | tile sign-off run |
+| strip aspect, channels | about 12:1, <= 10 um | 89.78 x 1,046.32 um (11.7:1, 93,939 um2, goal 94,500), 5.01 um | runs/top_spine_column.rst |
+| detailed routing | no marker | tile 0, top 0 | runs/tile_clock_layers.rst, runs/top_closure.rst |
+| static IR drop, tile's share at virus power | <= 0.5% | 0.304% | tile sign-off run |
+| static IR drop, top's share at virus power | <= 1.9% | VSS 2.159%, VDD within | top sign-off run |
+| static IR drop per placement at 1.25 x virus power | <= 3% per rail | IR_REPORT | `make ir-report` |
+| line and branch coverage | >= 90% | top 100% and 99.3%, tile 100% and 98.3% | sign-off coverage checks |
+| mutants caught | bars of the sign-off command | MUTANTS | sign-off runs of both levels |
+| scan shift, every chain | no wrong bit | tile 2 chains pass (8,919 cycles); top fails: spine.c_open left off the chains | `make tile-scan-sim`, `make top-scan-sim` |
+| four-state reset | no control output unknown after reset | none unknown from edge 3, with core_rst_n low from time zero | `make reset-sim` |
 
 ## What is closed and what is open
 
 Closed: the specification, the Murphi models of the protocol, the reference model, the RTL of
-both levels at full size, the self-checking testbench with its power-virus and latency runs,
-constraints for `func` and `shift`, scan chains of both levels with their maps and a shift
-simulation through all 18 chains of the final netlists, the four-state reset simulation, the
-tile routed with no marker and its hand-off views (LEF, Liberty at SS, TT and FF, netlist,
-SPEF, GDS, scan chain map), the top's own clock trunk balanced at both corners, the top routed
-to GDS with the tiles' GDS merged, coverage in CI, and a whole sign-off run at each level.
+both levels at full size with the core reset acting at `core_clk` edges, the self-checking
+testbench with its power-virus, latency and reset runs, constraints for `func` and `shift`,
+scan chains of both levels with their maps, the four-state reset simulation, the tile's
+clock tree within its budget at every corner, the top's balanced trunk (skew across the
+hierarchy within its limit at SS and FF), both levels routed with no marker and with LVS
+clean, the tile's IR drop within its share, coverage in CI, the hand-off target
+(`make handoff`) and a whole sign-off run at each level.
 
-Open, each in `signoff/pending` with its figure:
+Open, each in `signoff/pending` with its figure and cause:
 
-- Tile: `scan_en` slew at 18 to 29 SE pins (0.340 ns against 0.32) and VSS drop 0.534%
-  against 0.5%.
-- Top: 126 routing markers and three shorts to VDD at the tiles' engine pins in the port
-  column; setup -15 ps on five front-end inputs; hold -12.5 ps at FF on one scan input path;
-  removal -64 ps in shift on the spine stages' reset synchronizers; `scan_en` slew at the
-  `scan_out` gates and unbuffered scan ports; IR drop 2.15 and 2.17% against the top's
-  share of 1.9%, at the clock trunk's branch buffers; four DRC markers at the same engine
-  pins.
-- Flat timing: skew across the hierarchy 125.5 ps at FF, because the trunk's wire delay
-  does not scale with the corner and tile_7's registers sit 63 ps late there.
-- The asynchronous fall of the handshake outputs at reset (design review DR-19) is open by
-  design.
+- Tile: hold -1.3 ps at FF on one input (`record_data[88]`), 21 pins over the slew limit
+  on the FIFO read position's nets. The ECO stage repaired the hold miss but its route left
+  248 markers, so it is not taken (runs/eco_stage.rst).
+- Top: setup -11.7 ps on seven front-end inputs, removal -25.4 ps in shift on the `hclk`
+  synchronizer of `hresetn`, 87 pins over the slew limit, VSS drop 2.159% against the top's
+  share of 1.9% beside spine stage B, and a tile abstract at placement that differs from the
+  final one at one edge.
+- Flat timing: setup -72.7 ps on the scan input path to `tile_7`, -30.2 ps on `fe_data`,
+  hold -3.3 ps at FF.
+- Top scan flush: one flop off the chains in this layout; the stitcher is fixed (commit
+  5e1a883) and the top was not rebuilt with it.
 
-Known weaknesses: the four-state simulation starts `core_rst_n` unknown and lowers it at
-100 ps, because the spine stages' port gates are cleared on the synchronizer's edge-triggered
-clear in simulation and stay unknown before the first clock edge when the pin is low from
-time zero. One tile mutant survives: the reset value of one bit of the tile's read-back
-register, which reaches only the top's return path while its valid is low.
+Known weaknesses: the bench simulator has two states and no delays, so its edge checks of
+the reset cannot see metastability or a change inside an edge's time step. One tile mutant
+survives: the reset value of one bit of the tile's read-back register, which reaches only
+the top's return path while its valid is low.
 
 ## Building and testing
 
@@ -100,7 +101,9 @@ only its SIGNOFF PASS counts as signed off.
 | `make model` | the Murphi models (outside CI; installs `rumur`) |
 | `make tile-place`, `make top-place` | each level through detailed placement |
 | `make tile-views` | the tile's abstract and timing views |
-| `make signoff` | every level to GDS, the sign-off command at each level, and the project's own checks on the final layouts |
+| `make signoff` | every level to GDS, the sign-off command at each level, and the project's own checks and hand-off views on the final layouts |
+| `make handoff` | the hand-off views of both levels with a manifest, in build/handoff |
+| `make tile-eco`, `make top-eco` | the post-route ECO stage of each level, in a variant of its own |
 | `make top-scan-sim`, `make flat-timing`, `make reset-sim`, `make ir-report` | the project's own checks: scan flush of every chain, flat timing with skew, four-state reset simulation, per-placement IR report |
 
 `build/` holds every output and is never committed.
