@@ -122,3 +122,17 @@ The sign-off ``ir`` check gives VSS 2.159% (15.1 mV) against the top's share of 
 within the share. The earlier top read 2.152% and 2.174% at the trunk's branch buffers,
 where up to 33 buffers stood together; the new trunk has at most 5 in a 5 x 5 um window.
 The grid over the spine column was not changed in this run.
+
+The whole run ended SIGNOFF FAIL (21 passed). Routing, LVS and DRC failed only on their
+pending rows, which were still listed when the run started and came off after it; the
+macros check failed on the tile abstract above, which is now listed. The levels check
+reported that no run of the tile had judged the tile GDS merged into the top, although the
+tile's whole run had read the same database; this was not read further. The run was not
+repeated with the new pending list. Top's own power 35.8 mW at TT under the virus workload,
+24,032 synthesized cells.
+
+``make ir-report`` on both final databases at 1.25 times the virus power: every tile
+placement and the root region within 3%, the columns' VSS at 3.073% at ``_24116_`` (15.3,
+473.0 um), the spot of the sign-off check's VSS figure.
+
+``make reset-sim`` passed on the RTL of this run.

@@ -44,17 +44,17 @@ from a report, a review or a failing test.
 | front end to engine port, tile_7 | <= 12 cycles | 10 | bench test=latency |
 | credit return, tile_7 | <= 7 cycles | 6 | bench test=latency |
 | tile cells | about 26,000 | 25,910 synthesized, 27,153 placed | tile sign-off run |
-| top's own cells | about 24,000 (specification, measured) | TOP_CELLS | top sign-off run |
-| placed cells, all levels | about 222,000 | ALL_CELLS | top sign-off run |
-| power under the virus workload | estimate 130 mW | tile 23.9 mW (clock 12.2 mW); top TOP_POWER | sign-off power checks |
+| top's own cells | about 24,000 (specification, measured) | 24,032 synthesized, 30,888 placed without fill and taps | top sign-off run |
+| placed cells, all levels | about 222,000 | 248,112 (the top's 30,888 and eight tiles of 27,153) | top sign-off run |
+| power under the virus workload | estimate 130 mW | tile 23.9 mW each (clock 12.2 mW), top's own 35.8 mW, 227 mW in all | sign-off power checks |
 | tile utilization, aspect | 58%, about 1:1.6 | 62.0% after repair, 68.72 x 108.65 um (7,466 um2, goal 7,500) | tile sign-off run |
 | strip aspect, channels | about 12:1, <= 10 um | 89.78 x 1,046.32 um (11.7:1, 93,939 um2, goal 94,500), 5.01 um | runs/top_spine_column.rst |
 | detailed routing | no marker | tile 0, top 0 | runs/tile_clock_layers.rst, runs/top_closure.rst |
 | static IR drop, tile's share at virus power | <= 0.5% | 0.304% | tile sign-off run |
 | static IR drop, top's share at virus power | <= 1.9% | VSS 2.159%, VDD within | top sign-off run |
-| static IR drop per placement at 1.25 x virus power | <= 3% per rail | IR_REPORT | `make ir-report` |
+| static IR drop per placement at 1.25 x virus power | <= 3% per rail | worst 3.073% (VSS, the top's columns at _24116_, 15.3 um, 473.0 um); every tile placement and the root region within | `make ir-report` |
 | line and branch coverage | >= 90% | top 100% and 99.3%, tile 100% and 98.3% | sign-off coverage checks |
-| mutants caught | bars of the sign-off command | MUTANTS | sign-off runs of both levels |
+| mutants caught | bars of the sign-off command | tile 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | sign-off runs of both levels |
 | scan shift, every chain | no wrong bit | tile 2 chains pass (8,919 cycles); top fails: spine.c_open left off the chains | `make tile-scan-sim`, `make top-scan-sim` |
 | four-state reset | no control output unknown after reset | none unknown from edge 3, with core_rst_n low from time zero | `make reset-sim` |
 
@@ -80,6 +80,12 @@ Open, each in `signoff/pending` with its figure and cause:
   final one at one edge.
 - Flat timing: setup -72.7 ps on the scan input path to `tile_7`, -30.2 ps on `fe_data`,
   hold -3.3 ps at FF.
+- Per-placement IR report: 3.073% at 1.25 times the virus power in the top's columns, the
+  same spot as the sign-off check's.
+- The top's whole run ended SIGNOFF FAIL on routing, LVS and DRC only because their pending
+  rows were still listed when it started (each passed, and the rows are gone), and on the
+  tile abstract of its placement (now listed); its levels check found no tile run that had
+  judged the GDS merged into the top, which has not been read further.
 - Top scan flush: one flop off the chains in this layout; the stitcher is fixed (commit
   5e1a883) and the top was not rebuilt with it.
 
