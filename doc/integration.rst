@@ -193,61 +193,50 @@ of the table below.
    * - SS
      - ``core_clk``
      - 5,970
-     - 842.3
-     - 869.2
-     - 909.5
-     - 236.7
+     - 701.2
+     - 718.4
+     - 729.1
+     - 225.6
    * - TT
      - ``core_clk``
      - 5,970
-     - 640.6
-     - 662.4
-     - 706.4
-     - 185.7
+     - 551.2
+     - 563.1
+     - 571.5
+     - 167.4
    * - FF
      - ``core_clk``
      - 5,970
-     - 531.1
-     - 549.7
-     - 587.4
-     - 157.0
+     - 465.3
+     - 474.7
+     - 486.2
+     - 134.8
    * - SS
      - ``hclk``
-     - 99
-     - 56.3
-     - 57.4
-     - 63.7
-     -
+     - 101
+     - 55.5
+     - 57.0
+     - 63.9
+     - -
    * - TT
      - ``hclk``
-     - 99
-     - 43.5
-     - 44.6
-     - 46.4
-     -
+     - 101
+     - 42.8
+     - 44.2
+     - 46.5
+     - -
    * - FF
      - ``hclk``
-     - 99
-     - 36.3
-     - 37.5
-     - 38.7
-     -
+     - 101
+     - 35.7
+     - 37.1
+     - 39.0
+     - -
 
-The figures are of the database of *Top routed to GDS*, written by
-``make handoff``. ``make handoff-latency`` prints them again from the
-hand-off folder. That database was built with the earlier trunk, so the
-table describes the earlier trunk until ``make handoff`` runs on a routed top
-with the trunk above. For that trunk the run record *Top clock balance* gives
-only an estimate from global routing, made with the earlier tile views. The
-estimated mean register arrival is 708.0 ps at SS and 444.2 ps at FF, and the
-tiles' means lie within -3.5 to +4.3 ps of the top's at SS and within +8.1 to
-+15.3 ps at FF. TT was not measured there, and no routed or extracted
-database of the new trunk exists yet.
-
-The tile's column comes from the views of *Tile routed to GDS*. The routed
-tile of the run record *Tile clock tree on M3 to M6* writes a mean register arrival of
-225.6, 167.4 and 134.8 ps at SS, TT and FF into its views, and the top's chains
-are solved again against those figures when the top is rebuilt on them.
+The figures are of the routed top of the run record *Top rebuilt with the edge-sampled
+reset, the balanced trunk and the scan repair*, written by ``make handoff`` on its final
+database, with the tile of the run record *Tile clock tree on M3 to M6*.
+``make handoff-latency`` prints them again from the hand-off folder.
 
 The ``core_clk`` arrival falls by about 320 ps from SS to FF in the table and
 by about 264 ps in the estimate, so a chip tree that scales otherwise between

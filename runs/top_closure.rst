@@ -135,4 +135,6 @@ repeated with the new pending list. Top's own power 35.8 mW at TT under the viru
 placement and the root region within 3%, the columns' VSS at 3.073% at ``_24116_`` (15.3,
 473.0 um), the spot of the sign-off check's VSS figure.
 
-``make reset-sim`` passed on the RTL of this run.
+``make reset-sim`` passed on the RTL of this run. ``make handoff`` on the two final databases
+wrote 35 files and the manifest; the top's ``core_clk`` register arrival is 718.4, 563.1 and
+474.7 ps (mean) at SS, TT and FF, and ``hclk``'s 57.0, 44.2 and 37.1 ps.
