@@ -4,10 +4,9 @@ THREADS ?= 6
 PYTHON ?= python3
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-# The routed databases that sign-off and the own checks read. The ECO stage's own variant
-# (make tile-eco, make top-eco) is not taken yet, because the tile's run left 248 router
-# markers (runs/eco_stage.rst).
-FINAL_VARIANT ?= base
+# The routed databases that sign-off and the own checks read: the ECO stage's own variant
+# (make tile-eco, make top-eco), made from the base variant's routed database.
+FINAL_VARIANT ?= eco
 TILE_FINAL_RESULTS = $(CURDIR)/build/binning_tile/results/asap7/binning_tile/$(FINAL_VARIANT)
 TOP_FINAL_RESULTS = $(CURDIR)/build/gudja_pd/results/asap7/gudja_pd/$(FINAL_VARIANT)
 
@@ -73,10 +72,12 @@ pictures:
 # The own checks all run, and the target fails at the end if any of them failed.
 signoff:
 	$(MAKE) --no-print-directory tile-final TILE_VIEW_STAGE=6_final
+	$(MAKE) --no-print-directory tile-eco ECO_VARIANT=$(FINAL_VARIANT)
 	$(MAKE) --no-print-directory tile-views TILE_VARIANT=$(FINAL_VARIANT) TILE_VIEW_STAGE=6_final
 	$(MAKE) --no-print-directory tile-scan-sim TILE_VARIANT=$(FINAL_VARIANT)
 	signoff run signoff/binning_tile.toml -j $(THREADS) -D variant=$(FINAL_VARIANT)
 	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory top-eco ECO_VARIANT=$(FINAL_VARIANT)
 	$(MAKE) --no-print-directory top-scan-map TOP_RESULTS=$(TOP_FINAL_RESULTS)
 	$(MAKE) --no-print-directory top-scan-sim
 	signoff run signoff/gudja_pd.toml -j $(THREADS) -D variant=$(FINAL_VARIANT)

@@ -4,30 +4,36 @@
 ECO_VARIANT ?= eco
 ECO_SOURCE_VARIANT ?= base
 ECO_DELAY_CELL ?= HB1xp67_ASAP7_75t_R
+TILE_ECO_THREADS ?= 4
+TOP_ECO_THREADS ?= 6
 
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/gudja_pd/$(ECO_VARIANT)
 TOP_ECO_SOURCE = $(TOP_BUILD)/results/asap7/gudja_pd/$(ECO_SOURCE_VARIANT)
 TOP_ECO_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/gudja_pd/config.mk \
-	WORK_HOME=$(TOP_BUILD) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(THREADS) \
+	WORK_HOME=$(TOP_BUILD) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(TOP_ECO_THREADS) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)" TILE_VIEWS=$(TOP_TILE_VIEWS)
 
 TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/binning_tile/$(ECO_VARIANT)
 TILE_ECO_SOURCE = $(TILE_WORK)/results/asap7/binning_tile/$(ECO_SOURCE_VARIANT)
 TILE_ECO_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/binning_tile/config.mk \
-	WORK_HOME=$(TILE_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(THREADS) \
+	WORK_HOME=$(TILE_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(TILE_ECO_THREADS) \
 	DONT_USE_CELLS="$(TILE_DONT_USE)"
 
 .PHONY: top-eco tile-eco
 
-# repair session, then extraction, reports and GDS of the ECO variant
+# shift plan when a shift SDC is given, repair session, then extraction, reports and GDS of
+# the ECO variant
 define eco_stage
 	test "$(ECO_VARIANT)" != "$(ECO_SOURCE_VARIANT)"
 	rm -rf $(2)
 	mkdir -p $(2)
 	cp $(3)/6_final.sdc $(2)/6_1_fill.sdc
 	cp $(3)/6_final.sdc $(2)/6_final.sdc
+	$(if $(7),$(1) run RUN_SCRIPT=$(CURDIR)/flow/gudja_pd/eco_shift_plan.tcl RUN_LOG_NAME_STEM=6_eco_shift_plan \
+		ECO_SOURCE=$(3) ECO_SHIFT_SDC=$(7) ECO_SHIFT_PLAN=$(2)/eco_shift_plan.txt ECO_DELAY_CELL=$(ECO_DELAY_CELL))
 	$(1) run RUN_SCRIPT=$(4) RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=$(3) ECO_SDC=$(5) \
-		ECO_SCAN_CONTROLS="$(6)" ECO_DELAY_CELL=$(ECO_DELAY_CELL)
+		ECO_SCAN_CONTROLS="$(6)" ECO_DELAY_CELL=$(ECO_DELAY_CELL) \
+		$(if $(7),ECO_SHIFT_PLAN=$(2)/eco_shift_plan.txt) $(if $(8),ECO_BUDGETS=$(8)) ECO_RELEASE_RULES=$(9)
 	$(1) do-6_report do-gds
 endef
 
@@ -35,7 +41,7 @@ endef
 # lifts for repair_design. The tile's flow leaves them free (SCAN_CONTROLS_FREE).
 top-eco:
 	$(MAKE) --no-print-directory $(TOP_VIEW_FILES)
-	$(call eco_stage,$(TOP_ECO_FLOW),$(TOP_ECO_RESULTS),$(TOP_ECO_SOURCE),$(CURDIR)/flow/gudja_pd/eco.tcl,$(CURDIR)/constraints/gudja_pd/func.sdc,scan_en test_mode)
+	$(call eco_stage,$(TOP_ECO_FLOW),$(TOP_ECO_RESULTS),$(TOP_ECO_SOURCE),$(CURDIR)/flow/gudja_pd/eco.tcl,$(CURDIR)/constraints/gudja_pd/func.sdc,scan_en test_mode,$(CURDIR)/constraints/gudja_pd/shift.sdc,$(CURDIR)/flow/gudja_pd/flow_budgets.tcl,0)
 
 tile-eco:
-	$(call eco_stage,$(TILE_ECO_FLOW),$(TILE_ECO_RESULTS),$(TILE_ECO_SOURCE),$(CURDIR)/flow/binning_tile/eco.tcl,$(CURDIR)/constraints/binning_tile/func.sdc,)
+	$(call eco_stage,$(TILE_ECO_FLOW),$(TILE_ECO_RESULTS),$(TILE_ECO_SOURCE),$(CURDIR)/flow/binning_tile/eco.tcl,$(CURDIR)/constraints/binning_tile/func.sdc,,,,1)

@@ -137,3 +137,71 @@ and 172 on M2, 8 shorts), against 0 in the tile's own route. The ECO variant was
 sign-off reads the base variant, and ``make signoff`` does not run the stage until it
 routes clean. Next: repair on the extracted parasitics, and give the router the new cells'
 neighbours rather than every net when an access point is missing.
+
+Second run on the rebuilt tile
+------------------------------
+
+Three changes went into the stage before ``make tile-eco`` ran again at 4 threads on the same
+routed tile:
+
+- Slew misses are read from the extraction (``report_check_types -max_slew`` with the SPEF
+  of both corners loaded), and the driver of each net over the limit is sized up within its
+  family, to the first drive of at least twice its own, before ``repair_design`` runs. The
+  FIFO read position's flops (``SDFHx1``) drive their repair buffers and a scan input
+  directly.
+- The tree's root nets keep the double spacing of their rule from the flow's routing, and
+  routed again with the rule, they held the 59 M1 and 172 M2 spacing markers against the
+  rails in every pass of the first run. In the tile's ECO the untouched nets leave their rule
+  (``ECO_RELEASE_RULES``); the top keeps its trunk's rule.
+- On DRT-1231 the nets of the named pin's cell and of every cell within 2, 5 and then 10 um
+  of a changed cell lose their wires, instead of every net; the stage fails after the third
+  try.
+
+.. code-block:: text
+
+   eco: slew driver fifo.read_position[4]$_SDFFE_PP0P_ SDFHx1_ASAP7_75t_L -> SDFHx2_ASAP7_75t_L
+   eco: slew round 1, 5 drivers, 5 sized up
+   eco: slew round 2, 0 drivers, 0 sized up
+   [INFO RSZ-0046] Found 36 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 36 hold buffers.
+   eco: 41 cells changed, 92 nets to route
+   eco: 112 untouched nets routed without their non-default rule
+   [INFO DRT-0199]   Number of violations = 389.
+   [INFO DRT-0199]   Number of violations = 35.
+   [INFO DRT-0199]   Number of violations = 15.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Five drivers sized up (three read position flops and two NAND2 gates) took every one of the
+21 slew misses away in one round, and the 36 hold buffers came from the flow's margin of
+10 ps. Detailed routing ended clean in its fourth pass after 11 minutes, and the whole stage
+took about 25 minutes. The repair session's own figures, on the extraction with the new nets
+estimated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed tile
+     - ECO
+   * - setup, SS
+     - +26.6 ps
+     - +26.6 ps
+   * - hold, worst corner
+     - -1.1 ps (``record_data[88]``)
+     - +10.1 ps
+   * - pins over the slew limit, SS
+     - 21, worst 428.1 ps at ``place4743/A``
+     - none
+   * - router markers
+     - 0
+     - 0
+
+The tile's abstract written from the ECO's database is the same file as the one the top was
+placed with, byte for byte. The clock insertion is 225.5 / 167.4 / 134.8 ps at SS / TT / FF
+(225.6 at SS before). ``make tile-scan-sim TILE_VARIANT=eco`` passed (2 chains, 8,919 shift
+cycles).
+
+``signoff run signoff/binning_tile.toml -j 6`` on this variant failed only on the pending
+rows for slack and slew, under which nothing failed any more. With the rows removed, the run
+with ``--record`` ended SIGNOFF PASS (27 passed; setup +26.5 ps, hold +10.1 ps, 23.9 mW), and
+its figures are in ``runs/signoff.csv``.

@@ -11,8 +11,8 @@ name = "shift"
 sdc = ["constraints/binning_tile/shift.sdc"]
 
 [vars]
-# the routed variant that sign-off reads, base until an ECO run is taken
-variant = "base"
+# the routed variant that sign-off reads, the ECO stage's
+variant = "eco"
 
 [files]
 synth = "build/binning_tile/results/asap7/binning_tile/base/1_2_yosys.v"

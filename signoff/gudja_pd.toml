@@ -16,8 +16,8 @@ gds = "build/gudja_pd/results/asap7/gudja_pd/$variant/6_final.gds"
 
 [vars]
 tile_views = "build/binning_tile/views"
-# the routed variant that sign-off reads, base until an ECO run is taken
-variant = "base"
+# the routed variant that sign-off reads, the ECO stage's
+variant = "eco"
 
 [[macro]]
 name = "binning_tile"

@@ -3,20 +3,20 @@ source [file join [file dirname [info script]] scan_chains.tcl]
 global_connect
 
 # The tree is built: read the constraints again so that port budgets count from the mean
-# clock arrival of the registers, then repair against them at both corners.
+# clock arrival of the registers, then repair setup against them at both corners.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+source [file join [file dirname [info script]] flow_budgets.tcl]
 source [file join [file dirname [info script]] scan_repair.tcl]
 estimate_parasitics -placement
-repair_timing_helper
-detailed_placement
 
-# hold left by repair
+# Hold waits for global routing. On placement estimates the trunk and the leaf chains put
+# the root region's port registers 175 ps after the mean at FF, where routed they came 105 ps
+# before it at SS, and hold repair here put 2,625 buffers on the port paths, ten in front
+# of some fe_data registers, which then missed setup by 11.7 ps (runs/top_spine_grid.rst).
+repair_timing_helper -setup
+detailed_placement
 estimate_parasitics -placement
-if {[mend_hold_endpoints $delay_cell $::env(HOLD_SLACK_MARGIN) 50]} {
-  detailed_placement
-  estimate_parasitics -placement
-}
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -51,6 +51,8 @@ export POST_PDN_TCL = $(TOP_FLOW)/pdn_check.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_layers.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_repair.tcl
 export DETAILED_ROUTE_END_ITERATION = 20
 
 # placement

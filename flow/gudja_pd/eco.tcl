@@ -10,6 +10,9 @@ foreach corner $::env(CORNERS) {
 }
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
+if {[env_var_exists_and_non_empty ECO_BUDGETS]} {
+  source $::env(ECO_BUDGETS)
+}
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -48,8 +51,94 @@ foreach net [$block getNets] {
   dict set routed_nets [$net getName] [net_signature $net]
 }
 
+# global routing with the flow's layer capacities, clock layers and clock rules
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 remove_fillers
 global_route -start_incremental
+
+# drivers of the nets over the slew limit, on the extraction
+# repair_design works on estimated wires (EST-0027) and misses nets that only the extraction
+# shows over the limit. Their drivers are sized up within their family first.
+proc slew_violators {} {
+  set file [file join $::env(RESULTS_DIR) eco_slew.rpt]
+  sta::redirect_file_begin $file
+  report_check_types -max_slew -violators
+  sta::redirect_file_end
+  set stream [open $file]
+  set pins {}
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $stream
+  return [lsort -unique $pins]
+}
+
+proc drive_strength {master} {
+  if {![regexp {^(.*x)([0-9]+)(p[0-9]+)?([a-z]*)_(ASAP7_75t_[A-Z]+)$} $master -> family whole fraction flavour vt]} {
+    return {}
+  }
+  set fraction [expr {$fraction eq "" ? 0 : "0.[string range $fraction 1 end]"}]
+  return [list $family [expr {$whole + $fraction}] $vt]
+}
+
+proc stronger_master {master} {
+  set strength [drive_strength $master]
+  if {![llength $strength]} {
+    return {}
+  }
+  lassign $strength family drive vt
+  set candidates {}
+  foreach cell [get_lib_cells -quiet */${family}*_$vt] {
+    set name [get_name $cell]
+    set other [drive_strength $name]
+    if {[llength $other] && [lindex $other 0] eq $family && [lindex $other 1] > $drive} {
+      lappend candidates [list $name [lindex $other 1]]
+    }
+  }
+  set candidates [lsort -real -index 1 [lsort -unique $candidates]]
+  foreach candidate $candidates {
+    if {[lindex $candidate 1] >= 2 * $drive} {
+      return [lindex $candidate 0]
+    }
+  }
+  return [lindex $candidates end 0]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set drivers {}
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      continue
+    }
+    if {[get_property $pin direction] eq "output"} {
+      set driver $pin
+    } else {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    foreach cell [get_cells -quiet -of_objects $driver] {
+      dict set drivers [get_full_name $cell] 1
+    }
+  }
+  set sized 0
+  foreach cell [dict keys $drivers] {
+    set master [get_property [get_cells $cell] ref_name]
+    set stronger [stronger_master $master]
+    if {$stronger eq ""} {
+      puts "eco: slew driver $cell ($master) has no stronger cell"
+      continue
+    }
+    replace_cell [get_cells $cell] [lindex [get_lib_cells */$stronger] 0]
+    puts "eco: slew driver $cell $master -> $stronger"
+    incr sized
+  }
+  puts "eco: slew round $round, [dict size $drivers] drivers, $sized sized up"
+  if {!$sized} {
+    break
+  }
+}
 
 # slew and capacitance
 # The scan controls are constant under case analysis, which hides their slew and the
@@ -68,27 +157,23 @@ if {[llength $scan_controls]} {
 # setup and hold
 repair_timing_helper
 
-# Hold endpoints that repair_timing leaves (RSZ-0064) get a delay cell in front of the
-# endpoint pin alone, which slows no other load of its net. An endpoint with less than
-# 50 ps of setup slack is left to the report.
-set delay_cell $::env(ECO_DELAY_CELL)
-set pins {}
-foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
-  set pin [get_property $path endpoint]
-  if {[get_property $pin direction] ne "input"} continue
-  if {[get_property $pin slack_max] < 50} {
-    puts "eco: hold at [get_full_name $pin] left, setup slack [get_property $pin slack_max]"
-    continue
+# hold left by repair, then the shift plan's delay cells
+source [file join [file dirname [info script]] hold_mend.tcl]
+mend_hold_endpoints $::env(ECO_DELAY_CELL) 0 50 eco_hold
+if {[env_var_exists_and_non_empty ECO_SHIFT_PLAN]} {
+  set stream [open $::env(ECO_SHIFT_PLAN)]
+  foreach line [split [string trim [read $stream]] \n] {
+    if {$line eq ""} continue
+    lassign $line name count
+    set label [regsub -all {[^A-Za-z0-9]+} $name _]
+    for {set index 1} {$index <= $count} {incr index} {
+      insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -load_pins [get_pins $name] \
+        -buffer_name eco_shift_${index}_$label -net_name eco_shift_${index}_$label
+    }
+    puts "eco: shift plan, $count delay cells in front of $name"
   }
-  lappend pins $pin
+  close $stream
 }
-
-# the paths are stale once the netlist changes, so the pins are collected first
-foreach pin $pins {
-  set label [regsub -all {[^A-Za-z0-9]+} [get_full_name $pin] _]
-  insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_hold_$label -net_name eco_hold_$label
-}
-puts "eco: [llength $pins] hold endpoints mended with $delay_cell"
 
 # Only new and resized cells are legalized. Every other cell is locked where it was routed.
 set changed {}
@@ -145,40 +230,82 @@ foreach name [dict keys $touched] {
 puts "eco: [llength $changed] cells changed, [dict size $touched] nets to route"
 global_route -end_incremental
 
+# The tree's root nets keep the double spacing of their rule from the flow's routing. Routed
+# again with the rule in the tile's ECO, 59 M1 and 172 M2 spacing markers stood between their
+# pins and the rails in every pass (runs/eco_stage.rst). There the untouched nets leave their
+# rule. The top keeps its trunk's rule, whose double width the trunk's balance counts on.
+set released 0
+foreach net [$block getNets] {
+  if {![env_var_equals ECO_RELEASE_RULES 1]} break
+  if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $touched [$net getName]]} {
+    $net setNonDefaultRule NULL
+    incr released
+  }
+}
+puts "eco: $released untouched nets routed without their non-default rule"
+
 # detailed routing of the changed nets
 # The router can stop with DRT-1231 on a pin without an access point, also on nets that
-# were not touched. Those nets lose their wires too and the router runs once more.
+# were not touched. The nets of that pin's cell and of every cell within a few microns of a
+# changed cell then lose their wires too, and the router runs again.
+proc nets_near {block names radius} {
+  set boxes {}
+  foreach name $names {
+    set box [[$block findInst $name] getBBox]
+    lappend boxes [list [expr {[$box xMin] - $radius}] [expr {[$box yMin] - $radius}] \
+      [expr {[$box xMax] + $radius}] [expr {[$box yMax] + $radius}]]
+  }
+  set nets {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach near $boxes {
+      lassign $near x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+          }
+        }
+        break
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
 if {[dict size $touched]} {
   set arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
   append_env_var arguments dbProcessNode -db_process_node 1
   append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
   append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  if {[catch {detailed_route {*}$arguments} message]} {
-    if {![string match *DRT-1231* $message]} {
+  set units [[$block getTech] getDbUnitsPerMicron]
+  foreach radius {2 5 10} {
+    if {![catch {detailed_route {*}$arguments} message]} {
+      break
+    }
+    puts "eco: detailed routing stopped: $message"
+    if {![string match *DRT-1231* $message] || $radius == 10} {
       error $message
     }
-    set access {}
+    set access [nets_near $block $changed [expr {$radius * $units}]]
     foreach token [regexp -all -inline {\S+/\S+} $message] {
       set iterm [$block findITerm [string trim $token ".,:"]]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend access [$iterm getNet]
-      }
-    }
-    if {![llength $access]} {
-      foreach net [$block getNets] {
-        if {![$net isSpecial]} {
-          lappend access $net
+      if {$iterm ne "NULL"} {
+        foreach other [[$iterm getInst] getITerms] {
+          if {[$other getNet] ne "NULL" && ![[$other getNet] isSpecial]} {
+            lappend access [$other getNet]
+          }
         }
       }
     }
-    foreach net $access {
+    foreach net [lsort -unique $access] {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    puts "eco: DRT-1231, [llength $access] more nets routed again"
-    detailed_route {*}$arguments
+    puts "eco: DRT-1231, [llength [lsort -unique $access]] nets within $radius um of the changed cells routed again"
   }
 }
 

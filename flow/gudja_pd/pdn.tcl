@@ -15,10 +15,14 @@ add_pdn_stripe -grid strip -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followp
 add_pdn_stripe -grid strip -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid strip -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 straps: one pair in the spine column, then a set from the east edge of the spine
-# band to the die edge, so the band over the west of the tiles stays free for the spine
+# M7 straps: two pairs in the spine column, then a set from the east edge of the spine
+# band to the die edge, so the band over the west of the tiles stays free for the spine.
+# With the middle pair alone, the column's east edge was fed sideways over M6 and dropped
+# 6.6 mV more than the middle beside stage B (runs/top_spine_grid.rst).
 add_pdn_stripe -grid strip -layer M7 -width 0.544 -spacing 0.352 -pitch 5.4 \
   -offset [expr {$spine_width / 2 - 0.45}] -number_of_straps 1
+add_pdn_stripe -grid strip -layer M7 -width 0.544 -spacing 0.352 -pitch 5.4 \
+  -offset [expr {$spine_width - 2.2}] -number_of_straps 1
 add_pdn_stripe -grid strip -layer M7 -width 0.544 -spacing 0.352 -pitch 5.4 \
   -offset [expr {$spine_width + $::env(SPINE_BAND_UM)}]
 

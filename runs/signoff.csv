@@ -1,0 +1,17 @@
+name,figure,value
+binning_tile,bench_delivery_rate_pct,100
+binning_tile,bench_fe_to_engine_cycles,10
+binning_tile,bench_virus_window_end_ns,20945.4
+binning_tile,bench_virus_window_start_ns,3028.4
+binning_tile,cell_area_um2,4388.07
+binning_tile,core_area_um2,7077.25
+binning_tile,die_area_um2,7465.99
+binning_tile,excepted_endpoints,0
+binning_tile,exceptions,2
+binning_tile,hold_slack_ns,0.010087
+binning_tile,period_ns,0.943
+binning_tile,power_mw,23.893
+binning_tile,setup_slack_ns,0.026484
+binning_tile,synth_cells,25910
+binning_tile,timed_endpoints,24156
+binning_tile,wire_length_um,238766
