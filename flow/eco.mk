@@ -33,7 +33,7 @@ define eco_stage
 		ECO_SOURCE=$(3) ECO_SHIFT_SDC=$(7) ECO_SHIFT_PLAN=$(2)/eco_shift_plan.txt ECO_DELAY_CELL=$(ECO_DELAY_CELL))
 	$(1) run RUN_SCRIPT=$(4) RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=$(3) ECO_SDC=$(5) \
 		ECO_SCAN_CONTROLS="$(6)" ECO_DELAY_CELL=$(ECO_DELAY_CELL) \
-		$(if $(7),ECO_SHIFT_PLAN=$(2)/eco_shift_plan.txt) $(if $(8),ECO_BUDGETS=$(8)) ECO_RELEASE_RULES=$(9)
+		$(if $(7),ECO_SHIFT_PLAN=$(2)/eco_shift_plan.txt) $(if $(8),ECO_BUDGETS=$(8))
 	$(1) do-6_report do-gds
 endef
 
@@ -41,7 +41,7 @@ endef
 # lifts for repair_design. The tile's flow leaves them free (SCAN_CONTROLS_FREE).
 top-eco:
 	$(MAKE) --no-print-directory $(TOP_VIEW_FILES)
-	$(call eco_stage,$(TOP_ECO_FLOW),$(TOP_ECO_RESULTS),$(TOP_ECO_SOURCE),$(CURDIR)/flow/gudja_pd/eco.tcl,$(CURDIR)/constraints/gudja_pd/func.sdc,scan_en test_mode,$(CURDIR)/constraints/gudja_pd/shift.sdc,$(CURDIR)/flow/gudja_pd/flow_budgets.tcl,0)
+	$(call eco_stage,$(TOP_ECO_FLOW),$(TOP_ECO_RESULTS),$(TOP_ECO_SOURCE),$(CURDIR)/flow/gudja_pd/eco.tcl,$(CURDIR)/constraints/gudja_pd/func.sdc,scan_en test_mode,$(CURDIR)/constraints/gudja_pd/shift.sdc,$(CURDIR)/flow/gudja_pd/flow_budgets.tcl)
 
 tile-eco:
-	$(call eco_stage,$(TILE_ECO_FLOW),$(TILE_ECO_RESULTS),$(TILE_ECO_SOURCE),$(CURDIR)/flow/binning_tile/eco.tcl,$(CURDIR)/constraints/binning_tile/func.sdc,,,,1)
+	$(call eco_stage,$(TILE_ECO_FLOW),$(TILE_ECO_RESULTS),$(TILE_ECO_SOURCE),$(CURDIR)/flow/binning_tile/eco.tcl,$(CURDIR)/constraints/binning_tile/func.sdc,)

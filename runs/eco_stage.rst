@@ -151,8 +151,8 @@ routed tile:
   directly.
 - The tree's root nets keep the double spacing of their rule from the flow's routing, and
   routed again with the rule, they held the 59 M1 and 172 M2 spacing markers against the
-  rails in every pass of the first run. In the tile's ECO the untouched nets leave their rule
-  (``ECO_RELEASE_RULES``); the top keeps its trunk's rule.
+  rails in every pass of the first run. The untouched nets now leave the tree builder's
+  rules (``CTS_NDR_*``), and the top's trunk keeps its own.
 - On DRT-1231 the nets of the named pin's cell and of every cell within 2, 5 and then 10 um
   of a changed cell lose their wires, instead of every net; the stage fails after the third
   try.

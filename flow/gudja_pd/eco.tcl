@@ -230,14 +230,16 @@ foreach name [dict keys $touched] {
 puts "eco: [llength $changed] cells changed, [dict size $touched] nets to route"
 global_route -end_incremental
 
-# The tree's root nets keep the double spacing of their rule from the flow's routing. Routed
-# again with the rule in the tile's ECO, 59 M1 and 172 M2 spacing markers stood between their
-# pins and the rails in every pass (runs/eco_stage.rst). There the untouched nets leave their
-# rule. The top keeps its trunk's rule, whose double width the trunk's balance counts on.
+# The tree builder's root nets keep the double spacing of their rule from the flow's
+# routing. Routed again with the rule in the tile's ECO, 59 M1 and 172 M2 spacing markers
+# stood between their pins and the rails in every pass (runs/eco_stage.rst). The untouched
+# nets leave the tree builder's rules here, and the top's trunk keeps its own rule, whose
+# double width the trunk's balance counts on.
 set released 0
 foreach net [$block getNets] {
-  if {![env_var_equals ECO_RELEASE_RULES 1]} break
-  if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $touched [$net getName]]} {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || ![string match CTS_NDR_* [$rule getName]]} continue
+  if {![dict exists $touched [$net getName]]} {
     $net setNonDefaultRule NULL
     incr released
   }
