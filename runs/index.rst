@@ -234,3 +234,12 @@ routability estimate. A dash marks a figure that the run did not produce.
      - -
      - 124 router
      - -
+   * - ``eco_stage.rst``
+     - tile of ``tile_clock_layers.rst``, ECO stage with slew sizing on the extraction
+     - ECO routed and whole sign-off run (SIGNOFF PASS)
+     - +26.5 (sign-off, SS)
+     - 0
+     - +10.1 (worst corner)
+     - -
+     - 0 router
+     - 4,388.1

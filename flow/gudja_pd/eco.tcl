@@ -140,6 +140,54 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
+# A net that stays over the limit once its driver is at its strongest, or is a tile's
+# output, is a long wire. A buffer halfway to the pin that is over takes that pin and every
+# load beyond the halfway point. On the top, the spine's record nets between repeaters
+# ran 155 um from a BUFx24 and read 354 ps at their far end.
+proc pin_location {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    return {}
+  }
+  lassign [$iterm getAvgXY] found x y
+  return [expr {$found ? [list $x $y] : {}}]
+}
+
+set split 0
+set split_nets {}
+foreach name [slew_violators] {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin] || [get_property $pin direction] ne "input"} continue
+  set net [get_nets -of_objects $pin]
+  if {[dict exists $split_nets [get_full_name $net]] || [string match eco_slew_* [get_full_name $net]]} continue
+  dict set split_nets [get_full_name $net] 1
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} continue
+  set from [pin_location $driver]
+  set to [pin_location $pin]
+  if {![llength $from] || ![llength $to]} continue
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set reach [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set loads {}
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set at [pin_location $load]
+    if {![llength $at]} continue
+    lassign $at x y
+    if {abs($x - $x0) + abs($y - $y0) > $reach / 2} {
+      lappend loads $load
+    }
+  }
+  if {![llength $loads]} continue
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set location [list [expr {($x0 + $x1) / 2.0 / $units}] [expr {($y0 + $y1) / 2.0 / $units}]]
+  incr split
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $loads -location $location \
+    -buffer_name eco_slew_$split -net_name eco_slew_$split
+  puts "eco: slew, [get_full_name $net] split at $location for [llength $loads] loads"
+}
+puts "eco: slew, $split long nets split"
+
 # slew and capacitance
 # The scan controls are constant under case analysis, which hides their slew and the
 # capacitance of the nets behind the scan_out gates from repair_design. They are released

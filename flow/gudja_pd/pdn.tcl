@@ -13,6 +13,12 @@ define_pdn_grid -name strip -voltage_domains CORE
 add_pdn_stripe -grid strip -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid strip -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid strip -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# The spine column holds stage B's fan-out drivers to the tiles, 56 INVx4 in 5 x 7 um
+# beside its east edge, which were fed through 4 um of rail from the M5 pair at 11.1 um and
+# read 15.4 mV of drop. A pair between each two of the main ones halves that reach.
+add_pdn_stripe -grid strip -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 3.0 \
+  -number_of_straps [expr {int(($spine_width - 3.0) / 5.4) + 1}]
 add_pdn_stripe -grid strip -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 straps: two pairs in the spine column, then a set from the east edge of the spine
