@@ -384,7 +384,9 @@ The block has one supply pair, VDD and VSS, with no power gating. Power and
 IR figures are at the typical corner and 0.70 V. The main grid is an M8 and M9 mesh over the whole strip, with straps of 1.6 um at
 a pitch of 8 um per rail on both layers. M7 straps over the tiles land on the
 tiles' M6 power pins, except over a band of 14 um on the west side of the
-tiles that is kept free for the spine.
+tiles that is kept free for the spine. The spine column of 16 um has two M7
+pairs of its own and M5 pairs every 2.7 um, for the fan-out drivers of spine
+stage B beside its east edge.
 
 The chip places VDD and VSS bumps at 50 um pitch along the strip in two
 columns, at a quarter and three quarters of the width (x = 22.4 um and

@@ -1108,7 +1108,8 @@ Power
    * - top
      - M8 horizontal and M9 vertical mesh over the strip, at most 2 um wide,
        and M7 straps over the tiles onto their M6 pins, kept out of the spine
-       band
+       band; in the spine column two M7 pairs and M5 pairs every 2.7 um, for
+       stage B's fan-out drivers to the tiles
      - VDD and VSS bumps at 50 um pitch in two columns
 
 The bumps alternate rail in each row, so each rail has one bump every 50 um

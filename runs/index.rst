@@ -243,3 +243,21 @@ routability estimate. A dash marks a figure that the run did not produce.
      - -
      - 0 router
      - 4,388.1
+   * - ``top_spine_grid.rst``
+     - top, first rebuild (M7 pair), ECO and whole sign-off run
+     - ECO routed and whole sign-off run
+     - +9.8 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 1 router
+     - 5,044
+   * - ``top_spine_grid.rst``
+     - top, final build (M5 pairs, final tile master), ECO
+     - base routed; ECO routed
+     - +1.1 at global route
+     - 0
+     - +10.0 at global route
+     - 0
+     - 0 router (base), 437 (ECO)
+     - -

@@ -4,7 +4,7 @@ Top rebuilt with spine straps, hold repair at global route and the ECO stage
 The top of ``top_closure.rst`` missed sign-off on five counts that each had a cause of its
 own, and the flat timing on one more. This run rebuilt the top from its floorplan with the
 fixes below, against the final tile views, then ran the ECO stage on the routed database.
-Every step of the flow ran at 6 threads, the tile's ECO at 4 (``eco_stage.rst``).
+The first build ran every step at 6 threads, the final build and its ECO at 8, the tile's ECO at 4 (``eco_stage.rst``).
 
 Causes
 ------
@@ -145,3 +145,51 @@ The macros check compares the tile master in the layout with the tile's LEF. The
 came from ``1_synth.odb``, which the flow writes when it first reads the LEFs, and which
 was still the one of ``top_closure.rst``, made with the tree-stage abstract, so re-running
 the flow from the floorplan kept the old obstructions (y from 1.024 um instead of 0.949).
+
+Final build
+-----------
+
+The final build ran from ``1_synth.odb`` again, so that the tile master is the final
+abstract's (obstructions from y = 0.949 um), with M5 pairs at 3.0, 8.4 and 13.8 um in the
+spine column, at 8 threads. Global routing ended with no overflow, setup +1.1 ps and hold
++10.0 ps after 2,278 hold buffers; the top's part of the ``scan_in`` paths to the north tiles
+was 596 to 642 ps against the flow's bound of 600 ps plus the pins' setup. Detailed routing
+started at 11,112 markers and ended with none after its ninth pass, in 50 minutes.
+
+``make top-eco`` planned 15 delay cells at 10 shift endpoints, sized up 108 slew drivers in
+three rounds, split 11 long nets and added hold buffers, so that 210 cells changed and 413
+nets lost their wires. Detailed routing then stopped on DRT-1231. The error carried no pin
+name, so the fallback took every net within 2 um of a changed cell, 9,864 nets, and the
+router ended its 20 passes at 437 markers:
+
+.. code-block:: text
+
+   eco: 210 cells changed, 413 nets to route
+   eco: detailed routing stopped: DRT-1231
+   eco: DRT-1231, 9864 nets within 2 um of the changed cells routed again
+   [INFO DRT-0199]   Number of violations = 14863.
+   [INFO DRT-0199]   Number of violations = 437.
+
+.. code-block:: text
+
+   Viol/Layer          M2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      6      0      4      0      1      0
+   EOL                  3      3      0      2      0      3      0      2
+   Metal Spacing        6      8      0      1      0     15      0      2
+   Short               33    185      0     21      0     60      0      0
+   eolKeepOut          36     19      0      9      0     18      0      0
+
+The repair session's own figures after the ECO, with the new nets estimated, were setup
++1.8 ps, hold +10.1 ps and TNS 0. No sign-off run was made on the final build: the ECO
+variant fails routing, and the session ended before a run on the base variant, which has
+the slew and shift-mode misses that the ECO is there to mend. The IR drop with the M5 pairs,
+the tile master and the slew splits are therefore not judged yet.
+
+Open
+----
+
+- The ECO's route on the final top. Next: read the DRT-1231 pin from the router's log
+  rather than from the Tcl error, which holds only the message number, so that only that
+  pin's nets are routed again, and route the rest with the flow's own settings.
+- A whole sign-off run, ``make flat-timing``, ``make top-scan-sim``, ``make ir-report`` and
+  ``make handoff`` on the final top, none of which ran on it.
