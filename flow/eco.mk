@@ -19,7 +19,21 @@ TILE_ECO_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CUR
 	WORK_HOME=$(TILE_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(TILE_ECO_THREADS) \
 	DONT_USE_CELLS="$(TILE_DONT_USE)"
 
-.PHONY: top-eco tile-eco
+ECO_ROUTE_ATTEMPTS ?= 5
+ECO_ROUTE_RADIUS ?= 1
+
+.PHONY: top-eco tile-eco top-eco-route
+
+# detailed routing of an ECO in sessions of their own: a session that stops on DRT-1231
+# leaves eco_route.retry and a database with the wires near that pin removed, and the next
+# session routes again
+define eco_route
+	for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
+	  $(1) run RUN_SCRIPT=$(3) RUN_LOG_NAME_STEM=6_eco_route_$$attempt ECO_ROUTE_RADIUS=$(ECO_ROUTE_RADIUS) || exit 1; \
+	  test -f $(2)/eco_route.retry || exit 0; \
+	done; \
+	echo "eco route: DRT-1231 in each of $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
+endef
 
 # shift plan when a shift SDC is given, repair session, then extraction, reports and GDS of
 # the ECO variant
@@ -34,6 +48,7 @@ define eco_stage
 	$(1) run RUN_SCRIPT=$(4) RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=$(3) ECO_SDC=$(5) \
 		ECO_SCAN_CONTROLS="$(6)" ECO_DELAY_CELL=$(ECO_DELAY_CELL) \
 		$(if $(7),ECO_SHIFT_PLAN=$(2)/eco_shift_plan.txt) $(if $(8),ECO_BUDGETS=$(8))
+	$(if $(9),$(call eco_route,$(1),$(2),$(9)))
 	$(1) do-6_report do-gds
 endef
 
@@ -41,7 +56,12 @@ endef
 # lifts for repair_design. The tile's flow leaves them free (SCAN_CONTROLS_FREE).
 top-eco:
 	$(MAKE) --no-print-directory $(TOP_VIEW_FILES)
-	$(call eco_stage,$(TOP_ECO_FLOW),$(TOP_ECO_RESULTS),$(TOP_ECO_SOURCE),$(CURDIR)/flow/gudja_pd/eco.tcl,$(CURDIR)/constraints/gudja_pd/func.sdc,scan_en test_mode,$(CURDIR)/constraints/gudja_pd/shift.sdc,$(CURDIR)/flow/gudja_pd/flow_budgets.tcl)
+	$(call eco_stage,$(TOP_ECO_FLOW),$(TOP_ECO_RESULTS),$(TOP_ECO_SOURCE),$(CURDIR)/flow/gudja_pd/eco.tcl,$(CURDIR)/constraints/gudja_pd/func.sdc,scan_en test_mode,$(CURDIR)/constraints/gudja_pd/shift.sdc,$(CURDIR)/flow/gudja_pd/flow_budgets.tcl,$(CURDIR)/flow/gudja_pd/eco_route.tcl)
 
 tile-eco:
 	$(call eco_stage,$(TILE_ECO_FLOW),$(TILE_ECO_RESULTS),$(TILE_ECO_SOURCE),$(CURDIR)/flow/binning_tile/eco.tcl,$(CURDIR)/constraints/binning_tile/func.sdc,)
+
+# the top's ECO again from its routing sessions, on the 6_eco_grt.odb that eco.tcl wrote
+top-eco-route:
+	$(call eco_route,$(TOP_ECO_FLOW),$(TOP_ECO_RESULTS),$(CURDIR)/flow/gudja_pd/eco_route.tcl)
+	$(TOP_ECO_FLOW) do-6_report do-gds

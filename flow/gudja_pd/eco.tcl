@@ -294,74 +294,9 @@ foreach net [$block getNets] {
 }
 puts "eco: $released untouched nets routed without their non-default rule"
 
-# detailed routing of the changed nets
-# The router can stop with DRT-1231 on a pin without an access point, also on nets that
-# were not touched. The nets of that pin's cell and of every cell within a few microns of a
-# changed cell then lose their wires too, and the router runs again.
-proc nets_near {block names radius} {
-  set boxes {}
-  foreach name $names {
-    set box [[$block findInst $name] getBBox]
-    lappend boxes [list [expr {[$box xMin] - $radius}] [expr {[$box yMin] - $radius}] \
-      [expr {[$box xMax] + $radius}] [expr {[$box yMax] + $radius}]]
-  }
-  set nets {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    foreach near $boxes {
-      lassign $near x0 y0 x1 y1
-      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] $net
-          }
-        }
-        break
-      }
-    }
-  }
-  return [dict values $nets]
-}
-
-if {[dict size $touched]} {
-  set arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
-  append_env_var arguments dbProcessNode -db_process_node 1
-  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  set units [[$block getTech] getDbUnitsPerMicron]
-  foreach radius {2 5 10} {
-    if {![catch {detailed_route {*}$arguments} message]} {
-      break
-    }
-    puts "eco: detailed routing stopped: $message"
-    if {![string match *DRT-1231* $message] || $radius == 10} {
-      error $message
-    }
-    set access [nets_near $block $changed [expr {$radius * $units}]]
-    foreach token [regexp -all -inline {\S+/\S+} $message] {
-      set iterm [$block findITerm [string trim $token ".,:"]]
-      if {$iterm ne "NULL"} {
-        foreach other [[$iterm getInst] getITerms] {
-          if {[$other getNet] ne "NULL" && ![[$other getNet] isSpecial]} {
-            lappend access [$other getNet]
-          }
-        }
-      }
-    }
-    foreach net [lsort -unique $access] {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "eco: DRT-1231, [llength [lsort -unique $access]] nets within $radius um of the changed cells routed again"
-  }
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
+# Detailed routing runs in sessions of their own (eco_route.tcl). A detailed_route run again
+# in the session where it stopped on DRT-1231 kept the 437 markers of the stopped run and
+# could not clear them in 20 passes (runs/top_spine_grid.rst).
 eco_report "after, with the new nets estimated"
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_guides $::env(RESULTS_DIR)/6_eco.guide
+write_db $::env(RESULTS_DIR)/6_eco_grt.odb
