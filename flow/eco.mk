@@ -22,7 +22,7 @@ TILE_ECO_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CUR
 ECO_ROUTE_ATTEMPTS ?= 5
 ECO_ROUTE_RADIUS ?= 1
 
-.PHONY: top-eco tile-eco top-eco-route
+.PHONY: top-eco top-eco-round tile-eco top-eco-route
 
 # detailed routing of an ECO in sessions of their own: a session that stops on DRT-1231
 # leaves eco_route.retry and a database with the wires near that pin removed, and the next
@@ -54,8 +54,17 @@ endef
 
 # The top's functional constraints hold the scan controls by case analysis, which the ECO
 # lifts for repair_design. The tile's flow leaves them free (SCAN_CONTROLS_FREE).
+#
+# The top's ECO runs in two rounds. The first round's route put new wires beside the spine's
+# record nets between repeaters: their capacitance rose by up to 22% in the extraction, and 6
+# pins that had been under the slew limit went over it (runs/top_spine_grid.rst). The second
+# round reads the first round's extraction and mends what its route left.
 top-eco:
 	$(MAKE) --no-print-directory $(TOP_VIEW_FILES)
+	$(MAKE) --no-print-directory top-eco-round ECO_SOURCE_VARIANT=$(ECO_SOURCE_VARIANT) ECO_VARIANT=$(ECO_VARIANT)_1
+	$(MAKE) --no-print-directory top-eco-round ECO_SOURCE_VARIANT=$(ECO_VARIANT)_1 ECO_VARIANT=$(ECO_VARIANT)
+
+top-eco-round:
 	$(call eco_stage,$(TOP_ECO_FLOW),$(TOP_ECO_RESULTS),$(TOP_ECO_SOURCE),$(CURDIR)/flow/gudja_pd/eco.tcl,$(CURDIR)/constraints/gudja_pd/func.sdc,scan_en test_mode,$(CURDIR)/constraints/gudja_pd/shift.sdc,$(CURDIR)/flow/gudja_pd/flow_budgets.tcl,$(CURDIR)/flow/gudja_pd/eco_route.tcl)
 
 tile-eco:

@@ -56,6 +56,67 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 remove_fillers
 global_route -start_incremental
 
+# scan flops left off the chains
+# The stitcher took only the drive of the scan cell that it swapped in, so a flop that the
+# placement's repair had sized to SDFHx3 stayed off the chains with its SI tied to its D
+# (spine.b_open; make top-scan-sim counted 6,067 scan flops and 6,066 on chains). Each such
+# flop is stitched in ahead of the nearest flop of the same clock whose SI comes from
+# another scan flop, so no chain ends on it and no clock changes along the chain. The
+# chain inverts once more through its QN, which the chain map and the flush follow.
+proc pin_clock_names {pin} {
+  lsort [lmap clock [get_property [get_pins $pin] clocks] {get_name $clock}]
+}
+set loose {}
+set linked {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set si [[$inst findITerm SI] getNet]
+  if {$si eq "NULL"} {
+    error "eco: scan flop [$inst getName] has no SI net"
+  }
+  if {$si eq [[$inst findITerm D] getNet]} {
+    lappend loose $inst
+    continue
+  }
+  foreach iterm [$si getITerms] {
+    if {[$iterm isOutputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend linked $inst
+    }
+  }
+}
+foreach inst $loose {
+  set name [$inst getName]
+  set clocks [pin_clock_names $name/CLK]
+  set leaf [[$inst findITerm CLK] getNet]
+  lassign [$inst getLocation] x y
+  set best {}
+  foreach other $linked {
+    # a flop on the same leaf of the tree first, so that the new links see the skew that
+    # the link they replace saw
+    lassign [$other getLocation] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {[[$other findITerm CLK] getNet] ne $leaf} {
+      incr distance 1000000000
+    }
+    if {[llength $best] && $distance >= [lindex $best 1]} continue
+    if {[pin_clock_names [$other getName]/CLK] ne $clocks} continue
+    set best [list $other $distance]
+  }
+  if {![llength $best]} {
+    error "eco: scan flop $name is on no chain and has no chain flop of its clock ($clocks)"
+  }
+  set next [lindex $best 0]
+  set chain_net [[$next findITerm SI] getNet]
+  set output [[$inst findITerm QN] getNet]
+  [$inst findITerm SI] disconnect
+  [$inst findITerm SI] connect $chain_net
+  [$next findITerm SI] disconnect
+  [$next findITerm SI] connect $output
+  lappend linked $inst
+  puts "eco: scan, $name ([[$inst getMaster] getName], $clocks) stitched in ahead of [$next getName]"
+}
+puts "eco: scan, [llength $loose] flops stitched"
+
 # drivers of the nets over the slew limit, on the extraction
 # repair_design works on estimated wires (EST-0027) and misses nets that only the extraction
 # shows over the limit. Their drivers are sized up within their family first.

@@ -88,10 +88,11 @@ proc avoid_first_stage_end {order} {
 
 # scan flops by clock, south to north
 set domains [dict create hclk {} core_clk {}]
-# The placement's repair may have swapped a flop to another flavour of the scan cell
-# (spine.c_open was SDFHx1_ASAP7_75t_SL and was left off the chains), so every flavour counts.
+# The placement's repair may have swapped a flop to another flavour or drive of the scan
+# cell (spine.c_open was SDFHx1_ASAP7_75t_SL, spine.b_open SDFHx3_ASAP7_75t_SL, and both
+# were left off the chains), so every scan cell counts.
 foreach inst [$block getInsts] {
-  if {![string match [string range $scan_master 0 end-1]* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set port [clock_port [[$inst findITerm CLK] getNet]]
   if {![dict exists $domains $port]} {
     error "scan: [$inst getName] is clocked from '$port'"
