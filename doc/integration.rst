@@ -193,52 +193,52 @@ of the table below.
    * - SS
      - ``core_clk``
      - 5,970
-     - 701.2
-     - 718.4
-     - 729.1
-     - 225.6
+     - 691.3
+     - 711.4
+     - 743.8
+     - 225.5
    * - TT
      - ``core_clk``
      - 5,970
-     - 551.2
-     - 563.1
-     - 571.5
+     - 544.9
+     - 559.4
+     - 588.6
      - 167.4
    * - FF
      - ``core_clk``
      - 5,970
-     - 465.3
-     - 474.7
-     - 486.2
+     - 461.4
+     - 472.8
+     - 505.2
      - 134.8
    * - SS
      - ``hclk``
      - 101
-     - 55.5
-     - 57.0
-     - 63.9
+     - 59.0
+     - 60.4
+     - 68.2
      - -
    * - TT
      - ``hclk``
      - 101
-     - 42.8
-     - 44.2
-     - 46.5
+     - 45.9
+     - 47.2
+     - 50.7
      - -
    * - FF
      - ``hclk``
      - 101
-     - 35.7
-     - 37.1
-     - 39.0
+     - 38.7
+     - 39.9
+     - 42.0
      - -
 
-The figures are of the routed top of the run record *Top rebuilt with the edge-sampled
-reset, the balanced trunk and the scan repair*, written by ``make handoff`` on its final
-database, with the tile of the run record *Tile clock tree on M3 to M6*.
+The figures are of the routed top of the run record *Top rebuilt with spine straps, hold
+repair at global route and the ECO stage* after its ECO stage, written by ``make handoff`` on
+its final database at commit 75b44a2, with the tile of the run record *Post-route ECO stage*.
 ``make handoff-latency`` prints them again from the hand-off folder.
 
-The ``core_clk`` arrival falls by about 320 ps from SS to FF in the table and
+The ``core_clk`` arrival falls by about 239 ps from SS to FF in the table and
 by about 264 ps in the estimate, so a chip tree that scales otherwise between
 the corners carries the difference as skew at the ports. No port is on a
 divided clock. In ``shift`` both clocks run at 10 ns in phase.
@@ -409,19 +409,22 @@ above them belongs to the chip.
      - Power
      - Source
    * - one tile (each of the eight copies)
-     - 31.64 mW
+     - 24.73 mW
      - ``make ir-report``
    * - the top's own cells
-     - 35.40 mW
+     - 35.13 mW
      - ``make ir-report``
    * - whole strip
-     - 288.5 mW
+     - 233.0 mW
      - ``make ir-report``
+   * - one tile, sign-off power check
+     - 23.89 mW
+     - tile sign-off run, *Post-route ECO stage*
    * - whole strip, sign-off power check
-     - 282 mW
-     - *Top routed to GDS*
+     - 226.9 mW
+     - top sign-off run, *Top rebuilt with spine straps, hold repair at global route and the ECO stage*
 
-At 0.70 V the strip draws about 412 mA, about 20 mA a bump, and 25 mA at
+At 0.70 V the strip draws about 333 mA, about 16 mA a bump, and 20 mA at
 1.25 times the virus power.
 
 IR report
@@ -456,7 +459,7 @@ the landings. The report decides whether a cell in a tile placement meets
 3% at 1.25 times the virus power. The sign-off check decides whether each
 level meets its share.
 
-.. list-table:: Worst drop per rail, *Top routed to GDS* and *Tile routed to GDS*
+.. list-table:: Worst drop per rail, ``make ir-report`` on the final databases of *Top rebuilt with spine straps, hold repair at global route and the ECO stage* and *Post-route ECO stage* (commit 75b44a2)
    :header-rows: 1
    :widths: 14 18 17 17 17 17
 
@@ -468,22 +471,22 @@ level meets its share.
      - At 1.25 times
    * - VDD
      - ``tile_7``
-     - 1.468%
-     - 0.666%
-     - 2.133%
-     - 2.667%
+     - 1.146%
+     - 0.665%
+     - 1.812%
+     - 2.265%
    * - VSS
      - ``tile_1``
-     - 1.610%
-     - 0.659%
-     - 2.269%
-     - 2.837%
+     - 1.255%
+     - 0.631%
+     - 1.886%
+     - 2.358%
 
 Scan
 ----
 
 The block has 18 chains on ``scan_in[17:0]`` and ``scan_out[17:0]``, of
-mux-D scan flops (SDFHx1) that capture on the rising edge. Shift runs at
+mux-D scan flops (SDFHx1, and one SDFHx3 in the top) that capture on the rising edge. Shift runs at
 100 MHz (10 ns) on both clocks, in phase, with ``test_mode`` and ``scan_en``
 high. ``test_mode`` bypasses all five reset synchronizers, so both reset pins
 act directly and are held high during shift. Bits 1 and 0 are the top's own
@@ -492,7 +495,7 @@ transparent while ``hclk`` is low) into ``core_clk`` flops. Bits 2k+3 and 2k+2 a
 chains of ``tile_k``, connected to the top ports without flattening. Each
 ``scan_out`` is ANDed with ``scan_en``, so it is low in ``func``.
 
-.. list-table:: Chains of *Top routed to GDS* (``scan_chains.txt``)
+.. list-table:: Chains of the final top after its ECO stage (``scan_chains.txt`` of ``make handoff`` at commit 75b44a2)
    :header-rows: 1
    :widths: 12 12 10 46 20
 
@@ -503,13 +506,13 @@ chains of ``tile_k``, connected to the top ports without flattening. Each
      - Lockup latches
    * - ``scan_in[0]``
      - ``scan_out[0]``
-     - 3,028
-     - ``hclk`` 47, latch, ``core_clk`` 2,981
+     - 3,032
+     - ``hclk`` 48, latch, ``core_clk`` 2,984
      - ``scan_lockup_0``
    * - ``scan_in[1]``
      - ``scan_out[1]``
-     - 3,029
-     - ``hclk`` 48, latch, ``core_clk`` 2,981
+     - 3,035
+     - ``hclk`` 49, latch, ``core_clk`` 2,986
      - ``scan_lockup_1``
    * - ``scan_in[2k+2]``
      - ``scan_out[2k+2]``
@@ -525,17 +528,16 @@ chains of ``tile_k``, connected to the top ports without flattening. Each
 The table is the summary that ``scripts/scan_summary.py`` writes from the two
 chain maps, with the clock of each flop traced to its port in the netlists.
 It fails on a change of clock along a chain without a lockup latch between.
-The 18 chains hold 53,489 flops. The map lists every element with its
+The 18 chains hold 53,499 flops. The map lists every element with its
 polarity against ``scan_in``. ``make top-scan-sim`` shifts a walking one and
 a random stream through every chain of the netlist.
 
 What was not checked
 --------------------
 
-* ``make handoff`` ran on the databases of *Tile routed to GDS* and *Top
-  routed to GDS*, whose sources have changed since. The databases rebuilt
-  after those runs are not in these figures until ``make handoff`` and
-  ``make ir-report`` run on them.
+* ``make handoff`` and ``make ir-report`` ran on the final databases, written with the flow
+  of commit 75b44a2; the manifest notes that the top's sources changed after its database
+  was written, since the ECO scripts that wrote it were committed after the run.
 * The Liberty views were not compared with flat timing of the netlists and
   SPEF. Sign-off does not judge a block's Liberty against its layout.
 * Neither mirrored nor rotated placement of the strip was checked. The bump
@@ -545,8 +547,9 @@ What was not checked
 * The commit in the manifest is the last one before the database was
   written. Edits that were not committed while the flow ran do not show
   there.
-* The top's routing and LVS misses listed in the pending list stand in the
-  GDS that is handed off.
+* The flat timing misses in the pending list (``fe_data`` setup -7.4 ps at SS,
+  ``eng_credit`` hold -0.4 ps at FF, tile_3 1.0 ps over its clock budget) stand in the
+  views that are handed off; the top's own sign-off timing passes.
 * Only shift is simulated (``make top-scan-sim``). Capture, and the timing of
   a capture cycle, were neither simulated nor timed.
 * ``make handoff`` was seen to stop on a missing scan chain map, on a tile

@@ -253,11 +253,29 @@ routability estimate. A dash marks a figure that the run did not produce.
      - 1 router
      - 5,044
    * - ``top_spine_grid.rst``
-     - top, final build (M5 pairs, final tile master), ECO
+     - top, final build (M5 pairs, final tile master), first ECO attempt
      - base routed; ECO routed
      - +1.1 at global route
      - 0
      - +10.0 at global route
      - 0
      - 0 router (base), 437 (ECO)
+     - -
+   * - ``top_spine_grid.rst``
+     - top, final build, ECO in two rounds with routing sessions of their own, whole sign-off run (SIGNOFF PASS)
+     - ECO routed and whole sign-off run
+     - +6.0 (sign-off, SS)
+     - 0
+     - +9.1 (worst corner)
+     - 0
+     - 0 router
+     - 5,012.8
+   * - ``ir_report.rst``
+     - both levels, final databases, per-placement IR report
+     - IR report
+     - -
+     - -
+     - -
+     - -
+     - -
      - -

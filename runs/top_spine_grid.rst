@@ -170,26 +170,158 @@ router ended its 20 passes at 437 markers:
    [INFO DRT-0199]   Number of violations = 14863.
    [INFO DRT-0199]   Number of violations = 437.
 
+From the sixth pass on, each pass took no time and the count stayed at 437, the count that
+the stopped run had shown when it stopped: the second ``detailed_route`` in the same session
+kept the stopped run's markers and had nothing it could route to clear them.
+
+ECO of the final build
+----------------------
+
+Sign-off on the base variant first (``signoff run ... -D variant=base --only
+slack,electrical,ir,macros,routing``), to see what the ECO has to mend on this build:
+
 .. code-block:: text
 
-   Viol/Layer          M2     M3     V3     M4     V4     M5     V5     M6
-   CutSpcTbl            0      0      6      0      4      0      1      0
-   EOL                  3      3      0      2      0      3      0      2
-   Metal Spacing        6      8      0      1      0     15      0      2
-   Short               33    185      0     21      0     60      0      0
-   eolKeepOut          36     19      0      9      0     18      0      0
+   FAIL  slack   hold/func/FF -0.006723 ns, eng_credit[2] to tile_2/eng_credit; 5 endpoints
+                 removal/shift/SS -0.021618 ns, hresetn to ahb.hclk_synchronizer/first_stage; 2 endpoints
+                 hold/shift/SS -0.004705 ns, core_rst_n to spine.a_synchronizer/first_stage/D
+   OPEN  electrical  slew/func/SS: 106 pins over; worst place8323/A 0.4656 ns (at most 0.32)
+   ir, macros, routing: nothing fails (the M5 pairs in the spine column took the drop under
+   the top's share; the final abstract in 1_synth.odb cleared the macros check)
 
-The repair session's own figures after the ECO, with the new nets estimated, were setup
-+1.8 ps, hold +10.1 ps and TNS 0. No sign-off run was made on the final build: the ECO
-variant fails routing, and the session ended before a run on the base variant, which has
-the slew and shift-mode misses that the ECO is there to mend. The IR drop with the M5 pairs,
-the tile master and the slew splits are therefore not judged yet.
+The ECO's detailed routing now runs in sessions of its own (``flow/gudja_pd/eco_route.tcl``).
+Each attempt copies the router's messages to a file with ``tee``; on DRT-1231 it reads the pin
+from there, removes the wires of every net on the cells within 1 um of that pin's cell, writes
+the database and leaves a retry file, and ``make`` starts a new session. A pin met a second
+time would clear every signal net and route it again along its guides. The first attempt
+stopped on the scan enable of a front-end register, beside the ECO's new slew and hold cells
+at the south edge:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin front_end.record_data\[111\]$_DFF_P_/SE does not have access point
+   eco route: DRT-1231 at front_end.record_data\[111\]$_DFF_P_/SE; 117 nets within 1 um of their cells lose their wires
+   attempt 2: [INFO DRT-0199] Number of violations = 2949, 68, 25, 0   (17 min 15 s at 8 threads)
+
+The second attempt's first run routed clean but stopped before writing its database, because
+its script was edited while it ran; it was run again from the same global route with ``make
+top-eco-route`` and gave the same counts.
+
+Sign-off on that first round (slack, electrical, ir, macros, routing): slack passed in both
+modes at all corners (setup +6.7 ps, hold +9.1 ps), routing, IR and macros passed, and 6 pins
+were over the slew limit at SS, worst ``place7973/A`` at 0.4032 ns. All six are inputs of
+repeaters on the spine column's record and configuration nets, 170 to 190 um from their
+drivers. Their capacitance in the extraction rose from the base to the ECO by 1 to 22%
+(``net7973`` 35.3 to 43.0 fF, whose driver the ECO had sized up and whose route it redid),
+from wires that the ECO's route laid beside them. The ECO therefore runs in two rounds, the
+second on the first round's extraction.
+
+``make top-scan-sim`` on the first round counted 6,067 scan flops and 6,066 on the chains:
+``spine.b_open`` had been sized to SDFHx3 by the placement's repair, and the stitcher took
+only the SDFHx1 drive, so its SI stayed tied to its D. The stitcher now takes every scan cell,
+and the ECO stitches any flop whose SI is tied to its D ahead of the nearest chain flop on the
+same clock leaf, before its repair, so that the shift-mode hold of the new links is timed.
+
+Second round (``make top-eco-round ECO_SOURCE_VARIANT=eco_1 ECO_VARIANT=eco``; the first
+round's variant was renamed ``eco_1`` before it, which is the variant that ``make top-eco`` now
+writes first):
+
+.. code-block:: text
+
+   eco: scan, spine.b_open$_SDFF_PN0_ (SDFHx3_ASAP7_75t_SL, core_clk) stitched in ahead of spine.b_rdata\[17\]$_DFF_P_
+   eco: slew round 1, 6 drivers, 5 sized up
+   eco: slew, 2 long nets split
+   eco: 9 cells changed, 20 nets to route
+   eco: after, with the new nets estimated: worst slack max 3.8, min 10.1, tns 0.0
+   attempt 1: [INFO DRT-0199] Number of violations = 324, 2, 0   (15 min 50 s at 8 threads)
+
+Whole sign-off run on the second round (``signoff run signoff/gudja_pd.toml -j 6 --record``,
+commit 75b44a2 with the pending list cleared of the top's rows): SIGNOFF PASS, 29 checks
+passed, ``runs/signoff.csv`` written with the top's figures.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed      (189 of 945 windows)
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS gudja_pd: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+   setup_slack_func_SS_ns=0.005951  hold_slack_func_FF_ns=0.010128  hold_slack_shift_FF_ns=0.009052
+   ir_drop_pct=1.593 (11.15 mV)  power_mw=226.9  clock_skew_ns=0.0526  port_skew_ns=0.0324
+   router_violations=0  wire_length_um=516514  placed_cells=30335  utilisation_pct=69.3
+
+``signoff run signoff/gudja_pd.toml --release`` and ``signoff run signoff/binning_tile.toml
+--release`` on the same databases: see *Release run* below.
+
+The project's own checks on the same databases:
+
+.. code-block:: text
+
+   make top-scan-sim   scan flush gudja_pd: PASS (18 chains, 9129 shift cycles, seed 1)
+   make ir-report      IR REPORT PASS: 0 of 20 rows above the limit (worst VSS tile_1 2.358%)
+   make reset-sim      RESET FOUR-STATE CHECK PASS
+   make handoff        35 files in build/handoff with the manifest
+   make flat-timing    FAIL: ss func setup -7.4 ps, ff func and shift hold -0.4 ps,
+                       tile_3 41.0 ps after the top's registers at SS (budget 40)
+
+Flat timing on the final layouts:
+
+.. code-block:: text
+
+   corner  mode    setup wns  setup tns   hold wns   hold tns   spread   tile spread   tile offset  result
+   ss      func         -7.4      -12.2       25.7        0.0     84.5          43.4          41.0  FAIL
+   ss      shift      4483.1        0.0       25.7        0.0     84.5          43.4          41.0  PASS
+   ff      func        205.4        0.0       -0.4       -0.7     56.3          33.2          18.9  FAIL
+   ff      shift      4740.4        0.0       -0.4       -0.7     56.3          33.2          18.9  FAIL
+
+   front_end.record_data[33]$_DFF_P_/D   1587.32 1594.73   -7.41 (VIOLATED)   ss func
+   tile_4/engine.credit_pulse$_SDFF_PP0_/D   518.99  518.58   -0.41 (VIOLATED)   ff func
+
+   core_clk register arrival at SS, mean - top (ps):  tile_0 29.7  tile_1 27.7  tile_2 40.2
+     tile_3 41.0  tile_4 18.0  tile_5 18.1  tile_6 16.2  tile_7 9.8
+
+The scan input path into ``tile_7``, -72.7 ps on the layouts of *Top rebuilt with the
+edge-sampled reset, the balanced trunk and the scan repair*, now has +46.2 ps (the flow's
+bound of 600 ps on the top's part). The misses left have one cause: the tiles' registers are
+clocked 10 to 41 ps after the top's own at SS, tile_2 and tile_3 the latest. Flat timing
+counts port budgets from the mean of all registers (741.5 ps at SS), 22 ps after the mean of
+the top's own registers (719.2 ps), against which the top closed its ports and passes
+sign-off with +6.0 ps; the same 22 ps take the ``fe_data`` path from +6.0 to -7.4 ps. At FF
+the offsets are -4 to 19 ps and the ``eng_credit`` hold misses by 0.4 ps.
+
+Release run
+-----------
+
+``signoff run signoff/binning_tile.toml -j 4 --release --out build/signoff/release_tile`` and
+``signoff run signoff/gudja_pd.toml -j 6 --release --out build/signoff/release_top`` on the
+same databases, with the pending list holding only ``flat_timing``:
+
+.. code-block:: text
+
+   SIGNOFF PASS binning_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS gudja_pd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both reports carry ``release: true``, and the record check compared each level's figures with
+``runs/signoff.csv`` (18 and 19 items). No release was declared on these runs: the layouts
+were built stage by stage, not by one ``make signoff`` from a clean checkout, and the
+project's flat timing check still misses.
 
 Open
 ----
 
-- The ECO's route on the final top. Next: read the DRT-1231 pin from the router's log
-  rather than from the Tcl error, which holds only the message number, so that only that
-  pin's nets are routed again, and route the rest with the flow's own settings.
-- A whole sign-off run, ``make flat-timing``, ``make top-scan-sim``, ``make ir-report`` and
-  ``make handoff`` on the final top, none of which ran on it.
+- Flat timing (listed as ``flat_timing``): the tiles' branches of the trunk, tile_2 and
+  tile_3 above all, arrive 10 to 41 ps after the top's registers at SS. Attempts recorded:
+  the balanced trunk (*Top rebuilt with the edge-sampled reset, the balanced trunk and the
+  scan repair*: spread 125.5 to 47.7 ps at FF), hold repair at global route (flat ``fe_data``
+  setup -30.2 to -7.4 ps), the flow's bound on ``scan_in`` (-72.7 to +46.2 ps). Next: set the
+  trunk's branch targets from the tile views' insertion at SS so that each tile's mean lands
+  on the top's, at the clock step of a rebuild; an ECO that swaps the branch buffers of
+  tile_2 and tile_3 to a faster flavour would move the mean of all registers by about 4 ps
+  and was not tried.
+- The layouts were built stage by stage with the committed flow, the first ECO round at
+  32adea7 before the ECO's scan stitching existed and the second at 75b44a2; one ``make
+  signoff`` from a clean checkout has not been run.

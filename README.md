@@ -18,15 +18,15 @@ registers in [doc/interface.rst](doc/interface.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst) and the integration notes in
 [doc/integration.rst](doc/integration.rst). The table of runs is [runs/index.rst](runs/index.rst).
 
-**The design is not signed off.** The tile is signed off: its ECO variant, built with the
-committed flow, ends SIGNOFF PASS (27 checks passed, figures in runs/signoff.csv;
-runs/eco_stage.rst). The top is not. Its final build (runs/top_spine_grid.rst) routed with no
-marker, but its ECO stage left 437 router markers, and no sign-off run has judged that
-build. The top's figures below come from the whole sign-off run on its first rebuild after
-the ECO (same record), whose verdict was SIGNOFF FAIL on one router marker and open on slew,
-IR drop and the tile master. Figures are from the work tree at commit 33e22a4 (flow) and
-the layouts named in each row; the commits after it change only documents and the pending
-list.
+**Sign-off status.** Both levels end SIGNOFF PASS on their final databases after the ECO
+stage: the tile with 27 checks passed (runs/eco_stage.rst), the top with 29
+(runs/top_spine_grid.rst), and `signoff run --release` passes at both levels on the same
+databases (28 and 30 checks). runs/signoff.csv holds both levels' figures. Release 1.0 has
+not been declared: the layouts were built stage by stage with the committed flow, not by one
+`make signoff` from a clean checkout, and one of the project's own checks, flat timing,
+misses by 7.4 ps of setup and 0.4 ps of hold (below). Figures are from the databases built
+with the flow of commit 75b44a2 (tile ECO from 210cc2b's flow, unchanged since) and the runs
+named in each row.
 
 **RTL freeze.** The RTL is frozen at commit ab5046f, which made the core reset act at
 `core_clk` edges (design review DR-19, DR-21, DR-22). From here an RTL change needs a reason
@@ -37,26 +37,26 @@ from a report, a review or a failing test.
 | target | limit | measured | run |
 |---|---|---|---|
 | core_clk at SS, tile, sign-off | 0.943 ns, WNS >= 0 | setup +26.5 ps, hold +10.1 ps, both modes | tile sign-off run, runs/eco_stage.rst |
-| core_clk at SS, top, sign-off | 0.943 ns, WNS >= 0 | setup +9.8 ps, hold and removal +5.0 ps, both modes (first rebuild after its ECO) | runs/top_spine_grid.rst |
+| core_clk at SS, top, sign-off | 0.943 ns, WNS >= 0 | setup +6.0 ps, hold +9.1 ps (FF, shift), both modes | top sign-off run, runs/top_spine_grid.rst |
 | tile skew | <= 80 ps (budget 60 ps) | 43.5 / 36.6 / 33.2 ps at SS / TT / FF after routing | runs/tile_clock_layers.rst |
-| skew across the hierarchy | <= 100 ps | 74.8 ps at SS, 47.7 ps at FF (layouts of runs/top_closure.rst) | `make flat-timing` |
-| tiles against the top's registers | budget 40 ps | 34.3 ps at SS, 14.7 ps at FF (same layouts) | `make flat-timing` |
-| flat setup and hold | WNS >= 0 | setup -72.7 ps at SS on scan_in into tile_7, -30.2 ps on fe_data; hold -3.3 ps at FF (same layouts, not run on the final ones) | `make flat-timing` |
+| skew across the hierarchy | <= 100 ps | 84.5 ps at SS, 56.3 ps at FF | `make flat-timing`, runs/top_spine_grid.rst |
+| tiles against the top's registers | budget 40 ps | 41.0 ps at SS (tile_3, over), 18.9 ps at FF | `make flat-timing`, runs/top_spine_grid.rst |
+| flat setup and hold | WNS >= 0 | setup -7.4 ps at SS on fe_data[33]; hold -0.4 ps at FF on eng_credit into tile_4; scan_in into tile_7 +46.2 ps | `make flat-timing`, runs/top_spine_grid.rst |
 | delivery rate under the power virus | >= 99.5% | 100.00% | bench test=power_virus_workload |
 | front end to engine port, tile_7 | <= 12 cycles | 10 | bench test=latency |
 | credit return, tile_7 | <= 7 cycles | 6 | bench test=latency |
 | tile cells | about 26,000 | 25,910 synthesized | tile sign-off run |
 | top's own cells | about 24,000 (specification, measured) | 24,032 synthesized | top sign-off run |
-| power under the virus workload | estimate 130 mW | tile 23.9 mW each, whole strip 227 mW | sign-off power checks |
+| power under the virus workload | estimate 130 mW | tile 23.9 mW each, whole strip 226.9 mW | sign-off power checks |
 | tile utilization, aspect | 58%, about 1:1.6 | 68.72 x 108.65 um (7,466 um2, goal 7,500) | tile sign-off run |
 | strip aspect, channels | about 12:1, <= 10 um | 89.78 x 1,046.32 um (93,934 um2, goal 94,500), 5.01 um | top sign-off run |
-| detailed routing | no marker | tile 0 (ECO); top 1 (first rebuild, ECO), final build 0 before its ECO and 437 after it | runs/eco_stage.rst, runs/top_spine_grid.rst |
+| detailed routing | no marker | tile 0, top 0 (both after their ECO stage) | runs/eco_stage.rst, runs/top_spine_grid.rst |
 | static IR drop, tile's share at virus power | <= 0.5% | 0.304% | tile sign-off run |
-| static IR drop, top's share at virus power | <= 1.9% | VDD 2.218%, VSS 2.209% (first rebuild); final build not judged | runs/top_spine_grid.rst |
-| static IR drop per placement at 1.25 x virus power | <= 3% per rail | 3.073% on the layouts of runs/top_closure.rst; not run on the final ones | `make ir-report` |
+| static IR drop, top's share at virus power | <= 1.9% | 1.593% (11.15 mV) | top sign-off run |
+| static IR drop per placement at 1.25 x virus power | <= 3% per rail | 2.358% (VSS, tile_1); every row passes | `make ir-report`, runs/ir_report.rst |
 | line and branch coverage | >= 90% | top 100% and 99.3%, tile 100% and 98.3% | sign-off coverage checks |
 | mutants caught | bars of the sign-off command | tile 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | sign-off runs of both levels |
-| scan shift, every chain | no wrong bit | tile 2 chains pass on the ECO netlist (8,919 cycles); top not run on the final netlist | `make tile-scan-sim` |
+| scan shift, every chain | no wrong bit | tile 2 chains (8,919 cycles) and top 18 chains (9,129 cycles) pass on the final netlists | `make tile-scan-sim`, `make top-scan-sim` |
 | four-state reset | no control output unknown after reset | none unknown from edge 3, with core_rst_n low from time zero | `make reset-sim` |
 
 ## What is closed and what is open
@@ -64,20 +64,20 @@ from a report, a review or a failing test.
 Closed: the specification, the Murphi models, the reference model, the RTL of both levels
 with the core reset acting at `core_clk` edges, the self-checking testbench with its
 power-virus, latency and reset runs, constraints for `func` and `shift`, scan chains of both
-levels, the four-state reset simulation, the tile signed off after its ECO stage (slew sizing
-on the extraction, hold repair, clean route), the top's balanced trunk, and on the top's first
-rebuild after its ECO every slack check in both modes (the `fe_data` setup miss and the
-`hresetn` removal miss are gone), the levels check, DRC and LVS.
+levels, the four-state reset simulation, both levels signed off after their ECO stage (the
+top's in two rounds, with its routing in sessions of their own so that DRT-1231 clears only
+the wires near the named pin), the per-placement IR report, the scan flush of all 18 chains,
+and the hand-off views of both levels (`make handoff`, 35 files with a manifest).
 
-Open, each in `signoff/pending` with its figure and cause:
+Open:
 
-- Top routing: the final build's ECO route left 437 markers after DRT-1231.
-- Top slew, IR drop and tile master: open on the first rebuild; the final build's fixes
-  (long-net splits, M5 pairs in the spine column, the final abstract in the database) have
-  not been judged.
-- Flat timing, the per-placement IR report, the top's scan flush and the hand-off views have
-  not been run on the final layouts.
-- Release 1.0 has not been made.
+- Flat timing (`signoff/pending`, row `flat_timing`): the tiles' registers are clocked 10 to
+  41 ps after the top's own at SS, so the flat run, which counts port budgets from the mean
+  of all registers, finds `fe_data` 7.4 ps short of setup, `eng_credit` 0.4 ps short of hold
+  at FF, and tile_3 1.0 ps over its 40 ps budget. Three attempts and the next step are in
+  runs/top_spine_grid.rst.
+- Release 1.0: a `make signoff` from a clean checkout, then `signoff run --release` at both
+  levels on its results.
 
 Known weaknesses: the bench simulator has two states and no delays, so its edge checks of
 the reset cannot see metastability or a change inside an edge's time step. One tile mutant
@@ -101,6 +101,7 @@ only its SIGNOFF PASS counts as signed off.
 | `make signoff` | every level to GDS with its ECO stage, the sign-off command at each level, and the project's own checks and hand-off views on the final layouts |
 | `make handoff` | the hand-off views of both levels with a manifest, in build/handoff |
 | `make tile-eco`, `make top-eco` | the post-route ECO stage of each level, in the variant `eco` that sign-off reads |
+| `make top-eco-round`, `make top-eco-route` | one round of the top's ECO (`make top-eco` runs two, into `eco_1` and then `eco`), and its detailed routing again from the global route that the round wrote |
 | `make top-scan-sim`, `make flat-timing`, `make reset-sim`, `make ir-report` | the project's own checks: scan flush of every chain, flat timing with skew, four-state reset simulation, per-placement IR report |
 
 `build/` holds every output and is never committed.
