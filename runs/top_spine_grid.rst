@@ -314,7 +314,12 @@ Open
 ----
 
 - Flat timing (listed as ``flat_timing``): the tiles' branches of the trunk, tile_2 and
-  tile_3 above all, arrive 10 to 41 ps after the top's registers at SS. Attempts recorded:
+  tile_3 above all, arrive 10 to 41 ps after the top's registers at SS. The trunk's south
+  half (tiles 0 to 3: 27.7 to 41.0 ps) lands about 20 ps after its north half (tiles 4 to 7:
+  9.8 to 18.1 ps), with the same buffers in the same order on every branch (BUFx12f at each
+  split, a BUFx4f chain of L, SL, L, SL at each leaf; traced on the final database) and one or
+  two loads at each split on both halves, so the difference lies in the south half's wires
+  between ``core_clk_trunk_s_0`` and the leaves, which were not read further. Attempts recorded:
   the balanced trunk (*Top rebuilt with the edge-sampled reset, the balanced trunk and the
   scan repair*: spread 125.5 to 47.7 ps at FF), hold repair at global route (flat ``fe_data``
   setup -30.2 to -7.4 ps), the flow's bound on ``scan_in`` (-72.7 to +46.2 ps). Next: set the
