@@ -318,8 +318,14 @@ Open
   half (tiles 0 to 3: 27.7 to 41.0 ps) lands about 20 ps after its north half (tiles 4 to 7:
   9.8 to 18.1 ps), with the same buffers in the same order on every branch (BUFx12f at each
   split, a BUFx4f chain of L, SL, L, SL at each leaf; traced on the final database) and one or
-  two loads at each split on both halves, so the difference lies in the south half's wires
-  between ``core_clk_trunk_s_0`` and the leaves, which were not read further. Attempts recorded:
+  two loads at each split on both halves, so the difference lies in the south half's wires.
+  The capture clock paths to ``tile_3`` and ``tile_6`` at SS (``report_checks -format
+  full_clock_expanded`` on the final database and its extraction) reach the tile pin at 484.9
+  and 460.4 ps; 21.9 ps of the difference lie in three stages below the trunk's middle,
+  which take 43.3, 49.9 and 47.3 ps on the south half against 38.2, 42.5 and 37.9 ps on the
+  north half (each figure a buffer with the wire into it). The two split nets among them
+  carry 21.7 and 24.1 fF against 19.4 and 17.1 fF. Why nets of about the same length carry up
+  to 41% more on the south half (layer, detour or neighbours) was not read. Attempts recorded:
   the balanced trunk (*Top rebuilt with the edge-sampled reset, the balanced trunk and the
   scan repair*: spread 125.5 to 47.7 ps at FF), hold repair at global route (flat ``fe_data``
   setup -30.2 to -7.4 ps), the flow's bound on ``scan_in`` (-72.7 to +46.2 ps). Next: set the
