@@ -325,7 +325,12 @@ Open
   which take 43.3, 49.9 and 47.3 ps on the south half against 38.2, 42.5 and 37.9 ps on the
   north half (each figure a buffer with the wire into it). The two split nets among them
   carry 21.7 and 24.1 fF against 19.4 and 17.1 fF. Why nets of about the same length carry up
-  to 41% more on the south half (layer, detour or neighbours) was not read. Attempts recorded:
+  to 41% more on the south half was read only as far as the layers: in the sign-off run's
+  DEF every split net of the trunk runs 108 to 118 um on M7 with under 4 um on lower layers,
+  on both halves alike, so the extra capacitance comes from neighbours on M7. The spine
+  column's two M7 strap pairs run the strip's whole length and do not by themselves explain
+  a difference between the halves; which M7 neighbours differ (the spine's signal wires on
+  M7 are the first to read) was not read. Attempts recorded:
   the balanced trunk (*Top rebuilt with the edge-sampled reset, the balanced trunk and the
   scan repair*: spread 125.5 to 47.7 ps at FF), hold repair at global route (flat ``fe_data``
   setup -30.2 to -7.4 ps), the flow's bound on ``scan_in`` (-72.7 to +46.2 ps). Next: set the
