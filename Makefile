@@ -10,7 +10,7 @@ FINAL_VARIANT ?= eco
 TILE_FINAL_RESULTS = $(CURDIR)/build/binning_tile/results/asap7/binning_tile/$(FINAL_VARIANT)
 TOP_FINAL_RESULTS = $(CURDIR)/build/gudja_pd/results/asap7/gudja_pd/$(FINAL_VARIANT)
 
-.PHONY: all test test-python model tile-function top-function tile-floorplan-check top-ci-early pictures signoff clean
+.PHONY: all test test-python model tile-function top-function tile-floorplan-check top-ci-early pictures signoff release clean
 
 all: test
 
@@ -69,18 +69,29 @@ pictures:
 
 # every level from its sources to GDS, then the sign-off command and the project's own checks;
 # the tile comes first because the top reads its views and the levels check reads its run.
+# The tile's whole sign-off run goes on beside the top's build, and the own checks beside the
+# top's whole run (none of them reads the other's output); both runs write runs/signoff.csv.
 # The own checks all run, and the target fails at the end if any of them failed.
+TILE_SIGNOFF_JOBS ?= $(THREADS)
+TOP_SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_LOGS = build/signoff_logs
+
 signoff:
 	$(MAKE) --no-print-directory tile-final TILE_VIEW_STAGE=6_final
 	$(MAKE) --no-print-directory tile-eco ECO_VARIANT=$(FINAL_VARIANT)
 	$(MAKE) --no-print-directory tile-views TILE_VARIANT=$(FINAL_VARIANT) TILE_VIEW_STAGE=6_final
 	$(MAKE) --no-print-directory tile-scan-sim TILE_VARIANT=$(FINAL_VARIANT)
-	signoff run signoff/binning_tile.toml -j $(THREADS) -D variant=$(FINAL_VARIANT)
-	$(MAKE) --no-print-directory top-final
+	mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/binning_tile.toml -j $(TILE_SIGNOFF_JOBS) -D variant=$(FINAL_VARIANT) --record \
+	  >$(SIGNOFF_LOGS)/binning_tile.log 2>&1 & tile=$$!; \
+	$(MAKE) --no-print-directory top-final; top=$$?; \
+	wait $$tile; tile=$$?; cat $(SIGNOFF_LOGS)/binning_tile.log; \
+	echo "tile sign-off exit $$tile, top build exit $$top"; test $$tile = 0 -a $$top = 0
 	$(MAKE) --no-print-directory top-eco ECO_VARIANT=$(FINAL_VARIANT)
 	$(MAKE) --no-print-directory top-scan-map TOP_RESULTS=$(TOP_FINAL_RESULTS)
 	$(MAKE) --no-print-directory top-scan-sim
-	signoff run signoff/gudja_pd.toml -j $(THREADS) -D variant=$(FINAL_VARIANT)
+	signoff run signoff/gudja_pd.toml -j $(TOP_SIGNOFF_JOBS) -D variant=$(FINAL_VARIANT) --record \
+	  >$(SIGNOFF_LOGS)/gudja_pd.log 2>&1 & top=$$!; \
 	status=0; \
 	for check in flat-timing reset-sim ir-report handoff; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
@@ -92,4 +103,12 @@ signoff:
 	  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*.lef) build/binning_tile/views/binning_tile.lef || status=1; \
 	$(PYTHON) scripts/check_vt_share.py build/binning_tile/final.def || status=1; \
 	$(PYTHON) scripts/check_vt_share.py build/gudja_pd/final.def --macro binning_tile || status=1; \
+	wait $$top || status=1; cat $(SIGNOFF_LOGS)/gudja_pd.log; \
 	exit $$status
+
+# the release bars at both levels, on the databases that make signoff built
+release:
+	signoff run signoff/binning_tile.toml -j $(TILE_SIGNOFF_JOBS) -D variant=$(FINAL_VARIANT) --release \
+	  --out build/signoff/release_tile
+	signoff run signoff/gudja_pd.toml -j $(TOP_SIGNOFF_JOBS) -D variant=$(FINAL_VARIANT) --release \
+	  --out build/signoff/release_top
