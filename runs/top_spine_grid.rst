@@ -324,13 +324,27 @@ Open
   and 460.4 ps; 21.9 ps of the difference lie in three stages below the trunk's middle,
   which take 43.3, 49.9 and 47.3 ps on the south half against 38.2, 42.5 and 37.9 ps on the
   north half (each figure a buffer with the wire into it). The two split nets among them
-  carry 21.7 and 24.1 fF against 19.4 and 17.1 fF. Why nets of about the same length carry up
-  to 41% more on the south half was read only as far as the layers: in the sign-off run's
-  DEF every split net of the trunk runs 108 to 118 um on M7 with under 4 um on lower layers,
-  on both halves alike, so the extra capacitance comes from neighbours on M7. The spine
-  column's two M7 strap pairs run the strip's whole length and do not by themselves explain
-  a difference between the halves; which M7 neighbours differ (the spine's signal wires on
-  M7 are the first to read) was not read. Attempts recorded:
+  carry 21.7 and 24.1 fF against 19.4 and 17.1 fF. In the sign-off run's DEF every split net
+  of the trunk runs 108 to 118 um on M7 with under 4 um on lower layers, on both halves
+  alike. ``scripts/wire_neighbours.py build/signoff/gudja_pd/routing/nets.def --layer M7
+  --nets 'core_clk_trunk_*' --within 0.2`` (this run's DEF, 2026-12-23) lists the other
+  nets' M7 wires within 0.2 um of each trunk net's centre line: the south half's first split
+  net ``core_clk_trunk_s_1_net`` has 359.6 um of them beside its 107.8 um, and
+  ``core_clk_trunk_s_n_0_net`` 110.7 um beside 118.2 um, at 0.128 and 0.192 um, which is the
+  rule's double spacing and one track more; their north twins ``core_clk_trunk_n_1_net``,
+  ``core_clk_trunk_n_n_0_net`` and ``core_clk_trunk_n_s_0_net`` have none. The neighbours
+  are the spine's stage B record inputs after placement repair (``net7924`` from
+  ``place7925`` to ``spine.b_record_data[117]``, likewise bits 7, 84 and 97, and two
+  buffered nets into stage B's logic), which run up the spine column on the M7 tracks
+  beside the trunk in the south half only. The ``clock_trunk`` rule
+  (``flow/gudja_pd/route_layers.tcl``) asks for double width and spacing on M7, so the router
+  may put a signal two tracks from the trunk. Next fix, at the top's global route: a wider
+  spacing on M7 in that rule (six times the layer's minimum, which keeps signal wires at
+  least 0.256 um from the trunk's centre), judged by the same listing and by the south and north
+  stages' delays after detailed routing. An estimate, not a run: with the south half's split
+  nets at the north half's capacitance, the south tiles land about 20 ps earlier, and the
+  mean of all registers moves about 10 ps towards the top's own, which is more than the
+  7.4 ps by which ``fe_data`` misses. Attempts recorded:
   the balanced trunk (*Top rebuilt with the edge-sampled reset, the balanced trunk and the
   scan repair*: spread 125.5 to 47.7 ps at FF), hold repair at global route (flat ``fe_data``
   setup -30.2 to -7.4 ps), the flow's bound on ``scan_in`` (-72.7 to +46.2 ps). Next: set the
