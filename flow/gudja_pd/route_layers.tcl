@@ -14,8 +14,11 @@ set_global_routing_layer_adjustment M7 0.05
 # rule on M6 as well, detailed routing left 51 Rect Only markers on the trunk's M6 wires. The layer range for
 # clock nets binds the nets that drive no register (the trunk, its leaf chains and the upper
 # levels of the root region's tree), so the tree's register nets keep M2 to M7.
+# TRUNK_M7_SPACING (default 2) sets the rule's M7 spacing as a multiple of the layer's minimum.
+set trunk_m7_spacing 2
+if {[info exists ::env(TRUNK_M7_SPACING)]} { set trunk_m7_spacing $::env(TRUNK_M7_SPACING) }
 if {[[ord::get_db_block] findNonDefaultRule clock_trunk] eq "NULL"} {
-  create_ndr -name clock_trunk -width {M7 *2} -spacing {M7 *2}
+  create_ndr -name clock_trunk -width {M7 *2} -spacing "M7 *$trunk_m7_spacing"
 }
 foreach net [[ord::get_db_block] getNets] {
   if {[string match core_clk_trunk_* [$net getName]] || [string match core_clk_leaf_* [$net getName]]} {
