@@ -67,8 +67,10 @@ top-eco:
 top-eco-round:
 	$(call eco_stage,$(TOP_ECO_FLOW),$(TOP_ECO_RESULTS),$(TOP_ECO_SOURCE),$(CURDIR)/flow/gudja_pd/eco.tcl,$(CURDIR)/constraints/gudja_pd/func.sdc,scan_en test_mode,$(CURDIR)/constraints/gudja_pd/shift.sdc,$(CURDIR)/flow/gudja_pd/flow_budgets.tcl,$(CURDIR)/flow/gudja_pd/eco_route.tcl)
 
+# The tile's round is the top's repair session (flow/binning_tile/eco.tcl sources it), so its
+# detailed routing runs in the same sessions of eco_route.tcl.
 tile-eco:
-	$(call eco_stage,$(TILE_ECO_FLOW),$(TILE_ECO_RESULTS),$(TILE_ECO_SOURCE),$(CURDIR)/flow/binning_tile/eco.tcl,$(CURDIR)/constraints/binning_tile/func.sdc,)
+	$(call eco_stage,$(TILE_ECO_FLOW),$(TILE_ECO_RESULTS),$(TILE_ECO_SOURCE),$(CURDIR)/flow/binning_tile/eco.tcl,$(CURDIR)/constraints/binning_tile/func.sdc,,,,$(CURDIR)/flow/gudja_pd/eco_route.tcl)
 
 # the top's ECO again from its routing sessions, on the 6_eco_grt.odb that eco.tcl wrote
 top-eco-route:
