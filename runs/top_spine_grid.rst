@@ -338,20 +338,33 @@ Open
   buffered nets into stage B's logic), which run up the spine column on the M7 tracks
   beside the trunk in the south half only. The ``clock_trunk`` rule
   (``flow/gudja_pd/route_layers.tcl``) asks for double width and spacing on M7, so the router
-  may put a signal two tracks from the trunk. Next fix, at the top's global route: a wider
-  spacing on M7 in that rule (six times the layer's minimum, which keeps signal wires at
-  least 0.256 um from the trunk's centre), judged by the same listing and by the south and north
-  stages' delays after detailed routing. An estimate, not a run: with the south half's split
-  nets at the north half's capacitance, the south tiles land about 20 ps earlier, and the
-  mean of all registers moves about 10 ps towards the top's own, which is more than the
-  7.4 ps by which ``fe_data`` misses. Attempts recorded:
-  the balanced trunk (*Top rebuilt with the edge-sampled reset, the balanced trunk and the
-  scan repair*: spread 125.5 to 47.7 ps at FF), hold repair at global route (flat ``fe_data``
-  setup -30.2 to -7.4 ps), the flow's bound on ``scan_in`` (-72.7 to +46.2 ps). Next: set the
-  trunk's branch targets from the tile views' insertion at SS so that each tile's mean lands
-  on the top's, at the clock step of a rebuild; an ECO that swaps the branch buffers of
-  tile_2 and tile_3 to a faster flavour would move the mean of all registers by about 4 ps
-  and was not tried.
-- The layouts were built stage by stage with the committed flow, the first ECO round at
-  32adea7 before the ECO's scan stitching existed and the second at 75b44a2; one ``make
-  signoff`` from a clean checkout has not been run.
+  may put a signal two tracks from the trunk.
+
+  Fourth attempt, the rule's spacing: the top's global and detailed route run again from
+  the clock step's database of the final build (variant ``ndr6``, flow of a3ac08d with
+  ``TRUNK_M7_SPACING=6``, 4 threads, through the final report; no ECO stage), then ``make
+  flat-timing FLAT_CORNERS=ss FLAT_MODES=func`` on it and, for comparison, on the final
+  build's routed base before its ECO. Global route: 578,409 um of wire against 577,136,
+  worst setup +2.4 ps against +1.1 after repair; detailed route converged to no marker.
+  ``scripts/wire_neighbours.py`` on its DEF finds no other net's M7 wire within 0.2 um of any
+  trunk net. At SS the south tiles' means moved 11 to 25 ps earlier (tile_0 750.5 to 725.8
+  ps, tile_3 759.4 to 745.5 ps), but the rule also covers the leaf nets of the root region's
+  tree (``core_clk_leaf_*``), and the top's own registers moved 16.8 ps earlier (719.6 to
+  702.8 ps) and tile_4 9.8 ps later (738.3 to 748.1 ps). The largest offset rose from 39.8
+  ps (tile_3) to 45.3 ps (tile_4), the spread from 83.3 to 87.7 ps, ``fe_data`` went from
+  -7.6 to -4.7 ps, and the ``scan_in`` path into ``tile_6`` missed by 65.4 ps on a new
+  route. The wider spacing takes the coupling off the trunk, as the listing predicted, but
+  it moves the branches that the trunk was balanced against; it was not adopted, and the
+  flow's default stays at double spacing.
+
+  Attempts recorded: the wider spacing above, the balanced trunk (*Top rebuilt with the
+  edge-sampled reset, the balanced trunk and the scan repair*: spread 125.5 to 47.7 ps at
+  FF), hold repair at global route (flat ``fe_data`` setup -30.2 to -7.4 ps), the flow's
+  bound on ``scan_in`` (-72.7 to +46.2 ps). Next: a spacing rule of its own for the trunk's
+  nets (``core_clk_trunk_*``), the leaf nets keeping theirs, with the branch targets set
+  from the tile views' insertion at SS so that each tile's mean lands on the top's, at the
+  clock step of a rebuild; an ECO that swaps the branch buffers of tile_2 and tile_3 to a
+  faster flavour would move the mean of all registers by about 4 ps and was not tried.
+- The layouts of this record were built stage by stage with the committed flow, the first
+  ECO round at 32adea7 before the ECO's scan stitching existed and the second at 75b44a2.
+  The release build from a clean checkout is in ``release_1_0.rst``.

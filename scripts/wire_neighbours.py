@@ -35,7 +35,7 @@ def read_segments(path, layer):
                 in_nets = False
             if not in_nets:
                 continue
-            if line.startswith('- '):
+            if line.lstrip().startswith('- '):
                 net = line.split()[1]
             match = WIRE.search(line)
             if not match or net is None or match.group(1) != layer:
