@@ -193,52 +193,52 @@ of the table below.
    * - SS
      - ``core_clk``
      - 5,970
-     - 691.3
-     - 711.4
-     - 743.8
+     - 695.2
+     - 716.4
+     - 734.8
      - 225.5
    * - TT
      - ``core_clk``
      - 5,970
-     - 544.9
-     - 559.4
-     - 588.6
+     - 546.1
+     - 563.1
+     - 575.7
      - 167.4
    * - FF
      - ``core_clk``
      - 5,970
      - 461.4
-     - 472.8
-     - 505.2
+     - 476.1
+     - 486.2
      - 134.8
    * - SS
      - ``hclk``
      - 101
-     - 59.0
-     - 60.4
-     - 68.2
+     - 60.1
+     - 62.4
+     - 72.0
      - -
    * - TT
      - ``hclk``
      - 101
-     - 45.9
-     - 47.2
-     - 50.7
+     - 46.8
+     - 49.0
+     - 54.2
      - -
    * - FF
      - ``hclk``
      - 101
-     - 38.7
-     - 39.9
-     - 42.0
+     - 39.3
+     - 41.6
+     - 45.3
      - -
 
-The figures are of the routed top of the run record *Top rebuilt with spine straps, hold
-repair at global route and the ECO stage* after its ECO stage, written by ``make handoff`` on
-its final database at commit 75b44a2, with the tile of the run record *Post-route ECO stage*.
+The figures are of the release build (run record *Release 1.0: make signoff from a clean
+checkout*), written by ``make handoff`` inside ``make signoff`` on the final databases of
+both levels at commit 1702d97.
 ``make handoff-latency`` prints them again from the hand-off folder.
 
-The ``core_clk`` arrival falls by about 239 ps from SS to FF in the table and
+The ``core_clk`` arrival falls by about 240 ps from SS to FF in the table and
 by about 264 ps in the estimate, so a chip tree that scales otherwise between
 the corners carries the difference as skew at the ports. No port is on a
 divided clock. In ``shift`` both clocks run at 10 ns in phase.
@@ -412,17 +412,17 @@ above them belongs to the chip.
      - 24.73 mW
      - ``make ir-report``
    * - the top's own cells
-     - 35.13 mW
+     - 35.35 mW
      - ``make ir-report``
    * - whole strip
-     - 233.0 mW
+     - 233.2 mW
      - ``make ir-report``
    * - one tile, sign-off power check
      - 23.89 mW
-     - tile sign-off run, *Post-route ECO stage*
+     - tile sign-off run, *Release 1.0: make signoff from a clean checkout*
    * - whole strip, sign-off power check
-     - 226.9 mW
-     - top sign-off run, *Top rebuilt with spine straps, hold repair at global route and the ECO stage*
+     - 227.1 mW
+     - top sign-off run, *Release 1.0: make signoff from a clean checkout*
 
 At 0.70 V the strip draws about 333 mA, about 16 mA a bump, and 20 mA at
 1.25 times the virus power.
@@ -459,7 +459,7 @@ the landings. The report decides whether a cell in a tile placement meets
 3% at 1.25 times the virus power. The sign-off check decides whether each
 level meets its share.
 
-.. list-table:: Worst drop per rail, ``make ir-report`` on the final databases of *Top rebuilt with spine straps, hold repair at global route and the ECO stage* and *Post-route ECO stage* (commit 75b44a2)
+.. list-table:: Worst drop per rail, ``make ir-report`` on the final databases of the release build (*Release 1.0: make signoff from a clean checkout*, commit 1702d97)
    :header-rows: 1
    :widths: 14 18 17 17 17 17
 
@@ -477,16 +477,16 @@ level meets its share.
      - 2.265%
    * - VSS
      - ``tile_1``
-     - 1.255%
+     - 1.256%
      - 0.631%
-     - 1.886%
-     - 2.358%
+     - 1.888%
+     - 2.359%
 
 Scan
 ----
 
 The block has 18 chains on ``scan_in[17:0]`` and ``scan_out[17:0]``, of
-mux-D scan flops (SDFHx1, and one SDFHx3 in the top) that capture on the rising edge. Shift runs at
+mux-D scan flops (SDFHx1, and SDFHx2 where the ECO stage sized a driver up: one in the top, three in each tile) that capture on the rising edge. Shift runs at
 100 MHz (10 ns) on both clocks, in phase, with ``test_mode`` and ``scan_en``
 high. ``test_mode`` bypasses all five reset synchronizers, so both reset pins
 act directly and are held high during shift. Bits 1 and 0 are the top's own
@@ -495,7 +495,7 @@ transparent while ``hclk`` is low) into ``core_clk`` flops. Bits 2k+3 and 2k+2 a
 chains of ``tile_k``, connected to the top ports without flattening. Each
 ``scan_out`` is ANDed with ``scan_en``, so it is low in ``func``.
 
-.. list-table:: Chains of the final top after its ECO stage (``scan_chains.txt`` of ``make handoff`` at commit 75b44a2)
+.. list-table:: Chains of the final top after its ECO stage (``scan_chains.txt`` of ``make handoff`` in the release build, commit 1702d97)
    :header-rows: 1
    :widths: 12 12 10 46 20
 
@@ -506,13 +506,13 @@ chains of ``tile_k``, connected to the top ports without flattening. Each
      - Lockup latches
    * - ``scan_in[0]``
      - ``scan_out[0]``
-     - 3,032
-     - ``hclk`` 48, latch, ``core_clk`` 2,984
+     - 3,033
+     - ``hclk`` 48, latch, ``core_clk`` 2,985
      - ``scan_lockup_0``
    * - ``scan_in[1]``
      - ``scan_out[1]``
-     - 3,035
-     - ``hclk`` 49, latch, ``core_clk`` 2,986
+     - 3,034
+     - ``hclk`` 49, latch, ``core_clk`` 2,985
      - ``scan_lockup_1``
    * - ``scan_in[2k+2]``
      - ``scan_out[2k+2]``
@@ -535,9 +535,8 @@ a random stream through every chain of the netlist.
 What was not checked
 --------------------
 
-* ``make handoff`` and ``make ir-report`` ran on the final databases, written with the flow
-  of commit 75b44a2; the manifest notes that the top's sources changed after its database
-  was written, since the ECO scripts that wrote it were committed after the run.
+* ``make handoff`` and ``make ir-report`` ran inside the release build's ``make signoff``, on
+  the final databases that it wrote from a clean checkout of commit 1702d97.
 * The Liberty views were not compared with flat timing of the netlists and
   SPEF. Sign-off does not judge a block's Liberty against its layout.
 * Neither mirrored nor rotated placement of the strip was checked. The bump
@@ -547,9 +546,9 @@ What was not checked
 * The commit in the manifest is the last one before the database was
   written. Edits that were not committed while the flow ran do not show
   there.
-* The flat timing misses in the pending list (``fe_data`` setup -7.4 ps at SS,
-  ``eng_credit`` hold -0.4 ps at FF, tile_3 1.0 ps over its clock budget) stand in the
-  views that are handed off; the top's own sign-off timing passes.
+* The flat timing miss in the pending list (``eng_credit`` hold -1.9 ps at FF into
+  ``tile_4``) stands in the views that are handed off; the top's own sign-off timing
+  passes.
 * Only shift is simulated (``make top-scan-sim``). Capture, and the timing of
   a capture cycle, were neither simulated nor timed.
 * ``make handoff`` was seen to stop on a missing scan chain map, on a tile

@@ -279,3 +279,21 @@ routability estimate. A dash marks a figure that the run did not produce.
      - -
      - -
      - -
+   * - ``top_spine_grid.rst``
+     - top, trunk rule's M7 spacing at six times the minimum, from the final build's clock step
+     - routed, no ECO
+     - flat -4.7 (fe_data), -65.4 (scan_in)
+     - -
+     - -
+     - 0
+     - 0 router
+     - -
+   * - ``release_1_0.rst``
+     - both levels, release build from a clean checkout of 1702d97
+     - routed, ECO stage, whole and release sign-off runs, own checks
+     - tile +24.8, top +11.5 (sign-off)
+     - 0
+     - tile +10.1, top +10.0 (sign-off); flat -1.9 at FF
+     - 0
+     - 0 router
+     - tile 4,388.1, top 5,017.1

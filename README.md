@@ -18,15 +18,17 @@ registers in [doc/interface.rst](doc/interface.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst) and the integration notes in
 [doc/integration.rst](doc/integration.rst). The table of runs is [runs/index.rst](runs/index.rst).
 
-**Sign-off status.** Both levels end SIGNOFF PASS on their final databases after the ECO
-stage: the tile with 27 checks passed (runs/eco_stage.rst), the top with 29
-(runs/top_spine_grid.rst), and `signoff run --release` passes at both levels on the same
-databases (28 and 30 checks). runs/signoff.csv holds both levels' figures. Release 1.0 has
-not been declared: the layouts were built stage by stage with the committed flow, not by one
-`make signoff` from a clean checkout, and one of the project's own checks, flat timing,
-misses by 7.4 ps of setup and 0.4 ps of hold (below). Figures are from the databases built
-with the flow of commit 75b44a2 (tile ECO from 210cc2b's flow, unchanged since) and the runs
-named in each row.
+**Release 1.0.** Release 1.0 is commit 1702d97. One `make signoff` on a clean checkout of
+that commit built both levels from their sources to GDS with the ECO stage and the views, ran
+the sign-off command at each level and the project's own checks, and gave SIGNOFF PASS at
+both levels: `binning_tile` with 26 checks passed, `gudja_pd` with 29. The release bars
+(`signoff run --release`, the two commands of `make release`) then passed at both levels on
+the same databases, `binning_tile` with 28 checks and `gudja_pd` with 30, and
+runs/signoff.csv holds both levels' figures from that build (runs/release_1_0.rst). One of
+the project's own checks still fails: flat timing misses hold by 1.9 ps at FF on one
+endpoint (below), so `make signoff` ended with exit status 1 after all its checks had run,
+and the design is not signed off in full. Every figure below is from the
+release build unless its row names another run.
 
 **RTL freeze.** The RTL is frozen at commit ab5046f, which made the core reset act at
 `core_clk` edges (design review DR-19, DR-21, DR-22). From here an RTL change needs a reason
@@ -36,28 +38,28 @@ from a report, a review or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk at SS, tile, sign-off | 0.943 ns, WNS >= 0 | setup +26.5 ps, hold +10.1 ps, both modes | tile sign-off run, runs/eco_stage.rst |
-| core_clk at SS, top, sign-off | 0.943 ns, WNS >= 0 | setup +6.0 ps, hold +9.1 ps (FF, shift), both modes | top sign-off run, runs/top_spine_grid.rst |
-| tile skew | <= 80 ps (budget 60 ps) | 43.5 / 36.6 / 33.2 ps at SS / TT / FF after routing | runs/tile_clock_layers.rst |
-| skew across the hierarchy | <= 100 ps | 84.5 ps at SS, 56.3 ps at FF | `make flat-timing`, runs/top_spine_grid.rst |
-| tiles against the top's registers | budget 40 ps | 41.0 ps at SS (tile_3, over), 18.9 ps at FF | `make flat-timing`, runs/top_spine_grid.rst |
-| flat setup and hold | WNS >= 0 | setup -7.4 ps at SS on fe_data[33]; hold -0.4 ps at FF on eng_credit into tile_4; scan_in into tile_7 +46.2 ps | `make flat-timing`, runs/top_spine_grid.rst |
+| core_clk at SS, tile, sign-off | 0.943 ns, WNS >= 0 | setup +24.8 ps, hold +10.1 ps, both modes | tile sign-off run, runs/release_1_0.rst |
+| core_clk at SS, top, sign-off | 0.943 ns, WNS >= 0 | setup +11.5 ps, hold +10.0 ps (FF), both modes | top sign-off run, runs/release_1_0.rst |
+| tile skew | <= 80 ps (budget 60 ps) | 43.4 ps at SS | tile sign-off run, runs/release_1_0.rst |
+| skew across the hierarchy | <= 100 ps | 80.2 ps at SS, 57.1 ps at FF | `make flat-timing`, runs/release_1_0.rst |
+| tiles against the top's registers | budget 40 ps | 35.6 ps at SS (tile_2), 15.6 ps at FF | `make flat-timing`, runs/release_1_0.rst |
+| flat setup and hold | WNS >= 0 | setup +23.4 ps at SS; hold -1.9 ps at FF on eng_credit into tile_4 (missed); scan_in into tile_5 +38.5 ps | `make flat-timing`, runs/release_1_0.rst |
 | delivery rate under the power virus | >= 99.5% | 100.00% | bench test=power_virus_workload |
 | front end to engine port, tile_7 | <= 12 cycles | 10 | bench test=latency |
 | credit return, tile_7 | <= 7 cycles | 6 | bench test=latency |
 | tile cells | about 26,000 | 25,910 synthesized | tile sign-off run |
 | top's own cells | about 24,000 (specification, measured) | 24,032 synthesized | top sign-off run |
-| power under the virus workload | estimate 130 mW | tile 23.9 mW each, whole strip 226.9 mW | sign-off power checks |
+| power under the virus workload | estimate 130 mW | tile 23.9 mW each, whole strip 227.1 mW | sign-off power checks |
 | tile utilization, aspect | 58%, about 1:1.6 | 68.72 x 108.65 um (7,466 um2, goal 7,500) | tile sign-off run |
 | strip aspect, channels | about 12:1, <= 10 um | 89.78 x 1,046.32 um (93,934 um2, goal 94,500), 5.01 um | top sign-off run |
-| detailed routing | no marker | tile 0, top 0 (both after their ECO stage) | runs/eco_stage.rst, runs/top_spine_grid.rst |
+| detailed routing | no marker | tile 0, top 0 (both after their ECO stage) | runs/release_1_0.rst |
 | static IR drop, tile's share at virus power | <= 0.5% | 0.304% | tile sign-off run |
-| static IR drop, top's share at virus power | <= 1.9% | 1.593% (11.15 mV) | top sign-off run |
+| static IR drop, top's share at virus power | <= 1.9% | 1.595% (11.16 mV) | top sign-off run |
 | static IR drop per placement at 1.25 x virus power | <= 3% per rail | 2.358% (VSS, tile_1); every row passes | `make ir-report`, runs/ir_report.rst |
 | line and branch coverage | >= 90% | top 100% and 99.3%, tile 100% and 98.3% | sign-off coverage checks |
 | mutants caught | bars of the sign-off command | tile 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | sign-off runs of both levels |
-| scan shift, every chain | no wrong bit | tile 2 chains (8,919 cycles) and top 18 chains (9,129 cycles) pass on the final netlists | `make tile-scan-sim`, `make top-scan-sim` |
-| four-state reset | no control output unknown after reset | none unknown from edge 3, with core_rst_n low from time zero | `make reset-sim` |
+| scan shift, every chain | no wrong bit | tile 2 chains (8,919 cycles) and top 18 chains (9,126 cycles) pass on the final netlists | `make tile-scan-sim`, `make top-scan-sim` |
+| four-state reset | no control output unknown after reset | none unknown from edge 3, with core_rst_n low from time zero | `make reset-sim` (release build) |
 
 ## What is closed and what is open
 
@@ -67,23 +69,26 @@ power-virus, latency and reset runs, constraints for `func` and `shift`, scan ch
 levels, the four-state reset simulation, both levels signed off after their ECO stage (the
 top's in two rounds, with its routing in sessions of their own so that DRT-1231 clears only
 the wires near the named pin), the per-placement IR report, the scan flush of all 18 chains,
-and the hand-off views of both levels (`make handoff`, 35 files with a manifest).
+the hand-off views of both levels (`make handoff`, 35 files with a manifest), and release
+1.0: one `make signoff` from a clean checkout with SIGNOFF PASS at both levels, then the
+release bars at both levels.
 
 Open:
 
-- Flat timing (`signoff/pending`, row `flat_timing`): the tiles' registers are clocked 10 to
-  41 ps after the top's own at SS, so the flat run, which counts port budgets from the mean
-  of all registers, finds `fe_data` 7.4 ps short of setup, `eng_credit` 0.4 ps short of hold
-  at FF, and tile_3 1.0 ps over its 40 ps budget. Three attempts and the next step are in
-  runs/top_spine_grid.rst.
-- Release 1.0: a `make signoff` from a clean checkout, then `signoff run --release` at both
-  levels on its results.
+- Flat timing (`signoff/pending`, row `flat_timing`): on the release build the flat run of
+  both netlists misses hold by 1.9 ps at FF, in `func` and `shift`, from `eng_credit` into
+  `tile_4`'s `engine.credit_pulse` (one endpoint); setup, the spread and every tile's clock
+  offset are within their limits. The trunk's south half was clocked later than its north
+  half because the spine's stage B record nets ran on M7 beside it; four attempts and the
+  next step are in runs/top_spine_grid.rst. The cause of this build's hold miss was not read.
 
 Known weaknesses: the bench simulator has two states and no delays, so its edge checks of
 the reset cannot see metastability or a change inside an edge's time step. One tile mutant
 survives: the reset value of one bit of the tile's read-back register, which reaches only
-the top's return path while its valid is low. The layouts were built stage by stage with the
-committed flow, not by one `make signoff` from a clean checkout.
+the top's return path while its valid is low. The tile's whole sign-off run of the release
+build did not compare the locked limits (its check `lock` was not applicable, since the
+locked limits were not visible from the clone's folder); its release run, and both of the
+top's runs, compared them and passed.
 
 ## Building and testing
 
@@ -98,7 +103,8 @@ only its SIGNOFF PASS counts as signed off.
 | `make model` | the Murphi models (outside CI; installs `rumur`) |
 | `make tile-place`, `make top-place` | each level through detailed placement |
 | `make tile-views` | the tile's abstract and timing views |
-| `make signoff` | every level to GDS with its ECO stage, the sign-off command at each level, and the project's own checks and hand-off views on the final layouts |
+| `make signoff` | every level to GDS with its ECO stage, the sign-off command at each level (recorded in runs/signoff.csv), and the project's own checks and hand-off views on the final layouts; the release build ran `make signoff THREADS=12 TILE_ECO_THREADS=12 TOP_THREADS=12 TOP_ECO_THREADS=12 TILE_SIGNOFF_JOBS=3 TOP_SIGNOFF_JOBS=9` |
+| `make release` | the release bars of the sign-off command at both levels, on the databases that `make signoff` built |
 | `make handoff` | the hand-off views of both levels with a manifest, in build/handoff |
 | `make tile-eco`, `make top-eco` | the post-route ECO stage of each level, in the variant `eco` that sign-off reads |
 | `make top-eco-round`, `make top-eco-route` | one round of the top's ECO (`make top-eco` runs two, into `eco_1` and then `eco`), and its detailed routing again from the global route that the round wrote |
