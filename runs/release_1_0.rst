@@ -164,6 +164,16 @@ Open
 ----
 
 - Flat timing (``flat_timing`` in the pending list): hold -1.9 ps at FF on one endpoint,
-  ``eng_credit`` into ``tile_4/engine.credit_pulse``. Its cause was not read on this build;
-  on the stage-by-stage build the same path missed by 0.4 ps. The attempts on the tiles'
-  clock offsets are in ``top_spine_grid.rst``.
+  ``eng_credit`` into ``tile_4/engine.credit_pulse``; on the stage-by-stage build the same
+  path missed by 0.4 ps. Its path, read with ``report_checks -path_delay min -format
+  full_clock_expanded`` in a flat FF session of ``scripts/flat_timing.tcl`` on this build
+  (a copy of the script with the report added, not committed): the minimum input delay of
+  0 counts from the early arrival of the flat run's reference register (tile_4's
+  ``fifo.bank[3].entry[5].word[29]``, 451.2 ps), and the capture is at the late arrival of
+  ``tile_4/engine.credit_pulse`` (507.9 ps, behind the tile's two delay buffers on its
+  register branch). The trunk to tile_4's pin takes 302.4 ps early and 344.2 ps late, and
+  no reconvergence credit removes that 41.8 ps, because the launch is an input delay. The
+  data path through the top's hold buffer and two input buffers takes 67.8 ps, against
+  69.7 ps of hold required. The top's own sign-off counts the same input from the top's own
+  registers and passes. The attempts on the tiles' clock offsets are in
+  ``top_spine_grid.rst``; no attempt was made on this hold path.

@@ -80,7 +80,7 @@ Open:
   `tile_4`'s `engine.credit_pulse` (one endpoint); setup, the spread and every tile's clock
   offset are within their limits. The trunk's south half was clocked later than its north
   half because the spine's stage B record nets ran on M7 beside it; four attempts and the
-  next step are in runs/top_spine_grid.rst. The cause of this build's hold miss was not read.
+  next step are in runs/top_spine_grid.rst. The hold miss comes from the flat run's reference: the input's minimum delay counts from the early arrival of a tile_4 register, the capture from the late arrival of tile_4's `engine.credit_pulse`, with 41.8 ps of early-late difference on the shared trunk that no reconvergence credit removes (runs/release_1_0.rst).
 
 Known weaknesses: the bench simulator has two states and no delays, so its edge checks of
 the reset cannot see metastability or a change inside an edge's time step. One tile mutant
