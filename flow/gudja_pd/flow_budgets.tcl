@@ -5,3 +5,14 @@
 # the north tiles missed the bound by up to 73 ps. The top's part is held to 600 ps to the
 # tile pins, which leaves the tile's own 140 ps inside the bound.
 set_max_delay 600 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_pins -quiet {tile_*/scan_in[*]}]
+
+# eng_credit hold, for the flow's repair only
+# Flat timing counts the inputs' minimum delay from the early arrival of its reference
+# register and captures eng_credit in the tiles' engine.credit_pulse at the late arrival.
+# The trunk to a tile's clock pin then carries some 40 ps of early-late difference that no
+# reconvergence credit removes, because the launch is an input delay; the top with the
+# tiles' views counts the same input from its own registers and saw it with about 12 ps
+# more hold slack than the flat run (release 1.0: +10.0 ps in the top's sign-off, -1.9 ps
+# flat at FF into tile_4). The flow repairs these inputs against a minimum delay 20 ps
+# earlier, which covers that difference with 8 ps to spare. Sign-off keeps the budget of 0.
+set_input_delay {*}[at_mean_arrival core_clk] -min -20 [get_ports {eng_credit[*]}]
