@@ -41,6 +41,11 @@ output_ns = [-0.01, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+[[extra_bench]]
+# the spine ORs the tiles' read data, so config_rdata outside a read shows only at the tile's own ports
+top = "binning_tile_tb"
+files = ["tb/binning_tile_tb.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
