@@ -57,7 +57,7 @@ from a report, a review or a failing test.
 | static IR drop, top's share at virus power | <= 1.9% | 1.595% (11.16 mV) | top sign-off run |
 | static IR drop per placement at 1.25 x virus power | <= 3% per rail | 2.358% (VSS, tile_1); every row passes | `make ir-report`, runs/ir_report.rst |
 | line and branch coverage | >= 90% | top 100% and 99.3%, tile 100% and 98.3% | sign-off coverage checks |
-| mutants caught | bars of the sign-off command | tile 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | sign-off runs of both levels |
+| mutants caught | bars of the sign-off command | tile 30 of 30 and 20 of 20 with the tile-level bench (29 of 30 with the top's bench alone, as a release counts), top 30 of 30 and 20 of 20 | tile: `signoff run --only lock,design,bench,mutants,coverage` at 49db860; top: sign-off run |
 | scan shift, every chain | no wrong bit | tile 2 chains (8,919 cycles) and top 18 chains (9,126 cycles) pass on the final netlists | `make tile-scan-sim`, `make top-scan-sim` |
 | four-state reset | no control output unknown after reset | none unknown from edge 3, with core_rst_n low from time zero | `make reset-sim` (release build) |
 
@@ -83,9 +83,12 @@ Open:
   next step are in runs/top_spine_grid.rst. The hold miss comes from the flat run's reference: the input's minimum delay counts from the early arrival of a tile_4 register, the capture from the late arrival of tile_4's `engine.credit_pulse`, with 41.8 ps of early-late difference on the shared trunk that no reconvergence credit removes (runs/release_1_0.rst).
 
 Known weaknesses: the bench simulator has two states and no delays, so its edge checks of
-the reset cannot see metastability or a change inside an edge's time step. One tile mutant
-survives: the reset value of one bit of the tile's read-back register, which reaches only
-the top's return path while its valid is low. The tile's whole sign-off run of the release
+the reset cannot see metastability or a change inside an edge's time step. The top's bench
+cannot catch one tile mutant, the reset value of one bit of the tile's read-back register,
+which reaches only the top's return path while its valid is low. The tile-level bench
+(tb/binning_tile_tb.sv, an extra bench of the tile's sign-off) checks `config_rdata` at the
+tile's own ports and catches it, but a release run counts the top's bench alone, so the
+tile's release figure stays 29 of 30. The tile's whole sign-off run of the release
 build did not compare the locked limits (its check `lock` was not applicable, since the
 locked limits were not visible from the clone's folder); its release run, and both of the
 top's runs, compared them and passed.
