@@ -299,10 +299,10 @@ routability estimate. A dash marks a figure that the run did not produce.
      - tile 4,388.1, top 5,017.1
    * - ``top_eng_credit_hold.rst``
      - top, ``eng_credit`` inputs repaired against a minimum delay 20 ps earlier, clean build of deca078
-     - global route (top); tile whole and release sign-off runs
-     - flat +132.2 at FF (estimated parasitics)
+     - routed, no ECO (top); tile whole and release sign-off runs
+     - flat -12.1 (scan_in, before the ECO)
+     - -12.1
+     - flat +0.5 at FF (``eng_credit`` into tile_3); +12.4 at global route
      - 0
-     - flat +8.2 at FF, ``eng_credit`` +12.4 (estimated parasitics)
-     - 0
-     - -
+     - 0 router
      - -

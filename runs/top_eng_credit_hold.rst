@@ -50,8 +50,7 @@ buffers in front of the tile pin instead of one.
 Flat timing at global route
 ---------------------------
 
-The top's routed layout was not ready when this record was written, so the idea was
-judged at global route. An OpenROAD session in the flow's environment read the top's
+The idea was first judged at global route. An OpenROAD session in the flow's environment read the top's
 ``5_1_grt.odb`` and wrote its netlist and ``estimate_parasitics -global_routing
 -spef_file`` parasitics. A flat FF ``func`` session of ``scripts/flat_timing.tcl`` (a copy
 with ``report_checks`` from ``eng_credit[*]`` added, not committed) then read them with the
@@ -90,13 +89,41 @@ as the flow's final netlist leaves them out.
 The parasitics estimated at global route see none of the coupling on the trunk's south
 half that made the tiles late on the routed layouts (``top_spine_grid.rst``), so the
 clocks are closer there (largest tile offset 2.8 ps, against 35.6 ps routed). The gap
-between reference and capture on the worst path is still 55.7 ps, against 56.7 ps routed
-at release 1.0, and the data path is 13.3 ps longer. The routed figure is expected near
-+11 ps, but it was not measured.
+between reference and capture on the worst path was 55.7 ps, against 56.7 ps routed at
+release 1.0, and the data path 13.3 ps longer.
+
+Flat timing on the routed layout, before the ECO stage
+------------------------------------------------------
+
+The top's base variant routed with no marker in 7 passes (10,718, 1,089, 589, 27, 1, 1,
+0). The same flat sessions (FF ``func`` and SS ``func``, the copy of
+``scripts/flat_timing.tcl``) on its ``6_final.v`` and ``6_final.spef``:
+
+.. code-block:: text
+
+   ff func  setup +190.6  hold +0.5   spread 59.0  largest tile offset 15.6 (tile_2)
+   ss func  setup -12.1   hold +22.7  spread 80.4  largest tile offset 35.7 (tile_2)
+
+   tile_3/engine.credit_pulse$_SDFF_PP0_/D   530.63  531.10    0.47 (MET)
+   tile_6/engine.credit_pulse$_SDFF_PP0_/D   527.04  531.03    3.99 (MET)
+   tile_2/engine.credit_pulse$_SDFF_PP0_/D   538.33  542.39    4.06 (MET)
+   tile_4/engine.credit_pulse$_SDFF_PP0_/D   520.95  531.10   10.15 (MET)
+
+Every ``eng_credit`` path meets hold, ``tile_4``'s with 10.2 ps (-1.9 ps at release 1.0),
+but the worst, into ``tile_3``, keeps only 0.5 ps. The reference register is now a
+``tile_6`` register on the trunk's north half (451.8 ps early), while ``tile_3``'s
+``credit_pulse`` on the south half is clocked at 517.6 ps late, a gap of 65.8 ps. The data
+path takes 79.3 ps through its two hold buffers. So on the routed layout the top's own
+timing sees these paths some 30 ps better than flat timing, not 12, and a flow budget of
+20 ps leaves almost no margin. The SS miss of 12.1 ps is the flat bound on ``scan_in``
+into ``tile_5``, before the ECO stage, which repairs that bound; release 1.0 met it by
+38.5 ps after its ECO.
 
 Not run
 -------
 
-The top's detailed routing, its ECO stage, its whole and release sign-off runs and the own
-checks of this build were still to run when the work stopped, so flat timing on the routed
-layout, and with it the ``flat_timing`` row, remain open. Release 1.0's figures stand.
+The top's ECO stage, its whole and release sign-off runs, flat timing on the ECO layout and
+the other own checks of this build were still to run when the work stopped, so the
+``flat_timing`` row stays open and release 1.0's figures stand. The next step is a budget
+of about 35 ps, from the 30 ps measured here with a few picoseconds for the ECO's route,
+judged on the routed layout.

@@ -82,7 +82,7 @@ Open:
   `tile_4`'s `engine.credit_pulse` (one endpoint); setup, the spread and every tile's clock
   offset are within their limits. The trunk's south half was clocked later than its north
   half because the spine's stage B record nets ran on M7 beside it; four attempts and the
-  next step are in runs/top_spine_grid.rst. The hold miss comes from the flat run's reference: the input's minimum delay counts from the early arrival of a tile_4 register, the capture from the late arrival of tile_4's `engine.credit_pulse`, with 41.8 ps of early-late difference on the shared trunk that no reconvergence credit removes (runs/release_1_0.rst). Since deca078 the top's flow repairs the `eng_credit` inputs against a minimum delay 20 ps earlier than sign-off's budget. On a clean build of that commit, flat timing at global route (estimated parasitics) gave +12.4 ps on the worst `eng_credit` path, against -1.9 ps routed at release 1.0. That build's top was not yet routed at the end of the work, so the routed figure is not measured (runs/top_eng_credit_hold.rst).
+  next step are in runs/top_spine_grid.rst. The hold miss comes from the flat run's reference: the input's minimum delay counts from the early arrival of a tile_4 register, the capture from the late arrival of tile_4's `engine.credit_pulse`, with 41.8 ps of early-late difference on the shared trunk that no reconvergence credit removes (runs/release_1_0.rst). Since deca078 the top's flow repairs the `eng_credit` inputs against a minimum delay 20 ps earlier than sign-off's budget. On a clean build of that commit, flat timing at FF on the routed top before its ECO stage met hold on every `eng_credit` path, `tile_4`'s by 10.2 ps, but the worst, into `tile_3`, only by 0.5 ps. The ECO stage and the sign-off runs of that build had not run at the end of the work (runs/top_eng_credit_hold.rst).
 
 Known weaknesses: the bench simulator has two states and no delays, so its edge checks of
 the reset cannot see metastability or a change inside an edge's time step. The top's bench
