@@ -11,8 +11,11 @@ set_max_delay 600 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_
 # register and captures eng_credit in the tiles' engine.credit_pulse at the late arrival.
 # The trunk to a tile's clock pin then carries some 40 ps of early-late difference that no
 # reconvergence credit removes, because the launch is an input delay; the top with the
-# tiles' views counts the same input from its own registers and saw it with about 12 ps
-# more hold slack than the flat run (release 1.0: +10.0 ps in the top's sign-off, -1.9 ps
-# flat at FF into tile_4). The flow repairs these inputs against a minimum delay 20 ps
-# earlier, which covers that difference with 8 ps to spare. Sign-off keeps the budget of 0.
-set_input_delay {*}[at_mean_arrival core_clk] -min -20 [get_ports {eng_credit[*]}]
+# tiles' views counts the same input from its own registers. On release 1.0 the top's
+# sign-off saw +10.0 ps where flat timing at FF saw -1.9 ps into tile_4. With the flow
+# repairing against a minimum delay 20 ps earlier, the routed top of that build still met
+# the worst path (into tile_3) by only 0.5 ps flat, so the routed difference is about 30 ps,
+# not 12. The flow repairs these inputs against a minimum delay 35 ps earlier, which leaves
+# some 15 ps flat; their setup at SS had 40.8 ps to spare on that layout. Sign-off keeps
+# the budget of 0.
+set_input_delay {*}[at_mean_arrival core_clk] -min -35 [get_ports {eng_credit[*]}]
