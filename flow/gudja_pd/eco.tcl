@@ -117,6 +117,20 @@ foreach inst $loose {
 }
 puts "eco: scan, [llength $loose] flops stitched"
 
+# the tiles' input pins, held to the limit of the cells behind them
+# A tile's timing view carries no slew limit on its pins, yet each input pin leads to an
+# input buffer inside the tile whose library limit is 320 ps. On the routed top of 1853bf3,
+# 149 tile pins were over 320 ps (up to 985 ps). tile_2's reset pin read 735 ps behind
+# 3.6 kohm of wire, and flat timing at SS missed setup by 10.5 ps into its
+# west_input.record_valid_registered, where the view gave the path 113.9 ps of slack. For
+# the sizing and splitting below, the design's limit is set to the cells' own, which holds
+# every tile pin to it; top-level ports are left out of the list, and the limit is lifted
+# again before repair_design. The tile's session has no tile instance and is unchanged.
+set tile_cells [get_cells -quiet -filter "ref_name == binning_tile" *]
+if {[llength $tile_cells]} {
+  set_max_transition 320 [current_design]
+}
+
 # drivers of the nets over the slew limit, on the extraction
 # repair_design works on estimated wires (EST-0027) and misses nets that only the extraction
 # shows over the limit. Their drivers are sized up within their family first.
@@ -128,7 +142,8 @@ proc slew_violators {} {
   set stream [open $file]
   set pins {}
   foreach line [split [read $stream] \n] {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]
+        && [string first / $pin] >= 0} {
       lappend pins $pin
     }
   }
@@ -248,6 +263,9 @@ foreach name [slew_violators] {
   puts "eco: slew, [get_full_name $net] split at $location for [llength $loads] loads"
 }
 puts "eco: slew, $split long nets split"
+if {[llength $tile_cells]} {
+  set_max_transition 1e6 [current_design]
+}
 
 # slew and capacitance
 # The scan controls are constant under case analysis, which hides their slew and the
