@@ -10,9 +10,12 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/gudja_pd/config.
 .PHONY: top-synth top-floorplan top-place top-feed-points top-early top-cts top-route top-final top-scan-map
 
 # the top runs on its own copy of the tile views, so that a tile run in progress does not change them
+# A view is copied only when its content differs. The tile's ECO stage and views are written
+# again on every make signoff, and a copy with a new date alone made the flow rebuild the top
+# from synthesis.
 $(TOP_TILE_VIEWS)/%: $(TILE_VIEW_SOURCE)/%
 	mkdir -p $(@D)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
 TOP_VIEW_FILES = $(addprefix $(TOP_TILE_VIEWS)/,binning_tile.lef binning_tile_ss.lib binning_tile_tt.lib binning_tile_ff.lib \
   binning_tile_ss.clock binning_tile_tt.clock binning_tile_ff.clock binning_tile.gds)
