@@ -306,3 +306,12 @@ routability estimate. A dash marks a figure that the run did not produce.
      - 0
      - 0 router
      - -
+   * - ``top_eng_credit_hold.rst``
+     - top, ``eng_credit`` budget 35 ps and tile pins held to 320 ps in the ECO, build of b4a9d04
+     - routed, ECO stage, whole sign-off runs of both levels, own checks (no release run)
+     - top +11.4 (sign-off); flat +26.4 at SS
+     - 0
+     - top +10.1 (sign-off); flat +8.2 at FF, ``eng_credit`` +33.9
+     - 0
+     - 0 router
+     - top 5,036.1

@@ -28,9 +28,22 @@ runs/signoff.csv holds both levels' figures from that build (runs/release_1_0.rs
 the project's own checks still fails: flat timing misses hold by 1.9 ps at FF on one
 endpoint (below), so `make signoff` ended with exit status 1 after all its checks had run,
 and the design is not signed off in full. Every figure below is from the
-release build unless its row names another run. After the release, deca078 changed the
-top's flow budget for the `eng_credit` inputs and 49db860 added a tile-level bench. A
-build of main with both has not run to its end, so main's own layout is not signed off.
+release build unless its row names another run. After the release, three changes to the top's flow
+closed the flat hold miss and a flat setup miss that the first of them uncovered (runs/top_eng_credit_hold.rst). runs/signoff.csv now holds that build's figures from both
+levels' whole runs:
+1853bf3 repairs the `eng_credit` inputs against a minimum delay 35 ps before sign-off's
+budget, b4a9d04 holds the tiles' input pins to the 320 ps slew limit of the cells behind
+them in the top's ECO stage, and 7b99828 copies a tile view to the top only when its content
+differs. A build of b4a9d04 with the release build's settings passed every check: the top's
+whole sign-off run gave SIGNOFF PASS with 29 checks (setup +11.4 ps, hold +10.1 ps), the tile's gave SIGNOFF PASS with 27
+checks, and flat timing, the scan flush of all 18 chains, the four-state reset, the IR
+report and the floorplan and Vt checks all passed. That build was made by `make signoff` in
+two parts on the same build folder: the first run of the target was stopped after its
+tile stages, since it had begun to build the top again from synthesis, and the target's
+remaining steps (the top's ECO stage onwards) were run with the same commands on the routed
+top that the same inputs had built earlier that day. So no single `make signoff` from a
+clean checkout of main has run yet, and `make release` has not run on that build; the
+figures below name the build that made them.
 
 **RTL freeze.** The RTL is frozen at commit ab5046f, which made the core reset act at
 `core_clk` edges (design review DR-19, DR-21, DR-22). From here an RTL change needs a reason
@@ -43,9 +56,9 @@ from a report, a review or a failing test.
 | core_clk at SS, tile, sign-off | 0.943 ns, WNS >= 0 | setup +24.8 ps, hold +10.1 ps, both modes | tile sign-off run, runs/release_1_0.rst |
 | core_clk at SS, top, sign-off | 0.943 ns, WNS >= 0 | setup +11.5 ps, hold +10.0 ps (FF), both modes | top sign-off run, runs/release_1_0.rst |
 | tile skew | <= 80 ps (budget 60 ps) | 43.4 ps at SS | tile sign-off run, runs/release_1_0.rst |
-| skew across the hierarchy | <= 100 ps | 80.2 ps at SS, 57.1 ps at FF | `make flat-timing`, runs/release_1_0.rst |
-| tiles against the top's registers | budget 40 ps | 35.6 ps at SS (tile_2), 15.6 ps at FF | `make flat-timing`, runs/release_1_0.rst |
-| flat setup and hold | WNS >= 0 | setup +23.4 ps at SS; hold -1.9 ps at FF on eng_credit into tile_4 (missed); scan_in into tile_5 +38.5 ps | `make flat-timing`, runs/release_1_0.rst |
+| skew across the hierarchy | <= 100 ps | 80.4 ps at SS, 50.4 ps at FF (release 1.0: 80.2 and 57.1) | `make flat-timing` on the b4a9d04 build, runs/top_eng_credit_hold.rst |
+| tiles against the top's registers | budget 40 ps | 35.4 ps at SS (tile_2), 15.4 ps at FF (release 1.0: 35.6 and 15.6) | `make flat-timing` on the b4a9d04 build, runs/top_eng_credit_hold.rst |
+| flat setup and hold | WNS >= 0 | setup +26.4 ps at SS, hold +8.2 ps at FF, both modes; worst `eng_credit` hold +33.9 ps at FF (release 1.0: setup +23.4 ps, hold -1.9 ps on `eng_credit` into tile_4, missed) | `make flat-timing` on the b4a9d04 build, runs/top_eng_credit_hold.rst |
 | delivery rate under the power virus | >= 99.5% | 100.00% | bench test=power_virus_workload |
 | front end to engine port, tile_7 | <= 12 cycles | 10 | bench test=latency |
 | credit return, tile_7 | <= 7 cycles | 6 | bench test=latency |
@@ -77,12 +90,11 @@ release bars at both levels.
 
 Open:
 
-- Flat timing (`signoff/pending`, row `flat_timing`): on the release build the flat run of
-  both netlists misses hold by 1.9 ps at FF, in `func` and `shift`, from `eng_credit` into
-  `tile_4`'s `engine.credit_pulse` (one endpoint); setup, the spread and every tile's clock
-  offset are within their limits. The trunk's south half was clocked later than its north
-  half because the spine's stage B record nets ran on M7 beside it; four attempts and the
-  next step are in runs/top_spine_grid.rst. The hold miss comes from the flat run's reference: the input's minimum delay counts from the early arrival of a tile_4 register, the capture from the late arrival of tile_4's `engine.credit_pulse`, with 41.8 ps of early-late difference on the shared trunk that no reconvergence credit removes (runs/release_1_0.rst). Since deca078 the top's flow repairs the `eng_credit` inputs against a minimum delay 20 ps earlier than sign-off's budget. On a clean build of that commit, flat timing at FF on the routed top before its ECO stage met hold on every `eng_credit` path, `tile_4`'s by 10.2 ps, but the worst, into `tile_3`, only by 0.5 ps. The ECO stage and the sign-off runs of that build had not run at the end of the work (runs/top_eng_credit_hold.rst).
+- One `make signoff` from a clean checkout of main, followed by `make release`. The build
+  of b4a9d04 that passed every check was made in two parts (above), and its release runs were
+  not made. On this machine a full build takes about six and a half hours at 12 threads.
+  With 7b99828, a build whose tile views do not change no longer rebuilds the top; that was
+  tested on the copy rule alone, not on a build.
 
 Known weaknesses: the bench simulator has two states and no delays, so its edge checks of
 the reset cannot see metastability or a change inside an edge's time step. The top's bench
