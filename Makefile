@@ -76,7 +76,10 @@ TILE_SIGNOFF_JOBS ?= $(THREADS)
 TOP_SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_LOGS = build/signoff_logs
 
+# scripts/source_dates.py first dates each source by its content, so that a new checkout
+# redoes only the stages whose inputs changed since the build folder last saw them.
 signoff:
+	$(PYTHON) scripts/source_dates.py build
 	$(MAKE) --no-print-directory tile-final TILE_VIEW_STAGE=6_final
 	$(MAKE) --no-print-directory tile-eco ECO_VARIANT=$(FINAL_VARIANT)
 	$(MAKE) --no-print-directory tile-views TILE_VARIANT=$(FINAL_VARIANT) TILE_VIEW_STAGE=6_final
@@ -106,7 +109,8 @@ signoff:
 	wait $$top || status=1; cat $(SIGNOFF_LOGS)/gudja_pd.log; \
 	exit $$status
 
-# the release bars at both levels, on the databases that make signoff built
+# the release bars at both levels, on the databases that make signoff built; the top's run
+# after the tile's, since its levels check reads the tile's run under build/signoff
 release:
 	signoff run signoff/binning_tile.toml -j $(TILE_SIGNOFF_JOBS) -D variant=$(FINAL_VARIANT) --release \
 	  --out build/signoff/release_tile

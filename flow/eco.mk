@@ -22,7 +22,25 @@ TILE_ECO_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CUR
 ECO_ROUTE_ATTEMPTS ?= 5
 ECO_ROUTE_RADIUS ?= 1
 
-.PHONY: top-eco top-eco-round tile-eco top-eco-route
+.PHONY: top-eco top-eco-round top-eco-round-run tile-eco tile-eco-run top-eco-route
+
+# An ECO stage is redone only when what it reads changes: the source variant's database,
+# extraction and constraints, the flow's scripts and constraints, the tile views at the top,
+# and its settings. scripts/eco_inputs.sh hashes them before the stage runs, and the hash
+# goes into eco.inputs in the stage's folder once the stage has ended without error.
+# $(1) results folder, $(2) source folder, $(3) stage target, $(4) further inputs
+define eco_if_changed
+	inputs=$$(scripts/eco_inputs.sh '$(subst $(CURDIR)/,,$(ECO_SETTINGS))' \
+	  $(foreach file,6_final.odb 6_final.spef 6_final.sdc,$(subst $(CURDIR)/,,$(2))/$(file)) flow constraints $(4)) || exit 1; \
+	if [ -f $(1)/6_final.odb -a -f $(1)/6_final.gds ] && [ "$$(cat $(1)/eco.inputs 2>/dev/null)" = "$$inputs" ]; then \
+	  echo "ECO $(ECO_VARIANT): inputs unchanged ($$inputs), stage kept"; \
+	else \
+	  $(MAKE) --no-print-directory $(3) ECO_SOURCE_VARIANT=$(ECO_SOURCE_VARIANT) ECO_VARIANT=$(ECO_VARIANT) && \
+	  echo "$$inputs" > $(1)/eco.inputs; \
+	fi
+endef
+ECO_SETTINGS = $(ECO_VARIANT) $(ECO_SOURCE_VARIANT) $(ECO_DELAY_CELL) $(ECO_ROUTE_ATTEMPTS) $(ECO_ROUTE_RADIUS) \
+  $(TILE_ECO_THREADS) $(TOP_ECO_THREADS) $(TILE_DONT_USE) $(TOP_DONT_USE)
 
 # detailed routing of an ECO in sessions of their own: a session that stops on DRT-1231
 # leaves eco_route.retry and a database with the wires near that pin removed, and the next
@@ -65,11 +83,17 @@ top-eco:
 	$(MAKE) --no-print-directory top-eco-round ECO_SOURCE_VARIANT=$(ECO_VARIANT)_1 ECO_VARIANT=$(ECO_VARIANT)
 
 top-eco-round:
+	$(call eco_if_changed,$(TOP_ECO_RESULTS),$(TOP_ECO_SOURCE),top-eco-round-run,$(subst $(CURDIR)/,,$(TOP_TILE_VIEWS)))
+
+top-eco-round-run:
 	$(call eco_stage,$(TOP_ECO_FLOW),$(TOP_ECO_RESULTS),$(TOP_ECO_SOURCE),$(CURDIR)/flow/gudja_pd/eco.tcl,$(CURDIR)/constraints/gudja_pd/func.sdc,scan_en test_mode,$(CURDIR)/constraints/gudja_pd/shift.sdc,$(CURDIR)/flow/gudja_pd/flow_budgets.tcl,$(CURDIR)/flow/gudja_pd/eco_route.tcl)
 
 # The tile's round is the top's repair session (flow/binning_tile/eco.tcl sources it), so its
 # detailed routing runs in the same sessions of eco_route.tcl.
 tile-eco:
+	$(call eco_if_changed,$(TILE_ECO_RESULTS),$(TILE_ECO_SOURCE),tile-eco-run)
+
+tile-eco-run:
 	$(call eco_stage,$(TILE_ECO_FLOW),$(TILE_ECO_RESULTS),$(TILE_ECO_SOURCE),$(CURDIR)/flow/binning_tile/eco.tcl,$(CURDIR)/constraints/binning_tile/func.sdc,,,,$(CURDIR)/flow/gudja_pd/eco_route.tcl)
 
 # the top's ECO again from its routing sessions, on the 6_eco_grt.odb that eco.tcl wrote

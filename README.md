@@ -131,4 +131,12 @@ only its SIGNOFF PASS counts as signed off.
 | `make top-eco-round`, `make top-eco-route` | one round of the top's ECO (`make top-eco` runs two, into `eco_1` and then `eco`), and its detailed routing again from the global route that the round wrote |
 | `make top-scan-sim`, `make flat-timing`, `make reset-sim`, `make ir-report` | the project's own checks: scan flush of every chain, flat timing with skew, four-state reset simulation, per-placement IR report |
 
-`build/` holds every output and is never committed.
+`build/` holds every output and is never committed. Keep it a link to a folder outside the
+checkout, so that a new checkout can reuse it. `make signoff` first runs
+scripts/source_dates.py, which dates each tracked file by the time its content was first seen
+in that build folder (recorded in build/source_dates.json), so a stage is redone when its
+inputs' content changes, not when a checkout gives them new dates. Each ECO stage keeps a
+hash of what it reads (the source database, extraction and constraints, the flow's scripts and
+constraints, the tile views at the top, its settings; scripts/eco_inputs.sh) in eco.inputs,
+and runs again only when that hash changes. A `make signoff` that stops restarts from the
+last saved stage. An empty build folder builds everything.
