@@ -69,8 +69,10 @@ pictures:
 
 # every level from its sources to GDS, then the sign-off command and the project's own checks;
 # the tile comes first because the top reads its views and the levels check reads its run.
-# The tile's whole sign-off run goes on beside the top's build, and the own checks beside the
-# top's whole run (none of them reads the other's output); both runs write runs/signoff.csv.
+# The tile's whole sign-off run goes on beside the top's build and ECO stage, so that a build
+# whose top is already routed does not wait for it; the top's whole run starts once the tile's
+# has ended, since its levels check reads it. The own checks go on beside the top's whole run
+# (none of them reads the other's output). Both runs write runs/signoff.csv.
 # The own checks all run, and the target fails at the end if any of them failed.
 TILE_SIGNOFF_JOBS ?= $(THREADS)
 TOP_SIGNOFF_JOBS ?= $(THREADS)
@@ -87,12 +89,12 @@ signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	signoff run signoff/binning_tile.toml -j $(TILE_SIGNOFF_JOBS) -D variant=$(FINAL_VARIANT) --record \
 	  >$(SIGNOFF_LOGS)/binning_tile.log 2>&1 & tile=$$!; \
-	$(MAKE) --no-print-directory top-final; top=$$?; \
+	$(MAKE) --no-print-directory top-final && \
+	$(MAKE) --no-print-directory top-eco ECO_VARIANT=$(FINAL_VARIANT) && \
+	$(MAKE) --no-print-directory top-scan-map TOP_RESULTS=$(TOP_FINAL_RESULTS) && \
+	$(MAKE) --no-print-directory top-scan-sim; top=$$?; \
 	wait $$tile; tile=$$?; cat $(SIGNOFF_LOGS)/binning_tile.log; \
 	echo "tile sign-off exit $$tile, top build exit $$top"; test $$tile = 0 -a $$top = 0
-	$(MAKE) --no-print-directory top-eco ECO_VARIANT=$(FINAL_VARIANT)
-	$(MAKE) --no-print-directory top-scan-map TOP_RESULTS=$(TOP_FINAL_RESULTS)
-	$(MAKE) --no-print-directory top-scan-sim
 	signoff run signoff/gudja_pd.toml -j $(TOP_SIGNOFF_JOBS) -D variant=$(FINAL_VARIANT) --record \
 	  >$(SIGNOFF_LOGS)/gudja_pd.log 2>&1 & top=$$!; \
 	status=0; \
