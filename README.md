@@ -102,11 +102,15 @@ cannot catch one tile mutant, the reset value of one bit of the tile's read-back
 which reaches only the top's return path while its valid is low. The tile-level bench
 (tb/binning_tile_tb.sv, an extra bench of the tile's sign-off) checks `config_rdata` at the
 tile's own ports and catches it, but a release run counts the top's bench alone, so the
-tile's release figure stays 29 of 30. The top's mutation check gave 19 of 20 on control logic in two runs made beside a full
-build (the CI run of 49db860 among them), with `spine.b_config_override` stuck at 0 as the
-survivor and an empty proof log. Release 1.0's runs gave 20 of 20, so the proof that
-replaces this mutant most likely did not end in time under load. This was not examined
-further, and the check passes its bar either way. The tile's whole sign-off run of the release
+tile's release figure stays 29 of 30. The top's mutation check gives 19 of 20 on control logic, with `spine.b_config_override`
+stuck at 0 as the survivor: in runs made beside a full build (the CI run of 49db860 among
+them), in the CI run of 0081b0a, and in a mutants-only run at `-j 2` on 0081b0a
+(`signoff run signoff/gudja_pd.toml -j 2 --only mutants`, 2026-12-24), whose logs of the
+proofs for this mutant are empty. The proofs run under a limit of CPU time, so load is not
+the cause, as this README had guessed before. By reasoning, the mutant changes no output:
+every gated register keeps its logic enable (specification, Clock gating), so the override
+only opens gates, and no bench at the ports can catch it. Release 1.0's runs gave 20 of 20;
+their mutant lists were not kept, so why is not known. The check passes its bar either way. The tile's whole sign-off run of the release
 build did not compare the locked limits (its check `lock` was not applicable, since the
 locked limits were not visible from the clone's folder); its release run, and both of the
 top's runs, compared them and passed.
