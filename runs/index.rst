@@ -315,3 +315,12 @@ routability estimate. A dash marks a figure that the run did not produce.
      - 0
      - 0 router
      - top 5,036.1
+   * - ``clean_build.rst``
+     - both levels, ``make signoff`` of 0081b0a from an empty build folder, with stages dated by content
+     - tile routed, ECO stage and whole sign-off run; top to detailed routing (stopped)
+     - tile +24.8 (sign-off); top +0.39 at global route
+     - 0
+     - tile +10.1 (sign-off); top +10.02 at global route
+     - 0
+     - tile 0 router
+     - tile 4,388.1

@@ -92,9 +92,15 @@ Open:
 
 - One `make signoff` from a clean checkout of main, followed by `make release`. The build
   of b4a9d04 that passed every check was made in two parts (above), and its release runs were
-  not made. On this machine a full build takes about six and a half hours at 12 threads.
-  With 7b99828, a build whose tile views do not change no longer rebuilds the top; that was
-  tested on the copy rule alone, not on a build.
+  not made. A full build from an empty build folder takes longer than seven hours on this
+  machine at 12 threads, so 0081b0a dates each source by its content and keeps a hash for
+  each ECO stage: a `make signoff` that stops, run again from a new checkout over the same
+  build folder, goes on from its last saved stage (runs/clean_build.rst). A `make signoff`
+  of 0081b0a from an empty build folder, started 14:12 UTC on 2026-12-24, had given SIGNOFF
+  PASS at `binning_tile` (27 checks, setup +24.8 ps, hold +10.1 ps) and had built the top to
+  detailed routing when work stopped; its tile and the top through the clock tree are byte
+  for byte those of the b4a9d04 build. The same command on a new checkout over that build
+  folder is to finish it.
 
 Known weaknesses: the bench simulator has two states and no delays, so its edge checks of
 the reset cannot see metastability or a change inside an edge's time step. The top's bench
