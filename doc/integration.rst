@@ -193,49 +193,49 @@ of the table below.
    * - SS
      - ``core_clk``
      - 5,970
-     - 695.2
-     - 716.4
-     - 734.8
+     - 693.5
+     - 715.1
+     - 733.7
      - 225.5
    * - TT
      - ``core_clk``
      - 5,970
-     - 546.1
-     - 563.1
-     - 575.7
+     - 544.6
+     - 562.0
+     - 574.8
      - 167.4
    * - FF
      - ``core_clk``
      - 5,970
-     - 461.4
-     - 476.1
-     - 486.2
+     - 460.1
+     - 475.1
+     - 485.0
      - 134.8
    * - SS
      - ``hclk``
      - 101
-     - 60.1
-     - 62.4
-     - 72.0
+     - 60.0
+     - 62.3
+     - 71.9
      - -
    * - TT
      - ``hclk``
      - 101
-     - 46.8
-     - 49.0
+     - 46.7
+     - 48.9
      - 54.2
      - -
    * - FF
      - ``hclk``
      - 101
-     - 39.3
-     - 41.6
-     - 45.3
+     - 39.2
+     - 41.5
+     - 45.2
      - -
 
-The figures are of the release build (run record *Release 1.0: make signoff from a clean
-checkout*), written by ``make handoff`` inside ``make signoff`` on the final databases of
-both levels at commit 1702d97.
+The figures are of the release 1.1 build (run record *make signoff from a clean checkout, and
+a build that can stop and go on*), written by ``make handoff`` inside ``make signoff`` on the
+final databases of both levels at commit 91f0dea.
 ``make handoff-latency`` prints them again from the hand-off folder.
 
 The ``core_clk`` arrival falls by about 240 ps from SS to FF in the table and
@@ -412,17 +412,17 @@ above them belongs to the chip.
      - 24.73 mW
      - ``make ir-report``
    * - the top's own cells
-     - 35.35 mW
+     - 35.41 mW
      - ``make ir-report``
    * - whole strip
-     - 233.2 mW
+     - 233.3 mW
      - ``make ir-report``
    * - one tile, sign-off power check
      - 23.89 mW
-     - tile sign-off run, *Release 1.0: make signoff from a clean checkout*
+     - tile sign-off run of the release 1.1 build
    * - whole strip, sign-off power check
-     - 227.1 mW
-     - top sign-off run, *Release 1.0: make signoff from a clean checkout*
+     - 227.15 mW
+     - top sign-off run of the release 1.1 build
 
 At 0.70 V the strip draws about 333 mA, about 16 mA a bump, and 20 mA at
 1.25 times the virus power.
@@ -459,7 +459,7 @@ the landings. The report decides whether a cell in a tile placement meets
 3% at 1.25 times the virus power. The sign-off check decides whether each
 level meets its share.
 
-.. list-table:: Worst drop per rail, ``make ir-report`` on the final databases of the release build (*Release 1.0: make signoff from a clean checkout*, commit 1702d97)
+.. list-table:: Worst drop per rail, ``make ir-report`` on the final databases of the release 1.1 build (commit 91f0dea)
    :header-rows: 1
    :widths: 14 18 17 17 17 17
 
@@ -471,7 +471,7 @@ level meets its share.
      - At 1.25 times
    * - VDD
      - ``tile_7``
-     - 1.146%
+     - 1.147%
      - 0.665%
      - 1.812%
      - 2.265%
@@ -495,7 +495,7 @@ transparent while ``hclk`` is low) into ``core_clk`` flops. Bits 2k+3 and 2k+2 a
 chains of ``tile_k``, connected to the top ports without flattening. Each
 ``scan_out`` is ANDed with ``scan_en``, so it is low in ``func``.
 
-.. list-table:: Chains of the final top after its ECO stage (``scan_chains.txt`` of ``make handoff`` in the release build, commit 1702d97)
+.. list-table:: Chains of the final top after its ECO stage (``scan_chains.txt`` of ``make handoff`` in the release 1.1 build, commit 91f0dea)
    :header-rows: 1
    :widths: 12 12 10 46 20
 
@@ -535,8 +535,8 @@ a random stream through every chain of the netlist.
 What was not checked
 --------------------
 
-* ``make handoff`` and ``make ir-report`` ran inside the release build's ``make signoff``, on
-  the final databases that it wrote from a clean checkout of commit 1702d97.
+* ``make handoff`` and ``make ir-report`` ran inside the release 1.1 build's ``make signoff``,
+  on the final databases that it wrote from a clean checkout of commit 91f0dea.
 * The Liberty views were not compared with flat timing of the netlists and
   SPEF. Sign-off does not judge a block's Liberty against its layout.
 * Neither mirrored nor rotated placement of the strip was checked. The bump

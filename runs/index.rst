@@ -324,3 +324,13 @@ routability estimate. A dash marks a figure that the run did not produce.
      - 0
      - tile 0 router
      - tile 4,388.1
+   * - ``clean_build.rst``
+     - both levels, ``make signoff`` of 91f0dea from an empty build folder on a new machine,
+       then the release bars (release 1.1)
+     - routed, ECO stage, whole and release sign-off runs, own checks (5 h 16 min)
+     - tile +24.8, top +11.4 (sign-off); flat +26.4 at SS
+     - 0
+     - tile +10.1, top +10.1 (sign-off); flat +8.2 at FF
+     - 0
+     - 0 router
+     - tile 4,388.1, top 5,036.1

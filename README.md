@@ -18,32 +18,27 @@ registers in [doc/interface.rst](doc/interface.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst) and the integration notes in
 [doc/integration.rst](doc/integration.rst). The table of runs is [runs/index.rst](runs/index.rst).
 
-**Release 1.0.** Release 1.0 is commit 1702d97. One `make signoff` on a clean checkout of
-that commit built both levels from their sources to GDS with the ECO stage and the views, ran
-the sign-off command at each level and the project's own checks, and gave SIGNOFF PASS at
-both levels: `binning_tile` with 26 checks passed, `gudja_pd` with 29. The release bars
-(`signoff run --release`, the two commands of `make release`) then passed at both levels on
-the same databases, `binning_tile` with 28 checks and `gudja_pd` with 30, and
-runs/signoff.csv holds both levels' figures from that build (runs/release_1_0.rst). One of
-the project's own checks still fails: flat timing misses hold by 1.9 ps at FF on one
-endpoint (below), so `make signoff` ended with exit status 1 after all its checks had run,
-and the design is not signed off in full. Every figure below is from the
-release build unless its row names another run. After the release, three changes to the top's flow
-closed the flat hold miss and a flat setup miss that the first of them uncovered (runs/top_eng_credit_hold.rst). runs/signoff.csv now holds that build's figures from both
-levels' whole runs:
-1853bf3 repairs the `eng_credit` inputs against a minimum delay 35 ps before sign-off's
-budget, b4a9d04 holds the tiles' input pins to the 320 ps slew limit of the cells behind
-them in the top's ECO stage, and 7b99828 copies a tile view to the top only when its content
-differs. A build of b4a9d04 with the release build's settings passed every check: the top's
-whole sign-off run gave SIGNOFF PASS with 29 checks (setup +11.4 ps, hold +10.1 ps), the tile's gave SIGNOFF PASS with 27
-checks, and flat timing, the scan flush of all 18 chains, the four-state reset, the IR
-report and the floorplan and Vt checks all passed. That build was made by `make signoff` in
-two parts on the same build folder: the first run of the target was stopped after its
-tile stages, since it had begun to build the top again from synthesis, and the target's
-remaining steps (the top's ECO stage onwards) were run with the same commands on the routed
-top that the same inputs had built earlier that day. So no single `make signoff` from a
-clean checkout of main has run yet, and `make release` has not run on that build; the
-figures below name the build that made them.
+**Release 1.1.** Release 1.1 is commit 91f0dea. One `make signoff` on a clean checkout of
+that commit, with `build/` a link to an empty folder, built both levels from their sources to
+GDS with the ECO stage and the views, ran the sign-off command at each level and every own
+check, and ended with exit status 0 after 5 hours 16 minutes on the machine that built it: SIGNOFF PASS at
+`binning_tile` with 27 checks and at `gudja_pd` with 29, and flat timing, the scan flush of
+all 18 chains, the four-state reset, the IR report, the hand-off views and the floorplan and
+SLVT checks all passed. The release bars (the two commands of `make release`, each started by
+hand once its level's whole run had ended) then passed at both levels on the same databases,
+`binning_tile` with 28 checks and `gudja_pd` with 30 (runs/clean_build.rst). Every figure
+below is from that build unless its row names another run. The commits after 91f0dea change
+only documents and run records.
+
+Release 1.0 (commit 1702d97, runs/release_1_0.rst) gave SIGNOFF PASS and the release bars
+at both levels, but one own check failed: flat timing missed hold by 1.9 ps at FF on one
+`eng_credit` endpoint, so it was not signed off in full. Three changes to the top's flow
+closed that miss and a flat setup miss that the first of them uncovered
+(runs/top_eng_credit_hold.rst): 1853bf3 repairs the `eng_credit` inputs against a minimum
+delay 35 ps before sign-off's budget, b4a9d04 holds the tiles' input pins to the 320 ps slew
+limit of the cells behind them in the top's ECO stage, and 7b99828 copies a tile view to the
+top only when its content differs. 0081b0a then dated each source by its content, so that a
+`make signoff` that stops goes on from its last saved stage (runs/clean_build.rst).
 
 **RTL freeze.** The RTL is frozen at commit ab5046f, which made the core reset act at
 `core_clk` edges (design review DR-19, DR-21, DR-22). From here an RTL change needs a reason
@@ -53,28 +48,28 @@ from a report, a review or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk at SS, tile, sign-off | 0.943 ns, WNS >= 0 | setup +24.8 ps, hold +10.1 ps, both modes | tile sign-off run, runs/release_1_0.rst |
-| core_clk at SS, top, sign-off | 0.943 ns, WNS >= 0 | setup +11.5 ps, hold +10.0 ps (FF), both modes | top sign-off run, runs/release_1_0.rst |
-| tile skew | <= 80 ps (budget 60 ps) | 43.4 ps at SS | tile sign-off run, runs/release_1_0.rst |
-| skew across the hierarchy | <= 100 ps | 80.4 ps at SS, 50.4 ps at FF (release 1.0: 80.2 and 57.1) | `make flat-timing` on the b4a9d04 build, runs/top_eng_credit_hold.rst |
-| tiles against the top's registers | budget 40 ps | 35.4 ps at SS (tile_2), 15.4 ps at FF (release 1.0: 35.6 and 15.6) | `make flat-timing` on the b4a9d04 build, runs/top_eng_credit_hold.rst |
-| flat setup and hold | WNS >= 0 | setup +26.4 ps at SS, hold +8.2 ps at FF, both modes; worst `eng_credit` hold +33.9 ps at FF (release 1.0: setup +23.4 ps, hold -1.9 ps on `eng_credit` into tile_4, missed) | `make flat-timing` on the b4a9d04 build, runs/top_eng_credit_hold.rst |
+| core_clk at SS, tile, sign-off | 0.943 ns, WNS >= 0 | setup +24.8 ps, hold +10.1 ps, both modes | tile sign-off run, the 91f0dea build, runs/clean_build.rst |
+| core_clk at SS, top, sign-off | 0.943 ns, WNS >= 0 | setup +11.4 ps, hold +10.1 ps (FF), both modes (release 1.0: +11.5 and +10.0) | top sign-off run, the 91f0dea build, runs/clean_build.rst |
+| tile skew | <= 80 ps (budget 60 ps) | 43.4 ps at SS | tile sign-off run, the 91f0dea build, runs/clean_build.rst |
+| skew across the hierarchy | <= 100 ps | 80.4 ps at SS, 50.4 ps at FF (release 1.0: 80.2 and 57.1) | `make flat-timing`, the 91f0dea build, runs/clean_build.rst |
+| tiles against the top's registers | budget 40 ps | 35.4 ps at SS (tile_2), 15.4 ps at FF (release 1.0: 35.6 and 15.6) | `make flat-timing`, the 91f0dea build, runs/clean_build.rst |
+| flat setup and hold | WNS >= 0 | setup +26.4 ps at SS, hold +8.2 ps at FF, both modes; worst `eng_credit` hold +33.9 ps at FF (release 1.0: setup +23.4 ps, hold -1.9 ps on `eng_credit` into tile_4, missed) | `make flat-timing`, the 91f0dea build, runs/clean_build.rst; the fix in runs/top_eng_credit_hold.rst |
 | delivery rate under the power virus | >= 99.5% | 100.00% | bench test=power_virus_workload |
 | front end to engine port, tile_7 | <= 12 cycles | 10 | bench test=latency |
 | credit return, tile_7 | <= 7 cycles | 6 | bench test=latency |
 | tile cells | about 26,000 | 25,910 synthesized | tile sign-off run |
 | top's own cells | about 24,000 (specification, measured) | 24,032 synthesized | top sign-off run |
-| power under the virus workload | estimate 130 mW | tile 23.9 mW each, whole strip 227.1 mW | sign-off power checks |
+| power under the virus workload | estimate 130 mW | tile 23.89 mW each, whole strip 227.15 mW | sign-off power checks, the 91f0dea build, runs/clean_build.rst |
 | tile utilization, aspect | 58%, about 1:1.6 | 68.72 x 108.65 um (7,466 um2, goal 7,500) | tile sign-off run |
 | strip aspect, channels | about 12:1, <= 10 um | 89.78 x 1,046.32 um (93,934 um2, goal 94,500), 5.01 um | top sign-off run |
-| detailed routing | no marker | tile 0, top 0 (both after their ECO stage) | runs/release_1_0.rst |
-| static IR drop, tile's share at virus power | <= 0.5% | 0.304% | tile sign-off run |
-| static IR drop, top's share at virus power | <= 1.9% | 1.595% (11.16 mV) | top sign-off run |
-| static IR drop per placement at 1.25 x virus power | <= 3% per rail | 2.358% (VSS, tile_1); every row passes | `make ir-report`, runs/ir_report.rst |
+| detailed routing | no marker | tile 0, top 0 (both after their ECO stage) | the 91f0dea build, runs/clean_build.rst |
+| static IR drop, tile's share at virus power | <= 0.5% | 0.304% | tile sign-off run, the 91f0dea build, runs/clean_build.rst |
+| static IR drop, top's share at virus power | <= 1.9% | 1.595% (11.2 mV) | top sign-off run, the 91f0dea build, runs/clean_build.rst |
+| static IR drop per placement at 1.25 x virus power | <= 3% per rail | 2.359% (VSS, tile_1); every row passes | `make ir-report`, the 91f0dea build, runs/clean_build.rst; method in runs/ir_report.rst |
 | line and branch coverage | >= 90% | top 100% and 99.3%, tile 100% and 98.3% | sign-off coverage checks |
-| mutants caught | bars of the sign-off command | tile 30 of 30 and 20 of 20 with the tile-level bench (29 of 30 with the top's bench alone, as a release counts), top 30 of 30 and 20 of 20 | tile: `signoff run --only lock,design,bench,mutants,coverage` at 49db860; top: sign-off run |
-| scan shift, every chain | no wrong bit | tile 2 chains (8,919 cycles) and top 18 chains (9,126 cycles) pass on the final netlists | `make tile-scan-sim`, `make top-scan-sim` |
-| four-state reset | no control output unknown after reset | none unknown from edge 3, with core_rst_n low from time zero | `make reset-sim` (release build) |
+| mutants caught | bars of the sign-off command | tile 30 of 30 and 20 of 20 with the tile-level bench (29 of 30 with the top's bench alone, as the release run counts), top 30 of 30 and 20 of 20 (one control mutant set aside by the command's rule, below) | whole and release sign-off runs of both levels, the 91f0dea build, runs/clean_build.rst |
+| scan shift, every chain | no wrong bit | tile 2 chains (8,919 cycles) and top 18 chains (9,126 cycles) pass on the final netlists | `make tile-scan-sim`, `make top-scan-sim`, the 91f0dea build, runs/clean_build.rst |
+| four-state reset | no control output unknown after reset | none unknown from edge 3, with core_rst_n low from time zero | `make reset-sim`, the 91f0dea build, runs/clean_build.rst |
 
 ## What is closed and what is open
 
@@ -85,22 +80,11 @@ levels, the four-state reset simulation, both levels signed off after their ECO 
 top's in two rounds, with its routing in sessions of their own so that DRT-1231 clears only
 the wires near the named pin), the per-placement IR report, the scan flush of all 18 chains,
 the hand-off views of both levels (`make handoff`, 35 files with a manifest), and release
-1.0: one `make signoff` from a clean checkout with SIGNOFF PASS at both levels, then the
-release bars at both levels.
+1.1: one `make signoff` from a clean checkout and an empty build folder, with SIGNOFF PASS at
+both levels and every own check passed, then the release bars at both levels.
 
-Open:
-
-- One `make signoff` from a clean checkout of main, followed by `make release`. The build
-  of b4a9d04 that passed every check was made in two parts (above), and its release runs were
-  not made. A full build from an empty build folder takes longer than seven hours on this
-  machine at 12 threads, so 0081b0a dates each source by its content and keeps a hash for
-  each ECO stage: a `make signoff` that stops, run again from a new checkout over the same
-  build folder, goes on from its last saved stage (runs/clean_build.rst). A `make signoff`
-  of 0081b0a from an empty build folder, started 14:12 UTC on 2026-12-24, had given SIGNOFF
-  PASS at `binning_tile` (27 checks, setup +24.8 ps, hold +10.1 ps) and had built the top to
-  detailed routing when work stopped; its tile and the top through the clock tree are byte
-  for byte those of the b4a9d04 build. The same command on a new checkout over that build
-  folder is to finish it.
+Open: no closure item, and no pending row (the project has no signoff/pending file). The
+weaknesses below stay as listed.
 
 Known weaknesses: the bench simulator has two states and no delays, so its edge checks of
 the reset cannot see metastability or a change inside an edge's time step. The top's bench
@@ -108,18 +92,14 @@ cannot catch one tile mutant, the reset value of one bit of the tile's read-back
 which reaches only the top's return path while its valid is low. The tile-level bench
 (tb/binning_tile_tb.sv, an extra bench of the tile's sign-off) checks `config_rdata` at the
 tile's own ports and catches it, but a release run counts the top's bench alone, so the
-tile's release figure stays 29 of 30. The top's mutation check gives 19 of 20 on control logic, with `spine.b_config_override`
-stuck at 0 as the survivor: in runs made beside a full build (the CI run of 49db860 among
-them), in the CI run of 0081b0a, and in a mutants-only run at `-j 2` on 0081b0a
-(`signoff run signoff/gudja_pd.toml -j 2 --only mutants`, 2026-12-24), whose logs of the
-proofs for this mutant are empty. The proofs run under a limit of CPU time, so load is not
-the cause, as this README had guessed before. By reasoning, the mutant changes no output:
-every gated register keeps its logic enable (specification, Clock gating), so the override
-only opens gates, and no bench at the ports can catch it. Release 1.0's runs gave 20 of 20;
-their mutant lists were not kept, so why is not known. The check passes its bar either way. The tile's whole sign-off run of the release
-build did not compare the locked limits (its check `lock` was not applicable, since the
-locked limits were not visible from the clone's folder); its release run, and both of the
-top's runs, compared them and passed.
+tile's release figure stays 29 of 30. Earlier runs of the top's mutation check gave 19 of 20 on control logic, with
+`spine.b_config_override` stuck at 0 as the survivor and empty logs of its proofs (the CI
+runs of 49db860 and 0081b0a, and a mutants-only run at `-j 2` on 0081b0a). By reasoning the
+mutant changes no output: every gated register keeps its logic enable (specification, Clock
+gating), so the override only opens gates. On the machine of the 91f0dea build, the
+function check of a clean-clone `.ci/run` proved it equivalent, and the top's whole run set
+it aside by the command's rule for logic that acts only in scan mode and drew another; both
+gave 20 of 20. Why the earlier proofs ended empty was not found.
 
 ## Building and testing
 
@@ -134,7 +114,7 @@ only its SIGNOFF PASS counts as signed off.
 | `make model` | the Murphi models (outside CI; installs `rumur`) |
 | `make tile-place`, `make top-place` | each level through detailed placement |
 | `make tile-views` | the tile's abstract and timing views |
-| `make signoff` | every level to GDS with its ECO stage, the sign-off command at each level (recorded in runs/signoff.csv), and the project's own checks and hand-off views on the final layouts; the release build ran `make signoff THREADS=12 TILE_ECO_THREADS=12 TOP_THREADS=12 TOP_ECO_THREADS=12 TILE_SIGNOFF_JOBS=3 TOP_SIGNOFF_JOBS=9` |
+| `make signoff` | every level to GDS with its ECO stage, the sign-off command at each level (recorded in runs/signoff.csv), and the project's own checks and hand-off views on the final layouts; release 1.1's build ran `make signoff THREADS=12 TILE_ECO_THREADS=12 TOP_THREADS=12 TOP_ECO_THREADS=12 TILE_SIGNOFF_JOBS=3 TOP_SIGNOFF_JOBS=9` (5 h 16 min from an empty build folder) |
 | `make release` | the release bars of the sign-off command at both levels, on the databases that `make signoff` built |
 | `make handoff` | the hand-off views of both levels with a manifest, in build/handoff |
 | `make tile-eco`, `make top-eco` | the post-route ECO stage of each level, in the variant `eco` that sign-off reads |
