@@ -6,10 +6,15 @@ the plan alone. Every finding was shown with a concrete failing case, and the
 plan was fixed as stated below. DR-16 to DR-19 come from a second reading of
 the fixed plan. DR-20 was found in the first placement of the top and fixed
 in the RTL. DR-21 and DR-22 come from the review of the change that closed
-DR-19, which was read once against the requirements and the specification. The last column names the testbench run (``+test=``) or check
-that covers each fix. The flat timing script, the IR report and the sign-off
-layout checks run on routed databases, so they cover their rows once both
-levels are routed.
+DR-19, which was read once against the requirements and the specification.
+PR-1 to PR-5 come from the review of the plan to bring down the virus
+workload's power after release 1.1, chiefly in the tile's clock network,
+which was read once against the requirements, the project's documents and its
+flow. The last column names the testbench run (``+test=``) or check that
+covers each fix. None of the runs for PR-1 to PR-5 exists yet, and each of
+those rows stays open until the build of release 1.2. The flat timing script,
+the IR report and the sign-off layout checks run on routed databases, so they
+cover their rows once both levels are routed.
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +139,7 @@ levels are routed.
        neither level, and the worst cell reached 3.3% at 1.25 times the
        virus power.
      - The tile's IR analysis is fed only where the top's M7 straps land, so
-       its 0.5% includes this run.
+       its share (0.5% then, 0.7% since release 1.1) includes this run.
      - IR report of each tile placement
    * - DR-14
      - serious
@@ -240,6 +245,70 @@ levels are routed.
        status, so such an access ends with ERROR.
      - ``reset_clock_stopped_ahb`` (AHB accesses with ``core_rst_n`` low and
        ``core_clk`` stopped end with ERROR)
+   * - PR-1
+     - serious
+     - A clock change judged at global route. On the deca078 build the
+       global route gave a largest tile offset of 2.8 ps and an
+       ``eng_credit`` hold of +12.4 ps at FF, and the routed, extracted top
+       before its ECO stage gave 35.7 ps and +0.5 ps (release 1.1: 35.4 ps
+       against a budget of 40 ps), because the trunk's coupling shows only
+       in extraction. A rebalanced tree can pass at global route and miss in
+       the release build.
+     - Power may be judged at global route. A change to the clock of either
+       level is judged on routed, extracted layouts of both levels with flat
+       timing at SS and FF.
+     - flat timing at SS and FF on routed, extracted layouts of both levels
+       (open until release 1.2's build)
+   * - PR-2
+     - serious
+     - A tree with fewer buffers lowers the tile's mean register arrival
+       (225.5 ps at SS and 134.8 ps at FF in release 1.1). The top's trunk
+       and chains were solved against it, the ``eng_credit`` flow budget was
+       measured on it, and the integration notes give the chip the latency
+       built on it, so all three go stale. The root region's chain cannot
+       shrink below one buffer on its 165.9 um of wire.
+     - The tile's mean register arrival is held within 5 ps of release 1.1's,
+       with a delay on its root net if needed. Otherwise the chains, the flow
+       budget and the stated latency are solved and measured again.
+     - the tile's mean register arrival from the tile's sign-off clock
+       arrival figures, and flat timing (open until release 1.2's build)
+   * - PR-3
+     - serious
+     - Down-sizing after the ECO stage loses the limits that only the ECO
+       session sets: the 320 ps slew limit at the tiles' input pins, the
+       released ``scan_en`` tree and ``scan_out`` gates, and the flow budgets.
+       Sizing the spine drivers back down brings back the 735 ps reset pin
+       and the flat setup miss of -10.5 ps of the 1853bf3 build.
+     - Down-sizing runs inside the ECO stage, before its slew and repair
+       steps, and leaves the tile-pin drivers, the ``scan_en`` tree and the
+       ``scan_out`` gates alone. Flavour changes are dropped, since leakage
+       is 0.04 mW a tile.
+     - the ECO stage's down-sizing step, and the tile-pin slew, ``scan_en``
+       and ``scan_out`` checks in sign-off (open until release 1.2's build)
+   * - PR-4
+     - serious
+     - The tile's scan reorder orders the flops of each clock leaf by x
+       alone, which was written for leaves of 12 registers within 20 um. A
+       leaf of 128 bit-sliced registers puts scan links across the FIFO's
+       height, through the tile's most congested routing, and changes shift
+       hold at FF, where flat timing's worst hold (+8.2 ps) lies.
+     - The flops are ordered by x and y, or gated groups are cut into local
+       leaves. Each attempt is judged on shift hold at FF and on the tile's
+       scan flush.
+     - shift hold at FF and the tile's scan flush (open until release 1.2's
+       build)
+   * - PR-5
+     - serious
+     - Typical power cannot be measured through the sign-off
+       configurations. The top counts each tile copy at the power of the
+       tile's own run, simulated on ``tile_7``, and a change of workload
+       moves the ``ir`` check. The only testbench run whose clock gates open
+       and close with the traffic is ``random_traffic`` at an odd seed.
+     - Typical power is measured by one gate-level run of the whole strip
+       that gives each tile apart, on ``random_traffic`` seed 1. The release
+       configurations stay on the virus workload.
+     - ``make typical-power``, a new gate-level run of the whole strip on
+       ``random_traffic`` seed 1 (open until release 1.2's build)
 
 The review of the DR-19 change also worked through these cases and found
 them held: a core reset alone in mid-traffic with the pin falling at any

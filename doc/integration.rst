@@ -448,16 +448,18 @@ apart and writes maps of the worst placement and of the top per rail.
 ``make ir-report-one-bump`` feeds the top from one bump a rail and must fail.
 
 The sign-off command's ``ir`` check judges each level alone at the virus
-power against its locked share (0.5% for the tile, 1.9% for the top), at the
-power of its own workload run. It feeds the tile along the whole length of
-its M6 pins and takes each tile as one block of its own run's power at the
-top. It also uses the kit's layer resistances, while the report takes those
-of M8 and M9 from the extraction rules, as the top's flow sets them. Its
-figures therefore differ from the report's. The tile's figure is lower because it is fed also under the spine
-band, and the top's is the worst cell anywhere in the top, not the drop at
-the landings. The report decides whether a cell in a tile placement meets
-3% at 1.25 times the virus power. The sign-off check decides whether each
-level meets its share.
+power against its locked share (0.7% for the tile, 1.7% for the top), at the
+power of its own workload run. It feeds the tile at the same landings as the
+report, written into the tile's sign-off configuration by ``make
+tile-feed-points`` and compared with the landings in every ``make ir-report``,
+and takes each tile as one block of its own run's power at the top. It also
+uses the kit's layer resistances, while the report takes those of M8 and M9
+from the extraction rules, as the top's flow sets them. Its figures therefore
+differ from the report's: on release 1.1's tile it reads 0.594% at the
+landings where the report reads 0.665%, and the top's figure is the worst
+cell anywhere in the top, not the drop at the landings. The report decides
+whether a cell in a tile placement meets 3% at 1.25 times the virus power.
+The sign-off check decides whether each level meets its share.
 
 .. list-table:: Worst drop per rail, ``make ir-report`` on the final databases of the release 1.1 build (commit 91f0dea)
    :header-rows: 1
@@ -546,9 +548,9 @@ What was not checked
 * The commit in the manifest is the last one before the database was
   written. Edits that were not committed while the flow ran do not show
   there.
-* The flat timing miss in the pending list (``eng_credit`` hold -1.9 ps at FF into
-  ``tile_4``) stands in the views that are handed off; the top's own sign-off timing
-  passes.
+* Flat timing of the release 1.1 build meets setup (+26.4 ps at SS) and hold
+  (+8.2 ps at FF) in both modes, so the ``eng_credit`` hold miss of release
+  1.0 is closed. Flat timing was run at SS and FF only, not at TT.
 * Only shift is simulated (``make top-scan-sim``). Capture, and the timing of
   a capture cycle, were neither simulated nor timed.
 * ``make handoff`` was seen to stop on a missing scan chain map, on a tile

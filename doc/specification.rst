@@ -613,15 +613,20 @@ inputs have no effect.
        at the edge at which the stage's tiles leave reset
 
 The gates for ``eng_valid[k]`` and ``eng_ready[k]`` are placed in the port
-column beside ``tile_k``, and every engine port path starts at a register of
-the tile's own spine stage. The farthest gates are those of ``tile_5``, about
+column beside ``tile_k``, and the enable of every gate comes from a register
+of the tile's own spine stage. The farthest gates are those of ``tile_5``, about
 230 um north of stage B. The root's port enable reached ``tile_7``'s engine
 ports over about 900 um and missed setup by 359 ps in the first top
 placement. With a synchronizer in each stage every path met at the slow
-corner at placement (run record *Engine port gates beside their stages*).
-The registered enables of this section add no wire longer than that of stage
-B to ``tile_5``. The placement figures predate them and have not been run
-again.
+corner at placement (run record *Engine port gates beside their stages*),
+before the enables were registers. The registered enables add no wire longer
+than that of stage B to ``tile_5``. In release 1.1 (the top's sign-off run in
+the 91f0dea build, run record *make signoff from a clean checkout, and a build
+that can stop and go on*) every engine port meets setup at SS with at
+least +11.4 ps and hold at FF with at least +100.5 ps. The worst setup path
+(``eng_ready[2]``) starts at ``tile_2``'s own register and passes only its
+port gate, and the worst from an open register is ``eng_valid[1]`` from
+``spine.a_open`` (+59.8 ps).
 
 Every port enable stays low through the stretch, not only while a
 synchronizer output is low. After a short pulse a synchronizer releases in 2
@@ -869,10 +874,11 @@ layer over them to reach the M7 band. The spine column is therefore 16 um wide
 
    * - Item
      - Plan (estimate)
-     - Placed
+     - Release 1.1, routed
    * - top's own cells
      - 24,000, 6,061 flip-flops (first plan about 16,000 and 5,000)
-     - 26,232 placed, 4,359 um2, 3.3% SLVT
+     - 24,032 synthesized, 30,210 placed after the ECO stage, 5,036.1 um2,
+       3.7% SLVT
    * - width
      - spine column 8 um + tile 67 um + port column 5 um = 80 um
      - 89.776 um (spine column 16 um, tile 68.716 um, port column 5 um)
@@ -881,7 +887,7 @@ layer over them to reach the M7 band. The spine column is therefore 16 um wide
      - 140.13 um
    * - channels
      - 5 um
-     - 5.13 um (19 rows) between the tiles
+     - 5.01 to 5.21 um between the tiles' outlines
    * - length
      - about 970 um
      - 1,046.32 um
@@ -890,17 +896,24 @@ layer over them to reach the M7 band. The spine column is therefore 16 um wide
      - 11.7:1
    * - utilization
      -
-     - 25.1% of all rows, 50.4% in the root region
+     - 17.4% of all rows, 35.9% in the root region
    * - spine tracks on M7
      - 177 forward and 49 return signals, 226 x 0.064 um = about 14.5 um at
        full use of the M7 pitch
-     -
+     - 19,222 um of M7 wire in the top, 3,442 um of it on the clock trunk
+       and chains
 
 The length is the root region, eight tiles of 108.65 um, seven channels and
-a margin of about 1 um at the north edge. The placed cells of the top are
-from the newest top placement (run record *Engine port gates beside their
-stages*) and the utilization from the first one. All figures at the top are
-from placement, before the clock tree and routing.
+a margin of about 1 um at the north edge. The routed figures are those of the
+final top of release 1.1, after its ECO stage (the 91f0dea build, run record
+*make signoff from a clean checkout, and a build that can stop and go on*).
+Cells, area and M7 wire come from the top's sign-off run, the SLVT share from
+the project's SLVT check, and the channels and utilization from the final
+database, with taps counted and fill left out. The clock tree, hold repair and
+the ECO stage add about 4,000 cells to the 26,232 of the last placement before
+routing (run record *Engine port gates beside their stages*). The first top
+placement, with a root region of 90.18 um, filled 25.1% of all rows and 50.4%
+of the root region (run record *Top floorplan and placement at full size*).
 
 Floorplan
 ---------
@@ -1008,14 +1021,15 @@ node has one BUFx12f for each child, and each level has its own lane in the
 spine column, so that node buffers do not stand together. Every path from the
 port has the same wire and the same nine BUFx12f (LVT) in the same order.
 
-Every leaf ends in a chain of BUFx4f buffers spread over the same 163.4 um of
+Every leaf ends in a chain of BUFx4f buffers spread over the same length of
 wire, which is the run from ``tile_0``'s leaf to the root of the root region's
-tree. A tile's chain runs out toward the middle of the strip and back to its
-pin, and a group's runs away from the group and back to it. The first buffer of
-each chain stands at its leaf, so the tree sees the same load at every leaf.
-Only the number and flavour of a chain's buffers differ.
+tree (165.9 um in release 1.1). A tile's chain runs out toward the middle of
+the strip and back to its pin, and a group's runs away from the group and back
+to it. The first buffer of each chain stands at its leaf, so the tree sees the
+same load at every leaf. Only the number and flavour of a chain's buffers
+differ.
 
-.. list-table:: Leaf chains (run record *Top clock balance*)
+.. list-table:: Leaf chains of release 1.1 (the 91f0dea build's clock step)
    :header-rows: 1
    :widths: 40 25 35
 
@@ -1026,18 +1040,18 @@ Only the number and flavour of a chain's buffers differ.
      - 4, LVT and SLVT alternating
      - the tile's clock pin
    * - root region, from ``tile_0``'s leaf
-     - 6 SLVT
+     - 5 SLVT
      - the tree builder's two roots
    * - ``core_clk_group_0`` (1 register), from ``tile_1``'s leaf
-     - 21 SLVT
+     - 20 SLVT
      - a BUFx12f driver and one leaf buffer
    * - ``core_clk_group_1`` (223 registers, spine stage B), from
        ``tile_2``'s leaf
-     - 19 SLVT
+     - 17 SLVT
      - a BUFx12f driver and 6 BUFx6f leaf buffers
    * - ``core_clk_group_2`` (211 registers, spine stage C), from
        ``tile_5``'s leaf
-     - 19 SLVT
+     - 17 SLVT
      - a BUFx12f driver and 5 BUFx6f leaf buffers
 
 The tiles' chains are fixed. A chain of 4 LVT put the tiles' registers about
@@ -1051,45 +1065,48 @@ the trunk's nodes.
 
 The trunk and chain nets carry the non-default rule ``clock_trunk``, double
 width and spacing on M7 only, and the clock nets that drive no register are
-routed on M6 and M7. At global routing in the run record *Top clock balance*,
-their guides held 3,535 um on M7, all of it inside the spine column
-(x = 1.1 to 15.4 um) and none in the spine band, and 222 um on M6. That run
-still had the rule on M6 as well. Its trial detailed routing was killed in
-pass 19 without writing a routed database, and 51 of the 197 markers of pass
-15 were ``Rect Only`` on the trunk's M6 wires, so the rule was limited to M7.
-No run has yet routed the trunk with the rule on M7 alone.
+routed on M6 and M7. The rule first covered M6 as well, and a trial detailed
+routing of that trunk left 51 ``Rect Only`` markers on its M6 wires (run
+record *Top clock balance*), so it was limited to M7. In the final top of
+release 1.1 the 100 nets with the rule hold 3,442 um of M7, all of it inside
+the spine column (x = 1.5 to 15.4 um) and none in the spine band, and 57 um of
+M6, and the top routed with no marker.
 
-.. list-table:: Top clock at global routing, estimates (run record *Top clock balance*)
+.. list-table:: Top clock of release 1.1, routed and extracted
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - SS / FF
    * - mean register arrival of the top (latency)
-     - 708.0 / 444.2 ps
+     - 722.9 / 478.9 ps
    * - spread of the top's own registers
-     - 30.7 / 22.2 ps
+     - 40.2 / 24.9 ps
    * - tiles' mean register arrival against the top's
-     - -3.5 to +4.3 / +8.1 to +15.3 ps
+     - +12.4 to +35.4 / -1.9 to +15.4 ps
    * - spread across the hierarchy
-     - 80.4 / 72.3 ps
-   * - trunk buffers (tree builder's buffers)
-     - 133 (795)
-   * - most trunk buffers in a 5 x 5 um window
-     - 5
-   * - clock power (OpenSTA clock group, default activity)
-     - 8.47 / 13.8 mW
+     - 80.4 / 50.4 ps
+   * - trunk and chain buffers (tree builder's buffers on ``core_clk``)
+     - 127 (836)
+   * - most trunk and chain buffers in a 5 x 5 um window
+     - 4
 
-These figures are estimates from global-route parasitics, measured by
-``scripts/clock_balance.tcl`` one corner a session. The tiles' registers are
-taken at the pin plus the tile's mean register arrival, and the spread across
-the hierarchy adds the tile's own range about its mean from the flat timing of
-the previously routed top. That run used the earlier tile views (236.7 ps at
-SS and 157.0 ps at FF), not those of the routed tile above, so the chain counts
-are solved again when the top is built on the new views. TT was not measured.
-In this estimate the tiles' alignment is within its budget of 40 ps and the
-spread within the limit of 100 ps. Extraction, flat timing and the IR analysis
-have not been run on the new trunk.
+The arrivals are those of ``make flat-timing`` on the final netlists and
+extraction of both levels in the 91f0dea build (run record *make signoff from
+a clean checkout, and a build that can stop and go on*), taken midway between
+early and late arrival. The buffer counts are from the final netlist. That
+build's clock step read the routed tile's mean register arrival (225.5 ps at
+SS, 134.8 ps at FF) and, on placement parasitics, put the tiles' registers
+2.5 to 4.8 ps before the root region's at SS and 9.3 to 11.2 ps before them
+at FF. Routed and extracted, the tiles come 12.4 to 35.4 ps after the top's
+registers at SS, because the coupling on the trunk shows only in extraction.
+The largest offset (``tile_2``) is within its budget of 40 ps and the spread
+within the limit of 100 ps. Flat timing runs at SS and FF only. ``make
+handoff`` gives the top's mean arrival at TT (562.0 ps) in the ``.clock``
+views. The top's sign-off ``ir`` check and the IR report were run on this
+trunk (see Power), and neither finds the top's worst drop in the spine column,
+where the trunk's buffers stand. The top's clock network draws 16.96 mW at TT
+under the virus workload (see Virus power).
 
 Power
 -----
@@ -1120,17 +1137,97 @@ feed points in the top's power configuration. The tile's own IR analysis is fed
 where the top's M7 straps land on its M6 pins, not along the whole of each pin,
 so that the run of M6 under the spine band counts in the tile's share.
 
-The first estimate of the virus power is 130 mW at TT, about 13 mW per tile
-and 1.6 W/mm2 over the placed strip. At 0.7 V this is about 186 mA, about
-10 mA per bump (all estimates).
-
 Static drop is linear in current, so the limit of 3% per rail at 1.25 times
 the virus power is 3% / 1.25 = 2.4% at the virus power. The tile's share is
-0.5% and the share from the bumps to the tile pins is 1.9%. These two figures
-are the locked limits of the two levels. The drops add, so the worst cell in
-any tile placement is within 2.4% at the virus power when both levels meet
-their shares. The per-placement IR report gives the worst drop per rail
-scaled to 1.25 times the virus power.
+0.7%, with the tile fed at the top's landings, and the share from the bumps to
+the tile pins is 1.7%. These two figures are the locked limits of the two
+levels. The drops add, so the worst cell in any tile placement is within 2.4%
+at the virus power when both levels meet their shares. The per-placement IR
+report gives the worst drop per rail scaled to 1.25 times the virus power.
+
+The first split was 0.5% for the tile and 1.9% for the top. Release 1.1's IR
+report (the 91f0dea build, run record *make signoff from a clean checkout, and
+a build that can stop and go on*) measured the tile's own drop at the landings
+at 0.665% on VDD and 0.631% on VSS, above 0.5%, because the west 14 um of the
+tile's M6 pins run under the spine band, where no M7 strap lands. The top read
+1.256% at the landings in that report and 1.595% at its worst cell in its
+sign-off ``ir`` check, both within 1.7%, so 0.2% of the share was moved from
+the top to the tile. The tile's sign-off ``ir`` check is now fed at the same
+landings as the IR report, which are written into the tile's sign-off
+configuration. In release 1.1 that check was fed along the whole of the
+tile's M6 pins and read 0.304%. Fed at the landings, on release 1.1's tile
+database, it reads 0.594% (``signoff run --only ir``, written into
+runs/tile_ir_landings.rst).
+The split does not change the per-placement sum, which meets 3% at 1.25 times
+the virus power in release 1.1, worst 2.359% (VSS of ``tile_1``).
+
+Virus power
+~~~~~~~~~~~
+
+The first estimate of the virus power was 130 mW at TT for the whole strip,
+about 13 mW a tile, which leaves about 26 mW for the top's own cells. It gave
+1.7 W/mm2 over the planned strip of 80 x 970 um and about 10 mA a bump
+at 0.7 V. The sign-off power checks of release 1.1 (the tile and top sign-off runs of
+the 91f0dea build, run record *make signoff from a clean checkout, and a build
+that can stop and go on*) measure 227.15 mW at TT on the virus workload with
+the clock-gate override set: eight tiles of 23.89 mW and 36.01 mW in the top's
+own cells. That is 2.42 W/mm2 over the strip of 93,934 um2, and at 0.7 V about
+324 mA, 15 mA a bump. A recovery of this power is planned for release 1.2. The
+figures below are those of release 1.1.
+
+.. list-table:: Virus power at TT by group, release 1.1 (mW)
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Group
+     - One tile
+     - Top's own cells
+   * - clock buffers
+     - 11.67 (596 BUFx12f, 346 BUFx8, 10 delay buffers)
+     - 16.42 (972 buffers)
+   * - clock dummy loads
+     - 0.43 (444 cells, no switching)
+     - 0.46 (376 cells)
+   * - clock gates
+     - 0.09 (53)
+     - 0.08 (32)
+   * - registers
+     - 8.58 (5,929 scan flops)
+     - 9.29 (6,067 scan flops, 2 reset flops, 2 lockup latches)
+   * - logic
+     - 3.12
+     - 9.76
+   * - total
+     - 23.89
+     - 36.01
+   * - first estimate of the total
+     - about 13
+     - about 26
+   * - leakage, within the groups above
+     - 0.04
+     - 0.05
+
+The top's clock buffers are 428 BUFx24 under the receive buffer's gates
+(7.96 mW), 300 BUFx24 under the local queue's (5.07 mW), 107 BUFx24 in the
+root region's own tree (2.33 mW), the trunk with its leaf chains and the
+groups' buffers (about 1.0 mW), and the ``hclk`` tree (0.08 mW).
+
+The estimate gave no split by group, so no group can be set against it. A tile
+draws 10.9 mW more than its estimate, about as much as its clock network
+(12.19 mW), and the top's own cells about 10 mW more. The clock network is
+half of each level's own power (16.96 mW in the top). Every per-entry clock
+gate (36 in the tile, 20 and 12 in the top's receive buffer and local queue)
+drives 128 storage registers, which lie bit-sliced across the whole span of
+the storage. The tree builder keeps its leaves small (at most 15 sinks, and in
+the tile clusters of 12 registers within 20 um), so it puts in a large buffer
+for about every 6 registers under each gate. The tile's 6.5 mW of clock
+switching stands for about 12.5 pF of clock net at 0.7 V and 1.06 GHz, against
+2.8 pF of register clock pins (5,929 at 0.48 fF), so buffer inputs and wire
+carry more than three quarters of the clock load. The registers draw about
+1.5 uW each, since the override keeps every gate open. Logic is small in the tile
+(3.12 mW). In the top, 6.9 mW of its 9.76 mW is drawn by 4,705 BUFx2, 1,169
+BUFx3 and 348 BUFx16f, which are the hold buffers, the port buffers, and the
+repair buffers and repeaters of the strip's long wires.
 
 Timing budgets
 --------------

@@ -19,7 +19,16 @@ IR_OPENROAD = IR_WORK=$(IR_DIR) IR_SUPPLY=$(IR_SUPPLY) IR_LIBERTY="$(IR_LIBERTY)
   TILE_INSTANCES="$(addprefix tile_,0 1 2 3 4 5 6 7)" TOP_SCOPE=gudja_pd \
   openroad -no_init -exit -threads $(IR_THREADS)
 
-.PHONY: ir-report ir-report-one-bump
+.PHONY: ir-report ir-report-one-bump tile-feed-points
+
+# The tile's sign-off analysis is fed at the same landings, written into its configuration.
+TILE_FEED = $(PYTHON) scripts/tile_feed_points.py --landings $(IR_DIR)/landings.csv \
+  --config signoff/binning_tile.toml --instances $(addprefix tile_,0 1 2 3 4 5 6 7)
+
+tile-feed-points: $(IR_TOP_ODB)
+	mkdir -p $(IR_DIR)/feed
+	STEP=landings TOP_ODB=$(IR_TOP_ODB) $(IR_OPENROAD) scripts/ir_report.tcl
+	$(TILE_FEED)
 
 # netlists of the databases under analysis, for the gate-level run of the workload
 $(IR_DIR)/netlist/binning_tile.v: $(IR_TILE_ODB)
@@ -40,6 +49,7 @@ $(IR_DIR)/activity/window.txt: $(IR_DIR)/netlist/binning_tile.v $(IR_DIR)/netlis
 $(IR_DIR)/tile_power.csv: $(IR_DIR)/activity/window.txt $(IR_TILE_ODB) $(IR_TOP_ODB)
 	mkdir -p $(IR_DIR)/feed $(IR_DIR)/voltage
 	STEP=landings TOP_ODB=$(IR_TOP_ODB) $(IR_OPENROAD) scripts/ir_report.tcl
+	$(TILE_FEED) --check
 	STEP=tile TILE_ODB=$(IR_TILE_ODB) TILE_SDC=$(IR_TILE_SDC) IR_NOTES=$(IR_DIR)/notes.tile.txt $(IR_OPENROAD) scripts/ir_report.tcl
 
 # the top fed from the feed points of a configuration, into a folder of its own

@@ -334,3 +334,12 @@ routability estimate. A dash marks a figure that the run did not produce.
      - 0
      - 0 router
      - tile 4,388.1, top 5,036.1
+   * - ``tile_ir_landings.rst``
+     - tile
+     - sign-off ``ir`` check alone, on the 91f0dea build's tile
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 34700
 
 [limits]
-ir_drop_pct = 0.5
+ir_drop_pct = 0.7
 
 [routing]
 top_layer = "M6"

@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 18700
 
 [limits]
-ir_drop_pct = 1.9
+ir_drop_pct = 1.7
 
 [routing]
 top_layer = "M7"

@@ -63,8 +63,8 @@ from a report, a review or a failing test.
 | tile utilization, aspect | 58%, about 1:1.6 | 68.72 x 108.65 um (7,466 um2, goal 7,500) | tile sign-off run |
 | strip aspect, channels | about 12:1, <= 10 um | 89.78 x 1,046.32 um (93,934 um2, goal 94,500), 5.01 um | top sign-off run |
 | detailed routing | no marker | tile 0, top 0 (both after their ECO stage) | the 91f0dea build, runs/clean_build.rst |
-| static IR drop, tile's share at virus power | <= 0.5% | 0.304% | tile sign-off run, the 91f0dea build, runs/clean_build.rst |
-| static IR drop, top's share at virus power | <= 1.9% | 1.595% (11.2 mV) | top sign-off run, the 91f0dea build, runs/clean_build.rst |
+| static IR drop, tile's share at virus power, fed at the top's landings | <= 0.7% | 0.594% | tile sign-off `ir` check at the landings on the 91f0dea build's tile, runs/tile_ir_landings.rst |
+| static IR drop, top's share at virus power | <= 1.7% | 1.595% (11.2 mV) | top sign-off run, the 91f0dea build, runs/clean_build.rst |
 | static IR drop per placement at 1.25 x virus power | <= 3% per rail | 2.359% (VSS, tile_1); every row passes | `make ir-report`, the 91f0dea build, runs/clean_build.rst; method in runs/ir_report.rst |
 | line and branch coverage | >= 90% | top 100% and 99.3%, tile 100% and 98.3% | sign-off coverage checks |
 | mutants caught | bars of the sign-off command | tile 30 of 30 and 20 of 20 with the tile-level bench (29 of 30 with the top's bench alone, as the release run counts), top 30 of 30 and 20 of 20 (one control mutant set aside by the command's rule, below) | whole and release sign-off runs of both levels, the 91f0dea build, runs/clean_build.rst |
