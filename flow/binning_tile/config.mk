@@ -46,6 +46,24 @@ export POST_GLOBAL_PLACE_TCL = $(tile_flow)/place.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(tile_flow)/clock.tcl
+# stock: one gate a FIFO entry or filter rectangle, with the builder's tree behind it.
+# local: each gate is copied beside every group of TILE_GATE_GROUP of its registers.
+export TILE_CLOCK_PLAN ?= stock
+export TILE_GATE_GROUP ?= 16
+export TILE_GATE_MASTER ?= ICGx3_ASAP7_75t_L
+# the local plan's tree is delayed at its root to release 1.1's mean register arrival at SS,
+# as the clock step estimates it on placement parasitics
+export TILE_CLOCK_DELAY_CELL ?= BUFx4f_ASAP7_75t_L
+export TILE_CLOCK_TARGET_PS ?= 234.7
+export TILE_CTS_ARGS_LOCAL = -clk_nets core_clk -sink_clustering_enable -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 20 -macro_clustering_size 16 -macro_clustering_max_diameter 20 \
+  -buf_list "BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" -repair_clock_nets
+ifeq ($(TILE_CLOCK_PLAN),local)
+export CTS_ARGS = $(TILE_CTS_ARGS_LOCAL)
+TILE_SCAN_LEAF_ORDER ?= nearest
+endif
+# order of the flops inside each leaf when the chains are stitched again after the tree
+export TILE_SCAN_LEAF_ORDER ?= x
 # Leaves of at most 12 sinks within 20 um: the stock clustering spread the registers' arrivals
 # over 79 ps at TT, these over 44 ps.
 export CTS_CLUSTER_SIZE = 12

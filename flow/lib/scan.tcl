@@ -197,7 +197,7 @@ proc scan_successors {net out_name scan_master} {
 # Order each chain again once the tree is built: the flops of one clock net follow each
 # other, so that the shift path between them sees no skew, and the clock nets follow a
 # serpentine of their centres as the first stitch did. Buffers left without loads are removed.
-proc restitch_by_clock_net {in_port out_port chain_count scan_master stripe_um} {
+proc restitch_by_clock_net {in_port out_port chain_count scan_master stripe_um {within x}} {
   set candidates {}
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     lassign [trace_scan_chain "$in_port\[$chain\]" "$out_port\[$chain\]" $scan_master] head flops tail
@@ -231,6 +231,10 @@ proc restitch_by_clock_net {in_port out_port chain_count scan_master stripe_um} 
       set members [lrange $centres [expr {[llength $centres] * $stripe / $stripes}] [expr {[llength $centres] * ($stripe + 1) / $stripes - 1}]]
       set direction [expr {$stripe % 2 ? "-decreasing" : "-increasing"}]
       foreach centre [lsort -integer $direction -index 1 $members] {
+        if {$within eq "nearest"} {
+          lappend order {*}[nearest_path [dict get $groups [lindex $centre 0]] [lindex $order end]]
+          continue
+        }
         set located {}
         foreach flop [dict get $groups [lindex $centre 0]] {
           lappend located [list $flop [lindex [$flop getLocation] 0]]
@@ -261,6 +265,34 @@ proc restitch_by_clock_net {in_port out_port chain_count scan_master stripe_um} 
     puts "scan: chain $chain ordered again over [dict size $groups] clock nets in $stripes stripes, [llength $order] flops"
   }
   remove_unloaded_buffers $candidates
+}
+
+# A path through flops, each time to the nearest one left in x and y, from the one nearest to
+# previous. A leaf that spans a gated group's width then takes no long scan link.
+proc nearest_path {flops previous} {
+  if {$previous eq ""} {
+    lassign [[lindex $flops 0] getLocation] x y
+  } else {
+    lassign [$previous getLocation] x y
+  }
+  set path {}
+  while {[llength $flops]} {
+    set best 0
+    set best_distance -1
+    for {set index 0} {$index < [llength $flops]} {incr index} {
+      lassign [[lindex $flops $index] getLocation] fx fy
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    set flop [lindex $flops $best]
+    set flops [lreplace $flops $best $best]
+    lappend path $flop
+    lassign [$flop getLocation] x y
+  }
+  return $path
 }
 
 # Remove each buffer of candidates whose output now drives nothing, and the buffers before it

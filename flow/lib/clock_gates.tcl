@@ -1,0 +1,172 @@
+# Split the registers behind each clock gate of more than group_size registers into local
+# groups by recursive bisection along the longer side, and give every group but the first a
+# copy of the gate beside it, on the same enable, test enable and clock. A gate then drives
+# a local group directly, in place of a tree across the whole span behind one gate.
+proc bisect_sinks {sinks group_size} {
+  if {[llength $sinks] <= $group_size} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+
+  # halves of whole groups, so that every group comes out the same size within one
+  set groups [expr {int(ceil([llength $sinks] / double($group_size)))}]
+  set split [expr {int(round([llength $sinks] * ($groups / 2) / double($groups)))}]
+  return [concat [bisect_sinks [lrange $sorted 0 [expr {$split - 1}]] $group_size] \
+    [bisect_sinks [lrange $sorted $split end] $group_size]]
+}
+
+proc clone_clock_gates {gate_pattern group_size master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "clock gates: no master $master_name"
+  }
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match $gate_pattern [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set copies 0
+  set registers 0
+  foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {[llength $sinks] <= $group_size} continue
+
+    set groups [bisect_sinks $sinks $group_size]
+    incr registers [llength $sinks]
+    set number 0
+    foreach group $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+      if {$number == 0} {
+        set driver $gate
+        $gate swapMaster $master
+      } else {
+        set driver [odb::dbInst_create $block $master "[$gate getName]_$number"]
+        foreach pin {CLK ENA SE} {
+          [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$gated getName]_$number"]
+        $net setSigType CLOCK
+        [$driver findITerm GCLK] connect $net
+        foreach sink $group {
+          set iterm [lindex $sink 0]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr copies
+      }
+      $driver setLocation $x $y
+      $driver setPlacementStatus PLACED
+      incr number
+    }
+  }
+  global_connect
+  puts "clock gates: [llength $gates] gates, $registers registers behind the split ones, $copies copies added"
+}
+
+# register clock arrivals in ps at the slowest corner loaded, split by whether a gate drives them
+proc register_arrivals {clock} {
+  set gated {}
+  set free {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+    set time [expr {1e12 * [tcl::mathfunc::max {*}[dict values $corners]]}]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] && [string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      lappend gated $time
+    } else {
+      lappend free $time
+    }
+  }
+  set all [concat $gated $free]
+  return [list [mean_of $gated] [mean_of $free] [mean_of $all]]
+}
+
+proc mean_of {values} {
+  if {![llength $values]} {
+    return 0.0
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# loads of the root net whose tree reaches a clock gate
+proc reaches_gate {iterm} {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return 1
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal] && [reaches_gate $load]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Delay whichever of the gated and free register trees is early, one buffer at a time at its
+# root, until their mean arrivals lie within about half a buffer (8 ps) of each other. A gate
+# adds its own delay to every register behind it, and the tree builder balances the gates'
+# clock pins alone.
+proc balance_gated_registers {clock root_net_name cell} {
+  set block [ord::get_db_block]
+  set step 0
+  while {$step < 8} {
+    lassign [register_arrivals $clock] gated free all
+    set offset [expr {$gated - $free}]
+    puts [format "clock balance: gated %.1f ps, free %.1f ps, mean %.1f ps" $gated $free $all]
+    if {abs($offset) < 8.0} break
+    set loads {}
+    foreach iterm [[$block findNet $root_net_name] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[reaches_gate $iterm] == ($offset < 0)} {
+        lappend loads [get_pins [$iterm getName]]
+      }
+    }
+    if {![llength $loads]} {
+      error "clock balance: no early side on $root_net_name"
+    }
+    incr step
+    set location [[[lindex [[$block findNet $root_net_name] getITerms] 0] getInst] getLocation]
+    insert_buffer -buffer_cell $cell -load_pins $loads -location [lmap value $location {ord::dbu_to_microns $value}] \
+      -buffer_name clock_balance_$step -net_name clock_balance_$step
+    estimate_parasitics -placement
+  }
+}
+
+# Delay the whole tree at its root until the mean register arrival reaches target_ps, so
+# that what the top was built against holds for a faster tree.
+proc delay_clock_root {clock root_net_name cell target_ps} {
+  set block [ord::get_db_block]
+  set step 0
+  while {$step < 8} {
+    lassign [register_arrivals $clock] gated free all
+    puts [format "clock root: mean %.1f ps against %.1f ps" $all $target_ps]
+    if {$target_ps - $all < 8.0} break
+    incr step
+    set iterms [lmap iterm [[$block findNet $root_net_name] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]
+    set loads [lmap iterm $iterms {get_pins [$iterm getName]}]
+    set location [lmap value [[[lindex $iterms 0] getInst] getLocation] {ord::dbu_to_microns $value}]
+    insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+      -buffer_name clock_root_$step -net_name clock_root_$step
+    estimate_parasitics -placement
+  }
+}
