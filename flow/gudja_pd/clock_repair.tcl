@@ -1,3 +1,12 @@
+# local gates: the gated and free registers of the root region are balanced at the tree
+# builder's roots before the trunk's chains are solved against the tiles
+if {$::env(TOP_CLOCK_PLAN) eq "local"} {
+  source $::env(FLOW_LIBRARY)/clock_gates.tcl
+  set ::clock_tree_built 1
+  read_sdc $::env(TOP_SDC)
+  estimate_parasitics -placement
+  balance_gated_registers core_clk core_clk $::env(TOP_CLOCK_DELAY_CELL)
+}
 source [file join [file dirname [info script]] clock_trunk.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
 global_connect

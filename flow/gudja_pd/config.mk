@@ -64,6 +64,18 @@ export SKIP_REPORT_METRICS = 1
 # clock tree
 export TOP_SDC = $(PROJECT_ROOT)/constraints/gudja_pd/func.sdc
 export PRE_CTS_TCL = $(TOP_FLOW)/clock.tcl
+# stock: the builder's tree behind each storage entry's gate. local: each gate is copied
+# beside every group of TOP_GATE_GROUP of its registers, and the builder's tree reaches the
+# gates and free registers alone.
+export TOP_CLOCK_PLAN ?= stock
+export TOP_GATE_GROUP ?= 16
+export TOP_GATE_MASTER ?= ICGx3_ASAP7_75t_L
+export TOP_CLOCK_DELAY_CELL ?= BUFx4f_ASAP7_75t_L
+ifeq ($(TOP_CLOCK_PLAN),local)
+export CTS_ARGS = -clk_nets "core_clk hclk" -sink_clustering_enable -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 20 -macro_clustering_size 16 -macro_clustering_max_diameter 20 \
+  -buf_list "BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" -repair_clock_nets
+endif
 export POST_CTS_TCL = $(TOP_FLOW)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
