@@ -53,7 +53,7 @@ from a report, a review or a failing test.
 | tile skew | <= 80 ps (budget 60 ps) | 43.4 ps at SS | tile sign-off run, the 91f0dea build, runs/clean_build.rst |
 | skew across the hierarchy | <= 100 ps | 80.4 ps at SS, 50.4 ps at FF (release 1.0: 80.2 and 57.1) | `make flat-timing`, the 91f0dea build, runs/clean_build.rst |
 | tiles against the top's registers | budget 40 ps | 35.4 ps at SS (tile_2), 15.4 ps at FF (release 1.0: 35.6 and 15.6) | `make flat-timing`, the 91f0dea build, runs/clean_build.rst |
-| flat setup and hold | WNS >= 0 | setup +26.4 ps at SS, hold +8.2 ps at FF, both modes; worst `eng_credit` hold +33.9 ps at FF (release 1.0: setup +23.4 ps, hold -1.9 ps on `eng_credit` into tile_4, missed) | `make flat-timing`, the 91f0dea build, runs/clean_build.rst; the fix in runs/top_eng_credit_hold.rst |
+| flat setup and hold | WNS >= 0 | setup +26.4 ps at SS, hold +8.2 ps at FF, both modes (release 1.0: setup +23.4 ps, hold -1.9 ps on `eng_credit` into tile_4, missed); worst `eng_credit` hold +33.9 ps at FF in the b4a9d04 build, not measured apart in the 91f0dea build | `make flat-timing`, the 91f0dea build, runs/clean_build.rst; the fix and the b4a9d04 figure in runs/top_eng_credit_hold.rst |
 | delivery rate under the power virus | >= 99.5% | 100.00% | bench test=power_virus_workload |
 | front end to engine port, tile_7 | <= 12 cycles | 10 | bench test=latency |
 | credit return, tile_7 | <= 7 cycles | 6 | bench test=latency |
@@ -83,8 +83,19 @@ the hand-off views of both levels (`make handoff`, 35 files with a manifest), an
 1.1: one `make signoff` from a clean checkout and an empty build folder, with SIGNOFF PASS at
 both levels and every own check passed, then the release bars at both levels.
 
-Open: no closure item, and no pending row (the project has no signoff/pending file). The
-weaknesses below stay as listed.
+Open: the power recovery of release 1.2. Release 1.1 draws 227.15 mW under the virus
+workload (each tile 23.89 mW, the top's own cells 36.01 mW), and the next release is to draw
+at most 180 mW with every other target held. Its clock plans stand behind settings whose
+defaults build release 1.1 (`TILE_CLOCK_PLAN`, `TOP_CLOCK_PLAN`, below), so `make signoff`
+still builds release 1.1's design; runs/power_recovery.rst records the attempts. There is no
+pending row (the project has no signoff/pending file). The weaknesses below stay as listed.
+
+Known weaknesses found on release 1.1's final databases and not caught by any check: four
+input pins of `tile_7` see more than the 320 ps slew that the top's ECO session sets as their
+limit (worst `config_wdata[23]`, 351 ps at SS with sign-off's extraction), because the
+second round's routing is not measured again and sign-off sets no limit at a tile's pins;
+and the tiles' `scan_out` ports see up to 2.66 ns of slew in `shift`, where ports have no
+slew limit (scripts/buffer_census.tcl).
 
 Known weaknesses: the bench simulator has two states and no delays, so its edge checks of
 the reset cannot see metastability or a change inside an edge's time step. The top's bench
