@@ -10,6 +10,7 @@ import tomllib
 
 PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RAILS = ("VDD", "VSS")
+WINDOWS = {"virus": "ir_virus_window", "run": "typical_power_window"}
 SAIF_NET = re.compile(r"^\s*\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ \d+\) \(TX \d+\) \(TB \d+\) \(TC (\d+)\)\)\s*$")
 
 
@@ -121,45 +122,69 @@ def activity(arguments):
     os.makedirs(work, exist_ok=True)
     os.makedirs(arguments.out, exist_ok=True)
     design = json.load(open(os.path.join(PROJECT, "designs", "gudja_pd.json")))
-
-    # cell models from Liberty; the clock gate has none there
-    cells = os.path.join(work, "cells.v")
-    reads = " ".join(f"read_liberty -ignore_miss_func {path};" for path in arguments.liberty)
-    run(["yosys", "-q", "-p", f"{reads} write_verilog -noattr {cells}"], os.path.join(work, "cells.log"))
-
-    package = [os.path.join(PROJECT, path) for path in design["files"] if path.endswith("_pkg.sv")]
-    bench = [os.path.join(PROJECT, path) for path in design["bench"]["files"]]
+    wrapper = WINDOWS[arguments.window]
     build = os.path.join(work, "obj")
-    command = ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "--timescale", "1ns/1ps",
-               "--top-module", "ir_virus_window", "-j", str(arguments.threads), "-O1", "--Mdir", build,
-               os.path.join(PROJECT, "tests", "asap7_clock_gate_model.sv"), cells,
-               arguments.tile_netlist, arguments.top_netlist] + package + bench + \
-              [os.path.join(PROJECT, "scripts", "ir_virus_window.sv")]
-    run(command, os.path.join(work, "compile.log"))
 
-    saif = os.path.join(work, "virus.saif")
-    simulation_log = os.path.join(work, "simulation.log")
-    run([os.path.join(build, "Vir_virus_window"), "+test=power_virus_workload", f"+saif={saif}",
-         f"+skip_cycles={arguments.skip_cycles}", f"+window_cycles={arguments.window_cycles}"], simulation_log)
-    text = open(simulation_log).read()
-    start = re.search(r"^WINDOW start_ps (\d+) cycle (\d+) measured (\d+)", text, re.M)
-    end = re.search(r"^WINDOW end_ps (\d+) cycles (\d+) open (\d+) errors (\d+) cycle (\d+)", text, re.M)
-    if not start or not end:
-        fail(f"{simulation_log}: the workload did not reach the end of its window")
-    if "BENCH FAIL" in text or int(end.group(4)) != 0:
-        fail(f"{simulation_log}: the testbench failed on the netlists")
-    if int(end.group(3)) != 1:
-        fail(f"{simulation_log}: the window ran past the workload's measurement window")
+    if not arguments.compiled:
+        # cell models from Liberty; the clock gate has none there
+        cells = os.path.join(work, "cells.v")
+        reads = " ".join(f"read_liberty -ignore_miss_func {path};" for path in arguments.liberty)
+        run(["yosys", "-q", "-p", f"{reads} write_verilog -noattr {cells}"], os.path.join(work, "cells.log"))
+
+        package = [os.path.join(PROJECT, path) for path in design["files"] if path.endswith("_pkg.sv")]
+        bench = [os.path.join(PROJECT, path) for path in design["bench"]["files"]]
+        command = ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore",
+                   "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "--timescale", "1ns/1ps",
+                   "--top-module", wrapper, "-j", str(arguments.threads), "-O1", "--Mdir", build,
+                   os.path.join(PROJECT, "tests", "asap7_clock_gate_model.sv"), cells,
+                   arguments.tile_netlist, arguments.top_netlist] + package + bench + \
+                  [os.path.join(PROJECT, "scripts", f"{wrapper}.sv")]
+        run(command, os.path.join(work, "compile.log"))
+    simulation = os.path.join(build, f"V{wrapper}")
+    if not os.path.exists(simulation):
+        fail(f"no compiled simulation {simulation}")
+    seed = [] if arguments.seed is None else [f"+seed={arguments.seed}"]
+
+    if arguments.window == "virus":
+        saif = os.path.join(work, "virus.saif")
+        simulation_log = os.path.join(work, "simulation.log")
+        run([simulation, f"+test={arguments.test}", f"+saif={saif}"] + seed +
+            [f"+skip_cycles={arguments.skip_cycles}", f"+window_cycles={arguments.window_cycles}"], simulation_log)
+        text = open(simulation_log).read()
+        start = re.search(r"^WINDOW start_ps (\d+) cycle (\d+) measured (\d+)", text, re.M)
+        end = re.search(r"^WINDOW end_ps (\d+) cycles (\d+) open (\d+) errors (\d+) cycle (\d+)", text, re.M)
+        if not start or not end:
+            fail(f"{simulation_log}: the workload did not reach the end of its window")
+        if "BENCH FAIL" in text or int(end.group(4)) != 0:
+            fail(f"{simulation_log}: the testbench failed on the netlists")
+        if int(end.group(3)) != 1:
+            fail(f"{simulation_log}: the window ran past the workload's measurement window")
+        window_line = f"{start.group(1)} {end.group(1)} {end.group(2)} {start.group(2)} {end.group(5)} {start.group(3)}"
+        cycles = end.group(2)
+    else:
+        # the whole run of one test after power-up, ended by the bench itself
+        saif = os.path.join(work, f"{arguments.test}.saif")
+        simulation_log = os.path.join(work, f"simulation.{arguments.test}.log")
+        run([simulation, f"+test={arguments.test}", f"+saif={saif}"] + seed, simulation_log)
+        text = open(simulation_log).read()
+        header = re.search(r"^gudja_pd_tb: test (\S+) seed (-?\d+)", text, re.M)
+        start = re.search(r"^WINDOW start_ps (\d+) cycle (\d+)$", text, re.M)
+        end = re.search(r"^WINDOW end_ps (\d+) cycle (\d+) finished (\d+) errors (\d+)$", text, re.M)
+        if not header or header.group(1) != arguments.test or not start or not end or int(end.group(3)) != 1:
+            fail(f"{simulation_log}: the test {arguments.test} did not run to its end after power-up")
+        if "BENCH FAIL" in text or "BENCH PASS" not in text or int(end.group(4)) != 0:
+            fail(f"{simulation_log}: the testbench failed on the netlists")
+        cycles = str(int(end.group(2)) - int(start.group(2)))
+        window_line = f"{start.group(1)} {end.group(1)} {cycles} {start.group(2)} {end.group(2)}"
     print(f"activity: window {int(start.group(1)) / 1000:.1f} to {int(end.group(1)) / 1000:.1f} ns, "
-          f"{end.group(2)} cycles, no testbench error")
+          f"{cycles} cycles, no testbench error")
 
     window_start = int(start.group(1))
     tiles = {tile: tile for tile in arguments.tile_instances}
-    split_saif(saif, ["ir_virus_window", "bench", "dut"], tiles, set(), window_start, arguments.out)
-    split_saif(saif, ["ir_virus_window", "bench"], {"dut": arguments.top_scope}, set(tiles), window_start, arguments.out)
+    split_saif(saif, [wrapper, "bench", "dut"], tiles, set(), window_start, arguments.out)
+    split_saif(saif, [wrapper, "bench"], {"dut": arguments.top_scope}, set(tiles), window_start, arguments.out)
     with open(os.path.join(arguments.out, "window.txt"), "w") as window:
-        window.write(f"{start.group(1)} {end.group(1)} {end.group(2)} {start.group(2)} {end.group(5)} {start.group(3)}\n")
+        window.write(window_line + "\n")
 
 
 def feed(arguments):
@@ -553,6 +578,10 @@ def main():
     simulation.add_argument("--skip-cycles", type=int, default=500)
     simulation.add_argument("--window-cycles", type=int, default=4000)
     simulation.add_argument("--threads", type=int, default=2)
+    simulation.add_argument("--test", default="power_virus_workload")
+    simulation.add_argument("--seed", type=int)
+    simulation.add_argument("--window", choices=sorted(WINDOWS), default="virus")
+    simulation.add_argument("--compiled", action="store_true")
 
     sources = commands.add_parser("feed")
     sources.add_argument("--config", required=True)

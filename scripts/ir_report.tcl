@@ -1,4 +1,4 @@
-# STEP picks the step: netlist, landings, tile or top
+# STEP picks the step: netlist, landings, tile, top or power
 set step $::env(STEP)
 set work $::env(IR_WORK)
 set supply $::env(IR_SUPPLY)
@@ -272,4 +272,35 @@ if {$step eq "top"} {
   foreach net {VDD VSS} {
     analyze $net $::env(TOP_FEED).$net.vsrc $::env(IR_OUT)/voltage/$::env(TOP_SCOPE).$net.csv
   }
+}
+
+# Each scope's power by group, and by instance in the form that the power breakdown reads:
+# every instance of the layout, physical and hardened ones too, named without escapes.
+if {$step eq "power"} {
+  close [open $::env(IR_NOTES) w]
+  read_timing $::env(POWER_ODB) $::env(POWER_SDC) $::env(POWER_BLOCKS)
+  set level [[ord::get_db_block] getName]
+  set groups [open $work/power.$level.csv.partial w]
+  puts $groups "scope,group,internal_w,switching_w,leakage_w,total_w,annotated_pct"
+  foreach scope $::env(POWER_SCOPES) {
+    set share [read_activity $work/activity/$scope.saif $scope]
+    set powers [sta::design_power [sta::cmd_scene]]
+    puts [format "power: %s %.3f mW" $scope [expr {[lindex $powers 3] * 1e3}]]
+    foreach group {total sequential combinational clock macro pad} {
+      lassign [lrange $powers 0 3] internal switching leakage total
+      set powers [lrange $powers 4 end]
+      puts $groups [format "%s,%s,%.6e,%.6e,%.6e,%.6e,%.2f" $scope $group $internal $switching $leakage $total $share]
+    }
+
+    set table [open $work/instances.$scope.tsv.partial w]
+    puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+    foreach inst [sta::network_leaf_instances] {
+      puts $table [join [list [string map {\\ {}} [get_full_name $inst]] [get_property $inst ref_name] \
+        {*}[sta::instance_power $inst [sta::cmd_scene]]] \t]
+    }
+    close $table
+    file rename -force $work/instances.$scope.tsv.partial $work/instances.$scope.tsv
+  }
+  close $groups
+  file rename -force $work/power.$level.csv.partial $work/power.$level.csv
 }
