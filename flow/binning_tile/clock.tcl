@@ -5,5 +5,5 @@ set_wire_rc -clock -layer M5
 # local gates
 if {$::env(TILE_CLOCK_PLAN) eq "local"} {
   source $::env(FLOW_LIBRARY)/clock_gates.tcl
-  clone_clock_gates ICG* $::env(TILE_GATE_GROUP) $::env(TILE_GATE_MASTER)
+  clone_clock_gates ICG* $::env(TILE_GATE_GROUP) $::env(TILE_GATE_MASTER) $::env(TILE_GATE_SPAN)
 }

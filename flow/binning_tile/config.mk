@@ -43,6 +43,10 @@ export POST_PDN_TCL = $(tile_flow)/pdn_bands.tcl
 export PLACE_DENSITY = 0.64
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(tile_flow)/stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(tile_flow)/place.tcl
+# bit: the FIFO's registers stay where global placement put them, bit-sliced.
+# entry: they are dealt out again in rows by entry, so that a copy of an entry's clock gate
+# drives a compact group (flow/lib/storage_order.tcl).
+export TILE_STORAGE_ORDER ?= bit
 
 # clock tree
 export PRE_CTS_TCL = $(tile_flow)/clock.tcl
@@ -51,6 +55,9 @@ export PRE_CTS_TCL = $(tile_flow)/clock.tcl
 export TILE_CLOCK_PLAN ?= stock
 export TILE_GATE_GROUP ?= 16
 export TILE_GATE_MASTER ?= ICGx3_ASAP7_75t_L
+# with a list of masters, a group takes the next larger one for every TILE_GATE_SPAN um of
+# its half perimeter (0: the first master for every group)
+export TILE_GATE_SPAN ?= 0
 # the local plan's tree is delayed at its root to release 1.1's mean register arrival at SS,
 # as the clock step estimates it on placement parasitics
 export TILE_CLOCK_DELAY_CELL ?= BUFx4f_ASAP7_75t_L

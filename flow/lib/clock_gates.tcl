@@ -20,11 +20,17 @@ proc bisect_sinks {sinks group_size} {
     [bisect_sinks [lrange $sorted $split end] $group_size]]
 }
 
-proc clone_clock_gates {gate_pattern group_size master_name} {
+# With several masters, a group takes the next larger one for every span_um of its half
+# perimeter, so that the gates' delays stay close for groups that spread further.
+proc clone_clock_gates {gate_pattern group_size master_names {span_um 0}} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  if {$master eq "NULL"} {
-    error "clock gates: no master $master_name"
+  set masters {}
+  foreach name $master_names {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+      error "clock gates: no master $name"
+    }
+    lappend masters $master
   }
   set gates {}
   foreach inst [$block getInsts] {
@@ -34,6 +40,7 @@ proc clone_clock_gates {gate_pattern group_size master_name} {
   }
   set copies 0
   set registers 0
+  set sizes {}
   foreach gate $gates {
     set gated [[$gate findITerm GCLK] getNet]
     set sinks {}
@@ -44,12 +51,28 @@ proc clone_clock_gates {gate_pattern group_size master_name} {
     }
     if {[llength $sinks] <= $group_size} continue
 
-    set groups [bisect_sinks $sinks $group_size]
+    # registers that the storage order dealt into windows are grouped inside their window
+    set windows {}
+    foreach sink $sinks {
+      set property [odb::dbIntProperty_find [[lindex $sink 0] getInst] storage_window]
+      dict lappend windows [expr {$property eq "NULL" ? 0 : [$property getValue]}] $sink
+    }
+    set groups {}
+    dict for {window members} $windows {
+      lappend groups {*}[bisect_sinks $members $group_size]
+    }
     incr registers [llength $sinks]
     set number 0
     foreach group $groups {
-      set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+      set xs [lmap sink $group {lindex $sink 1}]
+      set ys [lmap sink $group {lindex $sink 2}]
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $group]}]
+      set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+      set size [expr {$span_um > 0 ? min([llength $masters] - 1, int($span / $span_um)) : 0}]
+      set master [lindex $masters $size]
+      dict incr sizes [$master getName]
       if {$number == 0} {
         set driver $gate
         $gate swapMaster $master
@@ -75,6 +98,9 @@ proc clone_clock_gates {gate_pattern group_size master_name} {
   }
   global_connect
   puts "clock gates: [llength $gates] gates, $registers registers behind the split ones, $copies copies added"
+  dict for {name count} $sizes {
+    puts "clock gates: $count groups on $name"
+  }
 }
 
 # register clock arrivals in ps at the slowest corner loaded, split by whether a gate drives them

@@ -197,7 +197,7 @@ proc scan_successors {net out_name scan_master} {
 # Order each chain again once the tree is built: the flops of one clock net follow each
 # other, so that the shift path between them sees no skew, and the clock nets follow a
 # serpentine of their centres as the first stitch did. Buffers left without loads are removed.
-proc restitch_by_clock_net {in_port out_port chain_count scan_master stripe_um {within x}} {
+proc restitch_by_clock_net {in_port out_port chain_count scan_master stripe_um {within x} {by clock}} {
   set candidates {}
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     lassign [trace_scan_chain "$in_port\[$chain\]" "$out_port\[$chain\]" $scan_master] head flops tail
@@ -205,7 +205,11 @@ proc restitch_by_clock_net {in_port out_port chain_count scan_master stripe_um {
     # clock nets and their centres
     set groups {}
     foreach flop $flops {
-      dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+      if {$by eq "flop"} {
+        dict lappend groups [$flop getName] $flop
+      } else {
+        dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+      }
     }
     set centres {}
     dict for {name members} $groups {
