@@ -343,3 +343,12 @@ routability estimate. A dash marks a figure that the run did not produce.
      - -
      - -
      - -
+   * - ``power_recovery.rst``
+     - tile, top
+     - attempt 1 routed and signed off at the tile (clock slew missed), attempt 2 routed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
