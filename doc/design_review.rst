@@ -11,8 +11,8 @@ PR-1 to PR-5 come from the review of the plan to bring down the virus
 workload's power after release 1.1, chiefly in the tile's clock network,
 which was read once against the requirements, the project's documents and its
 flow. The last column names the testbench run (``+test=``) or check that
-covers each fix. None of the runs for PR-1 to PR-5 exists yet, and each of
-those rows stays open until the build of release 1.2. The flat timing script,
+covers each fix. The rows PR-1 to PR-5 stay open until the build of release
+1.2, and the runs made so far are named in them. The flat timing script,
 the IR report and the sign-off layout checks run on routed databases, so they
 cover their rows once both levels are routed.
 
@@ -258,7 +258,8 @@ cover their rows once both levels are routed.
        level is judged on routed, extracted layouts of both levels with flat
        timing at SS and FF.
      - flat timing at SS and FF on routed, extracted layouts of both levels
-       (open until release 1.2's build)
+       (run for both attempts in runs/power_recovery.rst; open until release
+       1.2's build)
    * - PR-2
      - serious
      - A tree with fewer buffers lowers the tile's mean register arrival
@@ -271,7 +272,8 @@ cover their rows once both levels are routed.
        with a delay on its root net if needed. Otherwise the chains, the flow
        budget and the stated latency are solved and measured again.
      - the tile's mean register arrival from the tile's sign-off clock
-       arrival figures, and flat timing (open until release 1.2's build)
+       arrival figures, and flat timing (the attempts missed the 5 ps by up to
+       7 ps, runs/power_recovery.rst; open until release 1.2's build)
    * - PR-3
      - serious
      - Down-sizing after the ECO stage loses the limits that only the ECO
@@ -284,7 +286,9 @@ cover their rows once both levels are routed.
        ``scan_out`` gates alone. Flavour changes are dropped, since leakage
        is 0.04 mW a tile.
      - the ECO stage's down-sizing step, and the tile-pin slew, ``scan_en``
-       and ``scan_out`` checks in sign-off (open until release 1.2's build)
+       and ``scan_out`` checks in sign-off (no down-sizing is in the attempts:
+       the top's buffer census found 0.20 mW to gain, runs/power_recovery.rst;
+       open until release 1.2's build)
    * - PR-4
      - serious
      - The tile's scan reorder orders the flops of each clock leaf by x
@@ -295,8 +299,9 @@ cover their rows once both levels are routed.
      - The flops are ordered by x and y, or gated groups are cut into local
        leaves. Each attempt is judged on shift hold at FF and on the tile's
        scan flush.
-     - shift hold at FF and the tile's scan flush (open until release 1.2's
-       build)
+     - shift hold at FF and the tile's scan flush (both attempts: flush of
+       both chains passes, flat shift hold at FF +10.0 and +9.7 ps,
+       runs/power_recovery.rst; open until release 1.2's build)
    * - PR-5
      - serious
      - Typical power cannot be measured through the sign-off
@@ -307,8 +312,9 @@ cover their rows once both levels are routed.
      - Typical power is measured by one gate-level run of the whole strip
        that gives each tile apart, on ``random_traffic`` seed 1. The release
        configurations stay on the virus workload.
-     - ``make typical-power``, a new gate-level run of the whole strip on
-       ``random_traffic`` seed 1 (open until release 1.2's build)
+     - ``make typical-power``, a gate-level run of the whole strip on
+       ``random_traffic`` seed 1 (39.705 mW on release 1.1; the run after the
+       change is open until release 1.2's build)
 
 The review of the DR-19 change also worked through these cases and found
 them held: a core reset alone in mid-traffic with the pin falling at any

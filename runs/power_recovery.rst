@@ -301,3 +301,161 @@ and the placer's routability estimate of the second placement read 7.2 of overfl
 and the placer diverged (GPL-0305); they are made legal first since. With groups of 16 from
 bisection over the whole span, a group could take registers of two windows; with each copy
 inside its window and rows of 8, the worst clock pin slew at TT fell to 44.9 ps.
+
+The tile was built with these settings from release 1.1's floorplan to its ECO stage and
+signed off (the ``a2`` build). Detailed routing took as many passes as release 1.1's, with
+fewer markers at each (10,993, 1,864, 1,363, 29, 4, 4 and 0, against 13,455, 2,131, 1,472,
+77, 5, 5 and 0).
+
+.. code-block:: text
+
+   PASS  clocks       slew/func/TT 43.697 ps (at most 60), filter.region_enable[7]$_SDFFE_PP0P_/CLK; 0 of 5929 pins over
+   equiv registers 2 of 5929 registers' next states differ from the synthesised netlist: engine.eng_data[124], fifo.bank[3].entry[8].word[124]
+   SIGNOFF FAIL binning_tile (not signed off): 22 passed; failed: gatesim, equiv, rtl, power, ir, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile, sign-off figures
+     - release 1.1
+     - attempt 1
+     - attempt 2
+   * - setup / hold (ps)
+     - +24.8 / +10.1
+     - +32.2 / +10.0
+     - +37.0 / +9.5
+   * - skew (ps)
+     - 43.4
+     - 59.6
+     - 35.8
+   * - mean register arrival, SS / FF (ps)
+     - 240.5 / 141.5
+     - 244.9 / 137.8
+     - 233.8 / 136.2
+   * - worst clock pin slew at TT (ps)
+     - 39.2
+     - 99.2
+     - 43.7
+   * - clock network (mW)
+     - 12.19
+     - 5.94
+     - not run (4.91 estimated, see below)
+   * - router markers, DRC, LVS
+     - 0, pass, pass
+     - 0, pass, pass
+     - 0, pass, pass
+
+The equivalence and gate-level failures came from the scan chains being stitched again after
+the tree, not from the storage order or the gates. ``restitch_by_clock_net`` moved the input
+of the first buffer after the chain's old last flop to its new last flop. In this build that
+buffer was a repair buffer that also drove two loads of the old flop's own output (its hold
+path and its read path), so those loads came to another flop. A comparison of every cell
+input's driver, through buffers, against the netlist before placement found exactly these two
+pins changed after the clock step, and none after placement. The chains now cut the old path
+after the last buffer that drives other loads and move only the rest. The clock step of this
+build run again with that change on its own placement (8 threads, as built) left no cell input
+changed. Because the virus workload failed at gate level, the power check did not run; the
+same estimate as above (gates open, the routed layout's extraction, TT) gave 4.91 mW of clock
+against 5.95 mW for attempt 1's routed layout.
+
+The top with its local plan
+---------------------------
+
+The top was built with ``TOP_CLOCK_PLAN=local`` from release 1.1's placement and tile views,
+through its ECO stage (the ``a1`` build). Its power check, with each tile at attempt 1's
+18.09 mW (``signoff run signoff/gudja_pd.toml --only power``):
+
+.. code-block:: text
+
+   total 170.2 mW on the run test=power_virus_workload, mode func, corner TT
+   annotated 100 % (at least 95), of 107035 pins
+
+.. list-table::
+   :header-rows: 1
+
+   * - top's own cells (mW)
+     - release 1.1
+     - local plan
+     - target
+   * - clock network
+     - 16.96
+     - 6.14
+     - 8.5
+   * - registers
+     - 9.29
+     - 9.63
+     -
+   * - logic
+     - 9.76
+     - 9.72
+     -
+   * - total
+     - 36.01
+     - 25.49
+     - 27
+   * - whole strip
+     - 227.15
+     - 170.21 (tiles of attempt 1)
+     - 180
+
+Flat timing (``make flat-timing`` with the netlists and extractions named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile, top
+     - setup SS (ps)
+     - hold FF (ps)
+     - spread SS (ps)
+     - tile spread SS (ps)
+     - tile offset SS / FF (ps)
+   * - release 1.1, release 1.1
+     - +26.4
+     - +8.2
+     - 80.4
+     - 43.4
+     - 35.4 / 15.4
+   * - release 1.1, local plan (first ECO round)
+     - -6.2
+     - not run
+     - 96.7
+     - 43.4
+     - 45.0 / not run
+   * - attempt 1, local plan
+     - -31.6
+     - +10.0
+     - 110.8
+     - 59.6
+     - 47.1 / 25.6
+   * - attempt 2, local plan
+     - -30.1
+     - +9.7
+     - 77.2
+     - 35.8
+     - 36.0 / 25.3
+
+With attempt 2's tile the clock budgets hold at both corners, and shift hold at FF is +9.7 ps.
+Setup misses at SS on ``eng_credit`` into ``engine.credit_pulse`` of ``tile_0`` to ``tile_3``
+(worst -30.1 ps in ``tile_3``). With release 1.1's tile under the same top the miss is 6.2 ps,
+so both the top's local plan and the new tiles take from that path. The tile's own budget for
+``eng_*`` inputs (550 ps after the clock, in its sign-off configuration) lets a tile use more
+of the cycle than the top leaves, and the top's own registers now come 12.5 ps earlier than
+in release 1.1 (710.4 against 722.9 ps at SS in flat timing). The ``eng_credit`` flow budget
+and the tile's input budget have to be set again from this top, as the design review's PR-2
+asks.
+
+What stands
+-----------
+
+* The power targets are within reach: attempt 1 already met the strip (170.2 mW) and the top
+  (25.5 mW, clock 6.1 mW), and missed the tile by 0.09 mW (18.09 mW, clock 5.94 mW).
+  Attempt 2 draws about 1 mW less clock in the tile on the estimate, with faster clock edges.
+* Attempt 1 fails the clock slew limit and flat timing, and is not a candidate.
+* Attempt 2 needs a build with the chain fix, its power check, and its tile mean register
+  arrival moved by about +7 ps at SS and +5 ps at FF (the root delay comes in steps of about
+  15 ps at SS, so the last step needs a smaller cell).
+* The ``eng_credit`` setup miss in flat timing needs the tile's ``eng_*`` input budget and the
+  top's ``eng_credit`` flow budget set again on the local top.
+* The top's down-sizing was not tried (0.20 mW by the census).
+* Not run on either attempt: the typical workload after the change, the IR report, the
+  four-state reset simulation, the hand-off views and the top's whole sign-off run.

@@ -20,17 +20,7 @@ if {$::env(TILE_STORAGE_ORDER) eq "entry"} {
   source $::env(FLOW_LIBRARY)/scan.tcl
   restitch_by_clock_net scan_in scan_out 2 SDFHx1_ASAP7_75t_L 2.0 x flop
   estimate_parasitics -placement
-
-  # In the one build that placed again with timing here, one register's hold path came out
-  # joined to another register's output, which equivalence found after routing. The second
-  # placement runs without timing, so that the placer's buffering does not act on the links
-  # just changed above.
-  set untimed [lsearch -all -inline -not -exact [uplevel #0 {set global_placement_args}] -timing_driven]
-  set keep [lsearch -exact $untimed -keep_resize_below_overflow]
-  if {$keep >= 0} {
-    set untimed [lreplace $untimed $keep [expr {$keep + 1}]]
-  }
-  do_placement $untimed
+  uplevel #0 {do_placement $global_placement_args}
   release_storage $storage
   estimate_parasitics -placement
 }

@@ -264,11 +264,56 @@ proc restitch_by_clock_net {in_port out_port chain_count scan_master stripe_um {
       $si connect $previous
       set previous [[$flop findITerm QN] getNet]
     }
+    # A buffer on the way from the last flop to the port can also drive that flop's own
+    # loads (a repair buffer on its output). When the chain ends on another flop, the path is
+    # cut after the last such buffer, which stays with its flop, and only the rest moves.
+    if {[[$tail getNet] getName] ne [$previous getName]} {
+      set step $tail
+      while {1} {
+        set output [[$step getInst] findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} break
+        set next ""
+        set loads 0
+        foreach iterm [[$output getNet] getITerms] {
+          if {[$iterm getIoType] ne "INPUT"} continue
+          incr loads
+          if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [reaches_port $iterm $out_port\[$chain\]]} {
+            set next $iterm
+          }
+        }
+        if {$next eq ""} break
+        if {$loads > 1} {
+          set tail $next
+        }
+        set step $next
+      }
+    }
     $tail disconnect
     $tail connect $previous
     puts "scan: chain $chain ordered again over [dict size $groups] clock nets in $stripes stripes, [llength $order] flops"
   }
   remove_unloaded_buffers $candidates
+}
+
+# whether a buffer input leads through buffers alone to the named port
+proc reaches_port {iterm port_name} {
+  set output [[$iterm getInst] findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  set net [$output getNet]
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port_name} {
+      return 1
+    }
+  }
+  foreach load [$net getITerms] {
+    if {[$load getIoType] eq "INPUT" && [string match BUF* [[[$load getInst] getMaster] getName]] \
+        && [reaches_port $load $port_name]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # A path through flops, each time to the nearest one left in x and y, from the one nearest to

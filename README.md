@@ -86,9 +86,17 @@ both levels and every own check passed, then the release bars at both levels.
 Open: the power recovery of release 1.2. Release 1.1 draws 227.15 mW under the virus
 workload (each tile 23.89 mW, the top's own cells 36.01 mW), and the next release is to draw
 at most 180 mW with every other target held. Its clock plans stand behind settings whose
-defaults build release 1.1 (`TILE_CLOCK_PLAN`, `TOP_CLOCK_PLAN`, below), so `make signoff`
-still builds release 1.1's design; runs/power_recovery.rst records the attempts. There is no
-pending row (the project has no signoff/pending file). The weaknesses below stay as listed.
+defaults build release 1.1 (`TILE_CLOCK_PLAN`, `TOP_CLOCK_PLAN`, `TILE_STORAGE_ORDER`, below),
+so `make signoff` still builds release 1.1's design. runs/power_recovery.rst records two
+attempts, neither signed off. The first (a clock gate copied beside every 16 registers) met
+the strip at 170.21 mW and the top at 25.49 mW, missed the tile by 0.09 mW (18.09 mW) and
+failed the 60 ps clock slew limit and flat timing. The second (the FIFO's registers dealt out
+by entry) met the slew limit, the tile's skew budgets and the clock budgets of flat timing,
+but its scan chains were stitched again onto a repair buffer that joined one register's
+output to another's loads (fixed in flow/lib/scan.tcl since, not yet rebuilt), and flat
+timing misses setup on `eng_credit` by 30.1 ps at SS. The locked shares of the IR drop are
+0.7% for the tile, fed at the landings, and 1.7% for the top. There is no pending row (the
+project has no signoff/pending file). The weaknesses below stay as listed.
 
 Known weaknesses found on release 1.1's final databases and not caught by any check: four
 input pins of `tile_7` see more than the 320 ps slew that the top's ECO session sets as their
