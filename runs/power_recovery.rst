@@ -192,7 +192,7 @@ one entry still spans about 45 um (half perimeter), because an entry has one reg
 bit's cluster.
 
 The tile was then built from release 1.1's placement to its ECO stage and signed off (the
-``a1`` build, ``make tile-final tile-eco tile-views tile-scan-sim`` with
+``a1`` build of commit 45973ec, ``make tile-final tile-eco tile-views tile-scan-sim`` with
 ``TILE_CLOCK_PLAN=local``, then ``signoff run signoff/binning_tile.toml -j 4 -D variant=eco``):
 
 .. code-block:: text
@@ -303,7 +303,7 @@ bisection over the whole span, a group could take registers of two windows; with
 inside its window and rows of 8, the worst clock pin slew at TT fell to 44.9 ps.
 
 The tile was built with these settings from release 1.1's floorplan to its ECO stage and
-signed off (the ``a2`` build). Detailed routing took as many passes as release 1.1's, with
+signed off (the ``a2`` build of commit 7150251). Detailed routing took as many passes as release 1.1's, with
 fewer markers at each (10,993, 1,864, 1,363, 29, 4, 4 and 0, against 13,455, 2,131, 1,472,
 77, 5, 5 and 0).
 
@@ -362,7 +362,7 @@ The top with its local plan
 ---------------------------
 
 The top was built with ``TOP_CLOCK_PLAN=local`` from release 1.1's placement and tile views,
-through its ECO stage (the ``a1`` build). Its power check, with each tile at attempt 1's
+through its ECO stage (the ``a1`` build, at commit 3d9d5a8 for the top). Its power check, with each tile at attempt 1's
 18.09 mW (``signoff run signoff/gudja_pd.toml --only power``):
 
 .. code-block:: text
