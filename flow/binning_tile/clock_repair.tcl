@@ -8,7 +8,8 @@ if {$::env(TILE_CLOCK_PLAN) eq "local"} {
   read_sdc $::env(TILE_SDC)
   estimate_parasitics -placement
   balance_gated_registers core_clk core_clk $::env(TILE_CLOCK_DELAY_CELL)
-  delay_clock_root core_clk core_clk $::env(TILE_CLOCK_DELAY_CELL) $::env(TILE_CLOCK_TARGET_PS)
+  delay_clock_root core_clk core_clk $::env(TILE_CLOCK_DELAY_CELL) $::env(TILE_CLOCK_TARGET_PS) \
+    $::env(TILE_CLOCK_TRIM_MASTERS)
 }
 
 # Each chain is ordered again by the leaves of the tree, so that a shift path inside a leaf

@@ -62,6 +62,11 @@ export TILE_GATE_SPAN ?= 0
 # as the clock step estimates it on placement parasitics
 export TILE_CLOCK_DELAY_CELL ?= BUFx4f_ASAP7_75t_L
 export TILE_CLOCK_TARGET_PS ?= 234.7
+# A root buffer adds about 15 ps, so the root buffers are then sized among these to bring the
+# mean nearest the target (attempt 2's tree stopped 5.6 ps short and came 6.7 ps early routed).
+export TILE_CLOCK_TRIM_MASTERS ?= BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L \
+  BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+  BUFx12f_ASAP7_75t_L
 export TILE_CTS_ARGS_LOCAL = -clk_nets core_clk -sink_clustering_enable -sink_clustering_size 12 \
   -sink_clustering_max_diameter 20 -macro_clustering_size 16 -macro_clustering_max_diameter 20 \
   -buf_list "BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" -repair_clock_nets

@@ -176,10 +176,13 @@ proc balance_gated_registers {clock root_net_name cell} {
 }
 
 # Delay the whole tree at its root until the mean register arrival reaches target_ps, so
-# that what the top was built against holds for a faster tree.
-proc delay_clock_root {clock root_net_name cell target_ps} {
+# that what the top was built against holds for a faster tree. A buffer adds some 15 ps at
+# the slow corner, so the buffers are then sized, the last one first, each to whichever of
+# trim_masters brings the mean nearest the target (within 2 ps ends the trim).
+proc delay_clock_root {clock root_net_name cell target_ps {trim_masters {}}} {
   set block [ord::get_db_block]
   set step 0
+  set added {}
   while {$step < 8} {
     lassign [register_arrivals $clock] gated free all
     puts [format "clock root: mean %.1f ps against %.1f ps" $all $target_ps]
@@ -193,6 +196,34 @@ proc delay_clock_root {clock root_net_name cell target_ps} {
     set location [lmap value [[[lindex $iterms 0] getInst] getLocation] {ord::dbu_to_microns $value}]
     insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
       -buffer_name clock_root_$step -net_name clock_root_$step
+    # the new buffer is the root net's only load
+    foreach iterm [[$block findNet $root_net_name] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend added [[$iterm getInst] getName]
+      }
+    }
     estimate_parasitics -placement
+  }
+  if {![llength $added] || ![llength $trim_masters]} {
+    return
+  }
+  set error [expr {abs($target_ps - $all)}]
+  foreach name [lreverse $added] {
+    if {$error < 2.0} break
+    set inst [$block findInst $name]
+    set best [[$inst getMaster] getName]
+    foreach master $trim_masters {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      lassign [register_arrivals $clock] gated free trial
+      if {abs($target_ps - $trial) < $error - 0.2} {
+        set error [expr {abs($target_ps - $trial)}]
+        set best $master
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    estimate_parasitics -placement
+    lassign [register_arrivals $clock] gated free all
+    puts [format "clock root: %s sized to %s, mean %.1f ps against %.1f ps" $name $best $all $target_ps]
   }
 }
