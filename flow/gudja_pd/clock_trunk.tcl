@@ -331,14 +331,32 @@ proc predict {name count corner} {
 
 # balance: the tiles keep their chain, the root region's chain is set against the tiles, and
 # each group's against the root region, at both corners; a count moves by at most two a round
-# because a chain's stage delay changes with its count
-set tile_names [lmap name [dict keys $::leaves] {expr {[dict get $::leaves $name kind] eq "tile" ? $name : [continue]}}]
-set tile_count [dict get $::leaves [lindex $tile_names 0] count]
-for {set round 0} {$round < 6} {incr round} {
+# because a chain's stage delay changes with its count. With TOP_ROOT_TARGET_PS (slow and fast,
+# in ps) the root region's chain is set against that arrival instead of the tiles, and the
+# chain's last buffer is then sized among TOP_ROOT_TRIM_MASTERS to the master nearest it at
+# both corners, before the groups are set once more against the root region.
+set ::root_fixed [expr {[info exists ::env(TOP_ROOT_TARGET_PS)] ? [llength $::env(TOP_ROOT_TARGET_PS)] : 0}]
+set ::corners $corners
+if {$::root_fixed} {
+  foreach corner $corners value $::env(TOP_ROOT_TARGET_PS) {
+    set ::root_goal($corner) $value
+  }
+}
+set ::tile_names [lmap name [dict keys $::leaves] {expr {[dict get $::leaves $name kind] eq "tile" ? $name : [continue]}}]
+set ::tile_count [dict get $::leaves [lindex $::tile_names 0] count]
+
+proc solve_round {round root_free} {
+  global corners tile_names tile_count root_fixed root_goal root_target root_mean
   measure_leaves $round
+  if {!$root_free} {
+    foreach corner $corners {
+      set root_target($corner) $root_mean($corner)
+    }
+  }
   set counts {}
   dict for {name leaf} $::leaves {
     if {[dict get $leaf kind] eq "tile"} continue
+    if {[dict get $leaf kind] eq "root" && !$root_free} continue
     set current [dict get $leaf count]
     set best {}
     for {set count [expr {max(1, $current - 2)}]} {$count <= $current + 2} {incr count} {
@@ -346,8 +364,12 @@ for {set round 0} {$round < 6} {incr round} {
       foreach corner $corners {
         if {[dict get $leaf kind] eq "root"} {
           set root [predict $name $count $corner]
-          foreach tile $tile_names {
-            set error [expr {max($error, abs([predict $tile $tile_count $corner] - $root))}]
+          if {$root_fixed} {
+            set error [expr {max($error, abs($root_goal($corner) - $root))}]
+          } else {
+            foreach tile $tile_names {
+              set error [expr {max($error, abs([predict $tile $tile_count $corner] - $root))}]
+            }
           }
         } else {
           set error [expr {max($error, abs([predict $name $count $corner] - $root_target($corner)))}]
@@ -376,7 +398,44 @@ for {set round 0} {$round < 6} {incr round} {
       set changed 1
     }
   }
+  return $changed
+}
+
+for {set round 0} {$round < 6} {incr round} {
+  set changed [solve_round $round 1]
   if {!$changed} break
+}
+
+if {$::root_fixed} {
+  # the root chain's last buffer, sized to the master nearest the goal at both corners
+  set block [ord::get_db_block]
+  set name core_clk_leaf_root
+  set inst [$block findInst ${name}_[dict get $::leaves $name count]]
+  set root_registers [root_pins]
+  set best {}
+  foreach master [concat [[$inst getMaster] getName] $::env(TOP_ROOT_TRIM_MASTERS)] {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set error 0.0
+    set means {}
+    foreach corner $corners {
+      set mean [mean_arrival $root_registers $corner]
+      lappend means [format %.1f $mean]
+      set error [expr {max($error, abs($::root_goal($corner) - $mean))}]
+    }
+    puts [format "clock trunk: root chain ends in %s, root region %s ps against %s ps" $master [join $means " / "] \
+      [join $::env(TOP_ROOT_TARGET_PS) " / "]]
+    if {![llength $best] || $error < [lindex $best 0] - 0.2} {
+      set best [list $error $master]
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  puts [format "clock trunk: root chain ends in %s, %.1f ps from the goal at worst" [lindex $best 1] [lindex $best 0]]
+  # the groups once more against the root region as it now stands
+  for {incr round} {$round < 9} {incr round} {
+    set changed [solve_round $round 0]
+    if {!$changed} break
+  }
 }
 if {$changed} {
   measure_leaves $round

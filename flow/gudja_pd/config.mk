@@ -71,6 +71,15 @@ export TOP_CLOCK_PLAN ?= stock
 export TOP_GATE_GROUP ?= 16
 export TOP_GATE_MASTER ?= ICGx3_ASAP7_75t_L
 export TOP_CLOCK_DELAY_CELL ?= BUFx4f_ASAP7_75t_L
+# With the local plan the root region's tree is faster, and its chain is set against release
+# 1.1's root region arrival on placement parasitics (slow and fast, ps), with its last buffer
+# sized among the trim masters; empty sets it against the tiles as before.
+ifeq ($(TOP_CLOCK_PLAN),local)
+export TOP_ROOT_TARGET_PS ?= 861.2 587.8
+endif
+export TOP_ROOT_TARGET_PS ?=
+export TOP_ROOT_TRIM_MASTERS ?= BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL \
+  BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 ifeq ($(TOP_CLOCK_PLAN),local)
 export CTS_ARGS = -clk_nets "core_clk hclk" -sink_clustering_enable -sink_clustering_size 12 \
   -sink_clustering_max_diameter 20 -macro_clustering_size 16 -macro_clustering_max_diameter 20 \
