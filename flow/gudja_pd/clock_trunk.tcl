@@ -407,17 +407,18 @@ for {set round 0} {$round < 6} {incr round} {
 }
 
 if {$::root_fixed} {
-  # the root chain's last buffer, sized to the master nearest the goal at both corners
+  # the root chain's last buffer, sized to the master nearest the goal at both corners; the
+  # arrivals are read afresh after each swap, since a swap leaves earlier pin handles stale
   set block [ord::get_db_block]
   set name core_clk_leaf_root
   set inst [$block findInst ${name}_[dict get $::leaves $name count]]
-  set root_registers [root_pins]
   set best {}
   foreach master [concat [[$inst getMaster] getName] $::env(TOP_ROOT_TRIM_MASTERS)] {
     $inst swapMaster [[ord::get_db] findMaster $master]
     estimate_parasitics -placement
     set error 0.0
     set means {}
+    set root_registers [root_pins]
     foreach corner $corners {
       set mean [mean_arrival $root_registers $corner]
       lappend means [format %.1f $mean]
