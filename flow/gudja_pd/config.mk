@@ -76,7 +76,10 @@ export TOP_CLOCK_DELAY_CELL ?= BUFx4f_ASAP7_75t_L
 # sized among the trim masters; empty sets it against the tiles as before.
 ifeq ($(TOP_CLOCK_PLAN),local)
 export TOP_ROOT_TARGET_PS ?= 861.2 587.8
+export TOP_ENG_CREDIT_HOLD_PS ?= 20
 endif
+# eng_credit hold is repaired this much before sign-off's budget (flow_budgets.tcl)
+export TOP_ENG_CREDIT_HOLD_PS ?= 35
 export TOP_ROOT_TARGET_PS ?=
 export TOP_ROOT_TRIM_MASTERS ?= BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL \
   BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L

@@ -17,5 +17,10 @@ set_max_delay 600 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_
 # the worst path (into tile_3) by only 0.5 ps flat, so the routed difference is about 30 ps,
 # not 12. The flow repairs these inputs against a minimum delay 35 ps earlier, which leaves
 # some 15 ps flat; their setup at SS had 40.8 ps to spare on that layout. Sign-off keeps
-# the budget of 0.
-set_input_delay {*}[at_mean_arrival core_clk] -min -35 [get_ports {eng_credit[*]}]
+# the budget of 0. With the local clock plan the difference was measured again on the routed
+# top of attempt 3 of the power recovery (runs/power_recovery.rst): flat timing at FF read
+# +40.1 ps where the top with the tile's views read +45.2 ps, about 5 ps apart, and the
+# repair against 35 ps left tile_3's path one hold buffer longer than its hold needs, so that
+# its flat setup missed by 0.6 ps. That plan repairs against TOP_ENG_CREDIT_HOLD_PS (20 ps).
+set eng_credit_hold [expr {[info exists ::env(TOP_ENG_CREDIT_HOLD_PS)] ? $::env(TOP_ENG_CREDIT_HOLD_PS) : 35}]
+set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$eng_credit_hold}] [get_ports {eng_credit[*]}]
