@@ -44,5 +44,5 @@ puts "clock: [llength $far] registers beside the tiles in [expr {$group + 1}] gr
 # local gates in the root region's storage, as in the tile
 if {$::env(TOP_CLOCK_PLAN) eq "local"} {
   source $::env(FLOW_LIBRARY)/clock_gates.tcl
-  clone_clock_gates ICG* $::env(TOP_GATE_GROUP) $::env(TOP_GATE_MASTER) 0
+  clone_clock_gates ICG* $::env(TOP_GATE_GROUP) $::env(TOP_GATE_MASTER) $::env(TOP_GATE_SPAN)
 }

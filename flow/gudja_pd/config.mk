@@ -69,7 +69,17 @@ export PRE_CTS_TCL = $(TOP_FLOW)/clock.tcl
 # gates and free registers alone.
 export TOP_CLOCK_PLAN ?= stock
 export TOP_GATE_GROUP ?= 16
+# The local plan's groups of 16 bit-sliced registers span up to about 45 um, and behind ICGx3
+# alone attempt 3's routed top had 1,720 clock pins over the 60 ps slew limit at TT (77.3 ps);
+# ICGx3 to x5 by span gave 49.9 ps at the clock step, where ICGx3 alone gave 72.5 ps.
+ifeq ($(TOP_CLOCK_PLAN),local)
+export TOP_GATE_MASTER ?= ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+export TOP_GATE_SPAN ?= 12
+endif
 export TOP_GATE_MASTER ?= ICGx3_ASAP7_75t_L
+# with a list of masters, a group takes the next larger one for every TOP_GATE_SPAN um of its
+# half perimeter (0: the first master for every group), as in the tile
+export TOP_GATE_SPAN ?= 0
 export TOP_CLOCK_DELAY_CELL ?= BUFx4f_ASAP7_75t_L
 # With the local plan the root region's tree is faster, and its chain is set against release
 # 1.1's root region arrival on placement parasitics (slow and fast, ps), with its last buffer
