@@ -258,8 +258,8 @@ cover their rows once both levels are routed.
        level is judged on routed, extracted layouts of both levels with flat
        timing at SS and FF.
      - flat timing at SS and FF on routed, extracted layouts of both levels
-       (run for both attempts in runs/power_recovery.rst; open until release
-       1.2's build)
+       (run for all three attempts in runs/power_recovery.rst; attempt 3
+       missed setup by 0.6 ps; open until release 1.2's build)
    * - PR-2
      - serious
      - A tree with fewer buffers lowers the tile's mean register arrival
@@ -272,8 +272,11 @@ cover their rows once both levels are routed.
        with a delay on its root net if needed. Otherwise the chains, the flow
        budget and the stated latency are solved and measured again.
      - the tile's mean register arrival from the tile's sign-off clock
-       arrival figures, and flat timing (the attempts missed the 5 ps by up to
-       7 ps, runs/power_recovery.rst; open until release 1.2's build)
+       arrival figures, and flat timing (attempts 1 and 2 missed the 5 ps by
+       up to 7 ps; attempt 3's tile is 1.5 ps early at SS and 1.7 ps at FF,
+       and its top's own registers 4.5 and 15.7 ps early, so its chains were
+       solved again and the ``eng_credit`` margin measured again,
+       runs/power_recovery.rst; open until release 1.2's build)
    * - PR-3
      - serious
      - Down-sizing after the ECO stage loses the limits that only the ECO
@@ -299,8 +302,8 @@ cover their rows once both levels are routed.
      - The flops are ordered by x and y, or gated groups are cut into local
        leaves. Each attempt is judged on shift hold at FF and on the tile's
        scan flush.
-     - shift hold at FF and the tile's scan flush (both attempts: flush of
-       both chains passes, flat shift hold at FF +10.0 and +9.7 ps,
+     - shift hold at FF and the tile's scan flush (all three attempts: flush
+       of both chains passes, flat shift hold at FF +10.0, +9.7 and +3.3 ps,
        runs/power_recovery.rst; open until release 1.2's build)
    * - PR-5
      - serious
@@ -313,8 +316,9 @@ cover their rows once both levels are routed.
        that gives each tile apart, on ``random_traffic`` seed 1. The release
        configurations stay on the virus workload.
      - ``make typical-power``, a gate-level run of the whole strip on
-       ``random_traffic`` seed 1 (39.705 mW on release 1.1; the run after the
-       change is open until release 1.2's build)
+       ``random_traffic`` seed 1 (39.705 mW on release 1.1, 47.585 mW on
+       attempt 3, a rise, runs/power_recovery.rst; open until release 1.2's
+       build)
 
 The review of the DR-19 change also worked through these cases and found
 them held: a core reset alone in mid-traffic with the pin falling at any

@@ -345,7 +345,9 @@ routability estimate. A dash marks a figure that the run did not produce.
      - -
    * - ``power_recovery.rst``
      - tile, top
-     - attempt 1 routed and signed off at the tile (clock slew missed), attempt 2 routed
+     - attempt 1 routed and signed off at the tile (clock slew missed), attempt 2 routed,
+       attempt 3 routed and signed off at both levels (the top's clock slew, flat setup by
+       0.6 ps and the typical workload missed)
      - -
      - -
      - -

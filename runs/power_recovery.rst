@@ -444,18 +444,309 @@ in release 1.1 (710.4 against 722.9 ps at SS in flat timing). The ``eng_credit``
 and the tile's input budget have to be set again from this top, as the design review's PR-2
 asks.
 
+Attempt 3: attempt 2 rebuilt, with a finer root delay and the top's root region held
+---------------------------------------------------------------------------------------
+
+Why attempt 2's flat setup missed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst path of attempt 2's flat timing, reported in full (``report_checks -format
+full_clock_expanded`` in the same session as ``make flat-timing``, both netlists and
+extractions), against release 1.1's build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``eng_credit[3]`` into ``tile_3/engine.credit_pulse``, SS
+     - release 1.1
+     - attempt 2's tile, attempt 1's top
+   * - input launch (mean of all registers + 470 ps)
+     - 1263.1 ps
+     - 1250.2 ps
+   * - port to tile pin: buffers, delay
+     - 6, 164 ps
+     - 9, 258 ps
+   * - tile pin to D: buffers, delay
+     - 1 and the AND, 94 ps
+     - 2 and the AND, 114 ps
+   * - slack
+     - +65.2 ps
+     - -30.1 ps
+
+All the added buffers are hold buffers. The top's flow repairs ``eng_credit`` hold against its
+own registers' mean arrival, and with the local plan those came 12.5 ps (SS) and 20.7 ps (FF)
+earlier than in release 1.1 in flat timing (710.4 against 722.9 ps, 458.2 against 478.9 ps), so
+the top added three more. Attempt 2's tile added one of its own (``hold7787``), which the top,
+built on release 1.1's tile views, did not see. With everything built on its own views, the
+second cause goes; the first is a cause in the top's clock plan.
+
+The flat hold of ``eng_credit`` at FF shows the extra margin: +50.1 ps worst with attempt 2's
+tile under attempt 1's top, against +33.9 ps for release 1.1. The top alone (its routed
+database and extraction with release 1.1's tile views, ``func`` constraints) read +47.7 ps
+there against +45.8 ps for release 1.1, and setup at SS +23.9 ps against +69.8 ps.
+
+Changes
+~~~~~~~
+
+* The tile's root delay: after the buffers of about 15 ps each, each root buffer is sized,
+  the last one first, to whichever of ``TILE_CLOCK_TRIM_MASTERS`` (BUFx2 to BUFx12f, LVT)
+  brings the mean register arrival nearest the target. At the clock step of attempt 2's
+  placement this sized the last buffer to BUFx5 and gave 233.7 ps against 234.7 ps, where
+  attempt 2 stopped at 229.1 ps.
+* The top's root region: with ``TOP_ROOT_TARGET_PS`` (set by the local plan to release 1.1's
+  root region arrival at the clock step, 861.2 ps at SS and 587.8 ps at FF), the root
+  region's chain is set against that arrival instead of the tiles, its last buffer is sized
+  to the master nearest it at both corners, and the groups beside the tiles are set again
+  against the result. The local plan's root region tree scales less from SS to FF than
+  release 1.1's (its arrival is 0.67 of SS at FF against 0.68), and a buffer adds about 0.6
+  of its SS delay at FF, so no chain can meet both corners: the nearest, seven BUFx4f, gives
+  868.4 / 577.3 ps, +7.2 and -10.5 ps from the goal (six gave 855.7 / 569.3 ps, -5.5 and
+  -18.5 ps, in the first round of the same build); none of the trim masters came nearer.
+* The scan chain fix of flow/lib/scan.tcl (above) is in this build.
+
+The tile
+~~~~~~~~
+
+Built from release 1.1's floorplan with attempt 2's settings and these changes through its
+ECO stage, views and scan flush, and signed off (the ``a3`` build, commit 35ff353 for the
+tile; 8 threads). Its placement came out the same as attempt 2's: the clock step read the same
+arrivals before the root delay (gated 196.5 ps, free 200.2 ps). Detailed routing: 10,934,
+1,748, 1,253, 47, 4, 4 and 0 markers.
+
+.. code-block:: text
+
+   PASS  equiv        5 of 5 items passed, 345 s
+   PASS  rtl          5 of 5 items passed, 346 s
+   PASS  power        3 of 3 items passed, 487 s
+   PASS  clocks       10 of 10 items passed, 550 s
+   PASS  ir           2 of 2 items passed, 769 s
+   PASS  gatesim      20 of 20 items passed, 811 s
+   SIGNOFF FAIL binning_tile (not signed off): 27 passed; failed: record; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+From its report: clock slew at TT 44.304 ps (at most 60, 0 of 5929 pins over); IR drop at the
+landings 0.48371% on VDD and 0.43171% on VSS (at most 0.7); setup +60.4 ps and hold +10.0 ps;
+skew 34.1 ps; mean register arrival after the clock pin 239.0 ps at SS and 139.8 ps at FF
+(release 1.1: 240.5 and 141.5), and in the views' ``.clock`` files 224.5 / 166.1 / 133.4 ps at
+SS / TT / FF (release 1.1: 225.5 / 167.4 / 134.8); mutants 30 of 30 and 20 of 20; coverage
+100% of lines and 98.3% of branches; routing, DRC and LVS without a fault. The scan flush of
+both chains passes (8,919 shift cycles), the floorplan check passes, and SLVT is 3.3% of the
+cells.
+
+``record`` fails because runs/signoff.csv holds release 1.1's figures (power, setup slack,
+cell area, wire length and timed endpoints differ by more than its tolerance); a release
+build records them again with ``--record``.
+
+The top
+~~~~~~~
+
+Built with ``TOP_CLOCK_PLAN=local`` on attempt 2's tile views (those of attempt 3's tile were
+not yet written when it started) from synthesis through its two ECO rounds (the ``a3t``
+build, commit e472ad5 for the top; 6 threads to routing, 10 in the ECO stage). Its placement
+was run again from release 1.1's floorplan. The whole sign-off run then read attempt 3's tile
+views and the tile's own run:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed; each binning_tile counts with the 16.9 mW of its own run
+   PASS  slack        setup/func/SS +22.1 ps (eng_credit[3] to tile_3/eng_credit); hold/func/FF +10.1 ps
+   PASS  ir           drop/VDD 1.1016 % (at most 1.7); drop/VSS 1.132 % (at most 1.7)
+   FAIL  clocks       slew/func/TT: 77.319 ps (at most 60), receive.storage[12].word[119]$_DFFE_PP_/CLK; 1720 of 6071 pins over
+   FAIL  lvs          gds/cells: binning_tile is not drawn as in its library
+   FAIL  drc          gds/cells: binning_tile is not drawn as in its library
+   SIGNOFF FAIL gudja_pd (not signed off): 25 passed; failed: drc, lvs, clocks, levels, record
+
+``lvs`` and ``drc`` fail because the top's GDS holds attempt 2's tile, merged from the views
+it was built on, while the run compares it with attempt 3's; ``levels`` because the tile's
+run failed ``record``, and ``record`` because runs/signoff.csv holds release 1.1's figures.
+The clock slew miss is the top's own: each copy of the receive buffer's and local queue's
+gates is an ICGx3 that drives 16 registers of one entry, which the bit-sliced storage spreads
+over up to about 45 um, as attempt 1's tile did. Mutants 30 of 30 and 20 of 20, coverage 100%
+of lines and 99.3% of branches, routing 0 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - power under the virus workload (mW)
+     - release 1.1
+     - attempt 3
+     - target
+   * - tile, total
+     - 23.893
+     - 16.898
+     - 18.0
+   * - tile, clock network (``clock_power_mw``)
+     - 12.19
+     - 4.914
+     - 6.0
+   * - top's own cells, total
+     - 36.01
+     - 25.549
+     - 27
+   * - top's own cells, clock network
+     - 16.96
+     - 6.157
+     - 8.5
+   * - whole strip (the top's power check)
+     - 227.15
+     - 160.74
+     - 180
+
+The tile's groups by scripts/power_breakdown.py: clock buffers 1.762 mW (124 cells), dummy
+loads 0.083 mW (43), clock gates 3.069 mW (437 copies), registers 8.554 mW, logic 3.430 mW.
+The top's: clock buffers 2.997 mW (318), dummy loads 0.106 mW, gates 3.055 mW (256 ICGx3),
+registers 9.568 mW, logic 9.825 mW.
+
+Flat timing (``make flat-timing`` on both levels' final netlists and extractions):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - attempt 3
+     - limit
+   * - setup at SS (ps)
+     - +26.4
+     - -0.6 (``eng_credit[3]`` into ``tile_3/engine.credit_pulse``)
+     - 0
+   * - hold at FF, func and shift (ps)
+     - +8.2
+     - +3.3 (``spine.c_rdata[23]``)
+     - 0
+   * - worst ``eng_credit`` hold at FF (ps)
+     - +33.9 (b4a9d04)
+     - +40.1 (``tile_0``)
+     - 0
+   * - spread across the hierarchy, SS / FF (ps)
+     - 80.4 / 50.4
+     - 92.0 / 59.2
+     - 100
+   * - tile spread at SS (ps)
+     - 43.4
+     - 34.1
+     - 80 (budget 60)
+   * - largest tile offset, SS / FF (ps)
+     - 35.4 / 15.4
+     - 34.7 / 24.9
+     - 40
+   * - mean arrival of the top's own registers, SS / FF (ps)
+     - 722.9 / 478.9
+     - 718.4 / 463.2
+     - within 5 of release 1.1
+
+The ``eng_credit`` path into ``tile_3`` still carries eight hold buffers in the top against
+five in release 1.1. The top alone (its routed database and extraction with attempt 3's tile
+views) reads +45.2 ps of ``eng_credit`` hold at FF where flat timing reads +40.1 ps, so the
+difference that the flow's margin of 35 ps was set for (about 30 ps on release 1.0) is now
+about 5 ps, and the repair leaves one buffer more than hold needs on ``tile_3``'s path. The
+margin is now 20 ps with the local plan (``TOP_ENG_CREDIT_HOLD_PS``, flow_budgets.tcl).
+
+Other own checks on attempt 3: the scan flush of all 18 chains passes (9,126 shift cycles),
+the four-state reset check passes, the top's floorplan check passes, and SLVT is 3.3% of the
+tile's cells and 3.6% of the top's. The IR report and the hand-off views were not run on this
+build.
+
+The typical workload on attempt 3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make typical-power`` on attempt 3's final databases (the same run as on release 1.1,
+``random_traffic`` seed 1, override off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW at TT
+     - release 1.1
+     - attempt 3
+   * - top's own cells
+     - 11.488
+     - 10.794
+   * - each tile
+     - 3.395 to 3.605
+     - 4.479 to 4.670
+   * - a tile's clock group
+     - 1.134 to 1.160
+     - 2.092 to 2.100
+   * - whole strip
+     - 39.705
+     - 47.585
+
+The typical workload's power rose by 7.9 mW, against the target that it must not rise. In this
+workload most of the FIFO's entries are idle and their gates closed. Release 1.1's gates sat at
+the root of the storage's trees, so a closed gate stopped its 16 leaf buffers; the local plan
+moves every gate copy to its registers, and the tree that reaches the 437 copies never stops.
+By the power files of the two runs, a tile's clock buffers draw 1.845 mW (167 cells) in this
+workload against 1.137 mW (1,396 cells) in release 1.1, and the copies 0.255 mW against 0.022
+mW for 53 gates.
+
+At the clock step on attempt 3's placement, with every gate held open (virus) or closed
+(placement parasitics, TT, the tile's clock group; scripts of the run record's earlier
+experiments):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile's clock at the clock step (mW)
+     - gates open
+     - gates closed
+   * - release 1.1 (its own placement and tree)
+     - 11.6
+     - 1.11
+   * - attempt 3
+     - 4.79
+     - 2.07
+   * - copies behind the entry's own gate (``TILE_GATE_NESTED=1``)
+     - 6.06
+     - 1.04
+   * - the stock tree behind each entry's gate, storage in the entry order
+     - 9.06
+     - 1.08
+   * - copies behind the entry's own gate, groups of 32 (``TILE_GATE_GROUP=32``)
+     - 5.27
+     - 1.04
+   * - the same, with a tree behind every gate
+     - 5.75
+     - 1.05
+
+Keeping each entry's gate at the root of its copies brings the closed-gate figure back to
+release 1.1's, but draws 1.3 mW more with the gates open and puts the gated registers about
+80 ps later, so that the whole tree lands 48 ps after the arrival the top was built against.
+It is a setting of the flow (``TILE_GATE_NESTED``) and has not been built further. With groups
+of 32 registers (ICGx4 and ICGx5 by span) the copies fall to 288 and the clock to 5.27 mW with
+the gates open, with 1.04 mW closed, but the filter's gates, which have no more than 32
+registers and so are not split, then drove their registers with no tree (241 ps of clock
+slew at TT, 512 pins over 60 ps), and the mean arrival was 286.4 ps against 234.7 ps. With the
+gates that are not split given to the tree builder as well, the worst clock slew at TT is
+33.8 ps, the clock 5.75 mW open and 1.05 mW closed, and the mean arrival 285.7 ps; the whole
+tile's power at the same default activity rose by 2.3 mW against attempt 3's tree, which has
+not been traced.
+
 What stands
 -----------
 
-* The power targets are within reach: attempt 1 already met the strip (170.2 mW) and the top
-  (25.5 mW, clock 6.1 mW), and missed the tile by 0.09 mW (18.09 mW, clock 5.94 mW).
-  Attempt 2 draws about 1 mW less clock in the tile on the estimate, with faster clock edges.
-* Attempt 1 fails the clock slew limit and flat timing, and is not a candidate.
-* Attempt 2 needs a build with the chain fix, its power check, and its tile mean register
-  arrival moved by about +7 ps at SS and +5 ps at FF (the root delay comes in steps of about
-  15 ps at SS, so the last step needs a smaller cell).
-* The ``eng_credit`` setup miss in flat timing needs the tile's ``eng_*`` input budget and the
-  top's ``eng_credit`` flow budget set again on the local top.
+* Attempt 3 meets every power target under the virus workload: the strip draws 160.74 mW
+  (target 180), each tile 16.898 mW with 4.914 mW of clock (18.0 and 6.0), the top's own
+  cells 25.549 mW with 6.157 mW of clock (27 and 8.5).
+* Its tile passes every sign-off check but ``record``, and its own checks (scan flush,
+  floorplan, SLVT), with the mean register arrival within 1.5 ps of release 1.1's at SS and
+  FF.
+* It is not a release candidate as built. It misses three targets: the top's clock slew at TT
+  (77.3 ps against 60), flat setup at SS by 0.6 ps on ``eng_credit`` into ``tile_3``, and the
+  typical workload's power, which rose from 39.705 to 47.585 mW. The mean arrival of the top's
+  own registers is 4.5 ps early at SS and 15.7 ps early at FF, so the chains were solved again
+  and the latency in the integration notes has to be written again from the release build.
+* Since this build: the top's gate copies take ICGx3 to x5 by span (49.9 ps of clock slew at
+  the clock step, against 72.5 ps), and the top repairs ``eng_credit`` hold 20 ps before the
+  budget in place of 35. Neither has been built to a routed layout with the other.
+* The typical workload needs the tree to the gate copies to stop when an entry is idle.
+  Keeping the entry's own gate at the root of its copies does that at the clock step (1.04 mW
+  with the gates closed against release 1.1's 1.11 mW), but draws 6.06 mW with them open
+  (target 6.0) and puts the tile's registers 48 ps after the arrival the top is built
+  against. The stock tree on the entry order draws 9.06 / 1.08 mW. Nested gates with groups
+  of 32 and a tree behind every gate draw 5.75 / 1.05 mW at the clock step, the only plan so
+  far within both workloads' clock figures there, with little room under 6.0 mW, a rise of
+  the tile's whole power that has not been traced, and a tile insertion about 51 ps later,
+  which the top's chains, its ``eng_credit`` margin and the integration notes' latency would
+  have to follow.
 * The top's down-sizing was not tried (0.20 mW by the census).
-* Not run on either attempt: the typical workload after the change, the IR report, the
-  four-state reset simulation, the hand-off views and the top's whole sign-off run.
+* Not run on attempt 3: the IR report and the hand-off views.

@@ -58,6 +58,9 @@ export TILE_GATE_MASTER ?= ICGx3_ASAP7_75t_L
 # with a list of masters, a group takes the next larger one for every TILE_GATE_SPAN um of
 # its half perimeter (0: the first master for every group)
 export TILE_GATE_SPAN ?= 0
+# 1: each split gate stays and drives its copies' clock pins, so that the tree to the copies
+# stops while the entry is idle (the typical workload); 0: the copies hang on the root tree
+export TILE_GATE_NESTED ?= 0
 # the local plan's tree is delayed at its root to release 1.1's mean register arrival at SS,
 # as the clock step estimates it on placement parasitics
 export TILE_CLOCK_DELAY_CELL ?= BUFx4f_ASAP7_75t_L

@@ -22,7 +22,10 @@ proc bisect_sinks {sinks group_size} {
 
 # With several masters, a group takes the next larger one for every span_um of its half
 # perimeter, so that the gates' delays stay close for groups that spread further.
-proc clone_clock_gates {gate_pattern group_size master_names {span_um 0}} {
+# With nested 1 the entry's own gate stays where it is and drives the copies' clock pins, so
+# that the tree to the copies switches only while the entry is enabled; the copies' clock nets
+# (the entry gates' outputs) are returned, for the tree builder's -clk_nets.
+proc clone_clock_gates {gate_pattern group_size master_names {span_um 0} {nested 0}} {
   set block [ord::get_db_block]
   set masters {}
   foreach name $master_names {
@@ -41,6 +44,7 @@ proc clone_clock_gates {gate_pattern group_size master_names {span_um 0}} {
   set copies 0
   set registers 0
   set sizes {}
+  set nested_nets {}
   foreach gate $gates {
     set gated [[$gate findITerm GCLK] getNet]
     set sinks {}
@@ -49,7 +53,14 @@ proc clone_clock_gates {gate_pattern group_size master_names {span_um 0}} {
       lassign [[$iterm getInst] getLocation] x y
       lappend sinks [list $iterm $x $y]
     }
-    if {[llength $sinks] <= $group_size} continue
+    if {[llength $sinks] <= $group_size} {
+      # nested: a gate that is not split gets its tree from the builder as well
+      if {$nested} {
+        $gated rename "clock_entry_[llength $nested_nets]"
+        lappend nested_nets [$gated getName]
+      }
+      continue
+    }
 
     # registers that the storage order dealt into windows are grouped inside their window
     set windows {}
@@ -62,6 +73,11 @@ proc clone_clock_gates {gate_pattern group_size master_names {span_um 0}} {
       lappend groups {*}[bisect_sinks $members $group_size]
     }
     incr registers [llength $sinks]
+    if {$nested} {
+      # a plain name, since the tree builder takes its nets by pattern
+      $gated rename "clock_entry_[llength $nested_nets]"
+      lappend nested_nets [$gated getName]
+    }
     set number 0
     foreach group $groups {
       set xs [lmap sink $group {lindex $sink 1}]
@@ -73,15 +89,18 @@ proc clone_clock_gates {gate_pattern group_size master_names {span_um 0}} {
       set size [expr {$span_um > 0 ? min([llength $masters] - 1, int($span / $span_um)) : 0}]
       set master [lindex $masters $size]
       dict incr sizes [$master getName]
-      if {$number == 0} {
+      if {$number == 0 && !$nested} {
         set driver $gate
         $gate swapMaster $master
       } else {
-        set driver [odb::dbInst_create $block $master "[$gate getName]_$number"]
+        set driver [odb::dbInst_create $block $master "[$gate getName]_[expr {$number + $nested}]"]
         foreach pin {CLK ENA SE} {
           [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
         }
-        set net [odb::dbNet_create $block "[$gated getName]_$number"]
+        if {$nested} {
+          [$driver findITerm CLK] connect $gated
+        }
+        set net [odb::dbNet_create $block "[$gated getName]_[expr {$number + $nested}]"]
         $net setSigType CLOCK
         [$driver findITerm GCLK] connect $net
         foreach sink $group {
@@ -101,6 +120,7 @@ proc clone_clock_gates {gate_pattern group_size master_names {span_um 0}} {
   dict for {name count} $sizes {
     puts "clock gates: $count groups on $name"
   }
+  return $nested_nets
 }
 
 # register clock arrivals in ps at the slowest corner loaded, split by whether a gate drives them

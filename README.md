@@ -87,16 +87,20 @@ Open: the power recovery of release 1.2. Release 1.1 draws 227.15 mW under the v
 workload (each tile 23.89 mW, the top's own cells 36.01 mW), and the next release is to draw
 at most 180 mW with every other target held. Its clock plans stand behind settings whose
 defaults build release 1.1 (`TILE_CLOCK_PLAN`, `TOP_CLOCK_PLAN`, `TILE_STORAGE_ORDER`, below),
-so `make signoff` still builds release 1.1's design. runs/power_recovery.rst records two
-attempts, neither signed off. The first (a clock gate copied beside every 16 registers) met
-the strip at 170.21 mW and the top at 25.49 mW, missed the tile by 0.09 mW (18.09 mW) and
-failed the 60 ps clock slew limit and flat timing. The second (the FIFO's registers dealt out
-by entry) met the slew limit, the tile's skew budgets and the clock budgets of flat timing,
-but its scan chains were stitched again onto a repair buffer that joined one register's
-output to another's loads (fixed in flow/lib/scan.tcl since, not yet rebuilt), and flat
-timing misses setup on `eng_credit` by 30.1 ps at SS. The locked shares of the IR drop are
-0.7% for the tile, fed at the landings, and 1.7% for the top. There is no pending row (the
-project has no signoff/pending file). The weaknesses below stay as listed.
+so `make signoff` still builds release 1.1's design. runs/power_recovery.rst records three
+attempts, none signed off. The third (the tile of commit 35ff353, the top of e472ad5: gate
+copies beside groups of 16 registers, the tile's storage dealt out by entry, the tile's root
+delay trimmed to release 1.1's arrival and the top's root region set against release 1.1's)
+met every power target: strip 160.74 mW, each tile 16.898 mW (clock 4.914 mW), the top's own
+cells 25.549 mW (clock 6.157 mW). Its tile passed every sign-off check but `record` (the
+recorded figures are release 1.1's). It missed three targets: the top's clock slew at TT
+(77.3 ps against 60), flat setup at SS by 0.6 ps on `eng_credit` into `tile_3`, and the
+typical workload's power, which rose from 39.705 to 47.585 mW because the tree to the gate
+copies never stops when an entry is idle. The first two have changes in the flow since
+(`TOP_GATE_SPAN`, `TOP_ENG_CREDIT_HOLD_PS`), not yet built together; no plan tried so far
+meets the typical workload and the tile's clock target together. The locked shares of the IR
+drop are 0.7% for the tile, fed at the landings, and 1.7% for the top. There is no pending
+row (the project has no signoff/pending file). The weaknesses below stay as listed.
 
 Known weaknesses found on release 1.1's final databases and not caught by any check: four
 input pins of `tile_7` see more than the 320 ps slew that the top's ECO session sets as their
@@ -141,7 +145,7 @@ only its SIGNOFF PASS counts as signed off.
 | `make top-scan-sim`, `make flat-timing`, `make reset-sim`, `make ir-report` | the project's own checks: scan flush of every chain, flat timing with skew, four-state reset simulation, per-placement IR report |
 | `make typical-power` | power of the typical workload (`random_traffic`, seed 1, clock gates working) from one gate-level run of the whole strip, each tile apart, in build/typical_power |
 | `make tile-feed-points` | the tile's sign-off feed points, written into signoff/binning_tile.toml from the landings of the top's M7 straps (every `make ir-report` checks them) |
-| `make ... TILE_CLOCK_PLAN=local TOP_CLOCK_PLAN=local TILE_STORAGE_ORDER=entry` | the clock plans of the power recovery (runs/power_recovery.rst); the defaults (`stock`, `stock`, `bit`) build release 1.1 |
+| `make ... TILE_CLOCK_PLAN=local TOP_CLOCK_PLAN=local TILE_STORAGE_ORDER=entry` | the clock plans of the power recovery (runs/power_recovery.rst); the defaults (`stock`, `stock`, `bit`) build release 1.1. With the local plans the gate masters and spans (`TILE_GATE_MASTER`, `TILE_GATE_SPAN`, `TOP_GATE_SPAN`), the tile's root delay and its trim (`TILE_CLOCK_TARGET_PS`, `TILE_CLOCK_TRIM_MASTERS`), the top's root region goal (`TOP_ROOT_TARGET_PS`), the top's `eng_credit` hold margin (`TOP_ENG_CREDIT_HOLD_PS`) and nested gates in the tile (`TILE_GATE_NESTED`) are set in flow/binning_tile/config.mk and flow/gudja_pd/config.mk |
 
 `build/` holds every output and is never committed. Keep it a link to a folder outside the
 checkout, so that a new checkout can reuse it. `make signoff` first runs
