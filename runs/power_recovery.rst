@@ -643,8 +643,38 @@ margin is now 20 ps with the local plan (``TOP_ENG_CREDIT_HOLD_PS``, flow_budget
 
 Other own checks on attempt 3: the scan flush of all 18 chains passes (9,126 shift cycles),
 the four-state reset check passes, the top's floorplan check passes, and SLVT is 3.3% of the
-tile's cells and 3.6% of the top's. The IR report and the hand-off views were not run on this
-build.
+tile's cells and 3.6% of the top's. ``make ir-report`` passes: at 1.25 times the virus power
+the worst placement is ``tile_1`` on VSS at 1.734% against 3% (release 1.1: 2.359%), and the
+shares at the virus power are 0.904% for the top at the landings and 0.536% for the tile's own
+drop. The hand-off views were not written on this build.
+
+The ``eng_credit`` margin of 20 ps, before the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was routed again from attempt 3's clock step with the margin of 20 ps (the ``a3u``
+build, commit b19918e, 8 threads), and its ECO stage was stopped unrun so that the work could
+land. Flat timing (``make flat-timing``, ``func`` only) on both tops as routed, before their ECO
+stages, with attempt 3's tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top before its ECO stage
+     - worst ``eng_credit`` hold at FF (ps)
+     - worst ``core_clk`` setup at SS (ps)
+   * - margin 35 ps (``a3t``)
+     - +15.5 (``tile_2``)
+     - +18.6
+   * - margin 20 ps (``a3u``)
+     - +0.7 (``tile_2``)
+     - +6.4
+
+Before the ECO stage the flat hold follows the margin almost ps for ps, and lies about 20 ps
+under it; on ``a3t`` the ECO stage then added 12 hold buffers at the tiles' ``eng_credit``
+pins and raised the flat hold to +40.1 ps. Whether the margin of 20 ps leaves enough after the
+ECO stage has not been measured. (Both of these layouts also miss the ``scan_in`` bound of the
+``path delay`` group by about 31 ps, at ``tile_7``'s scan input; on ``a3t`` the ECO stage
+repaired it, to +92.0 ps after the stage.)
 
 The typical workload on attempt 3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -737,7 +767,8 @@ What stands
   and the latency in the integration notes has to be written again from the release build.
 * Since this build: the top's gate copies take ICGx3 to x5 by span (49.9 ps of clock slew at
   the clock step, against 72.5 ps), and the top repairs ``eng_credit`` hold 20 ps before the
-  budget in place of 35. Neither has been built to a routed layout with the other.
+  budget in place of 35 (routed, before its ECO stage, flat hold of +0.7 ps on ``eng_credit``).
+  Neither has been built through the ECO stage, nor with the other.
 * The typical workload needs the tree to the gate copies to stop when an entry is idle.
   Keeping the entry's own gate at the root of its copies does that at the clock step (1.04 mW
   with the gates closed against release 1.1's 1.11 mW), but draws 6.06 mW with them open
@@ -749,4 +780,4 @@ What stands
   which the top's chains, its ``eng_credit`` margin and the integration notes' latency would
   have to follow.
 * The top's down-sizing was not tried (0.20 mW by the census).
-* Not run on attempt 3: the IR report and the hand-off views.
+* Not run on attempt 3: the hand-off views.

@@ -109,6 +109,12 @@ second round's routing is not measured again and sign-off sets no limit at a til
 and the tiles' `scan_out` ports see up to 2.66 ns of slew in `shift`, where ports have no
 slew limit (scripts/buffer_census.tcl).
 
+Known weakness of the flow's settings: the flow's stages are redone when a file they read
+changes, not when a setting given on make's command line changes. A build folder that holds
+one clock plan's results keeps them when `make signoff` is run again with another plan's
+settings (`TILE_CLOCK_PLAN`, `TOP_CLOCK_PLAN`, `TILE_STORAGE_ORDER` and the rest), so a build
+with other settings starts from an empty build folder, as the release builds do.
+
 Known weaknesses: the bench simulator has two states and no delays, so its edge checks of
 the reset cannot see metastability or a change inside an edge's time step. The top's bench
 cannot catch one tile mutant, the reset value of one bit of the tile's read-back register,
