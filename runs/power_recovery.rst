@@ -748,8 +748,9 @@ registers and so are not split, then drove their registers with no tree (241 ps 
 slew at TT, 512 pins over 60 ps), and the mean arrival was 286.4 ps against 234.7 ps. With the
 gates that are not split given to the tree builder as well, the worst clock slew at TT is
 33.8 ps, the clock 5.75 mW open and 1.05 mW closed, and the mean arrival 285.7 ps; the whole
-tile's power at the same default activity rose by 2.3 mW against attempt 3's tree, which has
-not been traced.
+tile's power at the same default activity rose by 2.3 mW against attempt 3's tree, about 1 mW
+of it in logic: the clock step's repair put in 1,775 hold buffers against 732 on attempt 3's
+tree, whose cause in the nested tree's skew has not been traced further.
 
 What stands
 -----------
@@ -775,8 +776,8 @@ What stands
   (target 6.0) and puts the tile's registers 48 ps after the arrival the top is built
   against. The stock tree on the entry order draws 9.06 / 1.08 mW. Nested gates with groups
   of 32 and a tree behind every gate draw 5.75 / 1.05 mW at the clock step, the only plan so
-  far within both workloads' clock figures there, with little room under 6.0 mW, a rise of
-  the tile's whole power that has not been traced, and a tile insertion about 51 ps later,
+  far within both workloads' clock figures there, with little room under 6.0 mW, 1,043 more hold buffers than attempt 3's tree at
+  the clock step, and a tile insertion about 51 ps later,
   which the top's chains, its ``eng_credit`` margin and the integration notes' latency would
   have to follow.
 * The top's down-sizing was not tried (0.20 mW by the census).
