@@ -451,8 +451,10 @@ Why attempt 2's flat setup missed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The worst path of attempt 2's flat timing, reported in full (``report_checks -format
-full_clock_expanded`` in the same session as ``make flat-timing``, both netlists and
-extractions), against release 1.1's build:
+full_clock_expanded``) in an OpenSTA session of its own that read what ``make flat-timing``
+reads (both netlists, each extraction, the SS Liberty and the ``func`` constraints, with the
+gates' SE held at 0); the session's script was not kept in the repository. Against release
+1.1's build:
 
 .. list-table::
    :header-rows: 1
@@ -481,8 +483,9 @@ built on release 1.1's tile views, did not see. With everything built on its own
 second cause goes; the first is a cause in the top's clock plan.
 
 The flat hold of ``eng_credit`` at FF shows the extra margin: +50.1 ps worst with attempt 2's
-tile under attempt 1's top, against +33.9 ps for release 1.1. The top alone (its routed
-database and extraction with release 1.1's tile views, ``func`` constraints) read +47.7 ps
+tile under attempt 1's top, against +33.9 ps for release 1.1. The top alone (an OpenROAD session of its own on
+its routed database and extraction, with release 1.1's tile views and the ``func``
+constraints, not kept in the repository) read +47.7 ps
 there against +45.8 ps for release 1.1, and setup at SS +23.9 ps against +69.8 ps.
 
 Changes
@@ -596,7 +599,9 @@ loads 0.083 mW (43), clock gates 3.069 mW (437 copies), registers 8.554 mW, logi
 The top's: clock buffers 2.997 mW (318), dummy loads 0.106 mW, gates 3.055 mW (256 ICGx3),
 registers 9.568 mW, logic 9.825 mW.
 
-Flat timing (``make flat-timing`` on both levels' final netlists and extractions):
+Flat timing (``make flat-timing`` on both levels' final netlists and extractions; the
+``eng_credit`` hold row from the session of its own described above, on the same inputs at
+FF):
 
 .. list-table::
    :header-rows: 1
@@ -635,7 +640,7 @@ Flat timing (``make flat-timing`` on both levels' final netlists and extractions
      - within 5 of release 1.1
 
 The ``eng_credit`` path into ``tile_3`` still carries eight hold buffers in the top against
-five in release 1.1. The top alone (its routed database and extraction with attempt 3's tile
+five in release 1.1. The top alone (the same kind of session, with attempt 3's tile
 views) reads +45.2 ps of ``eng_credit`` hold at FF where flat timing reads +40.1 ps, so the
 difference that the flow's margin of 35 ps was set for (about 30 ps on release 1.0) is now
 about 5 ps, and the repair leaves one buffer more than hold needs on ``tile_3``'s path. The
@@ -653,7 +658,8 @@ The ``eng_credit`` margin of 20 ps, before the ECO stage
 
 The top was routed again from attempt 3's clock step with the margin of 20 ps (the ``a3u``
 build, commit b19918e, 8 threads), and its ECO stage was stopped unrun so that the work could
-land. Flat timing (``make flat-timing``, ``func`` only) on both tops as routed, before their ECO
+land. Flat timing (``make flat-timing``, ``func`` only, for the setup column; the session of its
+own described above for the ``eng_credit`` hold) on both tops as routed, before their ECO
 stages, with attempt 3's tile:
 
 .. list-table::
@@ -670,8 +676,9 @@ stages, with attempt 3's tile:
      - +6.4
 
 Before the ECO stage the flat hold follows the margin almost ps for ps, and lies about 20 ps
-under it; on ``a3t`` the ECO stage then added 12 hold buffers at the tiles' ``eng_credit``
-pins and raised the flat hold to +40.1 ps. Whether the margin of 20 ps leaves enough after the
+under it; on ``a3t`` the first ECO round's hold repair began at the tiles' ``eng_credit``
+pins (-14.6 ps at ``tile_2`` in its own view), had put in 12 buffers when its worst endpoint
+moved elsewhere, and the flat hold after both rounds was +40.1 ps. Whether the margin of 20 ps leaves enough after the
 ECO stage has not been measured. (Both of these layouts also miss the ``scan_in`` bound of the
 ``path delay`` group by about 31 ps, at ``tile_7``'s scan input; on ``a3t`` the ECO stage
 repaired it, to +92.0 ps after the stage.)
