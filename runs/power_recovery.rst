@@ -651,7 +651,9 @@ the four-state reset check passes, the top's floorplan check passes, and SLVT is
 tile's cells and 3.6% of the top's. ``make ir-report`` passes: at 1.25 times the virus power
 the worst placement is ``tile_1`` on VSS at 1.734% against 3% (release 1.1: 2.359%), and the
 shares at the virus power are 0.904% for the top at the landings and 0.536% for the tile's own
-drop. The hand-off views were not written on this build.
+drop. ``make handoff`` stops on this build, as it should: its check finds that the top was
+built with attempt 2's tile views (``binning_tile_ff.clock`` and the rest), which are not the
+final tile's, so no hand-off views were written.
 
 The ``eng_credit`` margin of 20 ps, before the ECO stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -788,4 +790,4 @@ What stands
   which the top's chains, its ``eng_credit`` margin and the integration notes' latency would
   have to follow.
 * The top's down-sizing was not tried (0.20 mW by the census).
-* Not run on attempt 3: the hand-off views.
+* The hand-off views of attempt 3 were not written: ``make handoff`` stopped on the mixed views.
