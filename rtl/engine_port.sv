@@ -26,13 +26,16 @@ module engine_port
     end
   end
 
-  // engine credits
+  // engine credits, held at the counter's largest value, so that no engine depth wraps it:
+  // a grant beyond that value only leaves an engine entry unused
   logic [CREDIT_WIDTH-1:0] credits;
   logic [CREDIT_WIDTH-1:0] credits_next;
   logic credit_held;
+  logic credit_counted;
 
   assign fifo_read = fifo_not_empty & credit_held;
-  assign credits_next = credits + CREDIT_WIDTH'(credit_pulse) - CREDIT_WIDTH'(fifo_read);
+  assign credit_counted = credit_pulse & (fifo_read | ~&credits);
+  assign credits_next = credits + CREDIT_WIDTH'(credit_counted) - CREDIT_WIDTH'(fifo_read);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -89,6 +92,7 @@ module engine_port
 
   // a read loads the engine register at the next edge, and its credit leaves one edge later
   credit_after_read : assert property (@(posedge clock) disable iff (reset || !checks_armed) credit_free == $past(fifo_read, 2));
-  credit_overflow : assert property (@(posedge clock) disable iff (reset || !checks_armed) !(credit_pulse & ~fifo_read) || ~&credits);
+  // the count never wraps from its largest value to zero
+  credit_no_wrap : assert property (@(posedge clock) disable iff (reset || !checks_armed) !$past(&credits) || credits != '0);
 
 endmodule
