@@ -66,8 +66,9 @@ module ahb_slave
   assign fail = pending & !reset & core_reset_synchronized & !finish;
 
   // data phase registers
-  // the capture is cleared by the pin alone, so that a transfer in the first cycle after the pin rises waits for the internal reset instead of being lost
-  always_ff @(posedge hclk) begin
+  // the pin clears them at once, as it clears the synchronizer, so that every pulse reaches both.
+  // A transfer at the first edge with the pin high is still captured and waits for the internal reset.
+  always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       ahb_readyout <= 1'b1;
       ahb_resp <= 1'b0;
@@ -150,7 +151,8 @@ module ahb_slave
   end
 
   // ahb-lite response rules
-  error_two_cycles : assert property (@(posedge hclk) disable iff (!hresetn || !checks_armed) !$past(ahb_resp & !ahb_readyout) || ahb_resp & ahb_readyout);
+  // a pulse of the pin since the last edge cuts an ERROR response, and the internal reset shows every such pulse
+  error_two_cycles : assert property (@(posedge hclk) disable iff (!hresetn || !checks_armed) !$past(ahb_resp & !ahb_readyout) || reset || ahb_resp & ahb_readyout);
   request_held : assert property (@(posedge hclk) disable iff (reset || !checks_armed) !$past(request & !finish & !fail) || request);
 
 endmodule

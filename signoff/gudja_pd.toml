@@ -71,7 +71,7 @@ reason = "Read data is held in a core_clk register from before the acknowledge r
 scheme = "other"
 from = ["hresetn"]
 to = ["ahb.ahb_readyout", "ahb.ahb_resp", "ahb.error_first", "ahb.pending"]
-reason = "These four hclk registers take hresetn as a synchronous reset, so that the bus response is defined from the first hclk edge of a reset. The AHB-Lite protocol releases HRESETn synchronously to HCLK, so the release meets their setup time from the system's reset controller, and the assertion acts only at an edge."
+reason = "hresetn clears these four hclk registers asynchronously, as it clears the hclk reset synchronizer, so every pulse that reaches the one reaches the other, and the bus response is idle from the fall. Their release does not pass the synchronizer, so that a transfer at the first edge with the pin high is captured. AHB-Lite releases HRESETn synchronously to HCLK, and the func constraints time that release against hclk, like the AHB inputs, by recovery and removal at these clears."
 
 [[crossing]]
 scheme = "static"
