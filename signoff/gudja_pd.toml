@@ -71,7 +71,7 @@ reason = "Read data is held in a core_clk register from before the acknowledge r
 scheme = "other"
 from = ["hresetn"]
 to = ["ahb.ahb_readyout", "ahb.ahb_resp", "ahb.error_first", "ahb.pending"]
-reason = "hresetn clears these four hclk registers asynchronously, as it clears the hclk reset synchronizer, so every pulse that reaches the one reaches the other, and the bus response is idle from the fall. Their release does not pass the synchronizer, so that a transfer at the first edge with the pin high is captured. AHB-Lite releases HRESETn synchronously to HCLK, and the func constraints time that release against hclk, like the AHB inputs, by recovery and removal at these clears."
+reason = "hresetn clears these four hclk registers asynchronously, as it clears the hclk reset synchronizer, so every pulse that reaches the one reaches the other, and the bus response is idle from the fall. Their release does not pass the synchronizer, so that a transfer at the first edge with the pin high is captured. AHB-Lite releases HRESETn synchronously to HCLK, and the pin is bounded by one core_clk period to these clears, so the release reaches them well before the next hclk edge but one. The edge that it may meet samples the bus while the master is still in reset, with HTRANS IDLE, and with no transfer the four registers keep their reset values whether or not they leave reset at that edge."
 
 [[crossing]]
 scheme = "static"

@@ -68,15 +68,10 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
 # asynchronous resets
 # core_rst_n is sampled on the D inputs of two-flop synchronizers, four on core_clk
-# and one on hclk, at assertion and at release. It has no timing relation to the clocks,
-# so its paths are bounded by one core_clk period and carry no hold check.
-set_max_delay 943 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
-
-# hresetn reaches only asynchronous clears, of the hclk reset synchronizer and of the AHB
-# slave's data-phase registers. Its release is synchronous to hclk, so it is timed like the
-# AHB inputs, by recovery and removal at those clears. Its assertion acts at once with no
-# clock, so the paths that begin with its fall are not timed.
-set_input_delay {*}$ahb_outside -max 900 [get_ports hresetn]
-set_input_delay {*}$ahb_outside -min 0 [get_ports hresetn]
-set_false_path -fall_from [get_ports hresetn]
+# and one on hclk, at assertion and at release. hresetn reaches only asynchronous clears,
+# of the hclk reset synchronizer and of the AHB slave's data-phase registers. Neither pin
+# is timed against a clock at the block's edge, so their paths are bounded by one core_clk
+# period and carry no hold check.
+set reset_inputs [get_ports {core_rst_n hresetn}]
+set_max_delay 943 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
