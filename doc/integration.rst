@@ -301,12 +301,12 @@ absorb it. ``hresetn`` is asserted at any time and released synchronously to
 ``hclk``, as AMBA requires.
 
 The ``hclk`` side samples the ``core_rst_n`` pin through a synchronizer of
-its own, which shows the reset within 3 ``hclk`` edges of the pin's fall
-whether or not ``core_clk`` runs. An AHB access sampled after that, while the
-pin is low, ends with ERROR from its first data-phase cycle and does not wait
-for ``core_clk``. At power-up the rule above holds ``core_rst_n`` low until
-``core_clk`` has run, so an access before ``core_clk`` starts cannot stall
-the bus.
+its own, whether or not ``core_clk`` runs. While the pin is low, an access
+whose address phase is sampled at the third ``hclk`` edge after the fall or
+later (the fourth after a metastable first sample) ends with ERROR from its
+first data-phase cycle and does not wait for ``core_clk``. At power-up the
+rule above holds ``core_rst_n`` low until ``core_clk`` has run, so an access
+before ``core_clk`` starts cannot stall the bus.
 
 After release, software on each die writes the rectangles and region enables
 of every tile, writes the same ``START_SEQUENCE`` on both dies and then sets
@@ -364,7 +364,9 @@ Raster engines
 Engine k takes a record at every edge at which ``eng_valid[k]`` is high. It
 grants credits on ``eng_credit[k]``, one pulse per free entry and at most one
 per cycle, only after it has seen ``eng_ready[k]`` high, and it grants every
-free entry again after each rise of ``eng_ready[k]``. For one record per
+free entry again after each rise of ``eng_ready[k]``. It stops granting within
+32 cycles of a fall of ``eng_ready[k]``, because a grant that reached the tile
+after the tile's reset had ended would be counted. For one record per
 cycle the engine holds enough entries to cover its own credit loop and
 drains without stalls.
 
@@ -373,8 +375,10 @@ AHB window
 
 The block decodes ``ahb_addr[11:0]``, a 4 KB window for which the bus decoder
 drives ``ahb_sel``. Only 32-bit accesses at word-aligned addresses are
-accepted. With both clocks running and the core out of reset, each access
-ends within 32 ``hclk`` cycles. The register map and the ERROR cases are in
+accepted. Accesses complete correctly at any ratio of the two clocks. With
+both clocks running and the core out of reset, each access ends within 32
+``hclk`` cycles at the rated periods, or with an ``hclk`` period of at least
+2.12 ``core_clk`` periods. The register map and the ERROR cases are in
 *Gudja-PD interface*.
 
 Power

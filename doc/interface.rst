@@ -36,7 +36,8 @@ Top level (``gudja_pd``)
    * - ``hclk``
      - in
      - 1
-     - configuration clock, 2.0 ns, asynchronous to ``core_clk``
+     - configuration clock, 2.0 ns, asynchronous to ``core_clk``, may stop
+       between transfers
    * - ``core_rst_n``
      - in
      - 1
@@ -45,8 +46,8 @@ Top level (``gudja_pd``)
    * - ``hresetn``
      - in
      - 1
-     - AHB reset, active low, asserted asynchronously, released
-       synchronously to ``hclk``
+     - AHB reset, active low, asserted asynchronously with no least pulse
+       width, released synchronously to ``hclk``
    * - ``test_mode``
      - in
      - 1
@@ -321,11 +322,13 @@ Engine port
 the record in that cycle. Records to one engine leave in global sequence
 order. ``eng_ready[k]`` is ``tile_k``'s ready level. The engine grants on
 ``eng_credit[k]`` once it has seen ``eng_ready[k]`` high, and each grant is one
-pulse. ``tile_k``'s counter starts at zero after its reset and ignores
-``eng_credit[k]`` while the tile is in reset. The engine's buffer depth is its
-own choice. Any depth of at least one works, and one record per cycle needs
-enough credits to cover the engine's own credit loop. The timing of the eight
-engine ports relative to one another is free.
+pulse. A credit sampled on ``eng_credit[k]`` at edge t lets a record waiting in
+the FIFO load the engine output register at edge t + 2. ``tile_k``'s counter
+starts at zero after its reset and ignores ``eng_credit[k]`` while the tile is
+in reset. The engine's buffer depth is its own choice. Any depth of at least
+one works, and one record per cycle needs enough credits to cover the engine's
+own credit loop. The timing of the eight engine ports relative to one another
+is free.
 
 Die-to-die link
 ~~~~~~~~~~~~~~~
@@ -340,9 +343,13 @@ flits.
 
 While ``d2d_rx_ready`` is low, this die's receive buffer is held empty,
 grants nothing and ignores ``d2d_rx_valid``, and the transmit counter is held
-at zero. A flit arriving with the receive buffer full breaks the credit rules
-and is caught by an assertion in the RTL. The flit layer adds at most 4
-cycles each way between the boundary registers of the two dies.
+at zero. A local record accepted at the edge at which ``d2d_rx_ready`` is first
+sampled low is still sent. ``fe_ready`` can be high at the next edge as well,
+and a record accepted there is not sent on ``d2d_tx_``, but it still enters the
+local queue. ``fe_ready`` then stays low until the peer grants credits again.
+A flit arriving with the receive buffer full breaks the credit rules and is
+caught by an assertion in the RTL. The flit layer adds at most 4 cycles each
+way between the boundary registers of the two dies.
 
 Tile link
 ~~~~~~~~~
@@ -415,9 +422,12 @@ transfer in the cycle after it sees the synchronized acknowledge, with
 ``ahb_readyout`` high and, for a read, the data on ``ahb_rdata``. It then
 lowers the request and raises the next one only when the synchronized
 acknowledge and busy bits of the ``core_clk`` side are both low. The number
-of wait states is not fixed. With both clocks running and the core out of
-reset, every transfer ends within 32 ``hclk`` cycles of its address phase,
-including the tail of a previous transfer.
+of wait states is not fixed, and transfers complete correctly at any ratio of
+the two clocks. With both clocks running and the core out of reset, every
+transfer ends within 32 ``hclk`` cycles of its address phase, including the
+tail of a previous transfer, at the rated periods or with an ``hclk`` that is
+no faster relative to ``core_clk`` (a period of at least 2.12 ``core_clk``
+periods).
 
 .. list-table:: A read with wait states
    :header-rows: 1
@@ -486,8 +496,9 @@ samples the ``core_rst_n`` pin through its own two ``hclk`` flip-flops, so an
 access made while the pin is low ends with ERROR even when ``core_clk`` is not
 running.
 
-While the ``hresetn`` pin is sampled low, ``ahb_readyout`` is high,
-``ahb_resp`` is OKAY and no transfer is captured. A transfer whose address
+From the fall of the ``hresetn`` pin until it rises, ``ahb_readyout`` is
+high, ``ahb_resp`` is OKAY and no transfer is captured, also for a pulse
+that no ``hclk`` edge samples. A transfer whose address
 phase is sampled at the first ``hclk`` edge with the pin high, or later, is
 captured at once. ``ahb_readyout`` is held low for it until the slave's
 internal reset has ended (two ``hclk`` edges after the pin rises) and the

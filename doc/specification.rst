@@ -205,6 +205,10 @@ cycle.
      - engine output register, when the FIFO was empty and the engine port
        held a credit
 
+A peer record taken from ``d2d_rx_`` into the input register of ``d2d_receive``
+at edge 0 follows the same edges, with the receive buffer in place of the local
+queue at edge 1.
+
 A record that finds its FIFO empty and an engine credit is loaded into the
 engine output register exactly one cycle after its FIFO write. Each tile's
 latency is therefore fixed.
@@ -383,18 +387,19 @@ issue.
      - wait
      - ``STALL_ORDER``
    * - a valid head behind, whatever the other head
-     - discard it at the next edge
+     - discard it at the second edge
      - ``SEQUENCE_ERRORS``, ``HEADS_DISCARDED``, ``STATUS.sequence_error``
    * - both heads valid and ahead
-     - at the next edge, move ``next_seq`` to the nearer head
+     - at the second edge, move ``next_seq`` to the nearer head
      - ``SEQUENCE_ERRORS``, ``STATUS.sequence_error``
 
 The nearer head is the one with the smaller difference (head sequence -
 ``next_seq``). When both heads are ahead by the same amount, ``next_seq`` moves
-to their common number. Discards and moves of ``next_seq`` take effect at the
-edge after the condition is seen, outside the one-cycle issue path. A head
-that is being discarded never issues, is discarded once and is counted once.
-The other head may issue in the same cycle when it matches.
+to their common number. Discards and moves of ``next_seq`` are registered at
+the edge after the condition is seen and take effect one edge later, outside
+the one-cycle issue path. A head that is being discarded never issues, is
+discarded once and is counted once. The other head may issue in the same
+cycle when it matches.
 
 Because a discard or a move is registered, the condition that caused it is
 still visible in the cycle before it takes effect. The merge therefore does
@@ -495,10 +500,13 @@ tiles (see Port enables below).
 ``hresetn`` enters a fifth ``reset_synchronizer`` on ``hclk``, which is the
 only one with an asynchronous clear. Its output falls with the pin and rises
 at the second ``hclk`` edge after the pin rises, and it resets the AHB
-slave's registers synchronously. The address-phase capture, its pending flag
-and the ``ahb_readyout`` and ``ahb_resp`` registers are cleared only while
-the ``hresetn`` pin itself is sampled low on ``hclk``. AMBA releases
-``hresetn`` synchronously to ``hclk``, so this use of the pin is safe on
+slave's request and access registers synchronously. The pin itself clears
+the slave's data-phase registers (the pending flag of a captured transfer,
+the first ERROR cycle, ``ahb_readyout`` and ``ahb_resp``) asynchronously, so
+every pulse that reaches the synchronizer reaches them too. They leave reset
+at the first ``hclk`` edge with the pin high. AMBA releases ``hresetn``
+synchronously to ``hclk`` while the master is still idle, so the edge that
+the release may meet samples no transfer and this use of the pin is safe on
 release.
 
 The block thus has five reset synchronizers (core, ``hclk`` and one in each
@@ -664,13 +672,17 @@ The AHB slave sees the core reset through a status bit, the OR of two
 ``hclk`` synchronizers: one of ``crossing.core_reset_copy``, a ``core_clk``
 copy of the internal core reset, and one of the ``core_rst_n`` pin itself
 (``crossing.core_pin_synchronizer``). The pin's synchronizer shows the
-reset within 3 ``hclk`` edges of the fall whether or not ``core_clk`` runs,
-and the copy holds the status through the stretch. An access whose address
-phase is sampled while the status shows the core in reset ends with ERROR,
-also before ``core_clk`` has ever run. An access that is waiting when the
-core enters reset also ends with ERROR once the status is seen, unless its
-acknowledge is seen at the same ``hclk`` edge. A write in flight is made
-entirely or not at all, and the reset clears the register in either case.
+reset whether or not ``core_clk`` runs, and the copy holds the status through
+the stretch. An access whose address phase is sampled while the status shows
+the core in reset ends with ERROR from its first data-phase cycle, also before
+``core_clk`` has ever run. After a fall of the pin, an access whose address
+phase is sampled at the third ``hclk`` edge after the fall or later (the
+fourth after a metastable first sample) therefore ends with ERROR from its
+first data-phase cycle, until the status clears after the release. An access
+that is waiting when the core enters reset also ends with ERROR once the
+status is seen, unless its acknowledge is seen at the same ``hclk`` edge. A
+write in flight is made entirely or not at all, and the reset clears the
+register in either case.
 
 After release the internal core reset ends 33 edges after the core
 synchronizer's output rises. The ready levels rise from their registers,
@@ -717,8 +729,8 @@ configuration register keeps its value. An access that the ``core_clk`` side
 has taken is completed there (a write is made entirely) and is not
 acknowledged. An access it has not taken is never made.
 
-While the pin is low, ``ahb_readyout`` is high and ``ahb_resp`` is OKAY, and
-no transfer is captured. A transfer whose address phase is sampled at the
+From the fall of the pin until it rises, ``ahb_readyout`` is high and
+``ahb_resp`` is OKAY, and no transfer is captured. A transfer whose address phase is sampled at the
 first ``hclk`` edge with the pin high is captured at once, although the
 slave's internal reset is still asserted. ``ahb_readyout`` is held low for
 it until the internal reset has ended and the synchronized busy and
