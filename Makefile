@@ -10,7 +10,7 @@ FINAL_VARIANT ?= eco
 TILE_FINAL_RESULTS = $(CURDIR)/build/binning_tile/results/asap7/binning_tile/$(FINAL_VARIANT)
 TOP_FINAL_RESULTS = $(CURDIR)/build/gudja_pd/results/asap7/gudja_pd/$(FINAL_VARIANT)
 
-.PHONY: all test test-python model tile-function top-function tile-floorplan-check top-ci-early pictures signoff release clean
+.PHONY: all test test-python ahb-reset-sim model tile-function top-function tile-floorplan-check top-ci-early pictures signoff release clean
 
 all: test
 
@@ -36,6 +36,10 @@ tile-function:
 
 top-function:
 	signoff run signoff/gudja_pd.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/gudja_pd.function
+
+# an hresetn pulse that reaches the AHB slave's hclk reset synchronizer 300 ps before its data-phase registers
+ahb-reset-sim:
+	$(PYTHON) scripts/ahb_reset_skew.py --work build/ahb_reset_sim/design
 
 # protocol models, outside CI
 model:

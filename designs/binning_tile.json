@@ -51,7 +51,8 @@
       "+test=ahb_reset",
       "+test=registers",
       "+test=sequence_errors",
-      "+test=region_move"
+      "+test=region_move",
+      "+test=engine_deep"
     ]
   },
   "spec": "doc/specification.rst",

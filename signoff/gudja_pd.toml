@@ -79,12 +79,13 @@ from = ["scan_in"]
 to = ["tile_*.scan_in"]
 reason = "The tiles' scan inputs reach only scan multiplexers, which scan_en holds on their functional inputs in func, and the tester holds them steady outside shift."
 
-# design.json may list twelve bench runs, so the clock-stopped AHB run stands here, where
-# coverage and mutants run it and the bench check does not
+# design.json may list twelve bench runs, so the clock-stopped AHB run, the deep engines and
+# the hresetn pulse inside an ERROR response stand here, where coverage and mutants run them
+# and the bench check does not
 [[extra_bench]]
 top = "gudja_pd_tb"
 files = ["tb/engine_model.sv", "tb/peer_die.sv", "tb/ahb_master.sv", "tb/gudja_pd_tb.sv"]
-plusargs = ["+test=reset_clock_stopped_ahb"]
+plusargs = ["+test=reset_clock_stopped_ahb", "+test=engine_deep", "+test=ahb_reset_in_error"]
 
 [power]
 # feed points written by flow/gudja_pd/feed_points.tcl from the power grid in the database

@@ -855,6 +855,27 @@ module gudja_pd_tb;
     hresetn_sampled_low <= (hresetn === 1'b0);
   end
 
+  // grants in a row from the cycle after an engine samples eng_ready high
+  int         grant_run [TILES] = '{default: 0};
+  logic       grant_run_open [TILES] = '{default: 1'b0};
+  logic [7:0] ready_sampled = '0;
+
+  always @(posedge core_clk) begin
+    for (int k = 0; k < TILES; k++) begin
+      if (eng_ready[k] !== 1'b1) begin
+        ready_sampled[k] = 1'b0;
+        grant_run_open[k] = 1'b0;
+      end else if (!ready_sampled[k]) begin
+        ready_sampled[k] = 1'b1;
+        grant_run[k] = 0;
+        grant_run_open[k] = 1'b1;
+      end else if (grant_run_open[k]) begin
+        if (eng_credit[k] === 1'b1) grant_run[k]++;
+        else grant_run_open[k] = 1'b0;
+      end
+    end
+  end
+
   // release timing of the ready levels
   function void check_ready_order();
     if (root_ready_edge != 37 && root_ready_edge != 38) begin
@@ -1658,6 +1679,132 @@ module gudja_pd_tb;
     check_counters();
   endtask
 
+  // hresetn sampled low at one hclk edge alone, inside the first cycle of an ERROR response
+  task automatic run_ahb_reset_in_error();
+    logic [31:0] data;
+    int response;
+    int waits;
+    longint count_at_start;
+    watchdog_cycles = 12000;
+    configure_engines(4, 16, 80, 100);
+    power_up();
+
+    // The slave's own assertions arm only after eight hclk edges of its internal
+    // reset, which power_up does not give, so hresetn is held low for twelve first.
+    @(posedge hclk);
+    #0.3;
+    hresetn = 1'b0;
+    hclk_cycles(12);
+    #0.05;
+    hresetn = 1'b1;
+
+    start_epoch(32'h0b00_0000);
+    program_columns();
+    add_records(800, RANDOM_RUNS, 16, RANDOM_BOX);
+    fe_enable = 1'b1;
+    start_merge(stream_start, 32'h0);
+    wait_delivered(0, 50, 4000);
+    count_at_start = delivered_total[0];
+
+    // 0x030 is outside the map, so the cycle after its address phase (h0) is the first ERROR cycle
+    fork
+      transfer(1'b1, 12'h030, 32'h5a5a_a5a5, 1'b0, data, response, waits);
+      begin
+        wait (ahb_sel === 1'b1 && ahb_trans === 2'b10 && ahb_addr === 12'h030);
+        @(posedge hclk);
+        #0.25;
+        if (ahb_readyout !== 1'b0 || ahb_resp !== 1'b1) begin
+          fail($sformatf("write to 0x030: ahb_readyout %b ahb_resp %b after its address phase, expected the first ERROR cycle",
+                         ahb_readyout, ahb_resp));
+        end
+        #0.25;
+        hresetn = 1'b0;
+        @(posedge hclk);
+        #0.05;
+        hresetn = 1'b1;
+      end
+    join
+    if (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0) begin
+      fail($sformatf("ahb_readyout %b ahb_resp %b after hresetn was sampled low, expected ready and OKAY", ahb_readyout, ahb_resp));
+    end
+
+    // a write from the first edge with the pin high, then a read
+    transfer(1'b1, rect_min_address(3, 6), 32'h600d_f00d, 1'b1, data, response, waits);
+    if (response != OKAY) fail($sformatf("write in the first cycle after hresetn answered %0d", response));
+    else shadow_write(rect_min_address(3, 6), 32'h600d_f00d);
+    $display("write after an ERROR cut by hresetn: %0d wait states", waits);
+    reg_expect(rect_min_address(3, 6), 32'h600d_f00d, "RECT_MIN(3, 6)");
+    reg_expect(CONTROL, MERGE_ENABLE, "CONTROL");
+    if (delivered_total[0] <= count_at_start) fail("traffic stopped during hresetn");
+
+    // the same pulse, then an ERROR answered while the internal reset is still on
+    @(posedge hclk);
+    #0.5;
+    hresetn = 1'b0;
+    @(posedge hclk);
+    #0.05;
+    hresetn = 1'b1;
+    bus(BUS_EXPECT_ERROR, 1'b1, 12'h034, 32'hffff_ffff, 3'b010, 1'b1, '0, "unmapped, from the first edge after hresetn");
+    reg_expect(rect_min_address(3, 6), 32'h600d_f00d, "RECT_MIN(3, 6) after a second hresetn pulse");
+
+    quiesce(8000);
+    check_counters();
+  endtask
+
+  // Engines of 256 entries and more, each granting back to back from the cycle
+  // after it samples eng_ready high, before any record is offered.
+  task automatic run_engine_deep();
+    longint issued;
+    int wait_cycles;
+    watchdog_cycles = 12000;
+    configure_engines(4, 16, 70, 100);
+    engine_depth[6] = 256;
+    engine_drain[6] = 100;
+    engine_depth[7] = 1000;
+    engine_drain[7] = 100;
+    power_up();
+
+    wait_cycles = 0;
+    while (grant_run_open[6] || grant_run_open[7]) begin
+      core_cycles(1);
+      wait_cycles++;
+      if (wait_cycles > 2000) break;
+    end
+    for (int k = 0; k < TILES; k++) begin
+      $display("engine %0d: depth %0d, %0d grants in a row after eng_ready rose", k, engine_depth[k], grant_run[k]);
+      if (grant_run[k] != engine_depth[k]) begin
+        fail($sformatf("engine %0d granted %0d in a row after eng_ready rose, its depth is %0d", k, grant_run[k], engine_depth[k]));
+      end
+    end
+
+    // every box overlaps a region of every tile
+    start_epoch(32'h0c00_0000);
+    program_full_screen(1);
+    add_records(1500, RANDOM_RUNS, 16, RANDOM_BOX);
+    fe_enable = 1'b1;
+    start_merge(stream_start, 32'h0);
+    wait_delivered(6, 400, 4000);
+    wait_delivered(7, 400, 4000);
+
+    // both deep engines stop, so their tiles send what they counted and issue stops for every tile
+    engine_drain[6] = 0;
+    engine_drain[7] = 0;
+    core_cycles(700);
+    issued = delivered_total[0];
+    core_cycles(100);
+    if (delivered_total[0] != issued) fail("the root kept issuing with engines 6 and 7 stopped");
+    $display("engine 6 stopped: %0d records held, %0d of its grants outstanding", engines[6].engine.occupancy,
+             engines[6].engine.granted);
+    $display("engine 7 stopped: %0d records held, %0d of its grants outstanding", engines[7].engine.occupancy,
+             engines[7].engine.granted);
+
+    engine_drain[6] = 100;
+    engine_drain[7] = 50;
+    quiesce(8000);
+    check_counters();
+    reg_expect(STATUS, 32'h0, "STATUS");
+  endtask
+
   // core reset alone in mid-traffic, at a random phase of core_clk, with the
   // engines and the peer die running through it
   task automatic run_reset_mid_cycle();
@@ -2264,6 +2411,22 @@ module gudja_pd_tb;
   end
 
   initial begin
+    wait (test_started);
+    if (test_name == "engine_deep") begin
+      run_engine_deep();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "ahb_reset_in_error") begin
+      run_ahb_reset_in_error();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
@@ -2283,7 +2446,8 @@ module gudja_pd_tb;
 
     case (test_name)
       "power_virus_workload", "latency", "random_traffic", "core_reset", "short_core_reset", "ahb_reset",
-      "registers", "sequence_errors", "region_move", "reset_mid_cycle", "reset_clock_stopped_ahb", "reset_power_up": begin
+      "registers", "sequence_errors", "region_move", "reset_mid_cycle", "reset_clock_stopped_ahb", "reset_power_up",
+      "engine_deep", "ahb_reset_in_error": begin
         test_started = 1'b1;
         wait (test_finished);
       end
