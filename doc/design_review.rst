@@ -11,8 +11,8 @@ PR-1 to PR-5 come from the review of the plan to bring down the virus
 workload's power after release 1.1, chiefly in the tile's clock network,
 which was read once against the requirements, the project's documents and its
 flow. The last column names the testbench run (``+test=``) or check that
-covers each fix. The rows PR-1 to PR-5 stay open until the build of release
-1.2, and the runs made so far are named in them. The flat timing script,
+covers each fix. The rows PR-1 to PR-5 stay open until the power recovery
+is built, and the runs made so far are named in them. The flat timing script,
 the IR report and the sign-off layout checks run on routed databases, so they
 cover their rows once both levels are routed.
 
@@ -259,7 +259,7 @@ cover their rows once both levels are routed.
        timing at SS and FF.
      - flat timing at SS and FF on routed, extracted layouts of both levels
        (run for all three attempts in runs/power_recovery.rst; attempt 3
-       missed setup by 0.6 ps; open until release 1.2's build)
+       missed setup by 0.6 ps; open until the power recovery is built)
    * - PR-2
      - serious
      - A tree with fewer buffers lowers the tile's mean register arrival
@@ -276,7 +276,7 @@ cover their rows once both levels are routed.
        up to 7 ps; attempt 3's tile is 1.5 ps early at SS and 1.7 ps at FF,
        and its top's own registers 4.5 and 15.7 ps early, so its chains were
        solved again and the ``eng_credit`` margin measured again,
-       runs/power_recovery.rst; open until release 1.2's build)
+       runs/power_recovery.rst; open until the power recovery is built)
    * - PR-3
      - serious
      - Down-sizing after the ECO stage loses the limits that only the ECO
@@ -291,7 +291,7 @@ cover their rows once both levels are routed.
      - the ECO stage's down-sizing step, and the tile-pin slew, ``scan_en``
        and ``scan_out`` checks in sign-off (no down-sizing is in the attempts:
        the top's buffer census found 0.20 mW to gain, runs/power_recovery.rst;
-       open until release 1.2's build)
+       open until the power recovery is built)
    * - PR-4
      - serious
      - The tile's scan reorder orders the flops of each clock leaf by x
@@ -304,7 +304,7 @@ cover their rows once both levels are routed.
        scan flush.
      - shift hold at FF and the tile's scan flush (all three attempts: flush
        of both chains passes, flat shift hold at FF +10.0, +9.7 and +3.3 ps,
-       runs/power_recovery.rst; open until release 1.2's build)
+       runs/power_recovery.rst; open until the power recovery is built)
    * - PR-5
      - serious
      - Typical power cannot be measured through the sign-off
@@ -317,8 +317,8 @@ cover their rows once both levels are routed.
        configurations stay on the virus workload.
      - ``make typical-power``, a gate-level run of the whole strip on
        ``random_traffic`` seed 1 (39.705 mW on release 1.1, 47.585 mW on
-       attempt 3, a rise, runs/power_recovery.rst; open until release 1.2's
-       build)
+       attempt 3, a rise, runs/power_recovery.rst; open until the power
+       recovery is built)
 
 The review of the DR-19 change also worked through these cases and found
 them held: a core reset alone in mid-traffic with the pin falling at any

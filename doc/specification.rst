@@ -1184,7 +1184,7 @@ the 91f0dea build, run record *make signoff from a clean checkout, and a build
 that can stop and go on*) measure 227.15 mW at TT on the virus workload with
 the clock-gate override set: eight tiles of 23.89 mW and 36.01 mW in the top's
 own cells. That is 2.42 W/mm2 over the strip of 93,934 um2, and at 0.7 V about
-324 mA, 15 mA a bump. A recovery of this power is planned for release 1.2. The
+324 mA, 15 mA a bump. A recovery of this power is planned for a later release. The
 figures below are those of release 1.1.
 
 .. list-table:: Virus power at TT by group, release 1.1 (mW)

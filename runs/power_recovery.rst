@@ -1,8 +1,8 @@
-Power recovery for release 1.2
-==============================
+Power recovery after release 1.1
+================================
 
 Release 1.1 (the 91f0dea build) draws 227.15 mW under the virus workload at TT: 23.89 mW in
-each tile and 36.01 mW in the top's own cells. The target of release 1.2 is 180 mW, each tile
+each tile and 36.01 mW in the top's own cells. The recovery's target is 180 mW, each tile
 at most 18.0 mW with its clock network at most 6.0 mW (the power check's ``clock_power_mw``),
 and the top's own cells at most 27 mW with their clock network at most 8.5 mW, with every
 other target of release 1.1 held.
