@@ -75,8 +75,9 @@ pictures:
 # the tile comes first because the top reads its views and the levels check reads its run.
 # The tile's whole sign-off run goes on beside the top's build and ECO stage, so that a build
 # whose top is already routed does not wait for it; the top's whole run starts once the tile's
-# has ended, since its levels check reads it. The own checks go on beside the top's whole run
-# (none of them reads the other's output). Both runs write runs/signoff.csv.
+# has ended, since its levels check reads it. The own checks go on beside the top's whole run,
+# flat timing, the reset simulation and the IR report beside one another with a log each, and
+# then the hand-off views, which take the IR report's files. Both runs write runs/signoff.csv.
 # The own checks all run, and the target fails at the end if any of them failed.
 TILE_SIGNOFF_JOBS ?= $(THREADS)
 TOP_SIGNOFF_JOBS ?= $(THREADS)
@@ -101,10 +102,15 @@ signoff:
 	echo "tile sign-off exit $$tile, top build exit $$top"; test $$tile = 0 -a $$top = 0
 	signoff run signoff/gudja_pd.toml -j $(TOP_SIGNOFF_JOBS) -D variant=$(FINAL_VARIANT) --record \
 	  >$(SIGNOFF_LOGS)/gudja_pd.log 2>&1 & top=$$!; \
-	status=0; \
-	for check in flat-timing reset-sim ir-report handoff; do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
+	status=0; pids=""; \
+	for check in flat-timing reset-sim ir-report; do \
+	  $(MAKE) --no-print-directory $$check >$(SIGNOFF_LOGS)/$$check.log 2>&1 & pids="$$pids $$!"; \
 	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for check in flat-timing reset-sim ir-report; do \
+	  echo "=== make $$check"; cat $(SIGNOFF_LOGS)/$$check.log; \
+	done; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	ODB=$(TILE_FINAL_RESULTS)/6_final.odb DEF=build/binning_tile/final.def openroad -no_init -exit -threads 1 scripts/write_def.tcl || status=1; \
 	ODB=$(TOP_FINAL_RESULTS)/6_final.odb DEF=build/gudja_pd/final.def openroad -no_init -exit -threads 1 scripts/write_def.tcl || status=1; \
 	$(PYTHON) scripts/check_floorplan.py binning_tile build/binning_tile/final.def flow/binning_tile/config.mk || status=1; \

@@ -321,14 +321,16 @@ Engine port
 ``eng_valid[k]`` is high for one cycle per record, and ``eng_data[k]`` holds
 the record in that cycle. Records to one engine leave in global sequence
 order. ``eng_ready[k]`` is ``tile_k``'s ready level. The engine grants on
-``eng_credit[k]`` once it has seen ``eng_ready[k]`` high, and each grant is one
-pulse. A credit sampled on ``eng_credit[k]`` at edge t lets a record waiting in
-the FIFO load the engine output register at edge t + 2. ``tile_k``'s counter
-starts at zero after its reset and ignores ``eng_credit[k]`` while the tile is
-in reset. The engine's buffer depth is its own choice. Any depth of at least
-one works, and one record per cycle needs enough credits to cover the engine's
-own credit loop. The timing of the eight engine ports relative to one another
-is free.
+``eng_credit[k]`` once it has seen ``eng_ready[k]`` high, and each grant is
+one pulse. A credit sampled on ``eng_credit[k]`` at edge t lets a record
+waiting in the FIFO load the engine output register at edge t + 2.
+``tile_k``'s counter starts at zero after its reset and ignores
+``eng_credit[k]`` while the tile is in reset. It holds at most 255 credits,
+and a grant that finds it full while the tile sends nothing leaves one engine
+entry unused. The engine's buffer depth is its own choice. Any depth of at
+least one works, and one record per cycle needs enough credits to cover the
+engine's own credit loop. The timing of the eight engine ports relative to one
+another is free.
 
 Die-to-die link
 ~~~~~~~~~~~~~~~
