@@ -10,7 +10,7 @@ FINAL_VARIANT ?= eco
 TILE_FINAL_RESULTS = $(CURDIR)/build/binning_tile/results/asap7/binning_tile/$(FINAL_VARIANT)
 TOP_FINAL_RESULTS = $(CURDIR)/build/gudja_pd/results/asap7/gudja_pd/$(FINAL_VARIANT)
 
-.PHONY: all test test-python ahb-reset-sim model tile-function top-function tile-floorplan-check top-ci-early pictures signoff release clean
+.PHONY: all test test-python ahb-reset-sim tile-clock-mend model tile-function top-function tile-floorplan-check top-ci-early pictures signoff release clean
 
 all: test
 
@@ -89,6 +89,7 @@ signoff:
 	$(PYTHON) scripts/source_dates.py build
 	$(MAKE) --no-print-directory tile-final TILE_VIEW_STAGE=6_final
 	$(MAKE) --no-print-directory tile-eco ECO_VARIANT=$(FINAL_VARIANT)
+	$(MAKE) --no-print-directory tile-clock-mend ECO_VARIANT=$(FINAL_VARIANT)
 	$(MAKE) --no-print-directory tile-views TILE_VARIANT=$(FINAL_VARIANT) TILE_VIEW_STAGE=6_final
 	$(MAKE) --no-print-directory tile-scan-sim TILE_VARIANT=$(FINAL_VARIANT)
 	mkdir -p $(SIGNOFF_LOGS)
@@ -120,6 +121,17 @@ signoff:
 	$(PYTHON) scripts/check_vt_share.py build/gudja_pd/final.def --macro binning_tile || status=1; \
 	wait $$top || status=1; cat $(SIGNOFF_LOGS)/gudja_pd.log; \
 	exit $$status
+
+# Register clock pins of the routed tile over 58 ps at TT (sign-off's limit is 60 ps) get
+# the SLVT flavour of their leaf buffer, which keeps the wires, and the ECO variant's report
+# and GDS steps run again. The flag stays until they have run.
+CLOCK_SLEW_GOAL_PS ?= 58
+tile-clock-mend:
+	$(TILE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_slew_mend.tcl RUN_LOG_NAME_STEM=6_clock_slew_mend \
+	  TILE_CORNER=tt TILE_STAGE=6_final CLOCK_SLEW_GOAL_PS=$(CLOCK_SLEW_GOAL_PS) CLOCK_SLEW_LIMIT_PS=60
+	if [ -f $(TILE_ECO_RESULTS)/clock_slew_mend.swapped ]; then \
+	  $(TILE_ECO_FLOW) do-6_report do-gds && rm $(TILE_ECO_RESULTS)/clock_slew_mend.swapped; \
+	fi
 
 # the release bars at both levels, on the databases that make signoff built; the top's run
 # after the tile's, since its levels check reads the tile's run under build/signoff
