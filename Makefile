@@ -10,7 +10,7 @@ FINAL_VARIANT ?= eco
 TILE_FINAL_RESULTS = $(CURDIR)/build/binning_tile/results/asap7/binning_tile/$(FINAL_VARIANT)
 TOP_FINAL_RESULTS = $(CURDIR)/build/gudja_pd/results/asap7/gudja_pd/$(FINAL_VARIANT)
 
-.PHONY: all test test-python ahb-reset-sim tile-clock-mend model tile-function top-function tile-floorplan-check top-ci-early pictures signoff release clean
+.PHONY: all test test-python ahb-reset-sim tile-clock-mend signoff-top model tile-function top-function tile-floorplan-check top-ci-early pictures signoff release clean
 
 all: test
 
@@ -101,6 +101,12 @@ signoff:
 	$(MAKE) --no-print-directory top-scan-sim; top=$$?; \
 	wait $$tile; tile=$$?; cat $(SIGNOFF_LOGS)/binning_tile.log; \
 	echo "tile sign-off exit $$tile, top build exit $$top"; test $$tile = 0 -a $$top = 0
+	$(MAKE) --no-print-directory signoff-top
+
+# the top's whole sign-off run and the own checks, on the final databases of both levels;
+# the last step of make signoff, and a target of its own so that it can go on from there
+signoff-top:
+	mkdir -p $(SIGNOFF_LOGS)
 	signoff run signoff/gudja_pd.toml -j $(TOP_SIGNOFF_JOBS) -D variant=$(FINAL_VARIANT) --record \
 	  >$(SIGNOFF_LOGS)/gudja_pd.log 2>&1 & top=$$!; \
 	status=0; pids=""; \
