@@ -3,18 +3,18 @@ binning_tile,bench_delivery_rate_pct,100
 binning_tile,bench_fe_to_engine_cycles,10
 binning_tile,bench_virus_window_end_ns,20945.4
 binning_tile,bench_virus_window_start_ns,3028.4
-binning_tile,cell_area_um2,4388.07
+binning_tile,cell_area_um2,4386.57
 binning_tile,core_area_um2,7077.25
-binning_tile,die_area_um2,7465.99
+binning_tile,die_area_um2,7468.36
 binning_tile,excepted_endpoints,0
 binning_tile,exceptions,2
-binning_tile,hold_slack_ns,0.010088
+binning_tile,hold_slack_ns,0.009636
 binning_tile,period_ns,0.943
-binning_tile,power_mw,23.8929
-binning_tile,setup_slack_ns,0.024774
-binning_tile,synth_cells,25910
+binning_tile,power_mw,23.5609
+binning_tile,setup_slack_ns,0.002146
+binning_tile,synth_cells,25927
 binning_tile,timed_endpoints,24156
-binning_tile,wire_length_um,238766
+binning_tile,wire_length_um,233955
 gudja_pd,bench_delivery_rate_pct,100
 gudja_pd,bench_fe_to_engine_cycles,10
 gudja_pd,bench_virus_window_end_ns,20945.4
