@@ -182,6 +182,68 @@ proc stronger_master {master} {
   return [lindex $candidates end 0]
 }
 
+# drivers of the top's register clock nets over the clock slew goal
+# Sign-off holds register clock pins to 60 ps at TT. The ECO session has the slow and fast
+# corners, and at the slow corner a leaf net reads about 1.27 times its TT slew (82.3 ps
+# against 65.0 ps on the spine's core_clk_group_3_leaf_4_net in release 1.2, whose 53
+# registers a BUFx6f drove; a BUFx12 there gave 51.2 ps at TT and moved their arrival by
+# 1.5 ps). Drivers of pins over the goal take the next stronger size of their family, and
+# timing repair below sees the new arrivals. The tile's clock pins are left out, and the
+# tile's session is unchanged.
+proc clock_slew_drivers {goal} {
+  set drivers {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "binning_tile"} continue
+    if {[get_property $pin slew_max_rise] <= $goal} continue
+    set net [get_nets -of_objects $pin]
+    foreach cell [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]] {
+      dict lappend drivers [get_full_name $cell] [format %.1f [get_property $pin slew_max_rise]]
+    }
+  }
+  return $drivers
+}
+if {[llength $tile_cells]} {
+  set clock_slew_goal 72.0
+  dict for {cell slews} [clock_slew_drivers $clock_slew_goal] {
+    set master [get_property [get_cells $cell] ref_name]
+    set stronger [stronger_master $master]
+    if {$stronger eq ""} {
+      error "eco: clock driver $cell ($master) has no stronger cell for [llength $slews] pins up to [lindex [lsort -real -decreasing $slews] 0] ps"
+    }
+    replace_cell [get_cells $cell] [lindex [get_lib_cells */$stronger] 0]
+    puts "eco: clock slew, $cell $master -> $stronger for [llength $slews] pins up to [lindex [lsort -real -decreasing $slews] 0] ps"
+  }
+  set left [clock_slew_drivers $clock_slew_goal]
+  puts "eco: clock slew, [dict size $left] drivers still over $clock_slew_goal ps at the slow corner"
+}
+
+proc pin_location {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    return {}
+  }
+  lassign [$iterm getAvgXY] found x y
+  return [expr {$found ? [list $x $y] : {}}]
+}
+
+# distance in um from a net's driver to one of its loads, or -1 where either has no place
+proc driver_reach {driver pin} {
+  set from [pin_location $driver]
+  set to [pin_location $pin]
+  if {![llength $from] || ![llength $to]} {
+    return -1
+  }
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {(abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])) / double($units)}]
+}
+
+# At the top, a load farther than this from its driver is a long wire, which the split below
+# mends and a stronger driver does not. In release 1.2's second round, the spine's
+# b_record_data[17] lay 185 um from its driver: sized from BUFx3 to BUFx12 on the first
+# round's extraction it read under the limit, and on the new route's 45.5 fF it read 367 ps
+# in sign-off. The tile's session has no tile instance and sizes as before.
+set split_reach_um [expr {[llength $tile_cells] ? 100.0 : -1}]
+
 for {set round 1} {$round <= 3} {incr round} {
   set drivers {}
   foreach name [slew_violators] {
@@ -193,6 +255,9 @@ for {set round 1} {$round <= 3} {incr round} {
       set driver $pin
     } else {
       set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {$split_reach_um > 0 && [llength $driver] == 1 && [driver_reach $driver $pin] > $split_reach_um} {
+        continue
+      }
     }
     foreach cell [get_cells -quiet -of_objects $driver] {
       dict set drivers [get_full_name $cell] 1
@@ -220,15 +285,6 @@ for {set round 1} {$round <= 3} {incr round} {
 # output, is a long wire. A buffer halfway to the pin that is over takes that pin and every
 # load beyond the halfway point. On the top, the spine's record nets between repeaters
 # ran 155 um from a BUFx24 and read 354 ps at their far end.
-proc pin_location {pin} {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || $iterm eq ""} {
-    return {}
-  }
-  lassign [$iterm getAvgXY] found x y
-  return [expr {$found ? [list $x $y] : {}}]
-}
-
 set split 0
 set split_nets {}
 foreach name [slew_violators] {

@@ -7,7 +7,10 @@
 # attempt's own copy of the router's messages. Every net of that pin's cell and of the
 # cells within ECO_ROUTE_RADIUS um of it then loses its wires, the database is written
 # again, and eco_route.retry asks for a new session: a detailed_route started again in the
-# session where it stopped kept the stopped run's 437 markers through 20 passes.
+# session where it stopped kept the stopped run's 437 markers through 20 passes. A net with
+# a non-default rule that the router left open loses its wires and asks for a new session
+# the same way (eco_route_guard.tcl), and the M5 tracks beside the tiles' edges are closed
+# while the router runs.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 read_db $::env(RESULTS_DIR)/6_eco_grt.odb
@@ -48,6 +51,11 @@ proc find_pin {block name} {
   return NULL
 }
 
+source [file join [file dirname [info script]] eco_route_guard.tcl]
+
+set closed [close_tile_edge_tracks $block]
+puts "eco route: [llength $closed] M5 tracks closed beside the tiles"
+
 set arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
 append_env_var arguments dbProcessNode -db_process_node 1
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
@@ -55,7 +63,11 @@ append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
 set messages [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).drt]
-if {[catch {tee -file $messages [list detailed_route {*}$arguments]} message]} {
+set stopped [catch {tee -file $messages [list detailed_route {*}$arguments]} message]
+foreach blockage $closed {
+  odb::dbObstruction_destroy $blockage
+}
+if {$stopped} {
   puts "eco route: detailed routing stopped: $message"
   if {![string match *DRT-1231* $message]} {
     error $message
@@ -125,6 +137,26 @@ if {[catch {tee -file $messages [list detailed_route {*}$arguments]} message]} {
   close $stream
   exit
 }
+
+# nets with a non-default rule that the router left open lose their wires and are routed
+# again in a new session
+set opens [ruled_opens $block]
+if {[llength $opens]} {
+  foreach entry $opens {
+    lassign $entry net reason
+    puts "eco route: [$net getName] open after routing ($reason); its wires are removed"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  write_db $::env(RESULTS_DIR)/6_eco_grt.odb
+  set stream [open $retry w]
+  puts $stream [join [lmap entry $opens {[lindex $entry 0] getName}] \n]
+  close $stream
+  exit
+}
+puts "eco route: no net with a non-default rule is open"
+puts "eco route: [narrow_trunk_jogs $block] short M7 jogs at a rule's width narrowed"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
