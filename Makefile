@@ -10,7 +10,7 @@ FINAL_VARIANT ?= eco
 TILE_FINAL_RESULTS = $(CURDIR)/build/binning_tile/results/asap7/binning_tile/$(FINAL_VARIANT)
 TOP_FINAL_RESULTS = $(CURDIR)/build/gudja_pd/results/asap7/gudja_pd/$(FINAL_VARIANT)
 
-.PHONY: all test test-python ahb-reset-sim tile-clock-mend signoff-top model tile-function top-function tile-floorplan-check top-ci-early pictures signoff release clean
+.PHONY: all test test-python ahb-reset-sim tile-clock-mend top-trunk-spacing-mend signoff-top model tile-function top-function tile-floorplan-check top-ci-early pictures signoff release clean
 
 all: test
 
@@ -97,6 +97,7 @@ signoff:
 	  >$(SIGNOFF_LOGS)/binning_tile.log 2>&1 & tile=$$!; \
 	$(MAKE) --no-print-directory top-final && \
 	$(MAKE) --no-print-directory top-eco ECO_VARIANT=$(FINAL_VARIANT) && \
+	$(MAKE) --no-print-directory top-trunk-spacing-mend ECO_VARIANT=$(FINAL_VARIANT) && \
 	$(MAKE) --no-print-directory top-scan-map TOP_RESULTS=$(TOP_FINAL_RESULTS) && \
 	$(MAKE) --no-print-directory top-scan-sim; top=$$?; \
 	wait $$tile; tile=$$?; cat $(SIGNOFF_LOGS)/binning_tile.log; \
@@ -137,6 +138,18 @@ tile-clock-mend:
 	  TILE_CORNER=tt TILE_STAGE=6_final CLOCK_SLEW_GOAL_PS=$(CLOCK_SLEW_GOAL_PS) CLOCK_SLEW_LIMIT_PS=60
 	if [ -f $(TILE_ECO_RESULTS)/clock_slew_mend.swapped ]; then \
 	  $(TILE_ECO_FLOW) do-6_report do-gds && rm $(TILE_ECO_RESULTS)/clock_slew_mend.swapped; \
+	fi
+
+# M7 wires closer than the kit's 72 nm to a wire of the top's trunk rule, after the top's ECO
+# stage: where there are any, the rule's M7 spacing becomes 72 nm and the router runs again on
+# the ECO variant, whose report and GDS steps then run again (scripts/trunk_spacing_mend.tcl).
+# The flag stays until they have run. A run that finds none writes nothing.
+TRUNK_M7_SPACING_NM ?= 72
+top-trunk-spacing-mend:
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/trunk_spacing_mend.tcl RUN_LOG_NAME_STEM=6_trunk_spacing_mend \
+	  PROJECT_FLOW=$(CURDIR)/flow/gudja_pd TRUNK_M7_SPACING_NM=$(TRUNK_M7_SPACING_NM)
+	if [ -f $(TOP_ECO_RESULTS)/trunk_spacing_mend.routed ]; then \
+	  $(TOP_ECO_FLOW) do-6_report do-gds && rm $(TOP_ECO_RESULTS)/trunk_spacing_mend.routed; \
 	fi
 
 # the release bars at both levels, on the databases that make signoff built; the top's run
