@@ -4,10 +4,9 @@
 # twice the layer's 32 nm. The kit's M7 spacing table asks 72 nm beside metal wider than
 # 33 nm, and the router keeps the rule's spacing alone, so a wire that it routes beside the
 # trunk can stand 64 nm from it. Sign-off holds the trunk to the table's 72 nm. This stage
-# finds every M7 wire closer than that to a wire of the rule, and where there is one it sets
-# the rule's M7 spacing to 72 nm and runs the router again on the ECO variant's routed
-# database, which routes the wires in the way again. A run that finds none writes nothing,
-# so the stage can run again on its own result.
+# finds every M7 shape closer than that to a wire of the rule, and where there is one it routes
+# the nets of those shapes again off M7 on the ECO variant's routed database (below). A run
+# that finds none writes nothing, so the stage can run again on its own result.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 read_db $::env(RESULTS_DIR)/6_final.odb
@@ -94,22 +93,42 @@ if {![llength $pairs]} {
   exit
 }
 
-set rules 0
-foreach rule [$block getNonDefaultRules] {
-  set layer_rule [$rule getLayerRule $m7]
-  if {$layer_rule eq "NULL" || $layer_rule eq ""} continue
-  if {[$layer_rule getWidth] > $least && [$layer_rule getSpacing] < $wide_spacing} {
-    puts "trunk spacing mend: rule [$rule getName] M7 spacing [$layer_rule getSpacing] -> $wide_spacing nm"
-    $layer_rule setSpacing $wide_spacing
-    incr rules
+# The router checks a wire of a non-default rule against its neighbours at the rule's spacing
+# where the two run side by side, and not corner to corner, where the table's 72 nm also holds
+# beside a 64 nm wire: on release 1.2's second build, setting the rule's spacing to 72 nm
+# changed nothing, and without its rule the router took the trunk for a wire of the layer's
+# width. So the nets that stand too close lose their wires and are routed again on guides
+# whose M7 is M5, the other vertical layer, and leave M7 to the trunk. Each of them must have
+# M7 only in its guides, not in its pins.
+set rerouted [lsort -unique [lmap pair $pairs {lindex $pair 1}]]
+foreach name $rerouted {
+  set net [$block findNet $name]
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    error "trunk spacing mend: $name has a rule of its own"
   }
+  odb::dbWire_destroy [$net getWire]
 }
-if {!$rules} {
-  error "trunk spacing mend: no rule with wide M7 under $wide_spacing nm of spacing to mend"
+set stream [open $::env(RESULTS_DIR)/6_eco.guide]
+set lines [split [read $stream] \n]
+close $stream
+set guides [file join $::env(RESULTS_DIR) 6_trunk_spacing.guide]
+set stream [open $guides w]
+set name {}
+set moved 0
+foreach line $lines {
+  if {[llength $line] == 1 && $line ni {( )}} {
+    set name $line
+  } elseif {$name in $rerouted && [lindex $line end] eq "M7"} {
+    set line [lreplace $line end end M5]
+    incr moved
+  }
+  puts $stream $line
 }
+close $stream
+puts "trunk spacing mend: [llength $rerouted] nets routed again with $moved M7 guides on M5: [join $rerouted {, }]"
 
 remove_fillers
-read_guides $::env(RESULTS_DIR)/6_eco.guide
+read_guides $guides
 set arguments [list -output_drc $::env(REPORTS_DIR)/6_trunk_spacing_drc.rpt -verbose 1]
 append_env_var arguments dbProcessNode -db_process_node 1
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
@@ -130,6 +149,7 @@ set left [close_to_wide [m7_segments_of_block $block $m7] $least $wide_spacing]
 if {[llength $left]} {
   error "trunk spacing mend: [llength $left] M7 pairs still closer than $wide_spacing nm: [lrange $left 0 4]"
 }
+puts "trunk spacing mend: no M7 pair closer than $wide_spacing nm beside a wire wider than $least nm"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
