@@ -356,12 +356,15 @@ routability estimate. A dash marks a figure that the run did not produce.
      - -
    * - ``release_1_2.rst``
      - both levels, release 1.2: ``make signoff`` of 3068b06 from an empty build folder, the
-       tile's clock slew mend of 9294a62, and ``make signoff-top`` of f38d341
-     - routed, ECO stage, own checks; the tile signed off with its release bars, the top's
-       whole run failed (an open clock trunk net, M4 spacing and M7 area markers, slew)
-     - tile +2.1, top +6.0 (sign-off); flat +17.4 at SS
+       tile's clock slew mend of 9294a62, ``make signoff-top`` of f38d341 (top FAIL, six
+       checks); then ``make signoff`` of 521d4c9 with the ECO stages mended (top FAIL on 7 M7
+       spacing markers beside the trunk), the trunk spacing mend of 6466299, and ``make
+       signoff-top`` of 6466299
+     - routed, ECO stage, trunk spacing mend, own checks; both levels signed off with their
+       release bars
+     - tile +2.1, top +2.8 (sign-off); flat +22.2 at SS
      - 0
      - tile +9.6, top +10.1 (sign-off); flat +8.0 at FF
      - 0
-     - tile 0, top 4 markers and 1 open net
-     - tile 4,386.6, top 5,077.3
+     - tile 0, top 0
+     - tile 4,386.6, top 5,093.8

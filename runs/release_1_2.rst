@@ -2,10 +2,13 @@ Release 1.2: engine credits and short hresetn pulses
 ====================================================
 
 Release 1.2 is release 1.1 with three faults mended, one in the RTL of each level and one in
-an assertion, laid out again at both levels from an empty build folder. The tile is signed
-off. The top's whole run failed six checks, so release 1.2 is not signed off. The clock plans
-of the power recovery (``power_recovery.rst``) stay behind their settings, and their defaults
-build release 1.1's clock networks.
+an assertion, laid out again at both levels from an empty build folder. The tile was signed
+off in the first build. The top's whole run failed six checks there; their causes lay in the
+top's ECO stage, which was mended, and in a second build in the same folder the top failed
+only on M7 spacing beside its clock trunk. A stage after the ECO stage mended that, and the
+top was signed off: release 1.2 is signed off at both levels, with their release bars. The
+clock plans of the power recovery (``power_recovery.rst``) stay behind their settings, and
+their defaults build release 1.1's clock networks.
 
 Faults
 ------
@@ -141,8 +144,8 @@ tile's whole run at 9294a62, and ``make signoff-top`` (the top's whole run and t
 the last step of ``make signoff``) at f38d341. The top's scan flush had passed in the 3068b06
 run (18 chains, 9,120 shift cycles).
 
-Tile
-----
+Tile, first build
+-----------------
 
 .. code-block:: text
 
@@ -185,8 +188,8 @@ setup slack and wire length, as it should.
      - 4,388.1 um2
      - 4,386.6 um2
 
-Top
----
+Top, first build
+----------------
 
 .. code-block:: text
 
@@ -221,8 +224,8 @@ synthesis, coverage 100% of lines and 99.6% of branches, mutants 100% and 95% of
 logic. ``runs/signoff.csv`` keeps release 1.1's figures for the top, since this run is not
 signed off.
 
-Own checks
-----------
+Own checks, first build
+-----------------------
 
 .. list-table::
    :header-rows: 1
@@ -252,11 +255,232 @@ Own checks
 
 The top's release bars were not run, since its whole run failed.
 
-Open
-----
+Causes
+------
 
-The top's ECO stage must leave the clock trunk through the channel between ``tile_2`` and
-``tile_3`` connected and place no slew buffer against a tile's edge, and the causes of the
-spine's clock slew at TT and of the two D pins over 320 ps must be found. The top is then
-built again from its routed stage and signed off, with its release bars.
+Each miss of the top's whole run was traced on the databases of this build (the base
+variant's route and both ECO rounds, ``eco_1`` and ``eco``), with the sign-off run's own
+extraction loaded in OpenSTA at TT and SS.
 
+.. list-table::
+   :header-rows: 1
+
+   * - miss
+     - cause
+   * - open trunk net (``routing``, ``lvs``, ``parasitics``, and the two M7 minimum-area
+       markers)
+     - The second round's detailed routing. The net's wires were the same in the base route
+       and after the first round: one M7 wire at x 11.088 um from y 484.5 to 535.3 um, at
+       the trunk rule's 64 nm. The second round touched no cell or pin of it, yet the router
+       moved its M7 between y 494.9 and 497.0 um three tracks east and kept none of the 38 um
+       beyond, leaving a lone M7 square at y 497.04 um. Its markers did not show the open.
+       Two more nets of the trunk rule (``core_clk_leaf_tile_2_2_net`` and ``_2_3_net``)
+       were also changed by that round, and stayed connected.
+   * - M4 spacing of ``eco_slew_4213647``
+     - The net runs from an ECO buffer at x 14.5 um, y 460.4 um to ``tile_4``'s
+       ``scan_in[0]`` along the spine column's east edge, and the router took the last M5
+       track before the tiles (x 15.948 um). A VIA45 there puts its M4 enclosure 67 nm from
+       the tile's M4 obstruction, which as wide metal needs 72 nm (the kit's M4 spacing
+       table). The router kept the two markers through 20 passes in both rounds.
+   * - M7.W.3
+     - Short vertical M7 jogs of the trunk rule. The rule's M7 width is 64 nm, an even
+       multiple of the layer's 32 nm, and the deck measures the width of every M7 shape under
+       641 nm tall. The clock nets route on M6 and M7 alone, so where a driver's and a load's
+       pins stand a few tracks apart the router jogs on M7: the base route has four such jogs
+       of 192 to 320 nm (three on ``core_clk_trunk_s_0_net`` at x 4.304 um, one on
+       ``core_clk_leaf_core_clk_group_3_17_net`` at x 10.32 um, the one that the deck's
+       sample of 189 windows hit). Release 1.1's route was not read for them.
+   * - clock slew at TT
+     - The spine's register group behind ``core_clk_group_3_leaf_4``, a BUFx6f driving 53
+       registers in about 5 x 5 um (24.4 to 31.0 fF): 65.0 ps at TT, 82.3 ps at SS. The next
+       group (``_leaf_3``, a BUFx6f driving 49 registers) read 74.5 ps at SS. At TT an SLVT
+       BUFx6f gives 60.8 ps on the first; a BUFx12 gives 51.2 ps and moves the registers'
+       arrival by 1.5 ps.
+   * - data slew at SS
+     - ``spine.b_record_data[17]`` lies 185 um from its driver ``place8401``. The second round
+       sized that driver from BUFx3 to BUFx12 on the first round's extraction, where it read
+       under 320 ps; its net was then routed again (45.5 fF) and read 367 ps. The same holds
+       for ``b_record_data[30]`` (a BUFx3, 190 um, 350 ps).
+
+Mends of the top's ECO stage (521d4c9)
+--------------------------------------
+
+* The ECO's detailed routing closes the M5 tracks within 95 nm of each tile's west edge
+  (two a tile, a blockage of the track's width over the tile's height) while the router
+  runs. Routing the second round again from its global route with them closed ended with no
+  marker and no M5 wire on those tracks beside a tile.
+* After the router, every net with a non-default rule is checked for opens on its own
+  shapes (``eco_route_guard.tcl``). A net that falls apart or misses a pin loses its wires,
+  and a new session routes it again whole along its guides, as DRT-1231 already did. On this
+  build's databases the check found ``core_clk_trunk_s_n_n_0_net`` in ``eco`` and nothing in
+  the base route or in ``eco_1``. Two other ways were tried on a copy of the second round and
+  dropped: holding the trunk as special nets while the router ran stopped it in its
+  post-processing (heap corruption, then signal 11), and taking the rule off for the run made
+  the router write the trunk at the layers' own widths.
+* After the router, every M7 jog of a rule's even-multiple width under 641 nm that touches
+  no other M7 wire of its net is narrowed to the layer's 32 nm where it stands
+  (``trunk_jogs.tcl``). The wire is written again op for op; written again with no change,
+  6,512 wires gave a DEF byte for byte the same as before, and narrowing the base route
+  changed the four jogs to tapered paths and nothing else. The router writes every wire
+  again in its post-processing and gives the jogs their rule's width back, so the narrowing
+  follows each of its runs.
+* The top's ECO session sizes up the driver of every register clock pin over 72 ps at the
+  slow corner (about 57 ps at TT), and a slew violator more than 100 um from its driver is
+  split at the midpoint instead of having its driver sized.
+
+The tile's session has no tile instance, no net with a rule at its detailed routing and no
+M7 jog, so its ECO stage is unchanged by these.
+
+Second build (521d4c9)
+----------------------
+
+``make signoff THREADS=12 TILE_ECO_THREADS=12 TOP_THREADS=12 TOP_ECO_THREADS=12
+TILE_SIGNOFF_JOBS=3 TOP_SIGNOFF_JOBS=9`` on a clean checkout of 521d4c9 went on in the same
+build folder from 07:52 UTC. The new scripts changed the ECO stages' inputs, so both levels'
+ECO stages ran again. The tile's came out the same: its abstract, three timing views and three
+clock files were byte for byte those of the first build, so the top's stages before its ECO
+stood, and the tile's whole run gave SIGNOFF PASS with the same figures. Its release bars,
+run again from a checkout of 521d4c9, passed (28 checks).
+
+The top's first ECO round sized the two spine group drivers to BUFx12 (53 pins up to 79.8 ps
+and 49 pins up to 75.2 ps at SS on the base route's extraction), sized 34 data drivers, split
+178 nets and changed 342 cells; its routing stopped once on DRT-1231 at the same pin as in
+the first build and ended in its second session with no marker, no open and the four jogs
+narrowed. The second round sized 1 driver, split 12 nets and changed 17 cells; its routing
+ended with no marker in one session. The scan flush passed (18 chains).
+
+The top's whole run gave SIGNOFF FAIL with 27 checks passed and ``routing`` failed on 7 M7
+spacing markers between wires of the trunk rule and nets of the ECO (``net10400``;
+``eco_slew_8713692`` three times, beside two leaf nets of spine group 2;
+``eco_slew_7713682``; ``eco_slew_4913654`` twice, beside ``core_clk_trunk_s_n_0_net``). Every other miss of the first build was gone: ``drc``, ``lvs``,
+``parasitics``, ``clocks`` and ``electrical`` passed. Flat timing passed (setup +21.9 ps at
+SS, hold +8.0 ps at FF, spread 81.8 and 55.3 ps, tile offset 35.6 and 17.0 ps) and so did the
+four-state reset. The IR report was stopped, to be run on the mended layout.
+
+The trunk rule gives M7 64 nm of spacing, twice the layer's, and the kit's M7 spacing table
+asks 72 nm beside metal wider than 33 nm. The router measures a wire of a rule against its
+neighbours at the rule's spacing where they run side by side, and not corner to corner,
+where sign-off, which holds the rule's nets to the LEF, applies the table's 72 nm. The
+markers stand at the ends of 64 nm trunk wires, and the stage below measured each of the six
+pairs that it found 71 nm apart corner to corner. Setting the rule's M7 spacing to 72 nm and
+running the router again (the stage as 34ceedf wrote it) left the six pairs at 71 nm; with
+the rule taken off for the run, on a copy, the router took the trunk for 32 nm wires and put
+four pairs 16 nm apart.
+
+Trunk spacing mend (34ceedf, 6466299)
+-------------------------------------
+
+``make top-trunk-spacing-mend``, which ``make signoff`` runs after the top's ECO stage,
+reads the ECO variant's routed database and finds every M7 shape within 72 nm of a wire
+wider than the layer (``scripts/trunk_spacing_mend.tcl``). On this build it found six pairs
+on the four nets above at 71 nm, and none in the base route. The nets of those shapes lose
+their wires and are routed again on guides whose M7 is M5, the run's nets of a rule are
+checked for opens, the trunk's jogs are narrowed again, and the stage fails if a pair is
+left. The run routed the four nets with no marker after three passes, and left no open and
+no pair. The ECO variant's report and GDS steps then ran again. The stage writes nothing
+where it finds no pair, and it lives outside ``flow/``, so the ECO stages' inputs stand.
+
+The stage's routing ran on a copy of the ECO variant's database, with the script of 6466299
+and 12 threads, and its result was copied into the ECO variant before the report and GDS
+steps; ``make top-trunk-spacing-mend`` on that database runs the same script on the same
+input.
+
+Top, signed off
+---------------
+
+``make signoff-top THREADS=12 TILE_ECO_THREADS=12 TOP_THREADS=12 TOP_ECO_THREADS=12
+TILE_SIGNOFF_JOBS=3 TOP_SIGNOFF_JOBS=9`` on a checkout of 6466299 beside the shared lock,
+on the mended ECO variant, from 10:31 UTC; the top's scan map and flush ran again beside it.
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 79 s
+   PASS  electrical   13 of 13 items passed, 80 s
+   PASS  clocks       16 of 16 items passed, 334 s
+   PASS  lvs          7 of 7 items passed, 428 s
+   PASS  routing      6 of 6 items passed, 466 s
+   PASS  drc          3 of 3 items passed, 1419 s
+   SIGNOFF PASS gudja_pd: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``routing`` found 0 of 32,125 signal nets open and no rule marker. The worst clock pin at TT
+read 45.958 ps (``spine.c_record_data[75]``), and the worst data pin at SS 315.1 ps
+(``place9800/A``, against 320 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - setup at SS
+     - +11.4 ps
+     - +2.8 ps (``tile_2/eng_ready`` to ``eng_ready[2]``, an output budget)
+   * - hold at FF
+     - +10.1 ps
+     - +10.1 ps
+   * - skew at SS
+     - -
+     - 70.3 ps
+   * - clock pin slew at TT
+     - under 60 ps
+     - 46.0 ps
+   * - IR drop, the top's share
+     - 1.595%
+     - 1.576% (VSS, at ``tile_1``)
+   * - power under the virus workload, whole strip
+     - 227.15 mW
+     - 224.33 mW
+   * - cells after synthesis
+     - 24,032
+     - 23,994
+   * - cell area
+     - 5,036.1 um2
+     - 5,093.8 um2
+   * - wire length
+     - 512,806 um
+     - 548,058 um
+   * - mutants (all, control)
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20 (two more control mutants proved equivalent)
+
+The first build's top had 5,077.3 um2 of cells; its ECO stage split 57 nets in its two rounds,
+this build's 190. ``runs/signoff.csv`` holds these figures (392f4f4).
+
+Own checks and release bars
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make flat-timing``
+     - PASS: setup +22.2 ps at SS and hold +8.0 ps at FF in both modes, spread 83.0 ps at SS
+       and 56.1 ps at FF, widest spread inside a tile 51.2 ps, tile offset 36.9 ps at SS and
+       17.7 ps at FF (budget 40 ps)
+   * - ``make reset-sim``
+     - PASS
+   * - ``make ir-report``
+     - PASS: 0 of 20 rows over 3%, worst 2.181% on VSS at ``tile_1``
+   * - ``make handoff``
+     - 35 files with a manifest; the tile's abstract and SS clock insertion (223.6 ps) match
+       its routed database
+   * - ``make top-scan-sim``
+     - PASS: 18 chains, 9,120 shift cycles, on the mended netlist
+   * - ``make tile-scan-sim``
+     - PASS: 2 chains (second build)
+   * - floorplan checks
+     - PASS at both levels
+   * - SLVT share
+     - PASS: tile 3.3%, top 3.7% (limit 28%)
+
+.. code-block:: text
+
+   SIGNOFF PASS binning_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS gudja_pd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release bars: the tile's from a checkout of 521d4c9, the top's from a checkout of
+392f4f4, whose ``runs/signoff.csv`` holds the top's figures above (``record`` passed 19 of 19
+items). The tile's release run counts 29 of 30 mutants caught, with the top's bench alone. The
+deck of ``drc`` ran on 189 of the die's 945 windows in each top run, as the command draws
+them.

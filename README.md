@@ -18,32 +18,32 @@ registers in [doc/interface.rst](doc/interface.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst) and the integration notes in
 [doc/integration.rst](doc/integration.rst). The table of runs is [runs/index.rst](runs/index.rst).
 
-**Release 1.2, not signed off.** Release 1.2 is release 1.1 with three mends
-(runs/release_1_2.rst): a tile's engine credit count holds at 255 instead of wrapping at the
-256th grant, `hresetn` clears the AHB slave's data-phase registers at once, as it clears its
-reset synchronizer, so that no pulse leaves a waiting access to be made twice, and the
-slave's assertion `error_two_cycles` lets a reset cut an ERROR response. Its build from an
-empty build folder signed off the tile and not the top. `make signoff` on a clean checkout
-of 3068b06 built both levels to GDS with their ECO stages and stopped at its test of the
-tile's sign-off run, which had failed on clock slew at TT by 0.13 ps at one pin. 9294a62
-adds a scripted stage after the tile's ECO stage (`make tile-clock-mend`) that gives that
-pin's leaf buffer its SLVT flavour without touching the wires. It ran on the tile's routed
-database before the top's ECO stage began, and the tile's views of all three corners came
-out byte for byte the same, so the top's earlier stages stand for 9294a62 too. With the
-commands of `make signoff` at 9294a62, the tile's views, scan flush and whole run then gave
-SIGNOFF PASS (26 checks), and its release bars passed (28 checks). `make signoff-top` at
-f38d341 (the top's whole run and the own checks, the last step of `make signoff`) gave
-SIGNOFF FAIL at the top, with 23 checks passed and six failed. The tile's stages up to
-routing were run in the same build folder from 431125f, whose tile sources, flow and
-constraints are the same in content. The top's release bars were not run. The last release
-signed off at both levels is still release 1.1, whose RTL lacks the mends.
+**Release 1.2.** Release 1.2 is release 1.1 with three mends (runs/release_1_2.rst): a
+tile's engine credit count holds at 255 instead of wrapping at the 256th grant, `hresetn`
+clears the AHB slave's data-phase registers at once, as it clears its reset synchronizer, so
+that no pulse leaves a waiting access to be made twice, and the slave's assertion
+`error_two_cycles` lets a reset cut an ERROR response. It is signed off at both levels, with
+SIGNOFF PASS at `binning_tile` with 26 checks and at `gudja_pd` with 29, every own check
+passed, and the release bars passed at both levels. It was built in one build folder in
+steps. `make signoff` on a clean checkout of 3068b06, from an empty folder, built both levels
+to GDS. The tile was then signed off after a clock slew mend (9294a62, `make
+tile-clock-mend`), and the top's whole run failed six checks, all traced to its ECO stage.
+521d4c9 mends that stage. `make signoff` on a clean checkout of 521d4c9 redid both levels' ECO
+stages; the tile's came out byte for byte the same. The top's whole run then failed only
+`routing`, on M7 spacing beside the clock trunk. 34ceedf and 6466299 add a stage after the
+top's ECO stage (`make top-trunk-spacing-mend`) that routes such nets again off M7, and
+`make signoff-top` at 6466299 (the top's whole run and the own checks, the last step of
+`make signoff`) signed the top off. The tile's release bars ran at 521d4c9 (28 checks) and the
+top's at 392f4f4 (30 checks). The figures below are release 1.2's where their row
+says so, and release 1.1's elsewhere. Since the trunk spacing mend's routing was run on a copy
+of the ECO variant and copied in (runs/release_1_2.rst), no single `make signoff` has yet run
+release 1.2 from an empty folder to the end.
 
 **Release 1.1.** Release 1.1 is commit 91f0dea. One `make signoff` on a clean checkout of
 that commit, with `build/` a link to an empty folder, built both levels from their sources to
 GDS with the ECO stage and the views in 5 hours 16 minutes, with SIGNOFF PASS at
 `binning_tile` with 27 checks and at `gudja_pd` with 29 and every own check passed, and the
-release bars then passed at both levels, with 28 and 30 checks (runs/clean_build.rst). The
-figures below are from that build unless their row names release 1.2's.
+release bars then passed at both levels, with 28 and 30 checks (runs/clean_build.rst).
 
 Release 1.0 (commit 1702d97, runs/release_1_0.rst) gave SIGNOFF PASS and the release bars
 at both levels, but one own check failed: flat timing missed hold by 1.9 ps at FF on one
@@ -66,27 +66,27 @@ change needs a reason from a report, a review or a failing test.
 | target | limit | measured | run |
 |---|---|---|---|
 | core_clk at SS, tile, sign-off | 0.943 ns, WNS >= 0 | setup +2.1 ps, hold +9.6 ps (FF), both modes (release 1.1: +24.8 and +10.1) | tile sign-off run, release 1.2, runs/release_1_2.rst |
-| core_clk at SS, top, sign-off | 0.943 ns, WNS >= 0 | setup +11.4 ps, hold +10.1 ps (FF), both modes (release 1.0: +11.5 and +10.0) | top sign-off run, the 91f0dea build, runs/clean_build.rst |
+| core_clk at SS, top, sign-off | 0.943 ns, WNS >= 0 | setup +2.8 ps (at `eng_ready[2]`'s output budget), hold +10.1 ps (FF), both modes (release 1.1: +11.4 and +10.1) | top sign-off run, the top run of release 1.2 (`make signoff-top` at 6466299), runs/release_1_2.rst |
 | tile skew | <= 80 ps (budget 60 ps) | 51.2 ps at SS (release 1.1: 43.4) | tile sign-off run, release 1.2 |
-| skew across the hierarchy | <= 100 ps | 80.4 ps at SS, 50.4 ps at FF (release 1.0: 80.2 and 57.1) | `make flat-timing`, the 91f0dea build, runs/clean_build.rst |
-| tiles against the top's registers | budget 40 ps | 35.4 ps at SS (tile_2), 15.4 ps at FF (release 1.0: 35.6 and 15.6) | `make flat-timing`, the 91f0dea build, runs/clean_build.rst |
-| flat setup and hold | WNS >= 0 | setup +26.4 ps at SS, hold +8.2 ps at FF, both modes (release 1.0: setup +23.4 ps, hold -1.9 ps on `eng_credit` into tile_4, missed); worst `eng_credit` hold +33.9 ps at FF in the b4a9d04 build, not measured apart in the 91f0dea build | `make flat-timing`, the 91f0dea build, runs/clean_build.rst; the fix and the b4a9d04 figure in runs/top_eng_credit_hold.rst |
+| skew across the hierarchy | <= 100 ps | 83.0 ps at SS, 56.1 ps at FF (release 1.1: 80.4 and 50.4) | `make flat-timing`, the top run of release 1.2 (`make signoff-top` at 6466299), runs/release_1_2.rst |
+| tiles against the top's registers | budget 40 ps | 36.9 ps at SS, 17.7 ps at FF (release 1.1: 35.4 and 15.4) | `make flat-timing`, the top run of release 1.2 (`make signoff-top` at 6466299), runs/release_1_2.rst |
+| flat setup and hold | WNS >= 0 | setup +22.2 ps at SS, hold +8.0 ps at FF, both modes (release 1.1: +26.4 and +8.2; release 1.0: hold -1.9 ps on `eng_credit` into tile_4, missed) | `make flat-timing`, the top run of release 1.2 (`make signoff-top` at 6466299), runs/release_1_2.rst; the `eng_credit` fix in runs/top_eng_credit_hold.rst |
 | delivery rate under the power virus | >= 99.5% | 100.00% | bench test=power_virus_workload |
 | front end to engine port, tile_7 | <= 12 cycles | 10 | bench test=latency |
 | credit return, tile_7 | <= 7 cycles | 6 | bench test=latency |
 | tile cells | about 26,000 | 25,927 synthesized | tile sign-off run, release 1.2 |
-| top's own cells | about 24,000 (specification, measured) | 24,032 synthesized | top sign-off run |
-| power under the virus workload | estimate 130 mW | tile 23.89 mW each, whole strip 227.15 mW | sign-off power checks, the 91f0dea build, runs/clean_build.rst |
+| top's own cells | about 24,000 (specification, measured) | 23,994 synthesized (release 1.1: 24,032) | top sign-off run, release 1.2 |
+| power under the virus workload | estimate 130 mW | tile 23.56 mW each, whole strip 224.33 mW (release 1.1: 23.89 and 227.15) | sign-off power checks, release 1.2 |
 | tile utilization, aspect | 58%, about 1:1.6 | 68.73 x 108.67 um (7,468 um2, goal 7,500), 62.5% | tile sign-off run, release 1.2 |
-| strip aspect, channels | about 12:1, <= 10 um | 89.78 x 1,046.32 um (93,934 um2, goal 94,500), 5.01 um | top sign-off run |
-| detailed routing | no marker | tile 0, top 0 (both after their ECO stage) | the 91f0dea build, runs/clean_build.rst |
+| strip aspect, channels | about 12:1, <= 10 um | 89.79 x 1,046.46 um (93,958 um2, goal 94,500), 5.00 to 5.19 um between tiles | top sign-off run, release 1.2 (die); the tiles' boxes in its database (channels) |
+| detailed routing | no marker | tile 0, top 0 (both after their ECO stage, the top's also after the trunk spacing mend) | sign-off `routing` checks, release 1.2 |
 | static IR drop, tile's share at virus power, fed at the top's landings | <= 0.7% | 0.521% (release 1.1: 0.594%) | tile sign-off `ir` check at the landings, release 1.2 |
-| static IR drop, top's share at virus power | <= 1.7% | 1.595% (11.2 mV) | top sign-off run, the 91f0dea build, runs/clean_build.rst |
-| static IR drop per placement at 1.25 x virus power | <= 3% per rail | 2.359% (VSS, tile_1); every row passes | `make ir-report`, the 91f0dea build, runs/clean_build.rst; method in runs/ir_report.rst |
-| line and branch coverage | >= 90% | top 100% and 99.3%, tile 100% and 98.3% | sign-off coverage checks |
-| mutants caught | bars of the sign-off command | tile 30 of 30 and 20 of 20 with the tile-level bench (29 of 30 with the top's bench alone, as the release run counts), top 30 of 30 and 20 of 20 (one control mutant set aside by the command's rule, below) | whole and release sign-off runs of both levels, the 91f0dea build, runs/clean_build.rst |
-| scan shift, every chain | no wrong bit | tile 2 chains (8,919 cycles) and top 18 chains (9,126 cycles) pass on the final netlists | `make tile-scan-sim`, `make top-scan-sim`, the 91f0dea build, runs/clean_build.rst |
-| four-state reset | no control output unknown after reset | none unknown from edge 3, with core_rst_n low from time zero | `make reset-sim`, the 91f0dea build, runs/clean_build.rst |
+| static IR drop, top's share at virus power | <= 1.7% | 1.576% (11.0 mV, VSS at tile_1) | top sign-off run, release 1.2 |
+| static IR drop per placement at 1.25 x virus power | <= 3% per rail | 2.181% (VSS, tile_1); every row passes | `make ir-report`, the top run of release 1.2 (`make signoff-top` at 6466299); method in runs/ir_report.rst |
+| line and branch coverage | >= 90% | top 100% and 99.6%, tile 100% and 98.3% | sign-off coverage checks, release 1.2 |
+| mutants caught | bars of the sign-off command | tile 30 of 30 and 20 of 20 with the tile-level bench (29 of 30 with the top's bench alone, as the release run counts), top 30 of 30 and 20 of 20 (two control mutants proved equivalent) | whole and release sign-off runs of both levels, release 1.2 |
+| scan shift, every chain | no wrong bit | tile 2 chains (8,919 cycles) and top 18 chains (9,120 cycles) pass on the final netlists | `make tile-scan-sim`, `make top-scan-sim`, release 1.2 |
+| four-state reset | no control output unknown after reset | none unknown from edge 3, with core_rst_n low from time zero | `make reset-sim`, the top run of release 1.2 |
 
 ## What is closed and what is open
 
@@ -95,29 +95,23 @@ with the core reset acting at `core_clk` edges, the self-checking testbench with
 power-virus, latency and reset runs, constraints for `func` and `shift`, scan chains of both
 levels, the four-state reset simulation, both levels signed off after their ECO stage (the
 top's in two rounds, with its routing in sessions of their own so that DRT-1231 clears only
-the wires near the named pin), the per-placement IR report, the scan flush of all 18 chains,
-the hand-off views of both levels (`make handoff`, 35 files with a manifest), release 1.1,
-the mends of release 1.2 (the engine credit count, short `hresetn` pulses and
-`error_two_cycles`), each with a test that fails before its mend and passes after it, and
-release 1.2's tile, signed off with its release bars.
+the wires near the named pin, an open on a net with a non-default rule is routed again, and
+the M5 tracks beside the tiles' edges are closed), the trunk spacing mend after the top's
+ECO stage, the per-placement IR report, the scan flush of all 18 chains, the hand-off views
+of both levels (`make handoff`, 35 files with a manifest), release 1.1, and release 1.2: the
+mends of the engine credit count, short `hresetn` pulses and `error_two_cycles`, each with a
+test that fails before its mend and passes after it, laid out again and signed off at both
+levels with their release bars.
 
-Open: release 1.2's top. Its whole run failed six checks: `routing`, `lvs` and `parasitics`
-on one open net (`core_clk_trunk_s_n_n_0_net`, the clock trunk to `tile_3`'s leaf buffer),
-`routing` also on two M4 spacing and two M7 minimum-area markers, `drc` on two M7 width
-markers (M7.W.3) at x 10.32 um, y 825.7 um, `clocks` on slew at TT (65.0 ps at
-`spine.c_record_data[86]`, 21 of 6,071 pins over 60 ps) and `electrical` on data slew (367
-ps at SS at the D pin of `spine.b_record_data[17]`, against 320 ps). Flat timing met setup
-and hold (+17.4 ps at SS, +8.0 ps at FF, spread 79.5 ps) but failed because the open net has
-only part of its parasitics, and `make handoff` refused the top's extraction for the same
-net. The four-state reset, the IR report (worst 2.182%, VSS of `tile_1`, against 3%), the
-top's scan flush (18 chains), the floorplan checks and the SLVT checks (3.3% and 3.7%)
-passed. In the channel between `tile_2` and `tile_3` the top's ECO stage placed a slew
-buffer (`eco_slew_4213647`) that breaks M4 spacing against both tiles, and the clock trunk
-to `tile_3`, which runs through the same channel, was left open after the ECO stage's
-routing. Whether the one caused the other has not been traced, nor have the causes of the
-two slew misses in the spine. Release 1.1's top, built by the same flow from release 1.1's
-RTL and tile, had none of these misses. There is no pending row, so main's `make signoff`
-ends with SIGNOFF FAIL at the top.
+The top's ECO stage was mended for release 1.2 (521d4c9, runs/release_1_2.rst). Its first
+build of release 1.2 left a clock trunk net open after the second round's routing, routed an
+ECO net on the last M5 track before a tile (M4 spacing against the tile), kept short M7 jogs
+of the trunk rule's 64 nm width that break the deck's M7.W.3, and missed clock slew at TT in
+one spine register group and data slew on two long spine nets whose drivers it had sized.
+The stage now checks every net with a rule for opens after the router and routes an open one
+again, closes those M5 tracks while the router runs, narrows short trunk jogs to the layer's
+width, sizes up the drivers of clock pins over 72 ps at the slow corner, and splits a slew
+violator more than 100 um from its driver rather than sizing its driver.
 
 Open: the power recovery. Release 1.1 draws 227.15 mW under the virus workload (each tile
 23.89 mW, the top's own cells 36.01 mW), and the next release is to draw at most 180 mW with
@@ -137,6 +131,24 @@ copies never stops when an entry is idle. The first two have changes in the flow
 meets the typical workload and the tile's clock target together. The locked shares of the IR
 drop are 0.7% for the tile, fed at the landings, and 1.7% for the top. The weaknesses below
 stay as listed.
+
+Known weaknesses of the top's clock trunk and ECO stage, found while mending release 1.2's
+top and not caught by any check. The trunk rule (flow/gudja_pd/route_layers.tcl) routes M7 at
+64 nm with 64 nm of spacing. The kit's M7 spacing table asks 72 nm beside metal of that
+width, and its LEF58 width table allows 32, 160, 288, 416 and 544 nm only. No check reads
+the width table, and the deck's M7.W.3 measures only shapes under 641 nm tall. The router
+keeps the rule's spacing side by side and not corner to corner, so `make
+top-trunk-spacing-mend` mends corner pairs after the ECO stage by its own measure, which
+reads M7 wires and via pads and not the small patches at wire ends. The mend at the source,
+a rule at the table's spacing and an allowed width, needs the top routed again and was not
+tried. The open check of the ECO's routing joins shapes that touch on a shared layer and
+takes a pin as reached where a shape of its layer lies in the pin's box, so it is narrower
+than sign-off's `lvs`. Release 1.2's top has its worst data slew at 315.1 ps at SS
+(`place9800/A`, against 320 ps), the ECO's second round's routing is not measured again, and
+the four input pins of `tile_7` over 320 ps on release 1.1 (below) were not measured again on
+release 1.2. The trunk spacing mend's routing on release 1.2 was run on a copy of the ECO
+variant and copied in, so no single `make signoff` has run release 1.2 from an empty build
+folder to the end.
 
 Known weaknesses found on release 1.1's final databases and not caught by any check: four
 input pins of `tile_7` see more than the 320 ps slew that the top's ECO session sets as their
@@ -194,6 +206,7 @@ only its SIGNOFF PASS counts as signed off.
 | `make tile-views` | the tile's abstract and timing views |
 | `make signoff` | every level to GDS with its ECO stage, the sign-off command at each level (recorded in runs/signoff.csv), and the project's own checks and hand-off views on the final layouts; release 1.1's build ran `make signoff THREADS=12 TILE_ECO_THREADS=12 TOP_THREADS=12 TOP_ECO_THREADS=12 TILE_SIGNOFF_JOBS=3 TOP_SIGNOFF_JOBS=9` (5 h 16 min from an empty build folder) |
 | `make tile-clock-mend` | after the tile's ECO stage, the SLVT flavour for the leaf buffer of every register clock pin over 58 ps at TT, then the ECO variant's report and GDS again (run by `make signoff`) |
+| `make top-trunk-spacing-mend` | after the top's ECO stage, routes again off M7 every net with an M7 shape closer than 72 nm to a wire of the trunk rule, then the ECO variant's report and GDS again (run by `make signoff`; writes nothing where it finds none) |
 | `make signoff-top` | the top's whole sign-off run and the own checks, the last step of `make signoff`, to go on from there once both levels are built and the tile's run has passed |
 | `make release` | the release bars of the sign-off command at both levels, on the databases that `make signoff` built |
 | `make handoff` | the hand-off views of both levels with a manifest, in build/handoff |
