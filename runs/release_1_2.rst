@@ -383,7 +383,8 @@ where it finds no pair, and it lives outside ``flow/``, so the ECO stages' input
 The stage's routing ran on a copy of the ECO variant's database, with the script of 6466299
 and 12 threads, and its result was copied into the ECO variant before the report and GDS
 steps; ``make top-trunk-spacing-mend`` on that database runs the same script on the same
-input.
+input. Run again at 42c8871 on the signed-off database, the stage found no pair and wrote
+nothing.
 
 Top, signed off
 ---------------
