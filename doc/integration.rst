@@ -272,15 +272,16 @@ checks count from 0.
      - ``core_clk``
      - 470 ps
      - 470 ps
-   * - ``ahb_``
+   * - ``ahb_``, ``hresetn``
      - ``hclk``
      - 900 ps
      - 1.0 ns
 
 The block's timing assumes a BUFx4_ASAP7_75t_L driving each input and
-10 fF on each output. ``core_rst_n``, ``hresetn`` and ``scan_in`` are bounded
-by one ``core_clk`` period without a clock and carry no hold check in
-``func``. Every port has 4 ns in ``shift``. ``scan_out`` is low in ``func``.
+10 fF on each output. ``core_rst_n`` and ``scan_in`` are bounded by one
+``core_clk`` period without a clock and carry no hold check in ``func``.
+``hresetn`` is asserted at any time, and its release is timed against
+``hclk`` within the AHB inputs' budget. Every port has 4 ns in ``shift``. ``scan_out`` is low in ``func``.
 
 Resets
 ------

@@ -499,15 +499,20 @@ tiles (see Port enables below).
 
 ``hresetn`` enters a fifth ``reset_synchronizer`` on ``hclk``, which is the
 only one with an asynchronous clear. Its output falls with the pin and rises
-at the second ``hclk`` edge after the pin rises, and it resets the AHB
-slave's request and access registers synchronously. The pin itself clears
-the slave's data-phase registers (the pending flag of a captured transfer,
-the first ERROR cycle, ``ahb_readyout`` and ``ahb_resp``) asynchronously, so
-every pulse that reaches the synchronizer reaches them too. They leave reset
-at the first ``hclk`` edge with the pin high. AMBA releases ``hresetn``
-synchronously to ``hclk`` while the master is still idle, so the edge that
-the release may meet samples no transfer and this use of the pin is safe on
-release.
+at the second ``hclk`` edge after the pin rises, and until then the slave
+raises no request. The pin itself clears the slave's data-phase registers
+(the pending flag of a captured transfer, the first ERROR cycle,
+``ahb_readyout`` and ``ahb_resp``) and its request asynchronously, so every
+pulse that reaches the synchronizer reaches them too. A request raised before
+the fall is withdrawn at the fall, and the ``core_clk`` side takes it only if
+it has already seen it high at two successive edges. A fall inside the setup
+window of an edge keeps the request low at that edge. The access fields that go with
+the request have no reset, and are loaded whenever it is raised. The five
+registers leave reset at the first ``hclk`` edge with the pin high, where a
+transfer can be captured. AMBA releases ``hresetn`` synchronously to
+``hclk``, and the pin has the AHB inputs' 900 ps budget in ``func``, so the
+release is timed at every clear: recovery at the edge after the release and
+removal at the edge that launches it, while the bus is still idle.
 
 The block thus has five reset synchronizers (core, ``hclk`` and one in each
 of the three spine stages), and ``test_mode`` bypasses all of them. A sixth

@@ -109,8 +109,14 @@ module ahb_slave
   end
 
   // request to core_clk
-  always_ff @(posedge hclk) begin
-    if (reset) begin
+  // The pin withdraws the request at once, as it clears the data-phase registers. The
+  // crossing takes a request only when it sees it high at two successive core_clk edges, so
+  // a request withdrawn before then is never made, and a fall inside the setup window of
+  // the raising edge leaves it low whatever the bus then carries.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      request <= 1'b0;
+    end else if (reset) begin
       request <= 1'b0;
     end else if (raise) begin
       request <= 1'b1;

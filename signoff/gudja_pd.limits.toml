@@ -50,7 +50,7 @@ input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.470]
 
 [[timing.port]]
-name = ["ahb_*"]
+name = ["ahb_*", "hresetn"]
 modes = ["func"]
 input_ns = [0.0, 0.900]
 output_ns = [0.0, 1.000]

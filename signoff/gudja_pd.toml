@@ -50,7 +50,7 @@ reason = "Request and acknowledge handshake between hclk and core_clk, and the c
 scheme = "reset"
 from = ["hresetn"]
 to = ["ahb.hclk_synchronizer.first_stage", "ahb.hclk_synchronizer.second_stage"]
-reason = "hresetn is asserted without a clock and released through the hclk reset synchronizer."
+reason = "hresetn is asserted at any time, without a clock, and released synchronously to hclk. The hclk reset synchronizer holds the internal reset for two more edges after the release."
 
 [[crossing]]
 scheme = "reset"
@@ -70,8 +70,8 @@ reason = "Read data is held in a core_clk register from before the acknowledge r
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
-to = ["ahb.ahb_readyout", "ahb.ahb_resp", "ahb.error_first", "ahb.pending"]
-reason = "hresetn clears these four hclk registers asynchronously, as it clears the hclk reset synchronizer, so every pulse that reaches the one reaches the other, and the bus response is idle from the fall. Their release does not pass the synchronizer, so that a transfer at the first edge with the pin high is captured. AHB-Lite releases HRESETn synchronously to HCLK, and the pin is bounded by one core_clk period to these clears, so the release reaches them well before the next hclk edge but one. The edge that it may meet samples the bus while the master is still in reset, with HTRANS IDLE, and with no transfer the four registers keep their reset values whether or not they leave reset at that edge."
+to = ["ahb.ahb_readyout", "ahb.ahb_resp", "ahb.error_first", "ahb.pending", "ahb.request"]
+reason = "hresetn clears these five hclk registers asynchronously, as it clears the hclk reset synchronizer, so every pulse that reaches the one reaches the others. From the fall the bus response is idle and the request to core_clk is withdrawn, before the crossing can take it unless it has already seen it at two core_clk edges. The release does not pass the synchronizer, so that a transfer at the first edge with the pin high is captured. It is timed against hclk from the pin's AHB input budget: recovery at the edge after the release, which may carry a transfer, and removal at the edge that launches it, where the bus is idle."
 
 [[crossing]]
 scheme = "static"

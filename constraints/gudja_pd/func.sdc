@@ -41,8 +41,14 @@ set_output_delay {*}$core_outside -max 470 $engine_outputs
 set_output_delay {*}$core_outside -min 0 $engine_outputs
 
 # ahb slave
+# hresetn has the inputs' budget too. It is asserted at any time and released synchronously
+# to hclk, and it reaches only asynchronous clears: of the hclk reset synchronizer, of the
+# slave's data-phase registers and of its request. Its release is timed at each clear by a
+# recovery check at the edge after the release, which may carry a transfer, and by a
+# removal check at the edge that launches it, where the bus is idle. Paths of its assertion
+# end at the clears.
 set ahb_outside [at_mean_arrival hclk]
-set ahb_inputs [get_ports {ahb_sel ahb_addr[*] ahb_trans[*] ahb_write ahb_size[*] ahb_burst[*] ahb_prot[*] ahb_wdata[*] ahb_ready}]
+set ahb_inputs [get_ports {hresetn ahb_sel ahb_addr[*] ahb_trans[*] ahb_write ahb_size[*] ahb_burst[*] ahb_prot[*] ahb_wdata[*] ahb_ready}]
 set ahb_outputs [get_ports {ahb_readyout ahb_rdata[*] ahb_resp}]
 set_input_delay {*}$ahb_outside -max 900 $ahb_inputs
 set_input_delay {*}$ahb_outside -min 0 $ahb_inputs
@@ -66,12 +72,9 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
-# asynchronous resets
+# asynchronous reset
 # core_rst_n is sampled on the D inputs of two-flop synchronizers, four on core_clk
-# and one on hclk, at assertion and at release. hresetn reaches only asynchronous clears,
-# of the hclk reset synchronizer and of the AHB slave's data-phase registers. Neither pin
-# is timed against a clock at the block's edge, so their paths are bounded by one core_clk
-# period and carry no hold check.
-set reset_inputs [get_ports {core_rst_n hresetn}]
-set_max_delay 943 -ignore_clock_latency -from $reset_inputs
-set_false_path -hold -from $reset_inputs
+# and one on hclk, at assertion and at release. The pin is not timed against a clock at
+# the block's edge, so its paths are bounded by one core_clk period and carry no hold check.
+set_max_delay 943 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
