@@ -37,9 +37,14 @@ tile-function:
 top-function:
 	signoff run signoff/gudja_pd.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/gudja_pd.function
 
-# an hresetn pulse that reaches the AHB slave's hclk reset synchronizer 300 ps before its data-phase registers
+# hresetn pulses at the AHB slave: one that reaches its hclk reset synchronizer 300 ps before
+# its data-phase registers, falls after the edge that raises a waiting write, and a fall inside
+# that edge's setup window with 100 ps of logic in front of the request's D inputs
 ahb-reset-sim:
 	$(PYTHON) scripts/ahb_reset_skew.py --work build/ahb_reset_sim/design
+	$(PYTHON) scripts/ahb_reset_skew.py --bench withdraw --work build/ahb_reset_sim/withdraw
+	$(PYTHON) scripts/ahb_reset_skew.py --bench withdraw --fall-ps -50 \
+	  --patch tests/cases/ahb_request_logic_delay.patch --work build/ahb_reset_sim/withdraw_setup
 
 # protocol models, outside CI
 model:

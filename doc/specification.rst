@@ -762,10 +762,11 @@ four-state reset simulation, not by the model.
 Scan
 ----
 
-Every flip-flop except the two of the ``hclk`` reset synchronizer is a mux-D
-scan flop (SDFHx1), which has no asynchronous reset, so all of these
-registers have a synchronous reset. The ``hclk`` reset synchronizer's two
-flip-flops have an asynchronous clear and are not on a chain. The four
+Every flip-flop that ``hresetn`` does not clear is a mux-D scan flop
+(SDFHx1), which has no asynchronous reset, so all of these registers have a
+synchronous reset. The seven that the pin clears, the ``hclk`` reset
+synchronizer's two flip-flops and the AHB slave's data-phase registers and
+request, are not on a chain. The four
 ``core_clk`` reset synchronizers have none, so they are scan flops like any
 other register. ``test_mode`` bypasses every reset synchronizer, so the reset
 pins act directly in test. In ``shift``, ``core_rst_n`` is a timed input of
