@@ -168,7 +168,8 @@ cover their rows once both levels are routed.
        the ``hresetn`` pin is low. ``ahb_readyout`` stays low for a captured
        transfer until the internal reset ends, and the transfer is then
        served.
-     - ``ahb_reset`` (access in the first cycle after ``hresetn`` rises)
+     - ``ahb_reset`` (access in the first cycle after ``hresetn`` rises),
+       sign-off timing (recovery and removal of ``hresetn`` against ``hclk``)
    * - DR-17
      - serious
      - A one-cycle core reset released the root while ``tile_7`` was still

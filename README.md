@@ -18,6 +18,13 @@ registers in [doc/interface.rst](doc/interface.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst) and the integration notes in
 [doc/integration.rst](doc/integration.rst). The table of runs is [runs/index.rst](runs/index.rst).
 
+**Release 1.3, in progress.** 64a8eeb lets `hresetn` withdraw the AHB slave's request at
+once, as it clears the data-phase registers, so that a write the `core_clk` side has not
+taken when the pin falls is never made, and gives `hresetn` the AHB inputs' 900 ps budget in
+`func`, so that sign-off times its release at every clear against `hclk`. Its tests are
+`make ahb-reset-sim` and tests/test_ahb_reset_withdraw.py (a2b9693). This change is not yet
+laid out or signed off, and every layout figure below is release 1.2's.
+
 **Release 1.2.** Release 1.2 is release 1.1 with three mends (runs/release_1_2.rst): a
 tile's engine credit count holds at 255 instead of wrapping at the 256th grant, `hresetn`
 clears the AHB slave's data-phase registers at once, as it clears its reset synchronizer, so
@@ -163,11 +170,12 @@ its internal reset, and the bench's power-up gives fewer, so `error_two_cycles` 
 `request_held` act only in `ahb_reset_in_error`, which holds `hresetn` low for 12 edges
 first. `error_two_cycles` is not demanded while the internal reset is asserted, which covers
 every ERROR response that a reset cuts and none that it does not. `make ahb-reset-sim`
-covers one case, the pin reaching the data-phase registers 300 ps after the synchronizer
-with the pulse between the take and the acknowledge. An `hresetn` fall inside the setup
-window of the edge at which the slave raises a waiting access can meet that edge. The access
-may then be made once, with the data on `ahb_wdata` at that edge, although the interface says
-that an access the `core_clk` side has not taken is never made. The gate-level runs of
+covers three cases, each in a two-state simulation with ideal delays and one `core_clk`
+phase: the pin reaching the data-phase registers 300 ps after the synchronizer with the
+pulse between the take and the acknowledge, a fall 50 to 900 ps after the edge that raises a
+waiting write, and a fall 50 ps before that edge with 100 ps of modelled logic in front of
+the request's D inputs. It shows no metastability at the clears and no race between a clear
+and a clock edge. The gate-level runs of
 the tile's bench list (`engine_deep`) hang on a tile netlist from before 431125f.
 
 Known weakness of the flow's settings: the flow's stages are redone when a file they read
