@@ -111,21 +111,36 @@ foreach name $rerouted {
 set stream [open $::env(RESULTS_DIR)/6_eco.guide]
 set lines [split [read $stream] \n]
 close $stream
+# The ECO's guides can also hold long runs on M3, which the router had left for M7 on its
+# first pass. Routed on them again, release 1.3's net8302 ran 91 um on M3, and its far load
+# saw 371 ps of slew at SS against 320. Upright runs longer than 20 um go to M5 as well, with
+# M3 and M4 at both ends to join the lower layers there.
+set long_run [expr {20 * [$block getDbUnitsPerMicron]}]
 set guides [file join $::env(RESULTS_DIR) 6_trunk_spacing.guide]
 set stream [open $guides w]
 set name {}
 set moved 0
+set raised 0
 foreach line $lines {
   if {[llength $line] == 1 && $line ni {( )}} {
     set name $line
   } elseif {$name in $rerouted && [lindex $line end] eq "M7"} {
     set line [lreplace $line end end M5]
     incr moved
+  } elseif {$name in $rerouted && [lindex $line end] eq "M3" && [lindex $line 3] - [lindex $line 1] > $long_run} {
+    lassign $line x0 y0 x1 y1
+    set cell [expr {$x1 - $x0}]
+    foreach layer {M3 M4} {
+      puts $stream "$x0 $y0 $x1 [expr {$y0 + $cell}] $layer"
+      puts $stream "$x0 [expr {$y1 - $cell}] $x1 $y1 $layer"
+    }
+    set line [lreplace $line end end M5]
+    incr raised
   }
   puts $stream $line
 }
 close $stream
-puts "trunk spacing mend: [llength $rerouted] nets routed again with $moved M7 guides on M5: [join $rerouted {, }]"
+puts "trunk spacing mend: [llength $rerouted] nets routed again with $moved M7 guides and $raised long M3 guides on M5: [join $rerouted {, }]"
 
 remove_fillers
 read_guides $guides
