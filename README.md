@@ -18,12 +18,19 @@ registers in [doc/interface.rst](doc/interface.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst) and the integration notes in
 [doc/integration.rst](doc/integration.rst). The table of runs is [runs/index.rst](runs/index.rst).
 
-**Release 1.3, in progress.** 64a8eeb lets `hresetn` withdraw the AHB slave's request at
-once, as it clears the data-phase registers, so that a write the `core_clk` side has not
+**Release 1.3, not yet signed off.** 64a8eeb lets `hresetn` withdraw the AHB slave's request
+at once, as it clears the data-phase registers, so that a write the `core_clk` side has not
 taken when the pin falls is never made, and gives `hresetn` the AHB inputs' 900 ps budget in
 `func`, so that sign-off times its release at every clear against `hclk`. Its tests are
-`make ahb-reset-sim` and tests/test_ahb_reset_withdraw.py (a2b9693). This change is not yet
-laid out or signed off, and every layout figure below is release 1.2's.
+`make ahb-reset-sim` and tests/test_ahb_reset_withdraw.py (a2b9693). `make signoff` on a
+clean checkout of 64a8eeb with an empty build folder built both levels to GDS
+(runs/release_1_3.rst). The tile gave SIGNOFF PASS with 27 checks, byte for byte release
+1.2's tile. The top's whole run failed one check, `electrical`: 370.7 ps of slew at SS on
+`place8302/A`, the far load of a net that the trunk spacing mend had routed again on the
+ECO's guides, with a 91 um run on M3. Its other 28 checks and every own check passed
+(setup +7.4 ps, hold +10.0 ps). 4582808 routes such runs on M5, and a new `make signoff`
+from an empty folder is needed before release 1.3 is signed off. The table's layout figures
+are release 1.2's.
 
 **Release 1.2.** Release 1.2 is release 1.1 with three mends (runs/release_1_2.rst): a
 tile's engine credit count holds at 255 instead of wrapping at the 256th grant, `hresetn`
