@@ -4,8 +4,10 @@ Release 1.3: the AHB request at an hresetn fall
 Release 1.3 is release 1.2 with one fault of the AHB slave mended and the release of
 ``hresetn`` timed against ``hclk``. ``make signoff`` on a clean checkout of 64a8eeb, with an
 empty build folder, built both levels to GDS. The tile was signed off. The top's whole run
-failed one check, the slew at one pin of a net that the trunk spacing mend had routed again,
-and 4582808 mends the mend.
+failed one check, the slew at one pin of a net that the trunk spacing mend had routed again.
+4582808 mends the mend, and on a copy of that build the top's ECO routing and the mended
+mend were run again and the top was signed off (Second top run, below). Release 1.3 is not
+signed off until one ``make signoff`` builds it from an empty folder.
 
 Fault
 -----
@@ -124,3 +126,79 @@ at the far load. 4582808 moves such runs to M5.
 Every other check of the top's whole run passed: setup +7.4 ps (``tile_0/eng_ready`` to
 ``eng_ready[0]``), hold +10.0 ps, clock slew 51.2 ps at TT, IR drop 1.576%, 224.6 mW, 23,966
 cells after synthesis, drc and lvs.
+
+Second top run
+--------------
+
+The build folder was copied, and a clean checkout of 4582808 ran on the copy: ``make
+top-eco-route`` (the ECO's second round of routing again from its saved global route, at 12
+threads), ``make top-trunk-spacing-mend``, the top's scan map and flush, and ``make
+signoff-top``. The routing passes repeated the first build's marker counts (487, 2, 2, 0),
+and the mend found the same two pairs:
+
+.. code-block:: text
+
+   trunk spacing mend: 2 nets routed again with 1 M7 guides and 1 long M3 guides on M5: eco_slew_11012991, net8302
+   trunk spacing mend: no M7 pair closer than 72 nm beside a wire wider than 32 nm
+
+``place8302/A`` read 234.6 ps at SS on the flow's extraction, against 370.7 ps before.
+``make signoff-top`` at 4582808 then gave SIGNOFF PASS at the top:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 98 s
+   PASS  drc          3 of 3 items passed, 1566 s
+   SIGNOFF PASS gudja_pd: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3, first top run
+     - release 1.3, second top run
+   * - setup at SS (sign-off)
+     - +2.8 ps
+     - +7.4 ps
+     - +7.4 ps (``tile_0/eng_ready`` to ``eng_ready[0]``)
+   * - hold at FF (sign-off)
+     - +10.1 ps
+     - +10.0 ps
+     - +10.0 ps
+   * - ``hresetn`` recovery at SS, removal at FF
+     - not timed
+     - +942.1 ps, +19.0 ps
+     - +942.1 ps, +19.0 ps
+   * - worst data slew at SS
+     - 315.1 ps
+     - 370.7 ps (failed)
+     - 319.1 ps (``_40601_/A``)
+   * - clock slew at TT
+     - 46.0 ps
+     - 51.2 ps
+     - 51.2 ps
+   * - IR drop (top's share)
+     - 1.576%
+     - 1.576%
+     - 1.576%
+   * - virus power, strip
+     - 224.33 mW
+     - 224.65 mW
+     - 224.65 mW
+   * - flat setup at SS, hold at FF
+     - +22.2 ps, +8.0 ps
+     - +30.3 ps, +8.0 ps
+     - +29.9 ps, +8.0 ps
+   * - spread at SS, tile offset at SS
+     - 83.0 ps, 36.9 ps
+     - 82.6 ps, 32.3 ps
+     - 82.6 ps, 32.3 ps
+
+The reset simulation, the scan flush of the top's 18 chains (9,117 shift cycles), the
+floorplan checks and the SLVT shares (3.3% and 4.1%) passed after both top runs.
+The IR report passed in both (worst 2.181%, VSS at ``tile_1``, 0 of 20 rows over), and
+hand-off wrote 35 files with a manifest, the second time from a checkout at 4582808.
+
+Not done in this session: the release bars of release 1.3, and one ``make signoff`` of
+4582808 from an empty build folder. The second top run is a step on a copied folder, not
+that build. The worst data slew is 0.9 ps under its limit.

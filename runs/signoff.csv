@@ -19,16 +19,16 @@ gudja_pd,bench_delivery_rate_pct,100
 gudja_pd,bench_fe_to_engine_cycles,10
 gudja_pd,bench_virus_window_end_ns,20945.4
 gudja_pd,bench_virus_window_start_ns,3028.4
-gudja_pd,cell_area_um2,5093.83
+gudja_pd,cell_area_um2,5039.23
 gudja_pd,core_area_um2,93801.9
 gudja_pd,die_area_um2,93958.1
-gudja_pd,excepted_endpoints,271
+gudja_pd,excepted_endpoints,257
 gudja_pd,exceptions,13
-gudja_pd,hold_slack_ns,0.010071
+gudja_pd,hold_slack_ns,0.010019
 gudja_pd,max_delays_ns,0.943
 gudja_pd,period_ns,0.943
-gudja_pd,power_mw,224.327
-gudja_pd,setup_slack_ns,0.002834
-gudja_pd,synth_cells,23994
-gudja_pd,timed_endpoints,29545
-gudja_pd,wire_length_um,548058
+gudja_pd,power_mw,224.646
+gudja_pd,setup_slack_ns,0.007434
+gudja_pd,synth_cells,23966
+gudja_pd,timed_endpoints,29544
+gudja_pd,wire_length_um,518361

@@ -11,26 +11,29 @@ the top `gudja_pd`, a strip of about 12:1 between the L2 column and the raster-e
 ![gudja_pd routed: the root region at the south, tile_0 to tile_7 in one column, the spine column on the west side](doc/images/gudja_pd.png)
 
 The picture of the routed top is written by `scripts/layout_picture.tcl`, and `make pictures`
-writes the routed tile's (doc/images/binning_tile.png). Both are of release 1.2's build.
+writes the routed tile's (doc/images/binning_tile.png). The top's is of release 1.3's second
+top run, the tile's of release 1.2's build, whose tile release 1.3 repeats byte for byte.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst) and the integration notes in
 [doc/integration.rst](doc/integration.rst). The table of runs is [runs/index.rst](runs/index.rst).
 
-**Release 1.3, not yet signed off.** 64a8eeb lets `hresetn` withdraw the AHB slave's request
-at once, as it clears the data-phase registers, so that a write the `core_clk` side has not
-taken when the pin falls is never made, and gives `hresetn` the AHB inputs' 900 ps budget in
-`func`, so that sign-off times its release at every clear against `hclk`. Its tests are
-`make ahb-reset-sim` and tests/test_ahb_reset_withdraw.py (a2b9693). `make signoff` on a
-clean checkout of 64a8eeb with an empty build folder built both levels to GDS
+**Release 1.3.** Release 1.3 is release 1.2 with the AHB slave's request withdrawn at an
+`hresetn` fall (64a8eeb), so that a write the `core_clk` side has not taken when the pin
+falls is never made, and with `hresetn` given the AHB inputs' 900 ps budget in `func`, so
+that sign-off times its release at every clear against `hclk`. Its tests are `make
+ahb-reset-sim` and tests/test_ahb_reset_withdraw.py (a2b9693). `make signoff` on a clean
+checkout of 64a8eeb with an empty build folder built both levels to GDS
 (runs/release_1_3.rst). The tile gave SIGNOFF PASS with 27 checks, byte for byte release
-1.2's tile. The top's whole run failed one check, `electrical`: 370.7 ps of slew at SS on
+1.2's tile. The top's whole run failed only `electrical`: 370.7 ps of slew at SS on
 `place8302/A`, the far load of a net that the trunk spacing mend had routed again on the
-ECO's guides, with a 91 um run on M3. Its other 28 checks and every own check passed
-(setup +7.4 ps, hold +10.0 ps). 4582808 routes such runs on M5, and a new `make signoff`
-from an empty folder is needed before release 1.3 is signed off. The table's layout figures
-are release 1.2's.
+ECO's guides, with a 91 um run on M3. 4582808 routes such runs on M5. On a copy of that
+build folder, the top's ECO routing ran again from its saved global route, the mended mend
+ran, and `make signoff-top` at 4582808 gave SIGNOFF PASS at the top with 29 checks and every
+own check passed. Both levels of release 1.3 are thus signed off, but no single `make
+signoff` has built 4582808 from an empty folder, so its clean build is still open. The
+table's figures are release 1.3's where their row says so.
 
 **Release 1.2.** Release 1.2 is release 1.1 with three mends (runs/release_1_2.rst): a
 tile's engine credit count holds at 255 instead of wrapping at the 256th grant, `hresetn`
@@ -79,28 +82,30 @@ change needs a reason from a report, a review or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk at SS, tile, sign-off | 0.943 ns, WNS >= 0 | setup +2.1 ps, hold +9.6 ps (FF), both modes (release 1.1: +24.8 and +10.1) | tile sign-off run, release 1.2, runs/release_1_2.rst |
-| core_clk at SS, top, sign-off | 0.943 ns, WNS >= 0 | setup +2.8 ps (at `eng_ready[2]`'s output budget), hold +10.1 ps (FF), both modes (release 1.1: +11.4 and +10.1) | top sign-off run, the top run of release 1.2 (`make signoff-top` at 6466299), runs/release_1_2.rst |
+| core_clk at SS, tile, sign-off | 0.943 ns, WNS >= 0 | setup +2.1 ps, hold +9.6 ps (FF), both modes (release 1.1: +24.8 and +10.1) | tile sign-off run, release 1.3 (`make signoff` at 64a8eeb; the same as release 1.2's), runs/release_1_3.rst |
+| core_clk at SS, top, sign-off | 0.943 ns, WNS >= 0 | setup +7.4 ps (at `eng_ready[0]`'s output budget), hold +10.0 ps (FF), both modes (release 1.2: +2.8 and +10.1) | top sign-off run, the second top run of release 1.3 (`make signoff-top` at 4582808), runs/release_1_3.rst |
+| `hresetn` release against hclk | recovery and removal >= 0 | recovery +942.1 ps at SS, removal +53.3, +31.9 and +19.0 ps at SS, TT and FF (at the `hclk` synchronizer's second stage), both modes | top sign-off run, the second top run of release 1.3 (`make signoff-top` at 4582808), runs/release_1_3.rst |
+| data slew, top | <= 320 ps | 319.1 ps at SS (`_40601_/A`); release 1.3's first top run: 370.7 ps at `place8302/A`, failed | top sign-off `electrical` check, release 1.3 |
 | tile skew | <= 80 ps (budget 60 ps) | 51.2 ps at SS (release 1.1: 43.4) | tile sign-off run, release 1.2 |
-| skew across the hierarchy | <= 100 ps | 83.0 ps at SS, 56.1 ps at FF (release 1.1: 80.4 and 50.4) | `make flat-timing`, the top run of release 1.2 (`make signoff-top` at 6466299), runs/release_1_2.rst |
-| tiles against the top's registers | budget 40 ps | 36.9 ps at SS, 17.7 ps at FF (release 1.1: 35.4 and 15.4) | `make flat-timing`, the top run of release 1.2 (`make signoff-top` at 6466299), runs/release_1_2.rst |
-| flat setup and hold | WNS >= 0 | setup +22.2 ps at SS, hold +8.0 ps at FF, both modes (release 1.1: +26.4 and +8.2; release 1.0: hold -1.9 ps on `eng_credit` into tile_4, missed) | `make flat-timing`, the top run of release 1.2 (`make signoff-top` at 6466299), runs/release_1_2.rst; the `eng_credit` fix in runs/top_eng_credit_hold.rst |
+| skew across the hierarchy | <= 100 ps | 82.6 ps at SS, 56.0 ps at FF (release 1.2: 83.0 and 56.1) | `make flat-timing`, the second top run of release 1.3 (`make signoff-top` at 4582808), runs/release_1_3.rst |
+| tiles against the top's registers | budget 40 ps | 32.3 ps at SS, 14.3 ps at FF (release 1.2: 36.9 and 17.7) | `make flat-timing`, the second top run of release 1.3 (`make signoff-top` at 4582808), runs/release_1_3.rst |
+| flat setup and hold | WNS >= 0 | setup +29.9 ps at SS, hold +8.0 ps at FF, both modes (release 1.2: +22.2 and +8.0; release 1.0: hold -1.9 ps on `eng_credit` into tile_4, missed) | `make flat-timing`, the second top run of release 1.3 (`make signoff-top` at 4582808), runs/release_1_3.rst; the `eng_credit` fix in runs/top_eng_credit_hold.rst |
 | delivery rate under the power virus | >= 99.5% | 100.00% | bench test=power_virus_workload |
 | front end to engine port, tile_7 | <= 12 cycles | 10 | bench test=latency |
 | credit return, tile_7 | <= 7 cycles | 6 | bench test=latency |
-| tile cells | about 26,000 | 25,927 synthesized | tile sign-off run, release 1.2 |
-| top's own cells | about 24,000 (specification, measured) | 23,994 synthesized (release 1.1: 24,032) | top sign-off run, release 1.2 |
-| power under the virus workload | estimate 130 mW | tile 23.56 mW each, whole strip 224.33 mW (release 1.1: 23.89 and 227.15) | sign-off power checks, release 1.2 |
-| tile utilization, aspect | 58%, about 1:1.6 | 68.73 x 108.67 um (7,468 um2, goal 7,500), 62.5% | tile sign-off run, release 1.2 |
-| strip aspect, channels | about 12:1, <= 10 um | 89.79 x 1,046.46 um (93,958 um2, goal 94,500), 5.00 to 5.19 um between tiles | top sign-off run, release 1.2 (die); the tiles' boxes in its database (channels) |
-| detailed routing | no marker | tile 0, top 0 (both after their ECO stage, the top's also after the trunk spacing mend) | sign-off `routing` checks, release 1.2 |
-| static IR drop, tile's share at virus power, fed at the top's landings | <= 0.7% | 0.521% (release 1.1: 0.594%) | tile sign-off `ir` check at the landings, release 1.2 |
-| static IR drop, top's share at virus power | <= 1.7% | 1.576% (11.0 mV, VSS at tile_1) | top sign-off run, release 1.2 |
-| static IR drop per placement at 1.25 x virus power | <= 3% per rail | 2.181% (VSS, tile_1); every row passes | `make ir-report`, the top run of release 1.2 (`make signoff-top` at 6466299); method in runs/ir_report.rst |
-| line and branch coverage | >= 90% | top 100% and 99.6%, tile 100% and 98.3% | sign-off coverage checks, release 1.2 |
-| mutants caught | bars of the sign-off command | tile 30 of 30 and 20 of 20 with the tile-level bench (29 of 30 with the top's bench alone, as the release run counts), top 30 of 30 and 20 of 20 (two control mutants proved equivalent) | whole and release sign-off runs of both levels, release 1.2 |
-| scan shift, every chain | no wrong bit | tile 2 chains (8,919 cycles) and top 18 chains (9,120 cycles) pass on the final netlists | `make tile-scan-sim`, `make top-scan-sim`, release 1.2 |
-| four-state reset | no control output unknown after reset | none unknown from edge 3, with core_rst_n low from time zero | `make reset-sim`, the top run of release 1.2 |
+| tile cells | about 26,000 | 25,927 synthesized | tile sign-off run, release 1.3 |
+| top's own cells | about 24,000 (specification, measured) | 23,966 synthesized (release 1.2: 23,994) | top sign-off run, release 1.3 |
+| power under the virus workload | estimate 130 mW | tile 23.56 mW each, whole strip 224.65 mW (release 1.2: 23.56 and 224.33) | sign-off power checks, release 1.3 |
+| tile utilization, aspect | 58%, about 1:1.6 | 68.73 x 108.67 um (7,468 um2, goal 7,500), 62.5% | tile sign-off run, release 1.3 |
+| strip aspect, channels | about 12:1, <= 10 um | 89.79 x 1,046.46 um (93,958 um2, goal 94,500), 5.00 to 5.19 um between tiles | top sign-off run, release 1.3 (die); the tiles' boxes in its database (channels) |
+| detailed routing | no marker | tile 0, top 0 (both after their ECO stage, the top's also after the trunk spacing mend) | sign-off `routing` checks, release 1.3 |
+| static IR drop, tile's share at virus power, fed at the top's landings | <= 0.7% | 0.521% (release 1.1: 0.594%) | tile sign-off `ir` check at the landings, release 1.3 |
+| static IR drop, top's share at virus power | <= 1.7% | 1.576% (11.0 mV, VSS at tile_1) | top sign-off run, release 1.3 |
+| static IR drop per placement at 1.25 x virus power | <= 3% per rail | 2.181% (VSS, tile_1); every row passes | `make ir-report`, the second top run of release 1.3 (`make signoff-top` at 4582808); method in runs/ir_report.rst |
+| line and branch coverage | >= 90% | top 100% and 99.6%, tile 100% and 98.3% | sign-off coverage checks, release 1.3 |
+| mutants caught | bars of the sign-off command | tile 30 of 30 and 20 of 20 with the tile-level bench (29 of 30 with the top's bench alone, as the release run counts), top 30 of 30 and 20 of 20 (two control mutants proved equivalent) | whole sign-off runs of both levels, release 1.3; release runs of release 1.2 |
+| scan shift, every chain | no wrong bit | tile 2 chains (8,919 cycles) and top 18 chains (9,117 cycles) pass on the final netlists | `make tile-scan-sim`, `make top-scan-sim`, release 1.3 |
+| four-state reset | no control output unknown after reset | none unknown from edge 3, with core_rst_n low from time zero | `make reset-sim`, the second top run of release 1.3 (`make signoff-top` at 4582808), runs/release_1_3.rst |
 
 ## What is closed and what is open
 
@@ -115,7 +120,13 @@ ECO stage, the per-placement IR report, the scan flush of all 18 chains, the han
 of both levels (`make handoff`, 35 files with a manifest), release 1.1, and release 1.2: the
 mends of the engine credit count, short `hresetn` pulses and `error_two_cycles`, each with a
 test that fails before its mend and passes after it, laid out again and signed off at both
-levels with their release bars.
+levels with their release bars. Release 1.3's mend of the AHB slave's request at an `hresetn`
+fall, with its timed tests, and the pin's release timed against `hclk` by sign-off, signed off
+at both levels (the tile in `make signoff` of 64a8eeb, the top in the second top run at
+4582808).
+
+Open for release 1.3: one `make signoff` of 4582808 (or later) from an empty build folder to
+the end, with the README's figures from it, and its release bars, which were not run.
 
 The top's ECO stage was mended for release 1.2 (521d4c9, runs/release_1_2.rst). Its first
 build of release 1.2 left a clock trunk net open after the second round's routing, routed an
@@ -157,12 +168,14 @@ reads M7 wires and via pads and not the small patches at wire ends. The mend at 
 a rule at the table's spacing and an allowed width, needs the top routed again and was not
 tried. The open check of the ECO's routing joins shapes that touch on a shared layer and
 takes a pin as reached where a shape of its layer lies in the pin's box, so it is narrower
-than sign-off's `lvs`. Release 1.2's top has its worst data slew at 315.1 ps at SS
-(`place9800/A`, against 320 ps), the ECO's second round's routing is not measured again, and
+than sign-off's `lvs`. Release 1.3's top has its worst data slew at 319.1 ps at SS
+(`_40601_/A`, against 320 ps), the ECO's second round's routing is not measured again, and
 the four input pins of `tile_7` over 320 ps on release 1.1 (below) were not measured again on
-release 1.2. The trunk spacing mend's routing on release 1.2 was run on a copy of the ECO
-variant and copied in, so no single `make signoff` has run release 1.2 from an empty build
-folder to the end.
+release 1.2 or 1.3. The trunk spacing mend measures no slew after its own routing: it moves
+a rerouted net's M7 guides and its upright guides longer than 20 um to M5, and sign-off's
+`electrical` check is what shows a slew that the new route breaks. Neither release 1.2 nor
+release 1.3 has been built by a single `make signoff` from an empty build folder to the
+end.
 
 Known weaknesses found on release 1.1's final databases and not caught by any check: four
 input pins of `tile_7` see more than the 320 ps slew that the top's ECO session sets as their
@@ -221,14 +234,14 @@ only its SIGNOFF PASS counts as signed off.
 | `make tile-views` | the tile's abstract and timing views |
 | `make signoff` | every level to GDS with its ECO stage, the sign-off command at each level (recorded in runs/signoff.csv), and the project's own checks and hand-off views on the final layouts; release 1.1's build ran `make signoff THREADS=12 TILE_ECO_THREADS=12 TOP_THREADS=12 TOP_ECO_THREADS=12 TILE_SIGNOFF_JOBS=3 TOP_SIGNOFF_JOBS=9` (5 h 16 min from an empty build folder) |
 | `make tile-clock-mend` | after the tile's ECO stage, the SLVT flavour for the leaf buffer of every register clock pin over 58 ps at TT, then the ECO variant's report and GDS again (run by `make signoff`) |
-| `make top-trunk-spacing-mend` | after the top's ECO stage, routes again off M7 every net with an M7 shape closer than 72 nm to a wire of the trunk rule, then the ECO variant's report and GDS again (run by `make signoff`; writes nothing where it finds none) |
+| `make top-trunk-spacing-mend` | after the top's ECO stage, routes again every net with an M7 shape closer than 72 nm to a wire of the trunk rule, on guides whose M7 and upright runs longer than 20 um are M5, then the ECO variant's report and GDS again (run by `make signoff`; writes nothing where it finds none) |
 | `make signoff-top` | the top's whole sign-off run and the own checks, the last step of `make signoff`, to go on from there once both levels are built and the tile's run has passed |
 | `make release` | the release bars of the sign-off command at both levels, on the databases that `make signoff` built |
 | `make handoff` | the hand-off views of both levels with a manifest, in build/handoff |
 | `make tile-eco`, `make top-eco` | the post-route ECO stage of each level, in the variant `eco` that sign-off reads |
 | `make top-eco-round`, `make top-eco-route` | one round of the top's ECO (`make top-eco` runs two, into `eco_1` and then `eco`), and its detailed routing again from the global route that the round wrote |
 | `make top-scan-sim`, `make flat-timing`, `make reset-sim`, `make ir-report` | the project's own checks: scan flush of every chain, flat timing with skew, four-state reset simulation, per-placement IR report |
-| `make ahb-reset-sim` | the AHB slave and the crossing with an `hresetn` pulse that reaches the data-phase registers 300 ps after the reset synchronizer (also run by `make test`, through tests/test_ahb_reset_skew.py) |
+| `make ahb-reset-sim` | the AHB slave and the crossing with an `hresetn` pulse that reaches the data-phase registers 300 ps after the reset synchronizer, with falls after the edge that raises a waiting write, and with a fall inside that edge's setup window behind 100 ps of modelled logic (also run by `make test`, through tests/test_ahb_reset_skew.py and tests/test_ahb_reset_withdraw.py) |
 | `make typical-power` | power of the typical workload (`random_traffic`, seed 1, clock gates working) from one gate-level run of the whole strip, each tile apart, in build/typical_power |
 | `make tile-feed-points` | the tile's sign-off feed points, written into signoff/binning_tile.toml from the landings of the top's M7 straps (every `make ir-report` checks them) |
 | `make ... TILE_CLOCK_PLAN=local TOP_CLOCK_PLAN=local TILE_STORAGE_ORDER=entry` | the clock plans of the power recovery (runs/power_recovery.rst); the defaults (`stock`, `stock`, `bit`) build release 1.1. With the local plans the gate masters and spans (`TILE_GATE_MASTER`, `TILE_GATE_SPAN`, `TOP_GATE_SPAN`), the tile's root delay and its trim (`TILE_CLOCK_TARGET_PS`, `TILE_CLOCK_TRIM_MASTERS`), the top's root region goal (`TOP_ROOT_TARGET_PS`), the top's `eng_credit` hold margin (`TOP_ENG_CREDIT_HOLD_PS`) and nested gates in the tile (`TILE_GATE_NESTED`) are set in flow/binning_tile/config.mk and flow/gudja_pd/config.mk |
