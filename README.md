@@ -72,11 +72,14 @@ limit of the cells behind them in the top's ECO stage, and 7b99828 copies a tile
 top only when its content differs. 0081b0a then dated each source by its content, so that a
 `make signoff` that stops goes on from its last saved stage (runs/clean_build.rst).
 
-**RTL freeze.** The RTL is frozen at commit b738517, which holds the engine credit count
-at its largest value and lets `hresetn` clear the AHB slave's data-phase registers at once,
-each for a failing test (runs/release_1_2.rst). The freeze before it was at ab5046f, which
-made the core reset act at `core_clk` edges (design review DR-19, DR-21, DR-22). An RTL
-change needs a reason from a report, a review or a failing test.
+**RTL freeze.** The RTL is frozen at commit 64a8eeb, which withdraws the AHB slave's request
+at an `hresetn` fall and times the pin's release against `hclk`, for a failing test
+(runs/release_1_3.rst); release 1.3's layout is built from it. The freeze before it was at
+b738517, which holds the engine credit count at its largest value and lets `hresetn` clear
+the AHB slave's data-phase registers at once, each for a failing test (runs/release_1_2.rst),
+and before that at ab5046f, which made the core reset act at `core_clk` edges (design review
+DR-19, DR-21, DR-22). An RTL change needs a reason from a report, a review or a failing
+test.
 
 ## Targets and results
 
