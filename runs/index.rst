@@ -370,11 +370,12 @@ routability estimate. A dash marks a figure that the run did not produce.
      - tile 4,386.6, top 5,093.8
    * - ``release_1_3.rst``
      - both levels, release 1.3: ``make signoff`` of 64a8eeb from an empty build folder (top
-       FAIL on one slew pin), then on a copy of that folder the top's ECO routing again, the
-       trunk spacing mend of 4582808 and ``make signoff-top`` of 4582808
-     - routed, ECO stage, trunk spacing mend, own checks; both levels signed off, release
-       bars not run
-     - tile +2.1, top +7.4 (sign-off); flat +30.3 at SS
+       FAIL on one slew pin), on a copy of that folder the trunk spacing mend of 4582808 and
+       ``make signoff-top``, then ``make signoff`` of 54df75e from an empty build folder and
+       the release bars
+     - routed, ECO stage, trunk spacing mend, own checks; both levels signed off by the
+       clean build of 54df75e, with their release bars
+     - tile +2.1, top +7.4 (sign-off); flat +29.9 at SS
      - 0
      - tile +9.6, top +10.0 (sign-off); flat +8.0 at FF
      - 0

@@ -2,12 +2,12 @@ Release 1.3: the AHB request at an hresetn fall
 ================================================
 
 Release 1.3 is release 1.2 with one fault of the AHB slave mended and the release of
-``hresetn`` timed against ``hclk``. ``make signoff`` on a clean checkout of 64a8eeb, with an
-empty build folder, built both levels to GDS. The tile was signed off. The top's whole run
-failed one check, the slew at one pin of a net that the trunk spacing mend had routed again.
-4582808 mends the mend, and on a copy of that build the top's ECO routing and the mended
-mend were run again and the top was signed off (Second top run, below). Release 1.3 is not
-signed off until one ``make signoff`` builds it from an empty folder.
+``hresetn`` timed against ``hclk``. It is signed off at both levels by one ``make signoff``
+on a clean checkout of 54df75e with an empty build folder (Clean build, below), with every
+own check passed and the release bars passed at both levels. An earlier ``make signoff``, of
+64a8eeb, failed the top's ``electrical`` check at one pin of a net that the trunk spacing
+mend had routed again (Build, below); 4582808 mends the mend, and a second top run on a
+copy of that build showed the mend (Second top run, below).
 
 Fault
 -----
@@ -199,6 +199,44 @@ floorplan checks and the SLVT shares (3.3% and 4.1%) passed after both top runs.
 The IR report passed in both (worst 2.181%, VSS at ``tile_1``, 0 of 20 rows over), and
 hand-off wrote 35 files with a manifest, the second time from a checkout at 4582808.
 
-Not done in this session: the release bars of release 1.3, and one ``make signoff`` of
-4582808 from an empty build folder. The second top run is a step on a copied folder, not
-that build. The worst data slew is 0.9 ps under its limit.
+Clean build
+-----------
+
+``make signoff THREADS=12 TILE_ECO_THREADS=12 TOP_THREADS=12 TOP_ECO_THREADS=12
+TILE_SIGNOFF_JOBS=3 TOP_SIGNOFF_JOBS=9`` ran on a clean checkout of 54df75e (whose flow,
+constraints, RTL and scripts are 4582808's) with an empty build folder, from 18:46 UTC to
+23:57 UTC. Every database that it wrote up to the top's ECO stage is byte for byte the first
+build's: the tile's base and final databases, netlists and views, and the top's base
+database. The ECO stage's routing passes repeated the first build's marker counts, and the
+trunk spacing mend found the same two pairs:
+
+.. code-block:: text
+
+   trunk spacing mend: 2 nets routed again with 1 M7 guides and 1 long M3 guides on M5: eco_slew_11012991, net8302
+   trunk spacing mend: 1 short M7 jogs at a rule's width narrowed
+   trunk spacing mend: no M7 pair closer than 72 nm beside a wire wider than 32 nm
+
+The top's final database is byte for byte the second top run's, and ``make pictures`` on
+this build wrote both committed pictures byte for byte. Both whole runs passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS binning_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS gudja_pd: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's figures are the second top run's: setup +7.4 ps (``tile_0/eng_ready`` to
+``eng_ready[0]``), hold +10.0 ps, ``hresetn`` recovery +942.1 ps at SS and removal +53.3,
++31.9 and +19.0 ps at SS, TT and FF, worst data slew 319.1 ps (``_40601_/A``) at SS, clock
+slew 51.2 ps at TT, IR drop 1.576% (VSS at ``tile_1``), 224.65 mW for the strip, 23,966
+cells after synthesis. The tile's are release 1.2's (setup +2.1 ps, hold +9.6 ps, 23.56 mW).
+The own checks all passed: flat timing (setup +29.9 ps at SS, hold +8.0 ps at FF; spread
+82.6 and 56.0 ps, tile offset 32.3 and 14.3 ps), the reset simulation, the IR report (worst
+2.181%, VSS at ``tile_1``, 0 of 20 rows over), hand-off (35 files with a manifest, from the
+checkout at 54df75e), the scan flush of both levels (the tile's 2 chains, 8,919 shift
+cycles; the top's 18, 9,117), the floorplan checks and the SLVT shares (3.3% and 4.1%). The
+release bars (``signoff run --release`` at each level on this build's databases) passed: 28
+checks at the tile and 30 at the top, whose ``record`` check found the figures of
+runs/signoff.csv unchanged.
+
+The worst data slew stays 0.9 ps under its limit. The runs repeat only at the thread counts
+above.

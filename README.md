@@ -11,8 +11,8 @@ the top `gudja_pd`, a strip of about 12:1 between the L2 column and the raster-e
 ![gudja_pd routed: the root region at the south, tile_0 to tile_7 in one column, the spine column on the west side](doc/images/gudja_pd.png)
 
 The picture of the routed top is written by `scripts/layout_picture.tcl`, and `make pictures`
-writes the routed tile's (doc/images/binning_tile.png). The top's is of release 1.3's second
-top run, the tile's of release 1.2's build, whose tile release 1.3 repeats byte for byte.
+writes the routed tile's (doc/images/binning_tile.png). Both are of release 1.3's clean build
+(`make pictures` on it wrote the committed files byte for byte).
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst), the review table in
@@ -23,17 +23,14 @@ registers in [doc/interface.rst](doc/interface.rst), the review table in
 `hresetn` fall (64a8eeb), so that a write the `core_clk` side has not taken when the pin
 falls is never made, and with `hresetn` given the AHB inputs' 900 ps budget in `func`, so
 that sign-off times its release at every clear against `hclk`. Its tests are `make
-ahb-reset-sim` and tests/test_ahb_reset_withdraw.py (a2b9693). `make signoff` on a clean
-checkout of 64a8eeb with an empty build folder built both levels to GDS
-(runs/release_1_3.rst). The tile gave SIGNOFF PASS with 27 checks, byte for byte release
-1.2's tile. The top's whole run failed only `electrical`: 370.7 ps of slew at SS on
-`place8302/A`, the far load of a net that the trunk spacing mend had routed again on the
-ECO's guides, with a 91 um run on M3. 4582808 routes such runs on M5. On a copy of that
-build folder, the top's ECO routing ran again from its saved global route, the mended mend
-ran, and `make signoff-top` at 4582808 gave SIGNOFF PASS at the top with 29 checks and every
-own check passed. Both levels of release 1.3 are thus signed off, but no single `make
-signoff` has built 4582808 from an empty folder, so its clean build is still open. The
-table's figures are release 1.3's where their row says so.
+ahb-reset-sim` and tests/test_ahb_reset_withdraw.py (a2b9693). It is signed off: one `make
+signoff` on a clean checkout of 54df75e with an empty build folder built both levels to GDS
+and gave SIGNOFF PASS at `binning_tile` with 27 checks and at `gudja_pd` with 29, with every
+own check passed, and the release bars then passed at both levels, with 28 and 30 checks
+(runs/release_1_3.rst). The figures below come from that build unless their row names
+another release. Its tile is byte for byte release 1.2's. An earlier `make signoff`, of
+64a8eeb, failed only the top's `electrical` check, on a net that the trunk spacing mend had
+routed on a long M3 guide; 4582808 routes such guides on M5.
 
 **Release 1.2.** Release 1.2 is release 1.1 with three mends (runs/release_1_2.rst): a
 tile's engine credit count holds at 255 instead of wrapping at the 256th grant, `hresetn`
@@ -85,14 +82,14 @@ test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk at SS, tile, sign-off | 0.943 ns, WNS >= 0 | setup +2.1 ps, hold +9.6 ps (FF), both modes (release 1.1: +24.8 and +10.1) | tile sign-off run, release 1.3 (`make signoff` at 64a8eeb; the same as release 1.2's), runs/release_1_3.rst |
-| core_clk at SS, top, sign-off | 0.943 ns, WNS >= 0 | setup +7.4 ps (at `eng_ready[0]`'s output budget), hold +10.0 ps (FF), both modes (release 1.2: +2.8 and +10.1) | top sign-off run, the second top run of release 1.3 (`make signoff-top` at 4582808), runs/release_1_3.rst |
-| `hresetn` release against hclk | recovery and removal >= 0 | recovery +942.1 ps at SS, removal +53.3, +31.9 and +19.0 ps at SS, TT and FF (at the `hclk` synchronizer's second stage), both modes | top sign-off run, the second top run of release 1.3 (`make signoff-top` at 4582808), runs/release_1_3.rst |
-| data slew, top | <= 320 ps | 319.1 ps at SS (`_40601_/A`); release 1.3's first top run: 370.7 ps at `place8302/A`, failed | top sign-off `electrical` check, release 1.3 |
+| core_clk at SS, tile, sign-off | 0.943 ns, WNS >= 0 | setup +2.1 ps, hold +9.6 ps (FF), both modes (release 1.1: +24.8 and +10.1) | tile sign-off run, release 1.3 (`make signoff` at 54df75e; the same as release 1.2's), runs/release_1_3.rst |
+| core_clk at SS, top, sign-off | 0.943 ns, WNS >= 0 | setup +7.4 ps (at `eng_ready[0]`'s output budget), hold +10.0 ps (FF), both modes (release 1.2: +2.8 and +10.1) | top sign-off run, release 1.3's clean build (`make signoff` at 54df75e), runs/release_1_3.rst |
+| `hresetn` release against hclk | recovery and removal >= 0 | recovery +942.1 ps at SS, removal +53.3, +31.9 and +19.0 ps at SS, TT and FF (at the `hclk` synchronizer's second stage), both modes | top sign-off run, release 1.3's clean build (`make signoff` at 54df75e), runs/release_1_3.rst |
+| data slew, top | <= 320 ps | 319.1 ps at SS (`_40601_/A`) | top sign-off `electrical` check, release 1.3 |
 | tile skew | <= 80 ps (budget 60 ps) | 51.2 ps at SS (release 1.1: 43.4) | tile sign-off run, release 1.2 |
-| skew across the hierarchy | <= 100 ps | 82.6 ps at SS, 56.0 ps at FF (release 1.2: 83.0 and 56.1) | `make flat-timing`, the second top run of release 1.3 (`make signoff-top` at 4582808), runs/release_1_3.rst |
-| tiles against the top's registers | budget 40 ps | 32.3 ps at SS, 14.3 ps at FF (release 1.2: 36.9 and 17.7) | `make flat-timing`, the second top run of release 1.3 (`make signoff-top` at 4582808), runs/release_1_3.rst |
-| flat setup and hold | WNS >= 0 | setup +29.9 ps at SS, hold +8.0 ps at FF, both modes (release 1.2: +22.2 and +8.0; release 1.0: hold -1.9 ps on `eng_credit` into tile_4, missed) | `make flat-timing`, the second top run of release 1.3 (`make signoff-top` at 4582808), runs/release_1_3.rst; the `eng_credit` fix in runs/top_eng_credit_hold.rst |
+| skew across the hierarchy | <= 100 ps | 82.6 ps at SS, 56.0 ps at FF (release 1.2: 83.0 and 56.1) | `make flat-timing`, release 1.3's clean build (`make signoff` at 54df75e), runs/release_1_3.rst |
+| tiles against the top's registers | budget 40 ps | 32.3 ps at SS, 14.3 ps at FF (release 1.2: 36.9 and 17.7) | `make flat-timing`, release 1.3's clean build (`make signoff` at 54df75e), runs/release_1_3.rst |
+| flat setup and hold | WNS >= 0 | setup +29.9 ps at SS, hold +8.0 ps at FF, both modes (release 1.2: +22.2 and +8.0; release 1.0: hold -1.9 ps on `eng_credit` into tile_4, missed) | `make flat-timing`, release 1.3's clean build (`make signoff` at 54df75e), runs/release_1_3.rst; the `eng_credit` fix in runs/top_eng_credit_hold.rst |
 | delivery rate under the power virus | >= 99.5% | 100.00% | bench test=power_virus_workload |
 | front end to engine port, tile_7 | <= 12 cycles | 10 | bench test=latency |
 | credit return, tile_7 | <= 7 cycles | 6 | bench test=latency |
@@ -104,11 +101,11 @@ test.
 | detailed routing | no marker | tile 0, top 0 (both after their ECO stage, the top's also after the trunk spacing mend) | sign-off `routing` checks, release 1.3 |
 | static IR drop, tile's share at virus power, fed at the top's landings | <= 0.7% | 0.521% (release 1.1: 0.594%) | tile sign-off `ir` check at the landings, release 1.3 |
 | static IR drop, top's share at virus power | <= 1.7% | 1.576% (11.0 mV, VSS at tile_1) | top sign-off run, release 1.3 |
-| static IR drop per placement at 1.25 x virus power | <= 3% per rail | 2.181% (VSS, tile_1); every row passes | `make ir-report`, the second top run of release 1.3 (`make signoff-top` at 4582808); method in runs/ir_report.rst |
+| static IR drop per placement at 1.25 x virus power | <= 3% per rail | 2.181% (VSS, tile_1); every row passes | `make ir-report`, release 1.3's clean build (`make signoff` at 54df75e); method in runs/ir_report.rst |
 | line and branch coverage | >= 90% | top 100% and 99.6%, tile 100% and 98.3% | sign-off coverage checks, release 1.3 |
-| mutants caught | bars of the sign-off command | tile 30 of 30 and 20 of 20 with the tile-level bench (29 of 30 with the top's bench alone, as the release run counts), top 30 of 30 and 20 of 20 (two control mutants proved equivalent) | whole sign-off runs of both levels, release 1.3; release runs of release 1.2 |
+| mutants caught | bars of the sign-off command | tile 30 of 30 and 20 of 20 with the tile-level bench (29 of 30 with the top's bench alone, as the release run counts), top 30 of 30 and 20 of 20 (two control mutants proved equivalent) | whole sign-off runs of both levels, release 1.3; release runs of release 1.3 |
 | scan shift, every chain | no wrong bit | tile 2 chains (8,919 cycles) and top 18 chains (9,117 cycles) pass on the final netlists | `make tile-scan-sim`, `make top-scan-sim`, release 1.3 |
-| four-state reset | no control output unknown after reset | none unknown from edge 3, with core_rst_n low from time zero | `make reset-sim`, the second top run of release 1.3 (`make signoff-top` at 4582808), runs/release_1_3.rst |
+| four-state reset | no control output unknown after reset | none unknown from edge 3, with core_rst_n low from time zero | `make reset-sim`, release 1.3's clean build (`make signoff` at 54df75e), runs/release_1_3.rst |
 
 ## What is closed and what is open
 
@@ -123,13 +120,10 @@ ECO stage, the per-placement IR report, the scan flush of all 18 chains, the han
 of both levels (`make handoff`, 35 files with a manifest), release 1.1, and release 1.2: the
 mends of the engine credit count, short `hresetn` pulses and `error_two_cycles`, each with a
 test that fails before its mend and passes after it, laid out again and signed off at both
-levels with their release bars. Release 1.3's mend of the AHB slave's request at an `hresetn`
-fall, with its timed tests, and the pin's release timed against `hclk` by sign-off, signed off
-at both levels (the tile in `make signoff` of 64a8eeb, the top in the second top run at
-4582808).
-
-Open for release 1.3: one `make signoff` of 4582808 (or later) from an empty build folder to
-the end, with the README's figures from it, and its release bars, which were not run.
+levels with their release bars. Release 1.3: the mend of the AHB slave's request at an
+`hresetn` fall, with its timed tests, and the pin's release timed against `hclk` by sign-off,
+signed off at both levels by one `make signoff` of 54df75e from an empty build folder, with
+every own check and the release bars passed.
 
 The top's ECO stage was mended for release 1.2 (521d4c9, runs/release_1_2.rst). Its first
 build of release 1.2 left a clock trunk net open after the second round's routing, routed an
@@ -176,9 +170,8 @@ than sign-off's `lvs`. Release 1.3's top has its worst data slew at 319.1 ps at 
 the four input pins of `tile_7` over 320 ps on release 1.1 (below) were not measured again on
 release 1.2 or 1.3. The trunk spacing mend measures no slew after its own routing: it moves
 a rerouted net's M7 guides and its upright guides longer than 20 um to M5, and sign-off's
-`electrical` check is what shows a slew that the new route breaks. Neither release 1.2 nor
-release 1.3 has been built by a single `make signoff` from an empty build folder to the
-end.
+`electrical` check is what shows a slew that the new route breaks. Release 1.2 was never
+built by a single `make signoff` from an empty build folder to the end; release 1.3 was.
 
 Known weaknesses found on release 1.1's final databases and not caught by any check: four
 input pins of `tile_7` see more than the 320 ps slew that the top's ECO session sets as their
